@@ -1,0 +1,23 @@
+// ============================================================================
+// ICGx1_ASAP7_75t_R.v : behavioural model of the library clock gate
+// ============================================================================
+
+module ICGx1_ASAP7_75t_R (
+    input  wire CLK,
+    input  wire ENA,
+    input  wire SE,
+    output wire GCLK
+);
+
+    reg enable_latch;
+
+    // Transparent while the clock is low
+    always @(CLK or ENA or SE) begin
+        if (!CLK) begin
+            enable_latch = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latch;
+
+endmodule
