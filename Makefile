@@ -1,0 +1,30 @@
+# ============================================================================
+# Makefile : build, test and sign-off entry points
+# ============================================================================
+
+SHELL        := /bin/bash
+BUILD        ?= build
+THREADS      ?= 4
+
+LEVELS       := node_slice msg_unit kullun_e2e
+
+.PHONY: all help
+all: help
+
+help:
+	@echo "make bench       testbench on the RTL"
+	@echo "make model       protocol models (outside CI)"
+	@echo "make synth       synthesis of every level"
+	@echo "make place       floorplan and placement of every level"
+	@echo "make check       lock, design, bench and early sign-off of every level"
+	@echo "make signoff     every level to GDS and the whole sign-off (outside CI)"
+
+# ============================================================================
+# Stage rules by area
+# ============================================================================
+
+-include tb/bench.mk
+-include model/model.mk
+-include tools/tools.mk
+-include flow/flow.mk
+-include scripts/checks.mk
