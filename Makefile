@@ -25,6 +25,6 @@ help:
 
 -include tb/bench.mk
 -include model/model.mk
--include tools/tools.mk
+-include $(wildcard tools/*.mk)
 -include flow/flow.mk
 -include scripts/checks.mk
