@@ -1,0 +1,720 @@
+..
+   ============================================================================
+   specification.rst : Kullun-E2E block specification
+   ============================================================================
+
+==============================
+Kullun-E2E block specification
+==============================
+
+1 Design
+========
+
+Kullun-E2E is the reliable-datagram end-to-end context engine of one port of
+a 400G HPC NIC. It takes one 128-bit op per cycle from the parser on its west
+edge, checks it against endpoint, message and per-destination state, and
+returns one 128-bit result on its east edge 16 cycles later. Ops are send
+requests (SEND), received data headers (DATA) and received acks (ACK).
+Received data is acknowledged by coalesced ack requests on a second east
+port. The ports, formats and outcomes are given in the Kullun-E2E interface
+specification.
+
+The block is built in ASAP7 as three levels. The following table lists them
+with the cell estimates that sized the first floorplan.
+
+============  ======================  ==========================================  ======  =============
+Level         Instances               Contents                                    SRAMs   Cell estimate
+============  ======================  ==========================================  ======  =============
+kullun_e2e    one                     ingress, egress merge, register ring,       none    13,000
+                                      status counters, spine stages
+msg_unit      u_msg                   endpoint check, network-ID admission,       12      21,000
+                                      message table, free list, commit
+node_slice    u_slice0 to u_slice3    context pipeline, ack coalescer,            4 each  18,000 each
+                                      feedthroughs
+============  ======================  ==========================================  ======  =============
+
+The block holds about 106,000 cells and 28 SRAMs. Revision A0 runs the core
+clock at 937.5 MHz. Revision B0 runs it at 976.6 MHz and is made from the
+frozen A0 database by timing ECO alone.
+
+2 Units
+=======
+
+2.1 Ingress and steering
+------------------------
+
+The ingress registers the op at the west edge, decodes it, checks the node
+range and hashes the 10-bit node number *n* onto a slice.
+
+* slice = n[1:0] ^ n[3:2] ^ n[5:4] ^ n[7:6] ^ n[9:8]
+* context index = n[9:2], bank = index[0], SRAM row = index[7:1]
+* inverse: n[9:2] = index, n[1:0] = slice ^ index[1:0] ^ index[3:2] ^
+  index[5:4] ^ index[7:6]
+
+The mapping is one-to-one, so every node has one context. Nodes at or above
+4 x DESTINATIONS are refused by the ingress. The op then passes through
+``u_msg`` and is broadcast down two chains of slices, north (``u_slice0``
+then ``u_slice1``) and south (``u_slice2`` then ``u_slice3``). The
+``slice_id`` strap of each slice equals its instance number, and bit 0 is
+set in the east slices. Every slice passes ops and results through one
+register each, so a west and an east slice produce their results in the same
+slot at the egress merge.
+
+2.2 Message unit
+----------------
+
+``msg_unit`` reads the message entry of an ACK, then the endpoint entry (the
+op's endpoint for a SEND, the message's endpoint for an ACK). It checks
+admission, the outstanding limit and the free list, and takes a message ID
+for a SEND. It commits nothing at the check. Its updates are written at a
+fixed commit stage after the owning slice's verdict has returned on the
+``vrd_`` chain, so a SEND that the slice refuses for its window leaves no
+count and no message behind. The verdict reaches ``u_msg`` at the same stage
+whichever slice owns the op, because a west slice delays its own verdict to
+line up with the east one.
+
+2.3 Node context slice
+----------------------
+
+Each context is kept as two 64-bit halves in separate SRAMs. SEND and ACK
+read and write the transmit half, DATA reads and writes the receive half. Each
+half is split into two banks by index bit 0. An ack read of the coalescer
+reads the receive half and writes nothing.
+
+2.4 Memories
+------------
+
+All 28 SRAMs are the kit's 128x64 1R1W register file (``fakeregfile_128x64``,
+8.36 x 33.6 um, pins on the west edge on M4), instantiated only through the
+wrapper ``sram_1r1w_128x64`` with both clocks tied to ``clk``. Read data is
+valid in the cycle after the address. The kit ships only a typical view, so
+sign-off derates it by 10% at every corner and every figure that rests on it
+is an estimate. The word formats are given in the following table.
+
+================  =====  =========  =======================================================
+Table             SRAMs  Words      Word (bits)
+================  =====  =========  =======================================================
+endpoint          4      512        [9:0] limit, [19:10] count, [25:20] vni, [26] enable
+message           8      1,024      [0] valid, [9:1] endpoint, [19:10] node,
+                                    [27:20] pkt_count, [35:28] total, [59:36] first_seq
+context transmit  2      256/slice  [23:0] send_seq, [47:24] acked_seq, [63:48] window
+context receive   2      256/slice  [23:0] expected, [55:24] bitmap
+================  =====  =========  =======================================================
+
+Bits not listed are 0. The SRAM read model returns X for a word that is
+written at the same edge as it is read, so a missing bypass shows in
+simulation.
+
+3 Pipeline
+==========
+
+3.1 Stages
+----------
+
+Every op travels the same fixed pipeline, whether or not a unit acts on it,
+and nothing stalls. Hazards are resolved by forwarding and by reserving
+resources until a fixed commit stage. The following table gives the cycle in
+which each register's output is visible, for an op that is on the west port
+in cycle 0.
+
+=====  ==================  ==========================================================
+Cycle  Level               Stage
+=====  ==================  ==========================================================
+1      top                 west input register
+2      top                 decode, hash, range check, configuration injection
+3      msg_unit            op_in register, message read address (ACK)
+4      msg_unit            message data, endpoint read address
+5      msg_unit            endpoint data, message entry forwarded from commits
+6      msg_unit            check (admission, limit, free-ID take)
+7      msg_unit            op_out register on the partition ports
+8      top                 spine register, north and south copies
+9      west slice          S0, op_in register, context read address
+10     west S1, east S0    context read data
+11     west S2, east S1    forward select and update into the write-data register
+12     west S3, east S2    SRAM write, own result into the result register
+13     east S3             west result passed on, east result register loaded
+14     top                 east slice result on res_out, egress merge register loaded
+15     top                 east output register loaded
+16     top                 ``res_valid`` and ``res_data`` on the east port
+=====  ==================  ==========================================================
+
+The latency is therefore 16 cycles. It is made of 2 stages at the west edge,
+5 in ``u_msg``, 1 spine stage, 6 across the two slices of a chain (four
+context stages of the east slice after one pass stage of the west slice, and
+the result register) and 2 at the east edge. The requirement bounds it at 18,
+so 2 stages are held in reserve for spine stages that placement may show are
+needed. The latency is the same for every op and every slice.
+
+3.2 Verdicts and commit
+-----------------------
+
+The east slice loads its verdict register at the end of its S3 (cycle 13).
+The west slice delays its own verdict by two registers, so its verdict
+register loads at the end of cycle 14 with either its own verdict or the east
+slice's. A spine register in the top follows (visible in cycle 16), and the
+``vrd_in`` register of ``u_msg`` is visible in cycle 17, which is the commit
+cycle. Commit writes are captured at the end of cycle 17. The owner slice
+gives a verdict for every slot that it owns and that holds an op or a
+configuration op, refused ones included.
+
+3.3 Op rate
+-----------
+
+One op is accepted in every cycle that the parser holds a credit, so the
+block carries 937.5 M ops/s at A0 and 976.6 M ops/s at B0. Sustained runs
+report accepted ops per 1,000 cycles, which must be 1,000.
+
+4 One-cycle loops
+=================
+
+A context, an endpoint count and a message total are each read several
+stages before they are written, while the next op may need the new value in
+the next cycle. Each loop forwards the values of younger writes still in
+flight, compares addresses one stage early and registers the match, and keeps
+only a select, one add or compare, and the write-data register in the closing
+cycle.
+
+4.1 Slice context
+-----------------
+
+An op in slot *k* captures its read address at the end of S0. The ops of
+slots k-1, k-2 and k-3 have not yet written their context at that edge (the
+op of slot k-3 writes at the same edge, which the SRAM model turns into X).
+The slice therefore keeps the write data of its last three slots. S1
+compares the node and half of slot *k* with those of the three slots and
+registers the result. S2 selects the youngest matching write data, or else
+the read data, computes the update and loads the write-data register. The
+closing cycle holds a four-way select, the 24-bit window add and compare, and
+a register. The plan review estimated the SEND loop at about 870 ps at SS
+with LVT cells, against 1,037 ps after uncertainty at A0 (an estimate, not a
+timing run).
+
+4.2 Endpoint count
+------------------
+
+The count has two loops in ``u_msg``. At the check, a SEND in slot *k* adds
+the SENDs of its endpoint that were admitted in the 11 slots before it
+(section 4.3). The endpoints of slots k-1 to k-11 are compared with that of
+slot *k* in cycle 5, and the count of admitted matches among slots k-2 to
+k-11 is known then. The admission of slot k-1 is decided in the cycle
+before, so the closing cycle selects between two compares against the limit
+that were prepared in cycle 5.
+
+At the commit, the count is written as the count before plus or minus one.
+The commit of slot *j* takes the youngest matching write data of the commits
+of the slots before it, compared one stage early, then adds and registers.
+
+4.3 Check-to-commit window and the limit rule
+---------------------------------------------
+
+``u_msg`` checks a SEND in cycle 6 and commits it in cycle 17, so the window
+from check to commit is N = 11 slots. The endpoint entry read for the check
+of slot *k* reflects every commit of slot k-12 and older, because the commit
+of slot k-13 lands at the read edge and is forwarded, and that of slot k-12
+lands in cycle 5 and is merged into the registered entry. Slots are counted
+in every cycle, whether or not they hold an op. The limit rule for a SEND in
+slot *k* on endpoint *e* is exact.
+
+* committed(e, k) is the count of *e* after every commit of slots k-12 and
+  older. A SEND that the slice accepted adds 1 and an ACK_COMPLETE subtracts 1.
+* pending(e, k) is the number of SENDs on *e* in slots k-11 to k-1 that
+  ``u_msg`` admitted (passed the endpoint, VNI, limit and message-ID checks),
+  whatever the slice decided later.
+* The SEND is refused with SEND_LIMIT when committed(e, k) + pending(e, k)
+  is at least limit(e).
+
+A completion lowers the count only at its commit, so a completion younger
+than 12 slots does not free a place. An admitted SEND that the slice refuses
+holds its place until its own commit. The reference model applies this rule,
+which is the one place where the block differs from an in-order model.
+
+Message IDs follow the same window. An ID is reserved at the check and, if
+the slice refuses the SEND, returns to the free list at the commit. An ID
+freed by a completion is reusable after its commit.
+
+4.4 Message total and completion
+--------------------------------
+
+Completion is decided in the owning slice, because every ACK of a node passes
+that slice in slot order, whereas ``u_msg`` sees the verdicts only 11 slots
+later. ``u_msg`` reads the message entry of slot *k* with its read address
+captured at the end of cycle 3. That read reflects every commit of slot k-14
+and older (the commit of slot k-14 lands at the same edge and is forwarded).
+The commits of the 13 slots from k-13 to k-1 are not in it.
+
+``u_msg`` passes the entry's packet count, committed total and first
+sequence with the ACK. The slice keeps the outcome of each of its own valid
+ACKs for the last 13 slots (message ID, total after the ACK, completed). For
+an ACK on message *m* it takes the youngest history entry for *m* in place of
+the committed total. If that entry completed *m*, the message is already
+free and the ACK is invalid. Otherwise the ACK's total is applied by the rule
+of the Kullun-E2E interface specification, section 4.3, and the ACK completes
+the message when the new total reaches the packet count. The verdict carries
+the new total and the completion to the commit, which writes the total, or
+frees the message and lowers the endpoint count. A message therefore
+completes once, and its endpoint count is lowered once.
+
+The closing cycle of this loop is in S2 of the slice. The message IDs of the
+13 history entries are compared with that of slot *k* in S1 and registered.
+S2 selects the youngest match, takes the larger total, compares it with the
+packet count and registers the outcome, which the ACK of slot k+1 uses in the
+next cycle.
+
+A message is written into the table at the commit of its SEND in slot
+*k*\ :sub:`send`, so a message read of slot *k*\ :sub:`send` + 14 or later is
+the first to find it. An ACK in an earlier slot finds the entry as it was
+before (free, or the previous owner of the ID). A peer cannot answer a
+message that fast, and the reference model applies the same rule.
+
+5 Ack coalescer
+===============
+
+5.1 State and eligibility
+-------------------------
+
+Each slice keeps, per context index in flops, a pending flag, a DATA count
+(2 bits, saturating at 3) and an age (3 bits, saturating at 7). A
+free-running counter in the slice, reset to 0, gives a tick every
+2\ :sup:`tick_shift` cycles. The settings are in the COALESCE register of each
+slice (threshold, age_limit, tick_shift) and are given in the Kullun-E2E
+interface specification, section 7.2.
+
+* A DATA that sets the pending state does so at its S3. It sets pending,
+  increments the count and clears the age if pending was clear.
+* On each tick the age of every pending node is incremented.
+* A node is eligible when it is pending and its count has reached the
+  threshold or its age has reached the age limit.
+
+5.2 Scanner and ack read
+------------------------
+
+A round-robin scanner over the context indices picks an eligible index that
+has no ack read in flight, only while the slice holds a credit on its ack
+link, and only in the receive bank that the op of that cycle does not read
+(either bank if the op reads no receive bank). The ack read then passes S1 to
+S3 beside the op and is forwarded like an op, so it sees every DATA of older
+slots. At its S3 it clears the pending flag, count and age of the node and
+emits an ack request with the node, the expected sequence and bits 13:0 of
+the bitmap. A DATA whose S3 is later sets the pending state again. At line
+rate DATA fills at most 42% of the slots, so at least 58% of the cycles leave
+both receive banks free and every eligible node is served.
+
+5.3 Ack request rate
+--------------------
+
+The op budget of section 7 leaves 0.4 ack requests per DATA for the peer. A
+request made by the threshold follows at least *threshold* DATA on its node,
+so at the reset threshold of 3 these requests stay at or below 1/3 of a
+request per DATA, which is within 0.4.
+
+A request made by the age follows fewer DATA. At the reset settings a tick
+comes every 64 cycles and the age limit is 4 ticks, so a node becomes
+eligible by age between 193 and 256 cycles after its first unacknowledged
+DATA. A node that receives its next two DATA within 192 cycles of the first
+reaches the threshold first. The 0.4 bound therefore holds for traffic in
+which every node that receives DATA receives at least three within any 192
+cycles, and the sustained workload is built that way. Traffic that spreads
+fewer DATA over many nodes gets up to one request per DATA. This is listed
+in section 15.
+
+6 Credits and links
+===================
+
+6.1 Op link
+-----------
+
+The parser holds CREDITS = 8 credits and sends an op only while it holds one.
+The ingress returns one credit, as a one-cycle pulse on ``op_credit``, in the
+cycle after each accepted op, and the initial 8 one per cycle after the
+clearing sweep. Ops are never buffered or delayed in the block, so the
+credits do not size a buffer. They set the loop that the parser may take.
+The ingress uses 1 cycle of it (op in cycle *t*, credit in cycle *t* + 1),
+so one op per cycle is sustained while the parser sends again within 7
+cycles of a credit pulse.
+
+While a configuration op waits, the ingress withholds every credit that it
+would return. At most 8 ops can then arrive, so an empty slot arrives within
+9 slots of the start of withholding. The configuration op takes the first
+empty slot and the withheld credits are then returned one per cycle. An
+accepted op is never delayed.
+
+6.2 Ack links
+-------------
+
+Ack requests travel from each west slice through its east slice to the
+egress, on links with credits. The egress grants 4 credits to each east
+slice, and each east slice grants 4 to its west slice. A slice issues an ack
+read only while it holds a credit for its own output link. An east slice
+forwards the requests of its west slice in its own output stream,
+round-robin with its own, and each takes one of its credits. A credit is
+returned upstream when a request leaves the receiver's buffer, and every
+buffer is 4 deep, as deep as the credits it grants.
+
+The round trip of a credit on the egress link is about 8 cycles: the
+egress credit register and the slice's input register (2), the ack read from
+S0 to S3 (4), the slice's output register and the egress buffer (2). Four
+credits therefore give each chain one request every 2 cycles, and the two
+chains together fill the ack port. The demand at line rate is at most one
+request per DATA, 0.42 per cycle, so a full link only delays acks, and the
+pending flags keep their state meanwhile. No request is dropped.
+
+Each receiver grants its initial credits one per cycle after its own clearing
+sweep, the egress after ``init_done``. Credits granted before the sender has
+left reset would be lost, because the top leaves reset before the slices.
+
+7 Rate and transport rules
+==========================
+
+7.1 Op budget
+-------------
+
+At 400 Gb/s, 128-byte packets arrive at 390.6 M/s in each direction. With
+one-packet messages this makes 390.6 M SEND and 390.6 M DATA ops per second,
+781.3 M in all. The clock of 937.5 M slots per second leaves 20% above that,
+156.3 M slots or 0.4 per DATA, for acks and retries.
+
+7.2 One ACK op per message
+--------------------------
+
+An ACK op names one message, and every message needs one to complete. With
+one-packet messages the ACK ops add another 390.6 M/s, so SEND, DATA and ACK
+need 1,172 M ops/s against 937.5 M slots, 25% more than the clock carries,
+before any retry. Coalescing acks does not help, because an ack packet that
+covers several messages enters as one ACK op per message.
+
+If messages average *p* packets, each transmitted packet brings at least
+1/*p* ACK ops. These fit into the 0.4 slots per packet that the budget holds
+for acks and retries only while 1/*p* is at most 0.4, so line rate with the
+stated headroom holds only while messages average at least 2.5 packets.
+Counting the SEND slots that longer messages leave free, the slots run out
+entirely at *p* = 1.43 (390.6 M x (1 + 2/*p*) = 937.5 M). Between 1.43 and
+2.5 packets the ACK ops use the headroom that the requirement keeps for
+retries.
+
+This design does not remove the limitation. An ACK op that carried several
+message totals would change the op format, the message unit and the slice
+history, and is an architecture change that needs the same review as the
+plan.
+
+7.3 Retransmission and repeated acks
+------------------------------------
+
+The transport around the block follows two rules, so that a lost ack packet
+cannot leave a message outstanding.
+
+* A packet is retransmitted until its message completes, even when its
+  sequence is below ``acked_seq``.
+* The ack for a duplicate DATA names its message again, with the current
+  total of that message.
+
+A duplicate DATA therefore sets the pending-ack state like an in-order one,
+so that the peer is told the current state again.
+
+8 Floorplan
+===========
+
+8.1 Outlines
+------------
+
+The top outline is about 2:1 and follows the data flow west to east.
+``u_msg`` spans the height of the slice array next to the west strip. The
+slices form a 2x2 array east of it, the north chain above the south chain.
+The following table gives the outlines.
+
+=================  ======================  ==========================
+Block              Width x height (um)     Utilization at estimate
+=================  ======================  ==========================
+kullun_e2e die     335 x 164               channels and strips only
+msg_unit           85 x 150                52%
+node_slice         100 x 69                54%
+=================  ======================  ==========================
+
+Utilization is cell area plus macro area over the outline. The sizes assume
+0.14 um\ :sup:`2` a cell after scan insertion (ASAP7 blocks without scan
+measure 0.12 to 0.13) and five hold buffers (HB1xp67, 0.058 um\ :sup:`2`) on
+each of the 80 address, enable and data inputs of every SRAM. The write mask
+is constant wherever a unit writes whole words. The derivation is given in
+the following table.
+
+=========================  ==================  ==================
+Item (um\ :sup:`2`)        node_slice          msg_unit
+=========================  ==================  ==================
+cells at 0.14              18,000 -> 2,520     21,000 -> 2,940
+hold buffers               1,600 -> 93         4,800 -> 280
+SRAMs at 280.9             4 -> 1,124          12 -> 3,371
+total                      3,737               6,591
+outline                    6,900               12,750
+utilization                54.2%               51.7%
+=========================  ==================  ==================
+
+If the endpoint table uses its write mask for the masked configuration write,
+its 256 mask inputs add 75 um\ :sup:`2` and bring ``msg_unit`` to 52.3%. The
+outlines are corrected from the trial synthesis (section 14) and then frozen
+with the netlist.
+
+8.2 Top arrangement
+-------------------
+
+Every channel and strip that holds top cells is 12 um wide, and 1 um is kept
+clear inside every die edge. The widths add up as follows.
+
+* West to east: 1 + 12 (west strip, ingress) + 85 (``u_msg``) + 12 + 100
+  (west slices) + 12 + 100 (east slices) + 12 (east strip, egress) + 1 =
+  335 um.
+* South to north: 1 + 69 (south row) + 12 (middle channel) + 69 (north row)
+  + 12 (north strip, ring and clock entry) + 1 = 164 um. ``u_msg`` spans
+  the 150 um of the two rows and the middle channel.
+
+The spine stages and repeaters sit in the channels. The partitions take
+40,350 um\ :sup:`2` of the 54,940 um\ :sup:`2` die, which leaves
+14,590 um\ :sup:`2` for the top's 13,000 cells (1,820 um\ :sup:`2`, 12.5%).
+The south row is mirrored about the x axis, so both rows bring their clock,
+reset, ``cfg_`` and scan pins to the middle channel. The south edge abuts
+the DMA block and carries no pins.
+
+8.3 Pins
+--------
+
+A slice needs 418 signal pins on each of its west and east edges (op 203,
+result 130, verdict 35, ack 50). On a 69 um edge that is one pin every
+0.165 um, or every third M4 track. ``u_msg`` needs 144 pins on its west edge
+and 273 on its east edge, on 150 um. The die needs 130 pins on the west edge,
+179 on the east edge and 86 on the north edge.
+
+8.4 Macros
+----------
+
+SRAM pins face the logic that uses them, and no SRAM pin faces another SRAM's
+body. SRAMs are placed in back-to-back pairs (one mirrored), so that both pin
+edges of a pair face logic. In a slice the two pairs sit in one row along the
+outer edge (north in the north row), 33.6 um high, which leaves the inner
+35 um of the height free of macros for the feedthrough buses and the context
+logic. In ``u_msg`` three pairs sit along each of the north and south edges,
+which leaves a band of about 83 um for the logic and the west-to-east path.
+The SRAMs obstruct M1 to M4 only, so M5 and M6 may cross them.
+
+8.5 Layers
+----------
+
+The partitions route signals and supplies on M1 to M6 and bring their supply
+pins out on M6. The top routes signals up to M7. M8 and M9 carry only the
+supply mesh.
+
+9 Power
+=======
+
+9.1 Estimate
+------------
+
+The block is estimated at 170 to 190 mW at A0, of which the 28 SRAMs at
+4 mW each are 112 mW. The logic part, 58 to 78 mW, scales with the clock, so
+B0 reaches about 194 mW. Over the 0.0549 mm\ :sup:`2` die that is up to
+3.5 W/mm\ :sup:`2`. ``u_msg`` carries 48 mW of SRAMs and about 16 mW of logic
+on 0.01275 mm\ :sup:`2`, about 5 W/mm\ :sup:`2`, the densest area. The grid
+is sized for B0's power, because it is frozen with A0.
+
+9.2 IR-drop split
+-----------------
+
+The static IR-drop limit of 3% per rail is shared between the levels, because
+a cell in a partition sees the drop of the top's grid at the partition's
+supply pins plus the drop inside the partition. The top's grid gets 2.2% and
+each partition 0.8%. At the 0.63 V of the slow corner these are 13.9 mV and
+5.0 mV.
+
+9.3 Bump pitch
+--------------
+
+The drop of a mesh fed at points grows with the power and with the square of
+the distance between feed points. Scaled from the kit's measured case, the
+plan review found 3 to 6% at a 50 um bump pitch for this power, against the
+top's share of 2.2%. The pitch that meets 2.2% at B0 is
+
+  p = 50 um x sqrt(2.2% / (d50 x 194/190))
+
+where d50 is the drop at 50 um. For d50 between 6% and 4.5% this gives 30 to
+35 um. A pitch of 32 um per rail is used, which meets the share up to
+d50 = 5.2%. It gives 10 x 5 bumps per rail on the die, 6.2 mA each at B0. The
+feed points are on the M9 straps under each pad, and the top's IR check
+decides whether the pitch holds.
+
+10 Clocks and timing budgets
+============================
+
+10.1 Clocks
+-----------
+
+The two clocks are asynchronous. The only crossings are the ring bridge and
+the two reset synchronizers, all in the top. The following table gives the
+clocks by mode.
+
+==========  =====================================  ===========  ====================
+Clock       Functional                             Shift        Domain
+==========  =====================================  ===========  ====================
+clk         937.5 MHz, 1.0667 ns (A0)              100 MHz      core, all partitions
+            976.6 MHz, 1.024 ns (B0)
+ring_clk    50 MHz, 20 ns                          100 MHz      register ring, top
+==========  =====================================  ===========  ====================
+
+The sign-off limits carry the A0 period as 1.0666 ns, slightly tighter than
+1/937.5 MHz. The core clock enters at the middle of the north edge. The
+top's tree drives each partition's ``clk`` pin and the top's own registers,
+and registers in every level see the same latency within 30 ps at SS,
+measured flat.
+
+10.2 Port budgets
+-----------------
+
+Setup is signed off at SS with 5% OCV and 30 ps of uncertainty, and hold at
+SS and FF with 8 ps. Budgets are fractions of the period, so B0 keeps them
+unchanged. Every input may change at 0% of the period, which is its hold
+budget. The following table gives the top's external budgets and the time
+left inside the block.
+
+===========================  =========  ================  ================
+Ports                        External   Inside at A0      Inside at B0
+===========================  =========  ================  ================
+op_valid, op_data (in)       40%        640 ps            614 ps
+op_credit (out)              40%        640 ps            614 ps
+res_valid, res_data (out)    45%        587 ps            563 ps
+ack_valid, ack_data (out)    45%        587 ps            563 ps
+ack_ready (in)               45%        587 ps            563 ps
+ring ports (ring_clk)        50%        10 ns             10 ns
+test ports (shift)           50%        5 ns              5 ns
+===========================  =========  ================  ================
+
+10.3 Partition port budgets
+---------------------------
+
+Every partition input and output is registered inside the partition, so a
+path between two partitions runs from a register in one, through its output
+pin, a top channel and the other's input pin, to a register. Inside a
+partition such a path holds only a clock-to-output delay and a route to or
+from its edge. The top's part is one hop of at most about 110 um through a
+channel. Each of the three parts is therefore given about a third of the
+period (355 ps at A0, 341 ps at B0), and each partition is constrained with
+external delays of two thirds of the period on its ports. Flat timing across
+the levels decides the final split.
+
+10.4 Room for B0
+----------------
+
+B0's period is 42.7 ps shorter than A0's. A0 is repaired to a setup margin of
+20 ps below its period, so the B0 ECO must find about 23 ps by resizing and by
+swapping to SLVT, within 3% of each level's instances. SLVT cells are at most
+32% of every level's cells, and A0 keeps them near 20%, which leaves 12% of
+the cells for the ECO to swap.
+
+11 Resets
+=========
+
+11.1 Structure
+--------------
+
+``rst_n`` (core) and ``ring_rst_n`` (ring) are active low, asserted
+asynchronously and released through a two-stage synchronizer in their own
+domain. Both stages of a reset synchronizer are reset asynchronously. The core
+reset then reaches each partition through 2 pipeline stages in the top, as a
+synchronous reset, and each partition pipelines it through 2 more stages. After
+the core reset is released, every partition clears its SRAMs in one 128-cycle
+sweep (all banks in parallel) and raises ``init_done``, and the top registers
+the AND of them. ``test_mode`` holds both synchronized resets inactive.
+
+What each reset alone does at the ports and registers is given in the
+Kullun-E2E interface specification, section 8.4.
+
+11.2 Minimum lengths
+--------------------
+
+Each minimum is counted in cycles of its own clock, with both clocks
+running. The core reset must reach every partition, and every partition's
+``init_done`` must be seen low by the top, before the top's own logic leaves
+reset. Otherwise the top could read a stale ``init_done`` and return credits
+or serve accesses while a partition is still about to clear. The chain,
+counted in ``clk`` edges, is the following.
+
+* 1 edge for an assertion that falls just after an edge
+* 2 edges through the top's pipeline stages
+* 2 edges through the partition's pipeline stages
+* 1 edge in which the partition clears its registers, ``init_done`` included
+* 1 edge for the top's ``init_done`` register
+
+This is 7 edges. The top leaves reset 2 edges after ``rst_n`` rises, so
+``rst_n`` must be low for at least 5 cycles. The core side of the ring bridge
+needs 2 cycles in parallel to pass the current level of the ring's request
+through its synchronizer. The minimum is set at 8 ``clk`` cycles, which keeps
+room for one more distribution stage at each level and one for the parser's
+own synchronizer.
+
+The ring reset must clear the ring station and the ring side of the bridge,
+and the ring side must then see the core's current acknowledge before it acts
+on it. In ``ring_clk`` edges that is 1 edge for an assertion that falls just
+after an edge, 1 edge in which the ring logic clears, and 2 edges for the
+acknowledge synchronizer to pass the core's level. The minimum is set at
+4 ``ring_clk`` cycles. The ring side's acknowledge synchronizer has no reset,
+because a reset value would show a false low.
+
+12 Modes and scan
+=================
+
+The block has two modes, given in the following table. Both clocks run at
+10 ns in shift.
+
+=====  ========  ===========
+Mode   scan_en   test_mode
+=====  ========  ===========
+func   0         0
+shift  1         1
+=====  ========  ===========
+
+Every flop is a scan flop, with three exceptions. The first stage of each
+synchronizer stays off the chains. Both stages of each reset synchronizer are
+reset asynchronously, and the library has no scan flop with an asynchronous
+reset, so both stay off the chains. Each partition has 4 chains. The top
+joins the partitions' chains and its own flops into 8 chains. The
+``ring_clk`` flops form a chain of their own (chain 7), so no chain changes
+clock, and chains 0 to 6 carry the core flops at near-equal length. Register
+banks with a common enable are behind the ``clock_gate`` wrapper, whose test
+enable is driven in shift.
+
+13 Sizing
+=========
+
+The sizing parameter is the number of destinations per slice,
+``DESTINATIONS``, planned at 256. With four 128x64 SRAMs and a 128-bit
+context a slice holds at most 256 contexts, so of the accepted range of 192 to
+384 only 192 to 256 can be used. The parameter sets the coalescer's flops and
+the scanner, the part of the slice that scales, at roughly 15 to 25 cells a
+destination, so the range moves a slice by about 1,300 cells. It is set once
+from the first synthesis to come nearest 18,000 cells a slice and is a module
+default that the top does not override. If the slice is still off its
+estimate, the planned size is corrected, and the function is neither padded
+nor cut. The op rate does not depend on it.
+
+14 Trial synthesis
+==================
+
+The following table sets the estimates beside the cell counts of the first
+synthesis at ``DESTINATIONS`` = 256.
+
+============  ===========  =================  ======================
+Level         Estimate     Measured           Run
+============  ===========  =================  ======================
+node_slice    18,000       not yet measured   not yet measured
+msg_unit      21,000       not yet measured   not yet measured
+kullun_e2e    13,000 own   not yet measured   not yet measured
+============  ===========  =================  ======================
+
+15 Known limitations
+====================
+
+The following weaknesses are known and are not removed by this design.
+
+* One ACK op per message limits line rate to messages of at least 2.5
+  packets on average (section 7.2).
+* The coalescer keeps to 0.4 requests per DATA only while each receiving
+  node gets at least three DATA within 192 cycles (section 5.3).
+* The read data of a ring access whose handshake overlaps a core reset is
+  not defined (Kullun-E2E interface specification, section 8.3).
+* The bump pitch meets the top's IR share only if the scaled reference drop
+  is at most 5.2% at 50 um (section 9.3).
