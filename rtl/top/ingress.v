@@ -1,0 +1,151 @@
+// ============================================================================
+// ingress.v : west op register, decode, steering and credits
+// ============================================================================
+
+module ingress #(
+    parameter DESTINATIONS = 256
+) (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         init_done,
+
+    input  wire         op_valid,
+    input  wire [127:0] op_data,
+    output reg          op_credit,
+
+    input  wire         cfg_op_pending,
+    input  wire         cfg_op_target,
+    input  wire         cfg_op_write,
+    input  wire [2:0]   cfg_op_field,
+    input  wire [9:0]   cfg_op_index,
+    input  wire [31:0]  cfg_op_wdata,
+    output wire         cfg_op_injected,
+
+    output wire         op_accepted,
+    output wire         op_dropped,
+
+    output reg          out_valid,
+    output reg          out_cfg,
+    output reg  [127:0] out_data,
+    output reg  [1:0]   out_slice,
+    output reg  [7:0]   out_index,
+    output reg  [3:0]   out_status
+);
+
+    localparam integer NODE_LIMIT     = 4 * DESTINATIONS;
+    localparam [3:0]   CREDITS        = 4'd8;
+    localparam [3:0]   STATUS_NONE    = 4'd0;
+    localparam [3:0]   STATUS_RANGE   = 4'd13;
+    localparam [3:0]   STATUS_BAD_OP  = 4'd14;
+    localparam [1:0]   TYPE_SEND      = 2'd0;
+    localparam [1:0]   TYPE_RESERVED  = 2'd3;
+
+    // ------------------------------------------------------------------------
+    // West input register
+    // ------------------------------------------------------------------------
+
+    reg         west_valid;
+    reg [127:0] west_data;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            west_valid <= 1'b0;
+        end else begin
+            west_valid <= op_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        west_data <= op_data;
+    end
+
+    assign op_accepted = west_valid & init_done;
+    assign op_dropped  = west_valid & !init_done;
+
+    // ------------------------------------------------------------------------
+    // Op decode and hash
+    // ------------------------------------------------------------------------
+
+    wire [1:0] op_type      = west_data[127:126];
+    wire [9:0] op_node      = west_data[125:116];
+    wire [7:0] op_pkt_count = west_data[100:93];
+
+    wire node_out_of_range = ({22'd0, op_node} >= NODE_LIMIT);
+    wire bad_op            = (op_type == TYPE_RESERVED) | ((op_type == TYPE_SEND) & (op_pkt_count == 8'd0));
+
+    wire [3:0] op_status = node_out_of_range ? STATUS_RANGE  :
+                           bad_op            ? STATUS_BAD_OP :
+                                               STATUS_NONE;
+
+    wire [1:0] op_slice = op_node[1:0] ^ op_node[3:2] ^ op_node[5:4] ^ op_node[7:6] ^ op_node[9:8];
+
+    // ------------------------------------------------------------------------
+    // Configuration op
+    // ------------------------------------------------------------------------
+
+    // Endpoint fields go to slice 0 at index 0; node fields to the node's own context
+    wire [1:0] cfg_node_slice = cfg_op_index[1:0] ^ cfg_op_index[3:2] ^ cfg_op_index[5:4] ^ cfg_op_index[7:6] ^ cfg_op_index[9:8];
+    wire [1:0] cfg_slice      = cfg_op_target ? cfg_node_slice : 2'd0;
+    wire [7:0] cfg_index      = cfg_op_target ? cfg_op_index[9:2] : 8'd0;
+
+    wire [127:0] cfg_data = {1'b0, cfg_op_target, cfg_op_write, cfg_op_field, cfg_op_index, 80'd0, cfg_op_wdata};
+
+    assign cfg_op_injected = cfg_op_pending & !west_valid;
+
+    // ------------------------------------------------------------------------
+    // Ingress register
+    // ------------------------------------------------------------------------
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            out_valid <= 1'b0;
+            out_cfg   <= 1'b0;
+        end else begin
+            out_valid <= op_accepted | cfg_op_injected;
+            out_cfg   <= cfg_op_injected;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (west_valid) begin
+            out_data   <= west_data;
+            out_slice  <= op_slice;
+            out_index  <= op_node[9:2];
+            out_status <= op_status;
+        end else begin
+            out_data   <= cfg_data;
+            out_slice  <= cfg_slice;
+            out_index  <= cfg_index;
+            out_status <= STATUS_NONE;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Credit return
+    // ------------------------------------------------------------------------
+
+    // Every credit is held back while a configuration op waits, so that the
+    // parser runs dry and an empty slot arrives whatever credit count it holds.
+    reg [3:0] credits_owed;
+    reg       credits_granted;
+
+    wire credit_grant  = init_done & !credits_granted;
+    wire credit_due    = (credits_owed != 4'd0) | op_accepted;
+    wire credit_return = credit_due & !cfg_op_pending;
+
+    wire [3:0] credits_added   = (credit_grant ? CREDITS : 4'd0) + {3'd0, op_accepted};
+    wire [3:0] credits_removed = {3'd0, credit_return};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            credits_owed    <= 4'd0;
+            credits_granted <= 1'b0;
+            op_credit       <= 1'b0;
+        end else begin
+            credits_owed    <= credits_owed + credits_added - credits_removed;
+            credits_granted <= credits_granted | init_done;
+            op_credit       <= credit_return;
+        end
+    end
+
+endmodule

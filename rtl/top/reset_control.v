@@ -1,0 +1,91 @@
+// ============================================================================
+// reset_control.v : core reset pipeline and init collection
+// ============================================================================
+
+module reset_control (
+    input  wire clk,
+    input  wire rst_n,
+    input  wire test_mode,
+    input  wire msg_init_done,
+    input  wire slice0_init_done,
+    input  wire slice1_init_done,
+    input  wire slice2_init_done,
+    input  wire slice3_init_done,
+    output wire msg_rst_n,
+    output wire slice0_rst_n,
+    output wire slice1_rst_n,
+    output wire slice2_rst_n,
+    output wire slice3_rst_n,
+    output wire top_rst_n,
+    output reg  init_done
+);
+
+    wire core_rst_n;
+
+    sync_reset u_core_reset_sync (
+        .clk         (clk),
+        .async_rst_n (rst_n),
+        .test_mode   (test_mode),
+        .sync_rst_n  (core_rst_n)
+    );
+
+    // ------------------------------------------------------------------------
+    // Partition reset stages
+    // ------------------------------------------------------------------------
+
+    reg core_rst_stage1_n;
+    reg msg_rst_stage2_n;
+    reg slice0_rst_stage2_n;
+    reg slice1_rst_stage2_n;
+    reg slice2_rst_stage2_n;
+    reg slice3_rst_stage2_n;
+
+    always @(posedge clk) begin
+        core_rst_stage1_n   <= core_rst_n;
+        msg_rst_stage2_n    <= core_rst_stage1_n;
+        slice0_rst_stage2_n <= core_rst_stage1_n;
+        slice1_rst_stage2_n <= core_rst_stage1_n;
+        slice2_rst_stage2_n <= core_rst_stage1_n;
+        slice3_rst_stage2_n <= core_rst_stage1_n;
+    end
+
+    assign msg_rst_n    = msg_rst_stage2_n;
+    assign slice0_rst_n = slice0_rst_stage2_n;
+    assign slice1_rst_n = slice1_rst_stage2_n;
+    assign slice2_rst_n = slice2_rst_stage2_n;
+    assign slice3_rst_n = slice3_rst_stage2_n;
+
+    // ------------------------------------------------------------------------
+    // Top reset stages
+    // ------------------------------------------------------------------------
+
+    // The top's own logic leaves reset two cycles after the partitions, which
+    // pipeline their reset two more stages, so that nothing the top sends can
+    // meet a partition still in reset.
+    reg top_rst_stage2_n;
+    reg top_rst_stage3_n;
+    reg top_rst_stage4_n;
+
+    always @(posedge clk) begin
+        top_rst_stage2_n <= core_rst_stage1_n;
+        top_rst_stage3_n <= top_rst_stage2_n;
+        top_rst_stage4_n <= top_rst_stage3_n;
+    end
+
+    assign top_rst_n = top_rst_stage4_n;
+
+    // ------------------------------------------------------------------------
+    // Init collection
+    // ------------------------------------------------------------------------
+
+    wire partitions_init_done = msg_init_done & slice0_init_done & slice1_init_done & slice2_init_done & slice3_init_done;
+
+    always @(posedge clk) begin
+        if (!top_rst_n) begin
+            init_done <= 1'b0;
+        end else begin
+            init_done <= partitions_init_done;
+        end
+    end
+
+endmodule

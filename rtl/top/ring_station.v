@@ -1,0 +1,230 @@
+// ============================================================================
+// ring_station.v : register ring station with frame claim
+// ============================================================================
+
+module ring_station (
+    input  wire        ring_clk,
+    input  wire        ring_rst_n,
+    input  wire        scan_en,
+
+    input  wire        ring_in_valid,
+    input  wire [31:0] ring_in_data,
+    output reg         ring_out_valid,
+    output reg  [31:0] ring_out_data,
+
+    output wire        access_start,
+    input  wire        access_ready,
+    input  wire        access_done,
+    output reg         access_write,
+    output wire [31:0] access_address,
+    output wire [31:0] access_wdata,
+    input  wire        response_error,
+    input  wire [31:0] response_rdata
+);
+
+    localparam [2:0] STATE_IDLE    = 3'd0;
+    localparam [2:0] STATE_COLLECT = 3'd1;
+    localparam [2:0] STATE_ISSUE   = 3'd2;
+    localparam [2:0] STATE_ACCESS  = 3'd3;
+    localparam [2:0] STATE_RESPOND = 3'd4;
+
+    localparam [1:0] POSITION_DISCARD = 2'd3;
+
+    localparam [1:0] KIND_RESPONSE_OK    = 2'd2;
+    localparam [1:0] KIND_RESPONSE_ERROR = 2'd3;
+
+    reg [2:0]  state;
+    reg [1:0]  position;
+    reg [1:0]  response_word;
+    reg        response_active;
+    reg [7:0]  frame_tag;
+    reg        frame_error;
+    reg [31:0] address_buffer;
+    reg [31:0] data_buffer;
+
+    // ------------------------------------------------------------------------
+    // Incoming word
+    // ------------------------------------------------------------------------
+
+    wire [1:0] in_kind = ring_in_data[31:30];
+    wire [7:0] in_tag  = ring_in_data[23:16];
+    wire [7:0] in_hop  = ring_in_data[7:0];
+
+    wire header_word  = ring_in_valid & (position == 2'd0);
+    wire request_word = header_word & !in_kind[1];
+    wire addressed    = request_word & (in_hop == 8'd0);
+    wire station_free = (state == STATE_IDLE) & access_ready;
+    wire claim        = addressed & station_free;
+    wire refuse       = addressed & !station_free;
+    wire hop_down     = request_word & (in_hop != 8'd0);
+
+    wire collecting    = (state == STATE_COLLECT) & ring_in_valid;
+    wire address_taken = collecting & (position == 2'd1);
+    wire data_taken    = collecting & (position == 2'd2);
+
+    wire discarding = (position == POSITION_DISCARD);
+
+    // A frame cut by the ring reset is discarded up to the next idle cycle,
+    // so that its later words are never parsed as a header.
+    always @(posedge ring_clk) begin
+        if (!ring_rst_n) begin
+            position <= POSITION_DISCARD;
+        end else if (!ring_in_valid | (position == 2'd2)) begin
+            position <= 2'd0;
+        end else if (!discarding) begin
+            position <= position + 2'd1;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Station state
+    // ------------------------------------------------------------------------
+
+    wire response_start = (state == STATE_RESPOND) & !response_active & !ring_in_valid;
+    wire inserting      = response_start | response_active;
+    wire response_last  = response_active & (response_word == 2'd2);
+
+    always @(posedge ring_clk) begin
+        if (!ring_rst_n) begin
+            state <= STATE_IDLE;
+        end else begin
+            case (state)
+                STATE_IDLE: begin
+                    if (claim) begin
+                        state <= STATE_COLLECT;
+                    end
+                end
+                STATE_COLLECT: begin
+                    if (!ring_in_valid) begin
+                        state <= STATE_IDLE;
+                    end else if (data_taken) begin
+                        state <= STATE_ISSUE;
+                    end
+                end
+                STATE_ISSUE: begin
+                    state <= STATE_ACCESS;
+                end
+                STATE_ACCESS: begin
+                    if (access_done) begin
+                        state <= STATE_RESPOND;
+                    end
+                end
+                STATE_RESPOND: begin
+                    if (response_last) begin
+                        state <= STATE_IDLE;
+                    end
+                end
+                default: begin
+                    state <= STATE_IDLE;
+                end
+            endcase
+        end
+    end
+
+    assign access_start = (state == STATE_ISSUE);
+
+    // ------------------------------------------------------------------------
+    // Frame buffers
+    // ------------------------------------------------------------------------
+
+    always @(posedge ring_clk) begin
+        if (claim) begin
+            frame_tag    <= in_tag;
+            access_write <= in_kind[0];
+        end
+        if (access_done) begin
+            frame_error <= response_error;
+        end
+    end
+
+    wire address_clk;
+    wire data_clk;
+    wire data_from_core = access_done & !access_write;
+
+    clock_gate u_address_gate (
+        .clk         (ring_clk),
+        .enable      (address_taken),
+        .test_enable (scan_en),
+        .gated_clk   (address_clk)
+    );
+
+    clock_gate u_data_gate (
+        .clk         (ring_clk),
+        .enable      (data_taken | data_from_core),
+        .test_enable (scan_en),
+        .gated_clk   (data_clk)
+    );
+
+    always @(posedge address_clk) begin
+        address_buffer <= ring_in_data;
+    end
+
+    // A read answers with its data, or zero when it failed; a write echoes its own data
+    always @(posedge data_clk) begin
+        if (data_from_core) begin
+            data_buffer <= response_error ? 32'd0 : response_rdata;
+        end else begin
+            data_buffer <= ring_in_data;
+        end
+    end
+
+    assign access_address = address_buffer;
+    assign access_wdata   = data_buffer;
+
+    // ------------------------------------------------------------------------
+    // Response insertion
+    // ------------------------------------------------------------------------
+
+    always @(posedge ring_clk) begin
+        if (!ring_rst_n) begin
+            response_active <= 1'b0;
+            response_word   <= 2'd0;
+        end else if (response_start) begin
+            response_active <= 1'b1;
+            response_word   <= 2'd1;
+        end else if (response_last) begin
+            response_active <= 1'b0;
+            response_word   <= 2'd0;
+        end else if (response_active) begin
+            response_word <= response_word + 2'd1;
+        end
+    end
+
+    wire [1:0]  response_kind   = frame_error ? KIND_RESPONSE_ERROR : KIND_RESPONSE_OK;
+    wire [31:0] response_header = {response_kind, 6'd0, frame_tag, 16'd0};
+
+    reg [31:0] response_data;
+
+    always @(*) begin
+        case (response_word)
+            2'd0:    response_data = response_header;
+            2'd1:    response_data = address_buffer;
+            default: response_data = data_buffer;
+        endcase
+    end
+
+    // ------------------------------------------------------------------------
+    // Ring output register
+    // ------------------------------------------------------------------------
+
+    // Words that arrive while a response is inserted are lost; the ring master
+    // keeps one request outstanding, so the ring is idle then.
+    wire [31:0] forward_data = refuse   ? {KIND_RESPONSE_ERROR, ring_in_data[29:0]}    :
+                               hop_down ? {ring_in_data[31:8], in_hop - 8'd1}          :
+                                          ring_in_data;
+
+    wire swallow = claim | collecting | discarding;
+
+    always @(posedge ring_clk) begin
+        if (!ring_rst_n) begin
+            ring_out_valid <= 1'b0;
+        end else begin
+            ring_out_valid <= inserting | (ring_in_valid & !swallow);
+        end
+    end
+
+    always @(posedge ring_clk) begin
+        ring_out_data <= inserting ? response_data : forward_data;
+    end
+
+endmodule
