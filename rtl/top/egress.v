@@ -6,6 +6,7 @@ module egress (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
+    input  wire         init_done,
 
     input  wire         north_res_valid,
     input  wire         north_res_cfg,
@@ -35,6 +36,7 @@ module egress (
 
     // Status codes counted as refusals: 1 to 5, 9 and 12 to 15
     localparam [15:0] REFUSED_STATUS = 16'hF23E;
+    localparam [2:0]  ACK_CREDITS    = 3'd4;
 
     // ------------------------------------------------------------------------
     // Result merge register
@@ -134,7 +136,6 @@ module egress (
     // Round-robin merge
     // ------------------------------------------------------------------------
 
-    reg ack_from_south;
     reg last_from_north;
 
     wire ack_load    = !ack_valid | ack_ready;
@@ -148,11 +149,9 @@ module egress (
     always @(posedge clk) begin
         if (!rst_n) begin
             ack_valid       <= 1'b0;
-            ack_from_south  <= 1'b0;
             last_from_north <= 1'b0;
         end else if (ack_load) begin
-            ack_valid      <= pick_any;
-            ack_from_south <= pick_south;
+            ack_valid <= pick_any;
             if (pick_any) begin
                 last_from_north <= !pick_south;
             end
@@ -169,14 +168,31 @@ module egress (
     // Credits back to the chains
     // ------------------------------------------------------------------------
 
+    // A credit goes back when a request leaves its buffer. The initial credits
+    // follow one per cycle after init_done, because an east slice that is
+    // still in reset would lose them.
+    reg [2:0] north_initial_credits;
+    reg [2:0] south_initial_credits;
+
+    wire north_initial_grant = init_done & (north_initial_credits != 3'd0) & !north_pop;
+    wire south_initial_grant = init_done & (south_initial_credits != 3'd0) & !south_pop;
+
     always @(posedge clk) begin
         if (!rst_n) begin
-            north_ack_credit <= 1'b0;
-            south_ack_credit <= 1'b0;
-            ack_taken        <= 1'b0;
+            north_initial_credits <= ACK_CREDITS;
+            south_initial_credits <= ACK_CREDITS;
+            north_ack_credit      <= 1'b0;
+            south_ack_credit      <= 1'b0;
+            ack_taken             <= 1'b0;
         end else begin
-            north_ack_credit <= ack_leaving & !ack_from_south;
-            south_ack_credit <= ack_leaving & ack_from_south;
+            if (north_initial_grant) begin
+                north_initial_credits <= north_initial_credits - 3'd1;
+            end
+            if (south_initial_grant) begin
+                south_initial_credits <= south_initial_credits - 3'd1;
+            end
+            north_ack_credit <= north_pop | north_initial_grant;
+            south_ack_credit <= south_pop | south_initial_grant;
             ack_taken        <= ack_leaving;
         end
     end

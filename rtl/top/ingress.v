@@ -44,14 +44,21 @@ module ingress #(
     // West input register
     // ------------------------------------------------------------------------
 
+    // An op is accepted or dropped as it enters, so that its credit can
+    // leave in the next cycle.
+    wire op_entering = op_valid & init_done;
+
     reg         west_valid;
+    reg         west_dropped;
     reg [127:0] west_data;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            west_valid <= 1'b0;
+            west_valid   <= 1'b0;
+            west_dropped <= 1'b0;
         end else begin
-            west_valid <= op_valid;
+            west_valid   <= op_entering;
+            west_dropped <= op_valid & !init_done;
         end
     end
 
@@ -59,8 +66,8 @@ module ingress #(
         west_data <= op_data;
     end
 
-    assign op_accepted = west_valid & init_done;
-    assign op_dropped  = west_valid & !init_done;
+    assign op_accepted = west_valid;
+    assign op_dropped  = west_dropped;
 
     // ------------------------------------------------------------------------
     // Op decode and hash
@@ -130,10 +137,10 @@ module ingress #(
     reg       credits_granted;
 
     wire credit_grant  = init_done & !credits_granted;
-    wire credit_due    = (credits_owed != 4'd0) | op_accepted;
+    wire credit_due    = (credits_owed != 4'd0) | op_entering;
     wire credit_return = credit_due & !cfg_op_pending;
 
-    wire [3:0] credits_added   = (credit_grant ? CREDITS : 4'd0) + {3'd0, op_accepted};
+    wire [3:0] credits_added   = (credit_grant ? CREDITS : 4'd0) + {3'd0, op_entering};
     wire [3:0] credits_removed = {3'd0, credit_return};
 
     always @(posedge clk) begin

@@ -761,6 +761,7 @@ module kullun_e2e (
         .clk              (clk),
         .rst_n            (top_rst_n),
         .scan_en          (scan_en),
+        .init_done        (init_done),
         .north_res_valid  (slice1_res_valid),
         .north_res_cfg    (slice1_res_cfg),
         .north_res_data   (slice1_res_data),

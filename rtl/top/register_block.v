@@ -55,7 +55,7 @@ module register_block #(
     localparam [2:0] STATE_IDLE        = 3'd0;
     localparam [2:0] STATE_DECODE      = 3'd1;
     localparam [2:0] STATE_PARTITION   = 3'd2;
-    localparam [2:0] STATE_TABLE       = 3'd3;
+    localparam [2:0] STATE_HOLD        = 3'd3;
     localparam [2:0] STATE_INJECT      = 3'd4;
     localparam [2:0] STATE_RESULT      = 3'd5;
     localparam [2:0] STATE_ACKNOWLEDGE = 3'd6;
@@ -217,11 +217,15 @@ module register_block #(
     // cfg bus request
     // ------------------------------------------------------------------------
 
+    // Partitions leave a core reset after the top, so their registers, like
+    // the tables, are reached only once init_done is set.
+    wire partition_issue = (state == STATE_HOLD) & init_done & partition_access;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             cfg_req_valid <= 1'b0;
         end else begin
-            cfg_req_valid <= (state == STATE_DECODE) & partition_access;
+            cfg_req_valid <= partition_issue;
         end
     end
 
@@ -280,10 +284,8 @@ module register_block #(
                     end
                 end
                 STATE_DECODE: begin
-                    if (partition_access) begin
-                        state <= STATE_PARTITION;
-                    end else if (table_access) begin
-                        state <= STATE_TABLE;
+                    if (partition_access | table_access) begin
+                        state <= STATE_HOLD;
                     end else if (drop_response) begin
                         state <= STATE_IDLE;
                     end else begin
@@ -297,8 +299,10 @@ module register_block #(
                         state <= STATE_ACKNOWLEDGE;
                     end
                 end
-                STATE_TABLE: begin
-                    if (init_done) begin
+                STATE_HOLD: begin
+                    if (partition_issue) begin
+                        state <= STATE_PARTITION;
+                    end else if (init_done) begin
                         state <= STATE_INJECT;
                     end
                 end

@@ -55,24 +55,10 @@ module reset_control (
     assign slice2_rst_n = slice2_rst_stage2_n;
     assign slice3_rst_n = slice3_rst_stage2_n;
 
-    // ------------------------------------------------------------------------
-    // Top reset stages
-    // ------------------------------------------------------------------------
-
-    // The top's own logic leaves reset two cycles after the partitions, which
-    // pipeline their reset two more stages, so that nothing the top sends can
-    // meet a partition still in reset.
-    reg top_rst_stage2_n;
-    reg top_rst_stage3_n;
-    reg top_rst_stage4_n;
-
-    always @(posedge clk) begin
-        top_rst_stage2_n <= core_rst_stage1_n;
-        top_rst_stage3_n <= top_rst_stage2_n;
-        top_rst_stage4_n <= top_rst_stage3_n;
-    end
-
-    assign top_rst_n = top_rst_stage4_n;
+    // The top's own logic takes the synchronizer output directly, so that its
+    // ports fall silent at the first edge of a reset. It leaves reset before
+    // the partitions, and waits for init_done before it sends them anything.
+    assign top_rst_n = core_rst_n;
 
     // ------------------------------------------------------------------------
     // Init collection

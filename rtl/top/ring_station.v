@@ -139,7 +139,7 @@ module ring_station (
 
     wire address_clk;
     wire data_clk;
-    wire data_from_core = access_done & !access_write;
+    wire data_from_core = access_done & !access_write & !response_error;
 
     clock_gate u_address_gate (
         .clk         (ring_clk),
@@ -159,10 +159,11 @@ module ring_station (
         address_buffer <= ring_in_data;
     end
 
-    // A read answers with its data, or zero when it failed; a write echoes its own data
+    // A read that succeeds answers with its data; every other response
+    // echoes the request's own data word
     always @(posedge data_clk) begin
         if (data_from_core) begin
-            data_buffer <= response_error ? 32'd0 : response_rdata;
+            data_buffer <= response_rdata;
         end else begin
             data_buffer <= ring_in_data;
         end
