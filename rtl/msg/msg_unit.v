@@ -304,18 +304,18 @@ module msg_unit (
     end
 
     // Decode
-    wire       op3_plain              = op3_valid & ~op3_cfg & (op3_status == 4'd0);
-    wire       op3_is_send            = op3_plain & (op3_data[127:126] == TYPE_SEND);
-    wire       op3_is_data            = op3_plain & (op3_data[127:126] == TYPE_DATA);
-    wire       op3_is_ack             = op3_plain & (op3_data[127:126] == TYPE_ACK);
+    wire       op3_checked              = op3_valid & ~op3_cfg & (op3_status == 4'd0);
+    wire       op3_is_send            = op3_checked & (op3_data[127:126] == TYPE_SEND);
+    wire       op3_is_data            = op3_checked & (op3_data[127:126] == TYPE_DATA);
+    wire       op3_is_ack             = op3_checked & (op3_data[127:126] == TYPE_ACK);
     wire       op3_is_endpoint_config = op3_valid & op3_cfg & (op3_data[127:126] == TARGET_ENDPOINT);
     wire [9:0] op3_msg_id             = op3_data[92:83];
 
     assign message_read_enable  = op3_is_ack;
     assign message_read_address = op3_msg_id[9:3];
 
-    // The commit that lands at the same edge as this read turns the macro
-    // output unknown, so its word is captured here and used instead.
+    // A word written at the same edge reads back undefined, so the commit
+    // landing with this read is captured here and used in its place.
     wire op3_forward_hit = commit_message_write & (commit_message_id == op3_msg_id);
 
     // ========================================================================
@@ -375,7 +375,7 @@ module msg_unit (
     wire [63:0] message_bank_data = message_read_data[64*op4_data[85:83] +: 64];
     wire [59:0] op4_message       = op4_forward_hit ? op4_forward_word : message_bank_data[59:0];
 
-    // Endpoint address: SEND and endpoint config take it from the op, ACK from the message
+    // Endpoint from the op, or from the message for an ACK
     wire [8:0]  op4_op_endpoint   = op4_cfg ? op4_data[120:112] : op4_data[115:107];
     wire [8:0]  op4_endpoint      = op4_is_ack ? op4_message[9:1] : op4_op_endpoint;
     wire        op4_node_match    = (op4_message[19:10] == op4_data[125:116]);
@@ -575,7 +575,7 @@ module msg_unit (
         .read_data    (admission_read_data)
     );
 
-    // Limit: committed count plus admitted SENDs in flight must stay below the limit
+    // Limit on committed count plus admitted SENDs in flight
     wire [3:0]  pending       = op6_pending_partial + {3'd0, op6_same_previous & track_send[7]};
     wire [10:0] headroom      = {1'b0, endpoint_limit} - {1'b0, endpoint_count};
     wire        limit_reached = headroom[10] | ((headroom[9:4] == 6'd0) & (pending >= headroom[3:0]));
@@ -900,7 +900,7 @@ module msg_unit (
     end
 
     // ========================================================================
-    // Lint
+    // Unused inputs and bits
     // ========================================================================
 
     wire unused_inputs = &{1'b0, scan_in, test_mode, cfg_wdata_q[31:2],
