@@ -155,11 +155,13 @@ Code  Name                Meaning                                               
 =============
 
 The outcome of every op equals that of a sequential model that applies the
-ops one at a time in slot order, with one exception. The SEND_LIMIT check
-and the visibility of a new message follow the check-to-commit window of the
-Kullun-E2E block specification, section 4.3 and section 4.4. Sequence
-numbers are 24 bits and compared in serial arithmetic, where *a* is beyond
-*b* when (*a* - *b*) mod 2\ :sup:`24` lies in [1, 2\ :sup:`23`).
+ops one at a time in slot order, except in three points. The SEND_LIMIT check
+follows the check-to-commit window of the Kullun-E2E block specification,
+section 4.3. A new message can be acknowledged only from 14 slots after its
+SEND (section 4.3 below). SEND_NO_MESSAGE may be given slightly before the
+last ID is taken (section 4.1). Sequence numbers are 24 bits and compared in
+serial arithmetic, where *a* is beyond *b* when (*a* - *b*) mod 2\ :sup:`24`
+lies in [1, 2\ :sup:`23`).
 
 4.1 SEND
 --------
@@ -177,9 +179,10 @@ A SEND on node *n*, endpoint *e*, with count *c* is checked in this order.
    result is SEND_OK with the ID and first_seq.
 
 Any free ID may be allocated. SEND_NO_MESSAGE is given only when fewer than
-8 IDs are free or in the free-ID prefetch. A reference model must accept
-SEND_NO_MESSAGE only when it counts at least 992 IDs (1,024 - 8 - 11 - 13)
-held or reserved, and checks the exact outcome away from that edge.
+8 IDs are free or in the free-ID prefetch, so it can come before the last ID
+is taken. A reference model that counts at least 992 IDs (1,024 - 8 - 11 -
+13) held or reserved accepts either SEND_NO_MESSAGE or its own outcome and
+follows the design. Below 992 the outcome is exact.
 
 4.2 DATA
 --------
@@ -214,7 +217,7 @@ is judged as follows.
    message's total otherwise.
 4. If the new total reaches the message's packet count, the result is
    ACK_COMPLETE, the message is freed and the count of its endpoint falls by
-   1. Otherwise the result is ACK_OK and the new total is stored.
+   one. Otherwise the result is ACK_OK and the new total is stored.
 
 A message completes once, and any later ACK for it finds it free. A message
 can be acknowledged from 14 slots after its SEND. An ACK that enters earlier
@@ -378,11 +381,13 @@ every message is free, and only VNI 0 is admitted for sending and for data.
 
 Registers held in flops respond once the access has crossed to the core.
 Table registers (addresses from 0x1000_0000) wait until ``init_done`` is set.
-A table access is carried by a configuration op. The ingress withholds credits
-until a slot arrives empty, places the configuration op in that slot, and the
-op rides the pipeline like an op and gives no result on the east port. The
-owner is the node's slice for node registers and ``u_slice0`` for endpoint
-registers.
+After a core reset the registers held in a partition (ADMISSION,
+MESSAGES_IN_USE, COALESCE) also wait until ``init_done`` is set, while those
+of the top respond at once. A table access is carried by a configuration op.
+The ingress withholds credits until a slot arrives empty, places the
+configuration op in that slot, and the op rides the pipeline like an op and
+gives no result on the east port. The owner is the node's slice for node
+registers and ``u_slice0`` for endpoint registers.
 
 The following table gives the point at which each access takes effect.
 
@@ -456,10 +461,12 @@ acknowledge handshake with held data.
   seen the acknowledge low.
 * Core reset alone. The core side is cleared. A request still held by the
   ring side is performed again after the core leaves reset, after the sweep
-  for a table access. Writes are field writes, so performing one twice is
+  for a table or partition register. Writes are field writes, so performing one twice is
   harmless. The access gets one response. After it, a written register holds
   either the written value or its reset value, and the read data is not
   defined.
+* Both resets together. Both sides are cleared and the access ends without a
+  response. Whatever it wrote is cleared by the core reset.
 
 8.4 Resets alone and together
 -----------------------------

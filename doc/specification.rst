@@ -51,7 +51,7 @@ range and hashes the 10-bit node number *n* onto a slice.
 * inverse: n[9:2] = index, n[1:0] = slice ^ index[1:0] ^ index[3:2] ^
   index[5:4] ^ index[7:6]
 
-The mapping is one-to-one, so every node has one context. Nodes at or above
+The mapping is one-to-one, so each node has one context. Nodes at or above
 4 x DESTINATIONS are refused by the ingress. The op then passes through
 ``u_msg`` and is broadcast down two chains of slices, north (``u_slice0``
 then ``u_slice1``) and south (``u_slice2`` then ``u_slice3``). The
@@ -85,11 +85,11 @@ reads the receive half and writes nothing.
 ------------
 
 All 28 SRAMs are the kit's 128x64 1R1W register file (``fakeregfile_128x64``,
-8.36 x 33.6 um, pins on the west edge on M4), instantiated only through the
+8.36 x 33.6 um, pins on its left edge on M4), instantiated only through the
 wrapper ``sram_1r1w_128x64`` with both clocks tied to ``clk``. Read data is
 valid in the cycle after the address. The kit ships only a typical view, so
-sign-off derates it by 10% at every corner and every figure that rests on it
-is an estimate. The word formats are given in the following table.
+sign-off derates it by 10% at all corners, and figures that rest on it are
+estimates. The word formats are given in the following table.
 
 ================  =====  =========  =======================================================
 Table             SRAMs  Words      Word (bits)
@@ -104,6 +104,24 @@ context receive   2      256/slice  [23:0] expected, [55:24] bitmap
 Bits not listed are 0. The SRAM read model returns X for a word that is
 written at the same edge as it is read, so a missing bypass shows in
 simulation.
+
+2.5 Register ring and bridge
+----------------------------
+
+The ring station runs on ``ring_clk`` in the top's north strip. An access to
+a core register crosses to ``clk`` by a four-phase request and acknowledge
+handshake with held data, with a two-flop synchronizer in each direction.
+The core side reaches the registers of the top directly and those of the
+partitions over the ``cfg_`` bus, which is registered at both ends. A
+partition answers only the addresses it owns (``u_msg`` 0x1000 to 0x1FFF,
+slice *s* from 0x2000 + 0x1000 *s*) within 4 cycles. Table entries are read
+and written by a configuration op, which the ingress places in a slot that
+arrived empty. Configuration writes are field-masked and merged at the write
+stage with the forwarded live fields.
+
+The partitions leave a core reset several cycles after the top. After a core
+reset the bridge therefore sends no ``cfg_`` request before ``init_done`` is
+set, so no request reaches a partition that is still in reset.
 
 3 Pipeline
 ==========
@@ -143,7 +161,7 @@ The latency is therefore 16 cycles. It is made of 2 stages at the west edge,
 context stages of the east slice after one pass stage of the west slice, and
 the result register) and 2 at the east edge. The requirement bounds it at 18,
 so 2 stages are held in reserve for spine stages that placement may show are
-needed. The latency is the same for every op and every slice.
+needed. The latency is the same for all ops and slices.
 
 3.2 Verdicts and commit
 -----------------------
@@ -160,7 +178,7 @@ configuration op, refused ones included.
 3.3 Op rate
 -----------
 
-One op is accepted in every cycle that the parser holds a credit, so the
+One op is accepted in each cycle in which the parser holds a credit, so the
 block carries 937.5 M ops/s at A0 and 976.6 M ops/s at B0. Sustained runs
 report accepted ops per 1,000 cycles, which must be 1,000.
 
@@ -212,7 +230,7 @@ from check to commit is N = 11 slots. The endpoint entry read for the check
 of slot *k* reflects every commit of slot k-12 and older, because the commit
 of slot k-13 lands at the read edge and is forwarded, and that of slot k-12
 lands in cycle 5 and is merged into the registered entry. Slots are counted
-in every cycle, whether or not they hold an op. The limit rule for a SEND in
+in each cycle, whether or not they hold an op. The limit rule for a SEND in
 slot *k* on endpoint *e* is exact.
 
 * committed(e, k) is the count of *e* after every commit of slots k-12 and
@@ -225,8 +243,8 @@ slot *k* on endpoint *e* is exact.
 
 A completion lowers the count only at its commit, so a completion younger
 than 12 slots does not free a place. An admitted SEND that the slice refuses
-holds its place until its own commit. The reference model applies this rule,
-which is the one place where the block differs from an in-order model.
+holds its place until its own commit. The reference model applies this rule
+in place of an in-order count.
 
 Message IDs follow the same window. An ID is reserved at the check and, if
 the slice refuses the SEND, returns to the free list at the commit. An ID
@@ -281,7 +299,7 @@ interface specification, section 7.2.
 
 * A DATA that sets the pending state does so at its S3. It sets pending,
   increments the count and clears the age if pending was clear.
-* On each tick the age of every pending node is incremented.
+* On each tick the age of each pending node is incremented.
 * A node is eligible when it is pending and its count has reached the
   threshold or its age has reached the age limit.
 
@@ -297,7 +315,7 @@ slots. At its S3 it clears the pending flag, count and age of the node and
 emits an ack request with the node, the expected sequence and bits 13:0 of
 the bitmap. A DATA whose S3 is later sets the pending state again. At line
 rate DATA fills at most 42% of the slots, so at least 58% of the cycles leave
-both receive banks free and every eligible node is served.
+both receive banks free and eligible nodes are served.
 
 5.3 Ack request rate
 --------------------
@@ -313,7 +331,8 @@ eligible by age between 193 and 256 cycles after its first unacknowledged
 DATA. A node that receives its next two DATA within 192 cycles of the first
 reaches the threshold first. The 0.4 bound therefore holds for traffic in
 which every node that receives DATA receives at least three within any 192
-cycles, and the sustained workload is built that way. Traffic that spreads
+cycles, and a run that checks the bound must offer such traffic. Traffic that
+spreads
 fewer DATA over many nodes gets up to one request per DATA. This is listed
 in section 15.
 
@@ -332,7 +351,7 @@ The ingress uses 1 cycle of it (op in cycle *t*, credit in cycle *t* + 1),
 so one op per cycle is sustained while the parser sends again within 7
 cycles of a credit pulse.
 
-While a configuration op waits, the ingress withholds every credit that it
+While a configuration op waits, the ingress withholds all credits that it
 would return. At most 8 ops can then arrive, so an empty slot arrives within
 9 slots of the start of withholding. The configuration op takes the first
 empty slot and the withheld credits are then returned one per cycle. An
@@ -347,7 +366,7 @@ slice, and each east slice grants 4 to its west slice. A slice issues an ack
 read only while it holds a credit for its own output link. An east slice
 forwards the requests of its west slice in its own output stream,
 round-robin with its own, and each takes one of its credits. A credit is
-returned upstream when a request leaves the receiver's buffer, and every
+returned upstream when a request leaves the receiver's buffer, and each
 buffer is 4 deep, as deep as the credits it grants.
 
 The round trip of a credit on the egress link is about 8 cycles: the
@@ -432,7 +451,7 @@ node_slice         100 x 69                54%
 Utilization is cell area plus macro area over the outline. The sizes assume
 0.14 um\ :sup:`2` a cell after scan insertion (ASAP7 blocks without scan
 measure 0.12 to 0.13) and five hold buffers (HB1xp67, 0.058 um\ :sup:`2`) on
-each of the 80 address, enable and data inputs of every SRAM. The write mask
+each of the 80 address, enable and data inputs of each SRAM. The write mask
 is constant wherever a unit writes whole words. The derivation is given in
 the following table.
 
@@ -456,7 +475,7 @@ with the netlist.
 -------------------
 
 Every channel and strip that holds top cells is 12 um wide, and 1 um is kept
-clear inside every die edge. The widths add up as follows.
+clear inside each die edge. The widths add up as follows.
 
 * West to east: 1 + 12 (west strip, ingress) + 85 (``u_msg``) + 12 + 100
   (west slices) + 12 + 100 (east slices) + 12 (east strip, egress) + 1 =
@@ -476,10 +495,10 @@ the DMA block and carries no pins.
 --------
 
 A slice needs 418 signal pins on each of its west and east edges (op 203,
-result 130, verdict 35, ack 50). On a 69 um edge that is one pin every
-0.165 um, or every third M4 track. ``u_msg`` needs 144 pins on its west edge
-and 273 on its east edge, on 150 um. The die needs 130 pins on the west edge,
-179 on the east edge and 86 on the north edge.
+result 130, verdict 35, ack 50). On a 69 um edge that is one pin per 0.165
+um, which every third M4 track (0.144 um) can carry. ``u_msg`` needs 144 pins
+on its west edge and 273 on its east edge, on 150 um. The die needs 130 pins
+on the west edge, 179 on the east edge and 88 on the north edge.
 
 8.4 Macros
 ----------
@@ -559,7 +578,7 @@ ring_clk    50 MHz, 20 ns                          100 MHz      register ring, t
 The sign-off limits carry the A0 period as 1.0666 ns, slightly tighter than
 1/937.5 MHz. The core clock enters at the middle of the north edge. The
 top's tree drives each partition's ``clk`` pin and the top's own registers,
-and registers in every level see the same latency within 30 ps at SS,
+and registers in all levels see the same latency within 30 ps at SS,
 measured flat.
 
 10.2 Port budgets
@@ -592,7 +611,7 @@ pin, a top channel and the other's input pin, to a register. Inside a
 partition such a path holds only a clock-to-output delay and a route to or
 from its edge. The top's part is one hop of at most about 110 um through a
 channel. Each of the three parts is therefore given about a third of the
-period (355 ps at A0, 341 ps at B0), and each partition is constrained with
+period (356 ps at A0, 341 ps at B0), and each partition is constrained with
 external delays of two thirds of the period on its ports. Flat timing across
 the levels decides the final split.
 
@@ -616,7 +635,7 @@ asynchronously and released through a two-stage synchronizer in their own
 domain. Both stages of a reset synchronizer are reset asynchronously. The core
 reset then reaches each partition through 2 pipeline stages in the top, as a
 synchronous reset, and each partition pipelines it through 2 more stages. After
-the core reset is released, every partition clears its SRAMs in one 128-cycle
+the core reset is released, each partition clears its SRAMs in one 128-cycle
 sweep (all banks in parallel) and raises ``init_done``, and the top registers
 the AND of them. ``test_mode`` holds both synchronized resets inactive.
 
@@ -627,8 +646,8 @@ Kullun-E2E interface specification, section 8.4.
 --------------------
 
 Each minimum is counted in cycles of its own clock, with both clocks
-running. The core reset must reach every partition, and every partition's
-``init_done`` must be seen low by the top, before the top's own logic leaves
+running. The core reset must reach all partitions, and their ``init_done``
+outputs must be seen low by the top, before the top's own logic leaves
 reset. Otherwise the top could read a stale ``init_done`` and return credits
 or serve accesses while a partition is still about to clear. The chain,
 counted in ``clk`` edges, is the following.
@@ -667,15 +686,15 @@ func   0         0
 shift  1         1
 =====  ========  ===========
 
-Every flop is a scan flop, with three exceptions. The first stage of each
-synchronizer stays off the chains. Both stages of each reset synchronizer are
-reset asynchronously, and the library has no scan flop with an asynchronous
-reset, so both stay off the chains. Each partition has 4 chains. The top
-joins the partitions' chains and its own flops into 8 chains. The
-``ring_clk`` flops form a chain of their own (chain 7), so no chain changes
-clock, and chains 0 to 6 carry the core flops at near-equal length. Register
-banks with a common enable are behind the ``clock_gate`` wrapper, whose test
-enable is driven in shift.
+Every flop is a scan flop except the synchronizers. The first stage of each
+data synchronizer stays off the chains. Both stages of each reset
+synchronizer are reset asynchronously, and the library has no scan flop with
+an asynchronous reset, so both stay off the chains as well. Each partition
+has 4 chains. The top joins the partitions' chains and its own flops into 8
+chains. The ``ring_clk`` flops form a chain of their own (chain 7), so no
+chain changes clock, and chains 0 to 6 carry the core flops at near-equal
+length. Register banks with a common enable are behind the ``clock_gate``
+wrapper, whose test enable is driven in shift.
 
 13 Sizing
 =========
