@@ -158,10 +158,19 @@ module egress (
         end
     end
 
-    always @(posedge clk) begin
-        if (ack_load) begin
-            ack_data <= pick_south ? south_head_data : north_head_data;
-        end
+    // ack_ready arrives late in the cycle, so it reaches the data register
+    // only through the enable of its clock gate
+    wire ack_data_clk;
+
+    clock_gate u_ack_data_gate (
+        .clk         (clk),
+        .enable      (ack_load),
+        .test_enable (scan_en),
+        .gated_clk   (ack_data_clk)
+    );
+
+    always @(posedge ack_data_clk) begin
+        ack_data <= pick_south ? south_head_data : north_head_data;
     end
 
     // ------------------------------------------------------------------------
