@@ -1,0 +1,98 @@
+# ============================================================================
+# kullun_e2e.toml : sign-off of the top level
+# ============================================================================
+
+include = "signoff/kullun_e2e.limits.toml"
+design  = "designs/kullun_e2e.json"
+
+[files]
+synth = "build/kullun_e2e/synth/kullun_e2e.v"
+def   = "build/kullun_e2e/final/kullun_e2e.def"
+gds   = "build/kullun_e2e/final/kullun_e2e.gds"
+
+# ----------------------------------------------------------------------------
+# Macros and hardened partitions
+# ----------------------------------------------------------------------------
+
+# The kit ships a typical view alone; its own model has the wrong ports
+[[macro]]
+name  = "fakeregfile_128x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "node_slice"
+lef  = "build/node_slice/views/node_slice.lef"
+gds  = "build/node_slice/final/node_slice.gds"
+lib  = { slow = "build/node_slice/views/node_slice_slow.lib", typical = "build/node_slice/views/node_slice_typ.lib", fast = "build/node_slice/views/node_slice_fast.lib" }
+
+[[macro]]
+name = "msg_unit"
+lef  = "build/msg_unit/views/msg_unit.lef"
+gds  = "build/msg_unit/final/msg_unit.gds"
+lib  = { slow = "build/msg_unit/views/msg_unit_slow.lib", typical = "build/msg_unit/views/msg_unit_typ.lib", fast = "build/msg_unit/views/msg_unit_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/kullun_e2e.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/kullun_e2e.sdc"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and chained after global placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "core reset, asserted at once and released through a two-stage synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+modes  = ["func"]
+reason = "ring reset, asserted at once and released through a two-stage synchronizer on ring_clk"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "test_mode holds both synchronized resets released in shift, so the raw resets only clear the synchronizer stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_bridge.request*"]
+reason = "ring request into the core, held until acknowledged and taken through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_block.ring_acknowledge*"]
+reason = "core acknowledge back to the ring, a level taken through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_station.access_write*", "u_ring_station.address_buffer*", "u_ring_station.data_buffer*"]
+reason = "access held by the ring side from before the request rises until the acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_block.ring_error*", "u_register_block.ring_rdata*"]
+reason = "response held by the core from before the acknowledge rises until the request falls"
