@@ -1,0 +1,42 @@
+# ============================================================================
+# equiv_job.tcl : eqcheck job file for one netlist
+# ============================================================================
+
+lassign $argv job_file top clocks libraries hints threads wall_seconds
+
+proc yaml_list {items} {
+    return "\[[join [lmap item $items { string cat ' $item ' }] {, }]\]"
+}
+
+set lines {}
+lappend lines "input_paths:"
+lappend lines "  - \['in/ref.v', 'in/ref.v.boxes'\]"
+lappend lines "  - \['in/net.v', 'in/ref.v.boxes'\]"
+lappend lines "verilog_design1_top: '$top'"
+lappend lines "verilog_design2_top: '$top'"
+lappend lines "liberty_files: [yaml_list [lmap library $libraries { file normalize $library }]]"
+lappend lines "mode: replace"
+lappend lines "golden_x: free"
+lappend lines "coarse_cells: true"
+lappend lines "clock: [yaml_list $clocks]"
+
+# Scan is inserted by the layout and is compared in functional mode only
+lappend lines "constants: {scan_en: 0}"
+
+# With two asynchronous clocks the pulse rule can't hold across the bridge,
+# so glitches and crossings are left to the crossing check and the bench.
+if {[llength $clocks] > 1} {
+    lappend lines "control_rule: off"
+}
+
+if {$hints ne ""} {
+    lappend lines "hints: \['in/stages'\]"
+}
+lappend lines "threads: $threads"
+lappend lines "budget_wall_s: $wall_seconds"
+lappend lines "report_json: report.json"
+lappend lines "log_file: eqcheck.log"
+
+set handle [open $job_file w]
+puts $handle [join $lines \n]
+close $handle
