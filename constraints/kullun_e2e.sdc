@@ -25,11 +25,15 @@ if {$mode eq "shift"} {
     set ring_clk_period 10000.0
 }
 
-# Budgets as shares of each port's clock
+# Budgets as shares of each port's clock; every port takes half in shift
 set west_share  0.40
 set east_share  0.45
 set ring_share  0.50
 set test_share  0.50
+if {$mode eq "shift"} {
+    set west_share  0.50
+    set east_share  0.50
+}
 
 # ----------------------------------------------------------------------------
 # Clock clk
