@@ -1,0 +1,69 @@
+# ============================================================================
+# pdn.tcl : power grid for the partitions and the top
+# ============================================================================
+
+# ============================================================================
+# Supply nets
+# ============================================================================
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# A hardened partition among the instances marks the top
+set partitions {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] && [$master getName] ne "fakeregfile_128x64" } {
+    lappend partitions [$master getName]
+  }
+}
+set partitions [lsort -unique $partitions]
+
+# ============================================================================
+# Partition: rails, M5 and M6 straps, supply pins on M6
+# ============================================================================
+
+if { [llength $partitions] == 0 } {
+  define_pdn_grid -name core -voltage_domains CORE -pins M6
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 0.513
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+
+  # Register files take the M5 straps that cross them on their M4 pins
+  define_pdn_grid -name register_files -macro -cells fakeregfile_128x64 -voltage_domains CORE \
+    -halo {1.0 1.0 1.0 1.0}
+  add_pdn_connect -grid register_files -layers {M4 M5}
+}
+
+# ============================================================================
+# Top: rails and M5 in the channels, M7 over all, M8 and M9 mesh
+# ============================================================================
+
+# M9 straps repeat every 32 um per rail, so every bump site sits on its own
+# strap; M8 and M9 are 1.6 um wide because M9 is thin.
+if { [llength $partitions] > 0 } {
+  define_pdn_grid -name core -voltage_domains CORE
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.480 -pitch 8.000 -offset 2.000
+  add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 6.400 -pitch 16.000 -offset 4.000
+  add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 14.400 -pitch 32.000 -offset 8.000
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M7} -cut_pitch 0.078
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+  # Partitions bring their supply out on M6 straps; M7 lands on them
+  define_pdn_grid -name partitions -macro -cells $partitions -voltage_domains CORE \
+    -halo {0.5 0.5 0.5 0.5}
+  add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+}

@@ -1,0 +1,66 @@
+# ============================================================================
+# flow.mk : floorplan and placement targets for every level
+# ============================================================================
+
+LAYOUT_LEVELS    := node_slice msg_unit kullun_e2e
+VIEWER           ?= openroad
+
+layout_dir        = $(BUILD)/$(1)/place
+results_dir       = $(BUILD)/$(1)/place/results/asap7/$(1)/base
+NETLIST_node_slice ?= $(BUILD)/node_slice/synth/node_slice.v
+NETLIST_msg_unit   ?= $(BUILD)/msg_unit/synth/msg_unit.v
+NETLIST_kullun_e2e ?= $(BUILD)/kullun_e2e/synth/kullun_e2e.v
+SDC_node_slice     ?= constraints/node_slice.sdc
+SDC_msg_unit       ?= constraints/msg_unit.sdc
+SDC_kullun_e2e     ?= constraints/kullun_e2e.sdc
+
+# Scan flops are placed as SDFH and never as the falling-edge or Q-only flops
+LAYOUT_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ*
+
+layout_make       = $(MAKE) --no-print-directory -C $(call layout_dir,$(1)) -f $(FLOW_HOME)/Makefile \
+                    DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(call layout_dir,$(1))) \
+                    BUILD_DIR=$(abspath $(BUILD)) NUM_CORES=$(THREADS) \
+                    SYNTH_NETLIST_FILES=$(abspath $(NETLIST_$(1))) SDC_FILE=$(abspath $(SDC_$(1))) \
+                    DONT_USE_CELLS="$(LAYOUT_DONT_USE)" $(PNR_FLOW_VARS)
+
+layout_def        = $(call layout_make,$(1)) run RUN_SCRIPT=$(abspath flow/common/write_def.tcl) RUN_LOG_NAME_STEM=write_def \
+                    LAYOUT_DB=$(abspath $(call results_dir,$(1)))/$(2).odb LAYOUT_DEF=$(abspath $(call layout_dir,$(1)))/$(1).$(3).def \
+                    && test $(call layout_dir,$(1))/$(1).$(3).def -nt $(call results_dir,$(1))/$(2).odb
+
+.PHONY: $(addprefix floorplan-,$(LAYOUT_LEVELS)) $(addprefix place-,$(LAYOUT_LEVELS)) place pictures
+
+# ============================================================================
+# Netlist import and floorplan
+# ============================================================================
+
+$(addprefix floorplan-,$(LAYOUT_LEVELS)): floorplan-%:
+	mkdir -p $(call results_dir,$*)
+	cp $(NETLIST_$*) $(call results_dir,$*)/1_2_yosys.v
+	cp $(SDC_$*) $(call results_dir,$*)/1_2_yosys.sdc
+	$(call layout_make,$*) do-1_synth do-floorplan
+	$(call layout_def,$*,2_floorplan,floorplan)
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+$(addprefix place-,$(LAYOUT_LEVELS)): place-%:
+	$(call layout_make,$*) do-place
+	$(call layout_def,$*,3_place,place)
+	$(call layout_make,$*) run RUN_SCRIPT=$(abspath flow/common/report_place.tcl) RUN_LOG_NAME_STEM=report_place
+	test $(call layout_dir,$*)/reports/asap7/$*/base/place_timing.rpt -nt $(call results_dir,$*)/3_place.odb
+	head -8 $(call layout_dir,$*)/reports/asap7/$*/base/place_timing.rpt
+
+place: $(addprefix place-,$(LAYOUT_LEVELS))
+
+# ============================================================================
+# Pictures
+# ============================================================================
+
+pictures:
+	for level in $(LAYOUT_LEVELS); do \
+	  if [ -f $(BUILD)/$$level/place/$$level.place.def ]; then \
+	    QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/$$level/place/$$level.place.def \
+	      PICTURE=runs/$$level.place.png $(VIEWER) -exit flow/common/picture.tcl || exit 1; \
+	  fi; \
+	done
