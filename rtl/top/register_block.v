@@ -219,7 +219,7 @@ module register_block #(
 
     // Partitions leave a core reset after the top, so their registers, like
     // the tables, are reached only once init_done is set.
-    wire partition_issue = (state == STATE_HOLD) & init_done & partition_access;
+    wire partition_issue = (state == STATE_HOLD) & init_done & partition_access & !drop_response;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -269,8 +269,10 @@ module register_block #(
                                  partition_done ? partition_rsp_rdata :
                                                   cfg_result_data;
 
-    // A request dropped by a ring reset still completes here, but is not
-    // acknowledged, so that its result never answers a later request.
+    // A request that drops before its access has left the core side is
+    // cancelled; one already sent on completes but is not acknowledged, so
+    // that its result never answers a later request. This also discards a
+    // request taken from the ring side's power-up state before its reset.
     wire drop_response = abandoned | !request_seen;
 
     always @(posedge clk) begin
@@ -300,7 +302,9 @@ module register_block #(
                     end
                 end
                 STATE_HOLD: begin
-                    if (partition_issue) begin
+                    if (drop_response) begin
+                        state <= STATE_IDLE;
+                    end else if (partition_issue) begin
                         state <= STATE_PARTITION;
                     end else if (init_done) begin
                         state <= STATE_INJECT;
@@ -309,6 +313,8 @@ module register_block #(
                 STATE_INJECT: begin
                     if (cfg_op_injected) begin
                         state <= STATE_RESULT;
+                    end else if (drop_response) begin
+                        state <= STATE_IDLE;
                     end
                 end
                 STATE_RESULT: begin
