@@ -64,3 +64,27 @@ pictures:
 	      PICTURE=runs/$$level.place.png $(VIEWER) -exit flow/common/picture.tcl || exit 1; \
 	  fi; \
 	done
+
+# ============================================================================
+# Floorplan and scan check
+# ============================================================================
+
+check_floorplan   = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_FLOW_DIR=flow CHECK_FAULT=$(3) \
+                    CHECK_LEFS="$(wildcard $(BUILD)/node_slice/views/node_slice.lef $(BUILD)/msg_unit/views/msg_unit.lef)" \
+                    $(VIEWER) -exit -no_splash scripts/check_floorplan.tcl
+
+.PHONY: $(addprefix check-floorplan-,$(LAYOUT_LEVELS)) check-floorplan-fault
+
+$(addprefix check-floorplan-,$(LAYOUT_LEVELS)): check-floorplan-%:
+	test -f $(call layout_dir,$*)/$*.place.def
+	$(call check_floorplan,$*,$(call layout_dir,$*)/$*.place.def,)
+
+# The check must fail on a slice with a pin moved off its edge and a register file turned
+check-floorplan-fault:
+	test -f $(call layout_dir,node_slice)/node_slice.place.def
+	if $(call check_floorplan,node_slice,$(call layout_dir,node_slice)/node_slice.place.def,tests/cases/floorplan_fault.tcl) \
+	    > $(BUILD)/check_floorplan_fault.log 2>&1; then \
+	  echo "the floorplan check passed a faulty layout"; exit 1; fi
+	grep -q "FAIL  pin_sides" $(BUILD)/check_floorplan_fault.log
+	grep -q "FAIL  sram_pins_face_logic" $(BUILD)/check_floorplan_fault.log
+	grep "^FAIL" $(BUILD)/check_floorplan_fault.log
