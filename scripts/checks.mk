@@ -35,7 +35,7 @@ CI_STEPS := $(addprefix function-,$(LEVELS)) \
             synth-node_slice floorplan-node_slice place-node_slice equiv-place-node_slice \
             synth-msg_unit synth-kullun_e2e \
             $(addprefix early-,$(LEVELS)) \
-            check-floorplan-node_slice
+            check-floorplan-node_slice check-floorplan-fault
 
 ci:
 	@failed=""; \
