@@ -90,7 +90,7 @@ module ingress #(
     // Configuration op
     // ------------------------------------------------------------------------
 
-    // Endpoint fields go to slice 0 at index 0; node fields to the node's own context
+    // Endpoint fields are owned by slice 0
     wire [1:0] cfg_node_slice = cfg_op_index[1:0] ^ cfg_op_index[3:2] ^ cfg_op_index[5:4] ^ cfg_op_index[7:6] ^ cfg_op_index[9:8];
     wire [1:0] cfg_slice      = cfg_op_target ? cfg_node_slice : 2'd0;
     wire [7:0] cfg_index      = cfg_op_target ? cfg_op_index[9:2] : 8'd0;

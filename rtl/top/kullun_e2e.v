@@ -80,7 +80,7 @@ module kullun_e2e (
     // Scan
     // ========================================================================
 
-    // Chains are stitched in the layout; the RTL leaves them open
+    // Chains are stitched in the layout, so the RTL leaves them open
     wire [3:0] partition_scan_in = 4'd0;
     wire [3:0] msg_scan_out;
     wire [3:0] slice0_scan_out;

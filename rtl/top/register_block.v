@@ -269,10 +269,10 @@ module register_block #(
                                  partition_done ? partition_rsp_rdata :
                                                   cfg_result_data;
 
-    // A request that drops before its access has left the core side is
-    // cancelled; one already sent on completes but is not acknowledged, so
+    // A request that drops before its access leaves the core side is
+    // cancelled. One already sent on completes but is not acknowledged, so
     // that its result never answers a later request. This also discards a
-    // request taken from the ring side's power-up state before its reset.
+    // request read from the ring side's power-up state.
     wire drop_response = abandoned | !request_seen;
 
     always @(posedge clk) begin

@@ -159,8 +159,8 @@ module ring_station (
         address_buffer <= ring_in_data;
     end
 
-    // A read that succeeds answers with its data; every other response
-    // echoes the request's own data word
+    // A read that succeeds answers with its data. Every other response
+    // echoes the request's own data word.
     always @(posedge data_clk) begin
         if (data_from_core) begin
             data_buffer <= response_rdata;
@@ -208,8 +208,8 @@ module ring_station (
     // Ring output register
     // ------------------------------------------------------------------------
 
-    // Words that arrive while a response is inserted are lost; the ring master
-    // keeps one request outstanding, so the ring is idle then.
+    // Words that arrive while a response is inserted are lost. The ring
+    // master keeps one request outstanding, so the ring is idle then.
     wire [31:0] forward_data = refuse   ? {KIND_RESPONSE_ERROR, ring_in_data[29:0]}    :
                                hop_down ? {ring_in_data[31:8], in_hop - 8'd1}          :
                                           ring_in_data;
