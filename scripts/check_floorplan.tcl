@@ -32,8 +32,6 @@ proc ::boxes_overlap { a b } {
 # Targets by level
 # ============================================================================
 
-# Utilization at placement sits below the final figure by the hold buffers
-# and clock tree still to come (about 3 points), so the window is asymmetric.
 set targets {
   node_slice {
     utilization 54  macros 4  chains 4  top_layer M6  supply_layer M6
@@ -67,10 +65,10 @@ if { ![dict exists $targets $level] } {
   exit 1
 }
 set target [dict get $targets $level]
-set utilization_low  [expr { [dict get $target utilization] - 5.0 }]
-set utilization_high [expr { [dict get $target utilization] + 1.0 }]
+set utilization_window 2.0
+set hold_buffers_per_pin 5
 set halo             1.0
-set pin_gap          14.0
+set pin_gap          8.0
 set channel_limit    12.0
 set slvt_limit       32.0
 
@@ -153,11 +151,29 @@ foreach inst [$block getInsts] {
 }
 verdict [expr { $unplaced == 0 }] placed "$unplaced instances unplaced"
 
+# Hold repair later adds about five buffers on every register-file input that
+# logic drives, so these count towards the placed utilization.
+set hold_pins 0
+foreach macro $macros {
+  if { [[$macro getMaster] getName] ne "fakeregfile_128x64" } { continue }
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isInputSignal] || $net eq "NULL" || [[$iterm getMTerm] getName] in {rclk wclk} } { continue }
+    set tied 0
+    foreach driver [$net getITerms] {
+      if { [$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]] } { set tied 1 }
+    }
+    if { !$tied } { incr hold_pins }
+  }
+}
+set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set hold_area [expr { $hold_pins * $hold_buffers_per_pin * [$buffer getWidth] * [$buffer getHeight] / ($dbu * $dbu) }]
 if { [dict get $target utilization] > 0 } {
-  set utilization [expr { 100.0 * ($cell_area + $macro_area) / $core_area }]
-  verdict [expr { $utilization >= $utilization_low && $utilization <= $utilization_high }] utilization \
-    [format "%.1f%% of %.0f um2 (cells %.0f, macros %.0f), window %.0f to %.0f%%" \
-      $utilization $core_area $cell_area $macro_area $utilization_low $utilization_high]
+  set utilization [expr { 100.0 * ($cell_area + $macro_area + $hold_area) / $core_area }]
+  set goal [dict get $target utilization]
+  verdict [expr { abs($utilization - $goal) <= $utilization_window }] utilization \
+    [format "%.1f%% of %.0f um2 (cells %.0f, macros %.0f, hold buffers for %d pins %.0f), target %.0f%%" \
+      $utilization $core_area $cell_area $macro_area $hold_pins $hold_area $goal]
 }
 set slvt_share [expr { $cells > 0 ? 100.0 * $slvt / $cells : 100.0 }]
 verdict [expr { $slvt_share <= $slvt_limit }] slvt_share [format "%.1f%% of %d cells, limit %.0f%%" $slvt_share $cells $slvt_limit]
@@ -181,7 +197,9 @@ foreach macro $macros {
     }
   }
 
-  # A register file's pins lie on its west edge, east once mirrored in y
+  # A register file's pins lie on its west edge, east once mirrored in y. The
+  # lane in front of them must be core, and the next macro across it must
+  # turn its own pins back, never its body.
   if { [[$macro getMaster] getName] eq "fakeregfile_128x64" } {
     set facing_east [expr { $orientation in {MY R180} }]
     set reach [expr { int($pin_gap * $dbu) }]
@@ -191,12 +209,27 @@ foreach macro $macros {
       set lane [list [expr { $x0 - $reach }] $y0 $x0 $y1]
     }
     set clear [expr { [lindex $lane 0] >= [$core xMin] && [lindex $lane 2] <= [$core xMax] }]
+    set nearest ""
+    set nearest_distance ""
     foreach other $macros {
-      if { $other ne $macro && [boxes_overlap [box_of $other] $lane] } {
+      if { $other eq $macro } { continue }
+      lassign [box_of $other] ox0 oy0 ox1 oy1
+      if { $oy0 >= $y1 || $oy1 <= $y0 } { continue }
+      set distance [expr { $facing_east ? $ox0 - $x1 : $x0 - $ox1 }]
+      if { $distance >= 0 && ($nearest_distance eq "" || $distance < $nearest_distance) } {
+        set nearest $other
+        set nearest_distance $distance
+      }
+    }
+    if { $nearest ne "" } {
+      set other_east [expr { [$nearest getOrient] in {MY R180} }]
+      if { $other_east == $facing_east || $nearest_distance < $reach } {
         set clear 0
       }
     }
-    verdict $clear sram_pins_face_logic "$name pins face [expr { $facing_east ? "east" : "west" }] over $pin_gap um"
+    verdict $clear sram_pins_face_logic [format "%s pins face %s, %s" $name \
+      [expr { $facing_east ? "east" : "west" }] \
+      [expr { $nearest eq "" ? "core edge beyond" : [format "%s at %.1f um" [$nearest getName] [expr { $nearest_distance / $dbu }]] }]]
   }
 }
 

@@ -17,9 +17,11 @@ export ADDITIONAL_LIBS    = $(SRAM_LIB)
 # Floorplan
 # ============================================================================
 
-# Outline from the plan, 100 x 69 um; the core keeps 1.08 um (four rows) to the die
-export DIE_AREA           = 0 0 100.008 79.65
-export CORE_AREA          = 1.08 1.08 98.928 78.57
+# Height set by msg_unit's 150 um less a 10 um middle channel, width grown from
+# the plan's 100 um to hold the trial netlist at 54% with scan and hold buffers.
+# The core keeps 1.08 um (four rows) to the die.
+export DIE_AREA           = 0 0 111.24 70.2
+export CORE_AREA          = 1.08 1.08 110.16 69.12
 export FOOTPRINT_TCL      = $(FLOW_DIR)/node_slice/floorplan.tcl
 
 # ============================================================================

@@ -1,0 +1,35 @@
+# ============================================================================
+# config.mk : msg_unit layout settings by stage
+# ============================================================================
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/platform.mk
+
+export DESIGN_NAME        = msg_unit
+export DESIGN_NICKNAME    = msg_unit
+export SYNTH_NETLIST_FILES = $(BUILD_DIR)/msg_unit/synth/msg_unit.v
+export VERILOG_FILES      = $(SYNTH_NETLIST_FILES)
+export SDC_FILE           = $(PROJECT_DIR)/constraints/msg_unit.sdc
+
+export ADDITIONAL_LEFS    = $(SRAM_LEF)
+export ADDITIONAL_LIBS    = $(SRAM_LIB)
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Outline from the plan, 85 x 150 um, which the trial synthesis confirms
+export DIE_AREA           = 0 0 85.02 150.12
+export CORE_AREA          = 1.08 1.08 83.94 149.04
+export FOOTPRINT_TCL      = $(FLOW_DIR)/msg_unit/floorplan.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY      = 0.66
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export MAX_ROUTING_LAYER  = M6
