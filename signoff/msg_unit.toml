@@ -60,3 +60,24 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after global placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition has no reset synchronizer and its clock gates take scan_en as test enable, so this port of the common partition interface is unread"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_req_wdata[2]", "cfg_req_wdata[3]", "cfg_req_wdata[4]", "cfg_req_wdata[5]",
+          "cfg_req_wdata[6]", "cfg_req_wdata[7]", "cfg_req_wdata[8]", "cfg_req_wdata[9]",
+          "cfg_req_wdata[10]", "cfg_req_wdata[11]", "cfg_req_wdata[12]", "cfg_req_wdata[13]",
+          "cfg_req_wdata[14]", "cfg_req_wdata[15]", "cfg_req_wdata[16]", "cfg_req_wdata[17]",
+          "cfg_req_wdata[18]", "cfg_req_wdata[19]", "cfg_req_wdata[20]", "cfg_req_wdata[21]",
+          "cfg_req_wdata[22]", "cfg_req_wdata[23]", "cfg_req_wdata[24]", "cfg_req_wdata[25]",
+          "cfg_req_wdata[26]", "cfg_req_wdata[27]", "cfg_req_wdata[28]", "cfg_req_wdata[29]",
+          "cfg_req_wdata[30]", "cfg_req_wdata[31]"]
+reason = "ADMISSION entries are the partition's only writable registers on the cfg bus, and they take bits 1:0 of the write data"
