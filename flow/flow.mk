@@ -54,6 +54,25 @@ $(addprefix place-,$(LAYOUT_LEVELS)): place-%:
 place: $(addprefix place-,$(LAYOUT_LEVELS))
 
 # ============================================================================
+# Partition views for the top
+# ============================================================================
+
+VIEW_STAGE       ?= 3_place
+VIEW_CORNERS     := slow fast typ
+
+.PHONY: views-node_slice views-msg_unit
+
+views-node_slice views-msg_unit: views-%:
+	mkdir -p $(BUILD)/$*/views
+	for corner in $(VIEW_CORNERS); do \
+	  $(call layout_make,$*) run RUN_SCRIPT=$(abspath flow/common/write_views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_CORNER=$$corner VIEW_STAGE=$(VIEW_STAGE) VIEW_SDC=$(abspath $(SDC_$*)) \
+	    VIEW_DIR=$(abspath $(BUILD)/$*/views) || exit 1; \
+	  test -s $(BUILD)/$*/views/$*_$$corner.lib || exit 1; \
+	done
+	test -s $(BUILD)/$*/views/$*.lef
+
+# ============================================================================
 # Pictures
 # ============================================================================
 

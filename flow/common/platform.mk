@@ -22,6 +22,7 @@ SRAM_LIB                 := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_12
 export CORNERS            = slow fast
 export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYP_LIB_FILES      = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 export GDS_ALLOW_EMPTY    = fake.*
 
