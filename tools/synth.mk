@@ -16,7 +16,7 @@ SYNTH_EFFORT   ?= high
 # ----------------------------------------------------------------------------
 
 # LVT first: it sets the units and the tie cells, and the flops take it
-cell_libs = $(foreach vt,$(SYNTH_VT), \
+cell_libs = $(foreach vt,$(2), \
     $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib \
     $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib \
     $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib \
@@ -24,7 +24,13 @@ cell_libs = $(foreach vt,$(SYNTH_VT), \
     $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 
 SRAM_LIB       := $(KIT_LIB)/fakeregfile_128x64.lib
-SYNTH_LIBS     := $(call cell_libs,$(SYNTH_CORNER))
+SYNTH_LIBS     := $(call cell_libs,$(SYNTH_CORNER),$(SYNTH_VT))
+
+# Layout repair may use every threshold, so later netlists need all three
+ALL_VT_LIBS    := $(call cell_libs,$(SYNTH_CORNER),LVT RVT SLVT)
+
+.PHONY: liberty
+liberty: $(ALL_VT_LIBS)
 
 $(LIB_DIR)/%.lib: $(KIT_LIB)/%.lib.gz
 	@mkdir -p $(@D)
