@@ -49,7 +49,7 @@ $(addprefix place-,$(LAYOUT_LEVELS)): place-%:
 	$(call layout_def,$*,3_place,place)
 	$(call layout_make,$*) run RUN_SCRIPT=$(abspath flow/common/report_place.tcl) RUN_LOG_NAME_STEM=report_place
 	test $(call layout_dir,$*)/reports/asap7/$*/base/place_timing.rpt -nt $(call results_dir,$*)/3_place.odb
-	head -8 $(call layout_dir,$*)/reports/asap7/$*/base/place_timing.rpt
+	head -12 $(call layout_dir,$*)/reports/asap7/$*/base/place_timing.rpt
 
 place: $(addprefix place-,$(LAYOUT_LEVELS))
 
@@ -89,6 +89,8 @@ pictures:
 # ============================================================================
 
 check_floorplan   = CHECK_LEVEL=$(1) CHECK_DEF=$(2) CHECK_FLOW_DIR=flow CHECK_FAULT=$(3) \
+                    CHECK_SEGMENTS="$(if $(filter kullun_e2e,$(1)),$(foreach level,node_slice msg_unit,$(level) \
+                      $(call layout_dir,$(level))/reports/asap7/$(level)/base/scan_chains.rpt))" \
                     CHECK_LEFS="$(wildcard $(BUILD)/node_slice/views/node_slice.lef $(BUILD)/msg_unit/views/msg_unit.lef)" \
                     $(VIEWER) -exit -no_splash scripts/check_floorplan.tcl
 

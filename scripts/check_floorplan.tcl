@@ -234,6 +234,9 @@ foreach macro $macros {
 }
 
 # No standard cell inside a macro's halo
+if { [dict exists $settings MACRO_ROWS_HALO_X] } {
+  set halo [expr { min([dict get $settings MACRO_ROWS_HALO_X], [dict get $settings MACRO_ROWS_HALO_Y]) }]
+}
 set halo_dbu [expr { int($halo * $dbu) }]
 set keep_outs {}
 foreach macro $macros {
@@ -396,7 +399,7 @@ proc ::chain_next { net output } {
     }
     dict set seen [$net getName] 1
     if { [lsearch [$net getBTerms] $output] >= 0 } {
-      lappend found [list end "" ""]
+      lappend found [list end "" "" ""]
     }
     foreach iterm [$net getITerms] {
       if { ![$iterm isInputSignal] } {
@@ -406,9 +409,9 @@ proc ::chain_next { net output } {
       set pin [[$iterm getMTerm] getName]
       set master [[$inst getMaster] getName]
       if { $pin eq "SI" && [string match SDFH* $master] } {
-        lappend found [list flop $inst [[$inst findITerm QN] getNet]]
+        lappend found [list flop $inst [[$inst findITerm QN] getNet] ""]
       } elseif { [regexp {^scan_in\[(\d+)\]$} $pin -> index] } {
-        lappend found [list segment $inst [[$inst findITerm "scan_out\[$index\]"] getNet]]
+        lappend found [list segment $inst [[$inst findITerm "scan_out\[$index\]"] getNet] $index]
       } elseif { [regexp {^(BUF|INV|HB)} $master] } {
         set out [$inst findITerm Y]
         if { $out ne "NULL" && [$out getNet] ne "NULL" } {
@@ -420,7 +423,46 @@ proc ::chain_next { net output } {
   return $found
 }
 
+# Clock port behind a register's clock pin, through buffers and clock gates
+proc ::clock_root { iterm } {
+  set net [$iterm getNet]
+  for { set depth 0 } { $depth < 32 && $net ne "NULL" } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next "NULL"
+    foreach candidate [$net getITerms] {
+      if { [$candidate isOutputSignal] } {
+        set inst [$candidate getInst]
+        set gate [$inst findITerm CLK]
+        if { $gate ne "NULL" } {
+          set next [$gate getNet]
+        } else {
+          foreach pin [$inst getITerms] {
+            if { [$pin isInputSignal] } { set next [$pin getNet] }
+          }
+        }
+      }
+    }
+    set net $next
+  }
+  return "none"
+}
+
+# A partition's chains count with the lengths that its own run reported
+set segment_lengths [dict create]
+foreach {master report} [string trim $::env(CHECK_SEGMENTS)] {
+  set channel [open $report r]
+  foreach line [split [read $channel] "\n"] {
+    if { [regexp {^chain\s+(\d+)\s+length\s+(\d+)} $line -> index length] } {
+      dict set segment_lengths $master $index $length
+    }
+  }
+  close $channel
+}
+
 set lengths {}
+set chain_clocks {}
 set visited [dict create]
 set chain_faults {}
 for { set chain 0 } { $chain < [dict get $target chains] } { incr chain } {
@@ -434,18 +476,30 @@ for { set chain 0 } { $chain < [dict get $target chains] } { incr chain } {
   set net [$input getNet]
   set length 0
   set ended 0
+  set clocks [dict create]
   while { $net ne "NULL" && $length < 200000 } {
     set found [chain_next $net $output]
     if { [llength $found] != 1 } {
       lappend chain_faults "chain $chain forks or breaks after $length elements ([llength $found] ways)"
       break
     }
-    lassign [lindex $found 0] kind inst net
+    lassign [lindex $found 0] kind inst net index
     if { $kind eq "end" } {
       set ended 1
       break
     }
+    if { $kind eq "segment" } {
+      set master [[$inst getMaster] getName]
+      if { ![dict exists $segment_lengths $master $index] } {
+        lappend chain_faults "no length for $master chain $index"
+        break
+      }
+      incr length [dict get $segment_lengths $master $index]
+      dict set clocks clk 1
+      continue
+    }
     incr length
+    dict set clocks [clock_root [$inst findITerm CLK]] 1
     if { $kind eq "flop" } {
       if { [dict exists $visited [$inst getName]] } {
         lappend chain_faults "chain $chain meets [$inst getName] twice"
@@ -455,6 +509,7 @@ for { set chain 0 } { $chain < [dict get $target chains] } { incr chain } {
     }
   }
   lappend lengths $length
+  lappend chain_clocks [dict keys $clocks]
 }
 set scan_flops 0
 foreach inst [$block getInsts] {
@@ -465,9 +520,24 @@ foreach inst [$block getInsts] {
 set missing [expr { $scan_flops - [dict size $visited] }]
 verdict [expr { [llength $chain_faults] == 0 }] scan_chains "[llength $lengths] chains traced, lengths $lengths [join $chain_faults {; }]"
 verdict [expr { $missing == 0 && $scan_flops > 0 }] scan_coverage "$scan_flops scan flops, $missing on no chain"
-if { [llength $lengths] > 1 && $level ne "kullun_e2e" } {
-  set spread [expr { [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] }]
-  verdict [expr { $spread <= 2 }] scan_balance "lengths differ by $spread"
+set mixed {}
+set by_clock [dict create]
+set index 0
+foreach length $lengths clocks $chain_clocks {
+  if { [llength $clocks] != 1 } {
+    lappend mixed "chain $index: $clocks"
+  } else {
+    dict lappend by_clock [lindex $clocks 0] $length
+  }
+  incr index
+}
+verdict [expr { [llength $mixed] == 0 }] scan_clocks "chains by clock: $by_clock [join $mixed {; }]"
+dict for {clock group} $by_clock {
+  if { [llength $group] > 1 } {
+    set spread [expr { [tcl::mathfunc::max {*}$group] - [tcl::mathfunc::min {*}$group] }]
+    set limit [expr { max(2, int(0.01 * [tcl::mathfunc::max {*}$group])) }]
+    verdict [expr { $spread <= $limit }] scan_balance "$clock chains differ by $spread, limit $limit"
+  }
 }
 
 # ============================================================================

@@ -12,8 +12,17 @@ set report [open $::env(REPORTS_DIR)/place_timing.rpt w]
 # Slack by corner
 # ============================================================================
 
+# The flow leaves scan_en and test_mode free, so their paths are timed at the
+# functional period too; the functional figures hold both at 0 as the
+# functional mode does.
 foreach corner $::env(CORNERS) {
-  puts $report [format "%-6s setup_wns_ps %8.1f  setup_tns_ps %10.1f  hold_wns_ps %8.1f" $corner \
+  puts $report [format "%-6s flow        setup_wns_ps %8.1f  setup_tns_ps %10.1f  hold_wns_ps %8.1f" $corner \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+    [worst_slack -min -corner $corner]]
+}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+foreach corner $::env(CORNERS) {
+  puts $report [format "%-6s functional setup_wns_ps %8.1f  setup_tns_ps %10.1f  hold_wns_ps %8.1f" $corner \
     [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
     [worst_slack -min -corner $corner]]
 }
@@ -44,28 +53,24 @@ puts $report [format "cells %d  cell_area_um2 %.1f  slvt_pct %.1f" $cells $area 
 # Worst setup paths and their modules
 # ============================================================================
 
-puts $report "\nworst setup endpoints (slow corner)"
-set paths [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -sort_by_slack \
-  -corner slow]
-set modules [dict create]
+puts $report "\nworst functional setup paths by module pair (slow corner)"
+set paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack \
+  -corner slow -slack_max 0]
+set pairs [dict create]
 foreach path $paths {
   set slack [get_property $path slack]
-  if { $slack >= 0 } {
-    break
-  }
   set from [get_full_name [get_property $path startpoint]]
   set to [get_full_name [get_property $path endpoint]]
-  foreach side [list $from $to] {
-    set module [lindex [split $side "./"] 0]
-    dict incr modules $module
+  set key "[lindex [split $from ./] 0] -> [lindex [split $to ./] 0]"
+  if { ![dict exists $pairs $key] } {
+    dict set pairs $key [list $slack 0 "$from -> $to"]
   }
-  if { [dict size $modules] < 200 } {
-    puts $report [format "  %8.1f  %s -> %s" $slack $from $to]
-  }
+  lassign [dict get $pairs $key] worst count example
+  dict set pairs $key [list $worst [incr count] $example]
 }
-puts $report "\nfailing endpoints per top-level name"
-dict for {module count} $modules {
-  puts $report [format "  %6d  %s" $count $module]
+dict for {key value} $pairs {
+  lassign $value worst count example
+  puts $report [format "  %8.1f  %5d  %-40s %s" $worst $count $key $example]
 }
 close $report
 
