@@ -6,6 +6,7 @@ module ack_link (
     input  wire        clk,
     input  wire        reset_n,
     input  wire        scan_en,
+    input  wire        init_done,
 
     input  wire        own_ready,
     output wire        own_grant,
@@ -78,9 +79,9 @@ module ack_link (
     // Credit arbitration
     // ========================================================================
 
-    // Own ack reads take a credit at issue and reach the output three cycles
-    // later; a forwarded request takes one only when the output is free.
-    // After own wins while a request waits, own is held until it has gone.
+    // An own ack read takes a credit at issue and reaches the output three
+    // cycles later. A forwarded request takes one only when the output is
+    // free. Once own wins while a request waits, own is held until it has gone.
     reg  [2:0] credits;
     reg        credit_return;
     reg        west_first;
@@ -96,7 +97,7 @@ module ack_link (
 
     always @(posedge clk) begin
         if (!reset_n) begin
-            credits       <= CREDITS;
+            credits       <= 3'd0;
             credit_return <= 1'b0;
             west_first    <= 1'b0;
         end else begin
@@ -117,7 +118,12 @@ module ack_link (
     reg         out_valid;
     reg  [47:0] out_data;
     reg         credit_out;
+    reg  [2:0]  initial_credits;
     wire        out_clk;
+
+    // The upstream link starts with no credit. Its credits are granted one
+    // per cycle after the sweep, when the sender has left reset too.
+    wire initial_grant = init_done & (initial_credits != 3'd0) & !west_grant;
 
     clock_gate u_out_gate (
         .clk         (clk),
@@ -132,11 +138,15 @@ module ack_link (
 
     always @(posedge clk) begin
         if (!reset_n) begin
-            out_valid  <= 1'b0;
-            credit_out <= 1'b0;
+            out_valid       <= 1'b0;
+            credit_out      <= 1'b0;
+            initial_credits <= CREDITS;
         end else begin
             out_valid  <= own_valid | west_grant;
-            credit_out <= west_grant;
+            credit_out <= west_grant | initial_grant;
+            if (initial_grant) begin
+                initial_credits <= initial_credits - 3'd1;
+            end
         end
     end
 

@@ -65,7 +65,7 @@ module context_update (
     // ACK
     // ========================================================================
 
-    // Serial arithmetic: a sequence is ahead of another by 1 to 2^23 - 1
+    // A sequence is ahead of another by 1 to 2^23 - 1 in serial arithmetic
     wire [23:0] past_send     = op_seq - send_seq;
     wire        ack_beyond    = (past_send != 24'd0) & !past_send[23];
     wire [23:0] past_acked    = op_seq - acked_seq;
@@ -88,7 +88,7 @@ module context_update (
     wire        already_seen  = bitmap[bit_position];
     wire        first_arrival = within_bitmap & !already_seen;
 
-    // In order: the run of ones above the new packet retires with it
+    // An in-order packet retires the run of ones above it
     wire        hole_found;
     wire [4:0]  hole_position;
     wire [5:0]  run_length = hole_found ? {1'b0, hole_position} : 6'd32;

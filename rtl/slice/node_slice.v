@@ -894,6 +894,7 @@ module node_slice #(
         .clk            (clk),
         .reset_n        (reset_n),
         .scan_en        (scan_en),
+        .init_done      (init_done_q),
         .own_ready      (ack_ready),
         .own_grant      (ack_grant),
         .own_valid      (ack_s3_valid),
