@@ -68,7 +68,8 @@ $(BUILD)/$(1)/synth/$(1).v: designs/$(1).json constraints/$(1).sdc tools/synth.t
                             $(call design_files,$(1)) $(SYNTH_LIBS) $(SRAM_LIB)
 	@rm -rf $(BUILD)/$(1)/synth
 	@mkdir -p $(BUILD)/$(1)/synth
-	SYNTH_TOP=$(1) \
+	@echo "synthesis of $(1) into $(BUILD)/$(1)/synth"
+	@SYNTH_TOP=$(1) \
 	SYNTH_OUT=$(BUILD)/$(1)/synth \
 	SYNTH_SDC=constraints/$(1).sdc \
 	SYNTH_THREADS=$(THREADS) \
@@ -79,9 +80,9 @@ $(BUILD)/$(1)/synth/$(1).v: designs/$(1).json constraints/$(1).sdc tools/synth.t
 	gatesyn --run-record $(BUILD)/$(1)/synth/run.txt tools/synth.tcl \
 	    > $(BUILD)/$(1)/synth/synth.log 2>&1 \
 	    || { tail -40 $(BUILD)/$(1)/synth/synth.log; exit 1; }
-	grep -h "FLOW-040\|FLOW-042" $(BUILD)/$(1)/synth/synth.log || true
-	tclsh scripts/cell_mix.tcl $$@ $(1) | tee $(BUILD)/$(1)/synth/cell_mix.txt
-	cat $(BUILD)/$(1)/synth/slack.txt
+	@grep -h "FLOW-040\|FLOW-042" $(BUILD)/$(1)/synth/synth.log || true
+	@tclsh scripts/cell_mix.tcl $$@ $(1) | tee $(BUILD)/$(1)/synth/cell_mix.txt
+	@cat $(BUILD)/$(1)/synth/slack.txt
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
