@@ -76,3 +76,11 @@ close $report
 
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
   > $::env(REPORTS_DIR)/place_paths.rpt
+
+# ============================================================================
+# Trial global route
+# ============================================================================
+
+# Routed here only to read congestion; the database is not written
+source $::env(FASTROUTE_TCL)
+global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/place_congestion.rpt -verbose
