@@ -1,0 +1,261 @@
+// ============================================================================
+// e2e_bench_pkg.sv : op and result formats, random source
+// ============================================================================
+
+package e2e_bench_pkg;
+
+    // ========================================================================
+    // Sizes and timing
+    // ========================================================================
+
+    localparam int LATENCY        = 16;
+    localparam int CREDITS        = 8;
+    localparam int WINDOW_SLOTS   = 11;
+    localparam int COMMIT_LAG     = 12;
+    localparam int VISIBLE_SLOTS  = 14;
+    localparam int NODES          = 1024;
+    localparam int ENDPOINTS      = 512;
+    localparam int MESSAGES       = 1024;
+    localparam int VNIS           = 64;
+    localparam int SWEEP_CYCLES   = 128;
+
+    // The model accepts SEND_NO_MESSAGE only with this many IDs held or reserved
+    localparam int EXHAUSTION_EDGE = MESSAGES - 8 - 11 - 13;
+
+    // ========================================================================
+    // Op types and status codes
+    // ========================================================================
+
+    localparam logic [1:0] TYPE_SEND = 2'd0;
+    localparam logic [1:0] TYPE_DATA = 2'd1;
+    localparam logic [1:0] TYPE_ACK  = 2'd2;
+    localparam logic [1:0] TYPE_BAD  = 2'd3;
+
+    localparam logic [3:0] SEND_OK           = 4'd0;
+    localparam logic [3:0] SEND_NO_ENDPOINT  = 4'd1;
+    localparam logic [3:0] SEND_NO_VNI       = 4'd2;
+    localparam logic [3:0] SEND_LIMIT        = 4'd3;
+    localparam logic [3:0] SEND_NO_MESSAGE   = 4'd4;
+    localparam logic [3:0] SEND_WINDOW       = 4'd5;
+    localparam logic [3:0] DATA_IN_ORDER     = 4'd6;
+    localparam logic [3:0] DATA_OUT_OF_ORDER = 4'd7;
+    localparam logic [3:0] DATA_DUPLICATE    = 4'd8;
+    localparam logic [3:0] DATA_BEYOND       = 4'd9;
+    localparam logic [3:0] ACK_OK            = 4'd10;
+    localparam logic [3:0] ACK_COMPLETE      = 4'd11;
+    localparam logic [3:0] ACK_INVALID       = 4'd12;
+    localparam logic [3:0] NODE_RANGE        = 4'd13;
+    localparam logic [3:0] BAD_OP            = 4'd14;
+    localparam logic [3:0] DATA_NO_VNI       = 4'd15;
+
+    // ========================================================================
+    // Ring
+    // ========================================================================
+
+    localparam logic [1:0] RING_READ      = 2'd0;
+    localparam logic [1:0] RING_WRITE     = 2'd1;
+    localparam logic [1:0] RING_RESPONSE  = 2'd2;
+    localparam logic [1:0] RING_ERROR     = 2'd3;
+
+    localparam logic [31:0] REG_ID              = 32'h0000_0000;
+    localparam logic [31:0] REG_STATUS          = 32'h0000_0004;
+    localparam logic [31:0] REG_OPS_ACCEPTED    = 32'h0000_0010;
+    localparam logic [31:0] REG_OPS_DROPPED     = 32'h0000_0014;
+    localparam logic [31:0] REG_RESULTS_REFUSED = 32'h0000_0018;
+    localparam logic [31:0] REG_ACK_REQUESTS    = 32'h0000_001C;
+    localparam logic [31:0] REG_ADMISSION       = 32'h0000_1000;
+    localparam logic [31:0] REG_MESSAGES_IN_USE = 32'h0000_1100;
+    localparam logic [31:0] REG_COALESCE        = 32'h0000_2000;
+    localparam logic [31:0] REG_ENDPOINT        = 32'h1000_0000;
+    localparam logic [31:0] REG_NODE            = 32'h2000_0000;
+    localparam logic [31:0] ID_VALUE            = 32'h4B55_0100;
+
+    localparam int FIELD_WINDOW    = 0;
+    localparam int FIELD_SEND_SEQ  = 1;
+    localparam int FIELD_ACKED_SEQ = 2;
+    localparam int FIELD_EXPECTED  = 3;
+    localparam int FIELD_BITMAP    = 4;
+
+    function automatic logic [31:0] endpoint_config_address(int endpoint);
+        return REG_ENDPOINT + 32'(8 * endpoint);
+    endfunction
+
+    function automatic logic [31:0] endpoint_count_address(int endpoint);
+        return REG_ENDPOINT + 32'(8 * endpoint) + 32'd4;
+    endfunction
+
+    function automatic logic [31:0] node_field_address(int node, int field);
+        return REG_NODE + 32'(32 * node) + 32'(4 * field);
+    endfunction
+
+    function automatic logic [31:0] endpoint_config_word(bit enable, logic [5:0] vni, logic [9:0] limit);
+        return {5'd0, enable, vni, 10'd0, limit};
+    endfunction
+
+    // ========================================================================
+    // Op and result records
+    // ========================================================================
+
+    typedef struct {
+        logic [1:0]   kind;
+        logic [9:0]   node;
+        logic [8:0]   endpoint;
+        logic [5:0]   vni;
+        logic [7:0]   count;
+        logic [9:0]   msg_id;
+        logic [23:0]  seq;
+        logic [10:0]  reserved;
+        logic [47:0]  tag;
+    } op_t;
+
+    typedef struct {
+        logic [1:0]   kind;
+        logic [9:0]   node;
+        logic [3:0]   status;
+        logic [9:0]   msg_id;
+        logic [7:0]   count;
+        logic [23:0]  seq;
+        logic [12:0]  reserved;
+        logic [8:0]   endpoint;
+        logic [47:0]  tag;
+    } result_t;
+
+    function automatic logic [127:0] encode_op(op_t op);
+        return {op.kind, op.node, op.endpoint, op.vni, op.count, op.msg_id, op.seq, op.reserved, op.tag};
+    endfunction
+
+    function automatic op_t decode_op(logic [127:0] data);
+        op_t op;
+        op.kind     = data[127:126];
+        op.node     = data[125:116];
+        op.endpoint = data[115:107];
+        op.vni      = data[106:101];
+        op.count    = data[100:93];
+        op.msg_id   = data[92:83];
+        op.seq      = data[82:59];
+        op.reserved = data[58:48];
+        op.tag      = data[47:0];
+        return op;
+    endfunction
+
+    function automatic result_t decode_result(logic [127:0] data);
+        result_t result;
+        result.kind     = data[127:126];
+        result.node     = data[125:116];
+        result.status   = data[115:112];
+        result.msg_id   = data[111:102];
+        result.count    = data[101:94];
+        result.seq      = data[93:70];
+        result.reserved = data[69:57];
+        result.endpoint = data[56:48];
+        result.tag      = data[47:0];
+        return result;
+    endfunction
+
+    function automatic logic [127:0] encode_result(result_t result);
+        return {result.kind, result.node, result.status, result.msg_id, result.count, result.seq,
+                result.reserved, result.endpoint, result.tag};
+    endfunction
+
+    function automatic string status_name(logic [3:0] status);
+        case (status)
+            SEND_OK:           return "SEND_OK";
+            SEND_NO_ENDPOINT:  return "SEND_NO_ENDPOINT";
+            SEND_NO_VNI:       return "SEND_NO_VNI";
+            SEND_LIMIT:        return "SEND_LIMIT";
+            SEND_NO_MESSAGE:   return "SEND_NO_MESSAGE";
+            SEND_WINDOW:       return "SEND_WINDOW";
+            DATA_IN_ORDER:     return "DATA_IN_ORDER";
+            DATA_OUT_OF_ORDER: return "DATA_OUT_OF_ORDER";
+            DATA_DUPLICATE:    return "DATA_DUPLICATE";
+            DATA_BEYOND:       return "DATA_BEYOND";
+            ACK_OK:            return "ACK_OK";
+            ACK_COMPLETE:      return "ACK_COMPLETE";
+            ACK_INVALID:       return "ACK_INVALID";
+            NODE_RANGE:        return "NODE_RANGE";
+            BAD_OP:            return "BAD_OP";
+            DATA_NO_VNI:       return "DATA_NO_VNI";
+            default:           return "UNKNOWN";
+        endcase
+    endfunction
+
+    function automatic string type_name(logic [1:0] kind);
+        case (kind)
+            TYPE_SEND: return "SEND";
+            TYPE_DATA: return "DATA";
+            TYPE_ACK:  return "ACK";
+            default:   return "TYPE3";
+        endcase
+    endfunction
+
+    function automatic string op_text(op_t op);
+        return $sformatf("%s node=%0d ep=%0d vni=%0d count=%0d msg=%0d seq=0x%06h tag=0x%012h",
+                         type_name(op.kind), op.node, op.endpoint, op.vni, op.count, op.msg_id, op.seq, op.tag);
+    endfunction
+
+    function automatic string result_text(result_t result);
+        return $sformatf("%s node=%0d %s msg=%0d count=%0d seq=0x%06h ep=%0d rsv=0x%0h tag=0x%012h",
+                         type_name(result.kind), result.node, status_name(result.status), result.msg_id,
+                         result.count, result.seq, result.endpoint, result.reserved, result.tag);
+    endfunction
+
+    // ========================================================================
+    // Serial arithmetic on 24-bit sequences
+    // ========================================================================
+
+    function automatic logic [23:0] seq_distance(logic [23:0] later, logic [23:0] earlier);
+        return later - earlier;
+    endfunction
+
+    function automatic bit seq_after(logic [23:0] a, logic [23:0] b);
+        logic [23:0] difference;
+        difference = a - b;
+        return (difference != 0) && (difference < 24'h80_0000);
+    endfunction
+
+    function automatic logic [1:0] slice_of(logic [9:0] node);
+        return node[1:0] ^ node[3:2] ^ node[5:4] ^ node[7:6] ^ node[9:8];
+    endfunction
+
+    // ========================================================================
+    // Random source
+    // ========================================================================
+
+    // Own generator, so that every simulator draws the same traffic from a seed
+    class random_source;
+        logic [63:0] state;
+
+        function new(longint unsigned seed);
+            state = 64'h9E37_79B9_7F4A_7C15 ^ seed;
+            if (state == 0) state = 64'd1;
+            void'(next());
+        endfunction
+
+        function logic [63:0] next();
+            state = state ^ (state << 13);
+            state = state ^ (state >> 7);
+            state = state ^ (state << 17);
+            return state;
+        endfunction
+
+        function int below(int limit);
+            logic [63:0] value;
+            if (limit <= 1) return 0;
+            value = next();
+            return int'(value[62:31] % 32'(limit));
+        endfunction
+
+        function int range(int low, int high);
+            return low + below(high - low + 1);
+        endfunction
+
+        function bit chance(int percent);
+            return below(100) < percent;
+        endfunction
+
+        function logic [127:0] wide();
+            return {next(), next()};
+        endfunction
+    endclass
+
+endpackage

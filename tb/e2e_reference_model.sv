@@ -1,0 +1,624 @@
+// ============================================================================
+// e2e_reference_model.sv : transaction-level reference model of the engine
+// ============================================================================
+
+package e2e_model_pkg;
+
+    import e2e_bench_pkg::*;
+
+    typedef struct {
+        longint slot;
+        int     endpoint;
+        int     delta;
+    } count_change_t;
+
+    typedef struct {
+        longint slot;
+        int     endpoint;
+        bit     refused;
+    } admission_entry_t;
+
+    typedef struct {
+        longint      slot;
+        int          index;
+        logic [23:0] expected;
+        logic [31:0] bitmap;
+        bit          flag;
+    } rx_state_t;
+
+    typedef struct {
+        longint      slot;
+        logic [31:0] value;
+    } watch_entry_t;
+
+    typedef enum int {
+        CHANGE_NONE,
+        CHANGE_WINDOW,
+        CHANGE_ENDPOINT,
+        CHANGE_ADMISSION,
+        CHANGE_NODE_FIELD
+    } change_kind_t;
+
+    class e2e_reference_model;
+
+        // ====================================================================
+        // State
+        // ====================================================================
+
+        logic [23:0] send_seq   [NODES];
+        logic [23:0] acked_seq  [NODES];
+        logic [15:0] window     [NODES];
+        logic [23:0] expected   [NODES];
+        logic [31:0] bitmap     [NODES];
+
+        bit          enable     [ENDPOINTS];
+        logic [5:0]  vni        [ENDPOINTS];
+        logic [9:0]  limit      [ENDPOINTS];
+        int          count      [ENDPOINTS];
+        int          committed  [ENDPOINTS];
+
+        bit          send_allowed [VNIS];
+        bit          data_allowed [VNIS];
+
+        bit          message_valid    [MESSAGES];
+        logic [8:0]  message_endpoint [MESSAGES];
+        logic [9:0]  message_node     [MESSAGES];
+        logic [7:0]  message_count    [MESSAGES];
+        logic [7:0]  message_total    [MESSAGES];
+        logic [23:0] message_first    [MESSAGES];
+        longint      message_slot     [MESSAGES];
+        longint      message_freed    [MESSAGES];
+        int          messages_live;
+
+        count_change_t    count_changes [$];
+        admission_entry_t admitted      [$];
+        longint           completions   [$];
+
+        // Configuration write whose landing slot is not known yet
+        change_kind_t change_kind;
+        int           change_target;
+        int           change_field;
+        logic [31:0]  change_value;
+        longint       change_force_slot;
+        bit           change_forced;
+
+        // Receive history for ack requests
+        rx_state_t   rx_history      [NODES][$];
+        int          rx_next_index   [NODES];
+        int          last_flag_index [NODES];
+        int          last_ack_index  [NODES];
+        int          flag_count      [NODES];
+        int          ack_count       [NODES];
+        int          total_flag_data;
+        int          total_acks;
+
+        // Watched values for reads under traffic
+        int           watch_node;
+        int           watch_endpoint;
+        watch_entry_t send_seq_watch  [$];
+        watch_entry_t committed_watch [$];
+
+        // Counters
+        longint      results_refused;
+        longint      no_message_seen;
+        longint      status_seen [16];
+
+        function new();
+            reset();
+        endfunction
+
+        // ====================================================================
+        // Reset and clearing sweep
+        // ====================================================================
+
+        function void reset();
+            for (int n = 0; n < NODES; n++) begin
+                send_seq[n]        = 0;
+                acked_seq[n]       = 0;
+                window[n]          = 16'd64;
+                expected[n]        = 0;
+                bitmap[n]          = 0;
+                rx_history[n].delete();
+                rx_next_index[n]   = 0;
+                last_flag_index[n] = -1;
+                last_ack_index[n]  = -1;
+                flag_count[n]      = 0;
+                ack_count[n]       = 0;
+            end
+            for (int e = 0; e < ENDPOINTS; e++) begin
+                enable[e]    = 1'b1;
+                vni[e]       = 6'd0;
+                limit[e]     = 10'd16;
+                count[e]     = 0;
+                committed[e] = 0;
+            end
+            for (int v = 0; v < VNIS; v++) begin
+                send_allowed[v] = (v == 0);
+                data_allowed[v] = (v == 0);
+            end
+            for (int m = 0; m < MESSAGES; m++) begin
+                message_valid[m] = 1'b0;
+                message_slot[m]  = -1000;
+                message_freed[m] = -1000;
+            end
+            messages_live = 0;
+            count_changes.delete();
+            admitted.delete();
+            completions.delete();
+            change_kind       = CHANGE_NONE;
+            change_force_slot = 0;
+            change_forced     = 1'b0;
+            total_flag_data   = 0;
+            total_acks        = 0;
+            watch_node        = -1;
+            watch_endpoint    = -1;
+            send_seq_watch.delete();
+            committed_watch.delete();
+        endfunction
+
+        // ====================================================================
+        // Slot bookkeeping
+        // ====================================================================
+
+        function void advance(longint slot);
+            while (count_changes.size() > 0 && count_changes[0].slot <= slot - COMMIT_LAG) begin
+                committed[count_changes[0].endpoint] += count_changes[0].delta;
+                if (count_changes[0].endpoint == watch_endpoint)
+                    note_committed(slot);
+                void'(count_changes.pop_front());
+            end
+            while (admitted.size() > 0 && admitted[0].slot < slot - WINDOW_SLOTS)
+                void'(admitted.pop_front());
+            while (completions.size() > 0 && completions[0] < slot - WINDOW_SLOTS)
+                void'(completions.pop_front());
+            if (change_kind != CHANGE_NONE && change_forced && slot >= change_force_slot)
+                apply_change();
+        endfunction
+
+        // Called every cycle, when every op of a slot before cycle - LATENCY is judged
+        function void settle(longint cycle);
+            while (count_changes.size() > 0 && count_changes[0].slot <= cycle - LATENCY - COMMIT_LAG) begin
+                committed[count_changes[0].endpoint] += count_changes[0].delta;
+                if (count_changes[0].endpoint == watch_endpoint)
+                    note_committed(cycle - LATENCY);
+                void'(count_changes.pop_front());
+            end
+            if (change_kind != CHANGE_NONE && change_forced && cycle > change_force_slot + LATENCY + 1)
+                apply_change();
+        endfunction
+
+        function int pending_admitted(int endpoint, longint slot);
+            int total;
+            total = 0;
+            foreach (admitted[i])
+                if (admitted[i].endpoint == endpoint && admitted[i].slot >= slot - WINDOW_SLOTS && admitted[i].slot < slot)
+                    total++;
+            return total;
+        endfunction
+
+        function int ids_held(longint slot);
+            int total;
+            total = messages_live;
+            foreach (admitted[i])
+                if (admitted[i].refused && admitted[i].slot >= slot - WINDOW_SLOTS)
+                    total++;
+            foreach (completions[i])
+                if (completions[i] >= slot - WINDOW_SLOTS)
+                    total++;
+            return total;
+        endfunction
+
+        // ====================================================================
+        // Configuration writes
+        // ====================================================================
+
+        function void post_change(change_kind_t kind, int target, int field, logic [31:0] value);
+            if (change_kind != CHANGE_NONE)
+                apply_change();
+            change_kind       = kind;
+            change_target     = target;
+            change_field      = field;
+            change_value      = value;
+            change_force_slot = 0;
+            change_forced     = 1'b0;
+        endfunction
+
+        function void force_change(longint slot);
+            if (change_kind != CHANGE_NONE) begin
+                change_force_slot = slot;
+                change_forced     = 1'b1;
+            end
+        endfunction
+
+        function void drop_change();
+            change_kind = CHANGE_NONE;
+        endfunction
+
+        function void apply_change();
+            case (change_kind)
+                CHANGE_WINDOW: begin
+                    window[change_target] = change_value[15:0];
+                end
+                CHANGE_ENDPOINT: begin
+                    enable[change_target] = change_value[26];
+                    vni[change_target]    = change_value[25:20];
+                    limit[change_target]  = change_value[9:0];
+                end
+                CHANGE_ADMISSION: begin
+                    send_allowed[change_target] = change_value[0];
+                    data_allowed[change_target] = change_value[1];
+                end
+                CHANGE_NODE_FIELD: begin
+                    case (change_field)
+                        FIELD_WINDOW:    window[change_target]    = change_value[15:0];
+                        FIELD_SEND_SEQ:  send_seq[change_target]  = change_value[23:0];
+                        FIELD_ACKED_SEQ: acked_seq[change_target] = change_value[23:0];
+                        FIELD_EXPECTED:  expected[change_target]  = change_value[23:0];
+                        FIELD_BITMAP:    bitmap[change_target]    = change_value;
+                        default: ;
+                    endcase
+                    if (change_field == FIELD_EXPECTED || change_field == FIELD_BITMAP)
+                        push_rx(change_target, change_force_slot, 1'b0);
+                    if (change_field == FIELD_SEND_SEQ && change_target == watch_node)
+                        note_send_seq(change_force_slot);
+                end
+                default: ;
+            endcase
+            change_kind = CHANGE_NONE;
+        endfunction
+
+        // ====================================================================
+        // Op evaluation
+        // ====================================================================
+
+        // SEND verdict with or without the pending configuration write
+        function logic [3:0] send_verdict(op_t op, longint slot, bit with_change, output bit admitted_by_b);
+            bit          entry_enable;
+            logic [5:0]  entry_vni;
+            logic [9:0]  entry_limit;
+            bit          vni_send;
+            logic [15:0] node_window;
+            logic [23:0] outstanding;
+
+            admitted_by_b = 1'b0;
+            entry_enable  = enable[op.endpoint];
+            entry_vni     = vni[op.endpoint];
+            entry_limit   = limit[op.endpoint];
+            node_window   = window[op.node];
+            if (with_change && change_kind == CHANGE_ENDPOINT && change_target == op.endpoint) begin
+                entry_enable = change_value[26];
+                entry_vni    = change_value[25:20];
+                entry_limit  = change_value[9:0];
+            end
+            vni_send = send_allowed[entry_vni];
+            if (with_change && change_kind == CHANGE_ADMISSION && change_target == entry_vni)
+                vni_send = change_value[0];
+            if (with_change && change_kind == CHANGE_WINDOW && change_target == op.node)
+                node_window = change_value[15:0];
+
+            if (op.count == 0)
+                return BAD_OP;
+            if (!entry_enable)
+                return SEND_NO_ENDPOINT;
+            if (!vni_send)
+                return SEND_NO_VNI;
+            if (committed[op.endpoint] + pending_admitted(op.endpoint, slot) >= entry_limit)
+                return SEND_LIMIT;
+            if (ids_held(slot) >= MESSAGES)
+                return SEND_NO_MESSAGE;
+            admitted_by_b = 1'b1;
+            outstanding = send_seq[op.node] - acked_seq[op.node];
+            if (32'(outstanding) + 32'(op.count) > 32'(node_window))
+                return SEND_WINDOW;
+            return SEND_OK;
+        endfunction
+
+        function bit data_verdict_vni(op_t op, bit with_change);
+            bit allowed;
+            allowed = data_allowed[op.vni];
+            if (with_change && change_kind == CHANGE_ADMISSION && change_target == op.vni)
+                allowed = change_value[1];
+            return allowed;
+        endfunction
+
+        // Judges one op in slot order. actual is the result seen at the port; it only
+        // settles where the specification leaves a choice (landing slot of a
+        // configuration write, the free ID, the edge of ID exhaustion).
+        function result_t evaluate(op_t op, longint slot, result_t actual, output bit full_compare, output string note);
+            result_t expect_result;
+
+            note         = "";
+            full_compare = 1'b1;
+            advance(slot);
+
+            expect_result.kind     = op.kind;
+            expect_result.node     = op.node;
+            expect_result.reserved = 0;
+            expect_result.tag      = op.tag;
+            expect_result.msg_id   = op.msg_id;
+            expect_result.count    = op.count;
+            expect_result.seq      = op.seq;
+            expect_result.endpoint = op.endpoint;
+
+            case (op.kind)
+                TYPE_SEND: evaluate_send(op, slot, actual, expect_result, note);
+                TYPE_DATA: evaluate_data(op, slot, actual, expect_result, note);
+                TYPE_ACK:  evaluate_ack(op, slot, expect_result);
+                default: begin
+                    expect_result.status   = BAD_OP;
+                    expect_result.msg_id   = 0;
+                    expect_result.count    = 0;
+                    expect_result.seq      = 0;
+                    expect_result.endpoint = 0;
+                end
+            endcase
+
+            status_seen[expect_result.status]++;
+            if (expect_result.status inside {[4'd1:4'd5], 4'd9, [4'd12:4'd15]})
+                results_refused++;
+            return expect_result;
+        endfunction
+
+        function void evaluate_send(op_t op, longint slot, result_t actual, ref result_t expect_result, ref string note);
+            logic [3:0] status_now;
+            logic [3:0] status_changed;
+            bit         admitted_now;
+            bit         admitted_changed;
+            bit         admitted_by_b;
+            logic [3:0] status;
+            int         held;
+
+            status_now    = send_verdict(op, slot, 1'b0, admitted_now);
+            status        = status_now;
+            admitted_by_b = admitted_now;
+            if (change_kind != CHANGE_NONE) begin
+                status_changed = send_verdict(op, slot, 1'b1, admitted_changed);
+                if (status_changed != status_now && actual.status == status_changed) begin
+                    apply_change();
+                    status        = status_changed;
+                    admitted_by_b = admitted_changed;
+                end
+            end
+
+            // Near exhaustion the free-ID prefetch may already be empty
+            held = ids_held(slot);
+            if (admitted_by_b && actual.status == SEND_NO_MESSAGE && held >= EXHAUSTION_EDGE) begin
+                status        = SEND_NO_MESSAGE;
+                admitted_by_b = 1'b0;
+            end
+            if (status == SEND_NO_MESSAGE)
+                no_message_seen++;
+
+            if (admitted_by_b)
+                admitted.push_back('{slot: slot, endpoint: int'(op.endpoint), refused: status != SEND_OK});
+
+            expect_result.status = status;
+            expect_result.msg_id = 0;
+            expect_result.seq    = 0;
+            if (status == SEND_OK) begin
+                logic [9:0] id;
+                id = actual.msg_id;
+                if (message_valid[id]) begin
+                    note = $sformatf("allocated message ID %0d is still held by node %0d", id, message_node[id]);
+                end
+                message_valid[id]    = 1'b1;
+                message_endpoint[id] = op.endpoint;
+                message_node[id]     = op.node;
+                message_count[id]    = op.count;
+                message_total[id]    = 0;
+                message_first[id]    = send_seq[op.node];
+                message_slot[id]     = slot;
+                messages_live++;
+                expect_result.msg_id = id;
+                expect_result.seq    = send_seq[op.node];
+                send_seq[op.node]    = send_seq[op.node] + 24'(op.count);
+                if (op.node == watch_node)
+                    note_send_seq(slot);
+                count[op.endpoint]++;
+                count_changes.push_back('{slot: slot, endpoint: int'(op.endpoint), delta: 1});
+            end
+        endfunction
+
+        function void evaluate_data(op_t op, longint slot, result_t actual, ref result_t expect_result, ref string note);
+            bit          allowed;
+            logic [23:0] distance;
+            logic [3:0]  status;
+            int          trailing;
+
+            allowed = data_verdict_vni(op, 1'b0);
+            if (change_kind != CHANGE_NONE && data_verdict_vni(op, 1'b1) != allowed) begin
+                if ((actual.status == DATA_NO_VNI) == !data_verdict_vni(op, 1'b1)) begin
+                    apply_change();
+                    allowed = !allowed;
+                end
+            end
+
+            if (!allowed) begin
+                expect_result.status = DATA_NO_VNI;
+                return;
+            end
+
+            distance = op.seq - expected[op.node];
+            if (distance == 0) begin
+                trailing = 0;
+                while (trailing < 32 && bitmap[op.node][trailing])
+                    trailing++;
+                expected[op.node] = expected[op.node] + 24'(1 + trailing);
+                bitmap[op.node]   = bitmap[op.node] >> (1 + trailing);
+                status = DATA_IN_ORDER;
+            end else if (distance <= 32) begin
+                if (bitmap[op.node][distance - 1]) begin
+                    status = DATA_DUPLICATE;
+                end else begin
+                    bitmap[op.node][distance - 1] = 1'b1;
+                    status = DATA_OUT_OF_ORDER;
+                end
+            end else if (distance >= 24'h80_0000) begin
+                status = DATA_DUPLICATE;
+            end else begin
+                status = DATA_BEYOND;
+            end
+            expect_result.status = status;
+            if (status != DATA_BEYOND)
+                push_rx(op.node, slot, 1'b1);
+        endfunction
+
+        function void evaluate_ack(op_t op, longint slot, ref result_t expect_result);
+            logic [9:0]  id;
+            bit          visible;
+            logic [23:0] reach;
+            bit          applied;
+            logic [7:0]  new_total;
+
+            id      = op.msg_id;
+            visible = message_valid[id] && (slot >= message_slot[id] + VISIBLE_SLOTS);
+            expect_result.endpoint = visible ? message_endpoint[id] : 9'd0;
+
+            if (!visible || message_node[id] != op.node || seq_after(op.seq, send_seq[op.node])) begin
+                expect_result.status = ACK_INVALID;
+                return;
+            end
+
+            if (seq_after(op.seq, acked_seq[op.node]))
+                acked_seq[op.node] = op.seq;
+            reach     = op.seq - message_first[id] - 24'(op.count);
+            applied   = reach < 24'h80_0000;
+            new_total = message_total[id];
+            if (applied && op.count > new_total)
+                new_total = op.count;
+
+            expect_result.count    = new_total;
+            expect_result.seq      = acked_seq[op.node];
+            expect_result.endpoint = message_endpoint[id];
+            if (new_total >= message_count[id]) begin
+                expect_result.status = ACK_COMPLETE;
+                message_valid[id]    = 1'b0;
+                message_freed[id]    = slot;
+                messages_live--;
+                count[message_endpoint[id]]--;
+                count_changes.push_back('{slot: slot, endpoint: int'(message_endpoint[id]), delta: -1});
+                completions.push_back(slot);
+            end else begin
+                expect_result.status = ACK_OK;
+                message_total[id]    = new_total;
+            end
+        endfunction
+
+        function string message_text(int id);
+            return $sformatf("model: message %0d valid=%0d node=%0d endpoint=%0d count=%0d total=%0d first=0x%06h allocated in slot %0d, last freed in slot %0d",
+                             id, message_valid[id], message_node[id], message_endpoint[id], message_count[id],
+                             message_total[id], message_first[id], message_slot[id], message_freed[id]);
+        endfunction
+
+        // ====================================================================
+        // Ack requests
+        // ====================================================================
+
+        function void push_rx(int node, longint slot, bit flag);
+            rx_state_t entry;
+            entry.slot     = slot;
+            entry.index    = rx_next_index[node];
+            entry.expected = expected[node];
+            entry.bitmap   = bitmap[node];
+            entry.flag     = flag;
+            rx_next_index[node]++;
+            rx_history[node].push_back(entry);
+            if (flag) begin
+                last_flag_index[node] = entry.index;
+                flag_count[node]++;
+                total_flag_data++;
+            end
+            while (rx_history[node].size() > 512 && rx_history[node][0].index < last_ack_index[node])
+                void'(rx_history[node].pop_front());
+        endfunction
+
+        // An ack request must show a state of its node that a DATA left at least
+        // 14 cycles before the request, and never an older one than the last request
+        function string check_ack(logic [47:0] data, longint cycle);
+            int          node;
+            logic [23:0] ack_expected;
+            logic [13:0] ack_bitmap;
+            int          found;
+
+            node         = data[47:38];
+            ack_expected = data[37:14];
+            ack_bitmap   = data[13:0];
+            found        = -1;
+            for (int i = rx_history[node].size() - 1; i >= 0; i--) begin
+                if (rx_history[node][i].index < last_ack_index[node])
+                    break;
+                if (rx_history[node][i].slot > cycle - VISIBLE_SLOTS)
+                    continue;
+                if (rx_history[node][i].expected == ack_expected && rx_history[node][i].bitmap[13:0] == ack_bitmap) begin
+                    found = rx_history[node][i].index;
+                    break;
+                end
+            end
+            total_acks++;
+            ack_count[node]++;
+            if (found < 0)
+                return $sformatf("ack request node=%0d E=0x%06h bitmap=0x%04h matches no receive state of the node since its last request (model now E=0x%06h bitmap=0x%08h, %0d DATA set its flag)",
+                                 node, ack_expected, ack_bitmap, expected[node], bitmap[node], flag_count[node]);
+            last_ack_index[node] = found;
+            if (ack_count[node] > flag_count[node])
+                return $sformatf("node %0d has %0d ack requests for %0d flag-setting DATA", node, ack_count[node], flag_count[node]);
+            return "";
+        endfunction
+
+        // Every node whose flag a DATA set has a later request
+        function int unacknowledged(output string first_nodes);
+            int total;
+            total = 0;
+            first_nodes = "";
+            for (int n = 0; n < NODES; n++) begin
+                if (last_flag_index[n] > last_ack_index[n]) begin
+                    if (total < 8)
+                        first_nodes = {first_nodes, $sformatf(" %0d(E=0x%06h)", n, expected[n])};
+                    total++;
+                end
+            end
+            return total;
+        endfunction
+
+        // ====================================================================
+        // Watched values
+        // ====================================================================
+
+        function void start_watch(int node, int endpoint, longint slot);
+            watch_node     = node;
+            watch_endpoint = endpoint;
+            send_seq_watch.delete();
+            committed_watch.delete();
+            if (node >= 0)
+                send_seq_watch.push_back('{slot: slot, value: 32'(send_seq[node])});
+            if (endpoint >= 0)
+                committed_watch.push_back('{slot: slot, value: 32'(committed[endpoint])});
+        endfunction
+
+        function void note_send_seq(longint slot);
+            send_seq_watch.push_back('{slot: slot, value: 32'(send_seq[watch_node])});
+        endfunction
+
+        function void note_committed(longint slot);
+            committed_watch.push_back('{slot: slot, value: 32'(committed[watch_endpoint])});
+        endfunction
+
+        // True if the value held at some slot in [low, high]
+        function bit watched(bit endpoint_count, logic [31:0] value, longint low, longint high);
+            watch_entry_t history[$];
+            history = endpoint_count ? committed_watch : send_seq_watch;
+            foreach (history[i]) begin
+                if (history[i].value != value)
+                    continue;
+                if (history[i].slot > high)
+                    continue;
+                if (i + 1 < history.size() && history[i + 1].slot <= low)
+                    continue;
+                return 1'b1;
+            end
+            return 1'b0;
+        endfunction
+
+    endclass
+
+endpackage

@@ -1,0 +1,1250 @@
+// ============================================================================
+// e2e_tests.svh : runs of the top-level testbench
+// ============================================================================
+
+    // ========================================================================
+    // Traffic profiles
+    // ========================================================================
+
+    task automatic profile_one_node(int node);
+        send_nodes.delete();
+        data_nodes.delete();
+        endpoints.delete();
+        send_nodes.push_back(node);
+        data_nodes.push_back(node);
+        for (int e = 0; e < 16; e++)
+            endpoints.push_back(e);
+        send_percent        = 30;
+        data_percent        = 35;
+        bogus_percent       = 5;
+        max_send_count      = 3;
+        data_vni_percent    = 0;
+        refused_vni_percent = 0;
+    endtask
+
+    // Nodes 896 and up are left idle for the reset runs' ring writes
+    task automatic profile_mixed(int send_count, int data_count, int endpoint_count);
+        int node;
+        bit used [NODES];
+        send_nodes.delete();
+        data_nodes.delete();
+        endpoints.delete();
+        for (int n = 0; n < NODES; n++)
+            used[n] = 1'b0;
+        while (send_nodes.size() < send_count) begin
+            node = rng.below(NODES - 128);
+            if (!used[node]) begin
+                used[node] = 1'b1;
+                send_nodes.push_back(node);
+            end
+        end
+        while (data_nodes.size() < data_count) begin
+            node = rng.below(NODES - 128);
+            if (!used[node]) begin
+                used[node] = 1'b1;
+                data_nodes.push_back(node);
+            end
+        end
+        for (int e = 0; e < endpoint_count; e++)
+            endpoints.push_back(e);
+        send_percent        = 30;
+        data_percent        = 42;
+        bogus_percent       = 5;
+        max_send_count      = 4;
+        data_vni_percent    = 0;
+        refused_vni_percent = 0;
+    endtask
+
+    // ========================================================================
+    // one_node: sustained stream on one node
+    // ========================================================================
+
+    task automatic test_one_node();
+        bring_up();
+        profile_one_node(10'h2D3);
+        run_stream(300);
+        measure_begin();
+        run_stream(6000);
+        measure_end();
+        drain_acks(700);
+        check_ack_coverage("one_node");
+    endtask
+
+    // ========================================================================
+    // workload: sustained mixed traffic over many nodes and endpoints
+    // ========================================================================
+
+    task automatic test_workload();
+        longint ops_base;
+        longint refused_base;
+        longint acks_base;
+
+        bring_up();
+        profile_mixed(192, 16, 64);
+        config_admission(1, 1'b1, 1'b1);
+        for (int e = 32; e < 36; e++)
+            config_endpoint(e, 1'b1, 1, 16);
+        config_endpoint(60, 1'b1, 9, 16);
+        config_endpoint(61, 1'b0, 0, 16);
+        data_vni_percent    = 8;
+        refused_vni_percent = 2;
+        wait_quiet();
+        clear_counters();
+        ops_base     = ops_taken;
+        refused_base = model.results_refused;
+        acks_base    = acks_taken;
+
+        run_stream(300);
+        measure_begin();
+        run_stream(8000);
+        measure_end();
+        drain_acks(900);
+        check_ack_coverage("workload");
+
+        // Ack requests per DATA
+        $display("INFO workload: %0d ack requests for %0d flag-setting DATA (%0d per 1000)",
+                 model.total_acks, model.total_flag_data,
+                 model.total_flag_data > 0 ? (model.total_acks * 1000) / model.total_flag_data : 0);
+        if (model.total_flag_data == 0)
+            report_error("workload: no DATA set a pending flag");
+        else if (model.total_acks * 10 > model.total_flag_data * 4)
+            report_error($sformatf("workload: %0d ack requests for %0d DATA is above 0.4 per DATA",
+                                   model.total_acks, model.total_flag_data));
+
+        // Status counters
+        expect_register(REG_OPS_ACCEPTED, 32'(ops_taken - ops_base), "OPS_ACCEPTED");
+        expect_register(REG_RESULTS_REFUSED, 32'(model.results_refused - refused_base), "RESULTS_REFUSED");
+        expect_register(REG_ACK_REQUESTS, 32'(acks_taken - acks_base), "ACK_REQUESTS");
+        expect_register(REG_OPS_DROPPED, 32'd0, "OPS_DROPPED");
+        expect_register(REG_MESSAGES_IN_USE, 32'(model.messages_live), "MESSAGES_IN_USE");
+    endtask
+
+    // ========================================================================
+    // refusals: every refusal and DATA outcome, sequence wrap
+    // ========================================================================
+
+    task automatic test_refusals();
+        op_t         op;
+        logic [47:0] tags [$];
+        logic [47:0] ack_tag;
+        longint      ops_base;
+        longint      refused_base;
+        int          node;
+        int          free_id;
+        result_t     sent;
+
+        bring_up();
+        wait_quiet();
+        clear_counters();
+        ops_base     = ops_taken;
+        refused_base = model.results_refused;
+
+        // Bad ops
+        op = make_bad(5);
+        tags.push_back(op.tag);
+        push_op(op);
+        op = make_send(6, 1, 0);
+        tags.push_back(op.tag);
+        push_op(op);
+        wait_quiet();
+        expect_outcome(tags[0], BAD_OP, "type 3");
+        expect_outcome(tags[1], BAD_OP, "SEND with count 0");
+        tags.delete();
+
+        // Endpoint, VNI and limit refusals
+        config_endpoint(100, 1'b0, 0, 16);
+        config_endpoint(101, 1'b1, 5, 16);
+        config_endpoint(102, 1'b1, 0, 2);
+        wait_model_settled();
+        op = make_send(7, 100, 1);      tags.push_back(op.tag); push_op(op);
+        op = make_send(7, 101, 1);      tags.push_back(op.tag); push_op(op);
+        op = make_send(7, 100, 0);      tags.push_back(op.tag); push_op(op);
+        op = make_send(8, 102, 1);      tags.push_back(op.tag); push_op(op);
+        op = make_send(8, 102, 1);      tags.push_back(op.tag); push_op(op, 12);
+        op = make_send(8, 102, 1);      tags.push_back(op.tag); push_op(op, 12);
+        op = make_send(9, 103, 65);     tags.push_back(op.tag); push_op(op);
+        op = make_send(9, 103, 64);     tags.push_back(op.tag); push_op(op);
+        op = make_send(9, 103, 1);      tags.push_back(op.tag); push_op(op);
+        op = make_send(9, 100, 255);    tags.push_back(op.tag); push_op(op);
+        wait_quiet();
+        expect_outcome(tags[0], SEND_NO_ENDPOINT, "disabled endpoint");
+        expect_outcome(tags[1], SEND_NO_VNI, "VNI not admitted for sending");
+        expect_outcome(tags[2], BAD_OP, "count 0 ahead of a disabled endpoint");
+        expect_outcome(tags[3], SEND_OK, "first SEND under limit 2");
+        expect_outcome(tags[4], SEND_OK, "second SEND under limit 2");
+        expect_outcome(tags[5], SEND_LIMIT, "third SEND under limit 2");
+        expect_outcome(tags[6], SEND_WINDOW, "65 packets in a window of 64");
+        expect_outcome(tags[7], SEND_OK, "64 packets in a window of 64");
+        expect_outcome(tags[8], SEND_WINDOW, "one packet more");
+        expect_outcome(tags[9], SEND_NO_ENDPOINT, "disabled endpoint ahead of the window");
+        tags.delete();
+
+        // Admission bits one at a time
+        config_admission(5, 1'b1, 1'b0);
+        wait_model_settled();
+        op = make_send(7, 101, 1);      tags.push_back(op.tag); push_op(op);
+        op = make_data(10, 0, 5);       tags.push_back(op.tag); push_op(op);
+        wait_quiet();
+        config_admission(5, 1'b0, 1'b1);
+        wait_model_settled();
+        op = make_send(7, 101, 1);      tags.push_back(op.tag); push_op(op);
+        op = make_data(10, 0, 5);       tags.push_back(op.tag); push_op(op);
+        wait_quiet();
+        config_admission(5, 1'b0, 1'b0);
+        expect_outcome(tags[0], SEND_OK, "VNI 5 admitted for sending");
+        expect_outcome(tags[1], DATA_NO_VNI, "VNI 5 not admitted for data");
+        expect_outcome(tags[2], SEND_NO_VNI, "VNI 5 no longer admitted for sending");
+        expect_outcome(tags[3], DATA_IN_ORDER, "VNI 5 admitted for data");
+        tags.delete();
+
+        // DATA outcomes
+        node = 11;
+        op = make_data(node, 24'd0, 0);           tags.push_back(op.tag); push_op(op);
+        op = make_data(node, 24'd2, 0);           tags.push_back(op.tag); push_op(op);
+        op = make_data(node, 24'd2, 0);           tags.push_back(op.tag); push_op(op);
+        op = make_data(node, 24'd1, 0);           tags.push_back(op.tag); push_op(op);
+        op = make_data(node, 24'd0, 0);           tags.push_back(op.tag); push_op(op);
+        op = make_data(node, 24'd35, 0);          tags.push_back(op.tag); push_op(op);
+        op = make_data(node, 24'd36, 0);          tags.push_back(op.tag); push_op(op);
+        op = make_data(node, 24'h80_0002, 0);     tags.push_back(op.tag); push_op(op);
+        op = make_data(node, 24'h80_0003, 0);     tags.push_back(op.tag); push_op(op);
+        op = make_data(node, 24'd3, 9);           tags.push_back(op.tag); push_op(op);
+        op = make_data(node, 24'd3, 0);           tags.push_back(op.tag); push_op(op);
+        wait_quiet();
+        expect_outcome(tags[0], DATA_IN_ORDER, "first in-order DATA");
+        expect_outcome(tags[1], DATA_OUT_OF_ORDER, "DATA one ahead");
+        expect_outcome(tags[2], DATA_DUPLICATE, "DATA whose bit is set");
+        expect_outcome(tags[3], DATA_IN_ORDER, "in-order DATA over a set bit");
+        expect_outcome(tags[4], DATA_DUPLICATE, "DATA behind the expected sequence");
+        expect_outcome(tags[5], DATA_OUT_OF_ORDER, "DATA 32 ahead");
+        expect_outcome(tags[6], DATA_BEYOND, "DATA 33 ahead");
+        expect_outcome(tags[7], DATA_BEYOND, "DATA 2^23-1 ahead");
+        expect_outcome(tags[8], DATA_DUPLICATE, "DATA 2^23 ahead counts as behind");
+        expect_outcome(tags[9], DATA_NO_VNI, "DATA on a VNI not admitted");
+        expect_outcome(tags[10], DATA_IN_ORDER, "in-order DATA with bit 31 set");
+        tags.delete();
+
+        // Full bitmap, then one in-order DATA clears it
+        for (int d = 1; d <= 32; d++)
+            push_op(make_data(node, 24'(4 + d), 0));
+        op = make_data(node, 24'd4, 0);           tags.push_back(op.tag); push_op(op);
+        op = make_data(node, 24'd37, 0);          tags.push_back(op.tag); push_op(op);
+        wait_quiet();
+        expect_outcome(tags[0], DATA_IN_ORDER, "in-order DATA over 32 set bits");
+        expect_outcome(tags[1], DATA_IN_ORDER, "DATA after the full shift");
+        tags.delete();
+
+        // Receive sequence across the 24-bit wrap
+        node = 12;
+        config_node_field(node, FIELD_EXPECTED, 32'h00FF_FFFA);
+        op = make_data(node, 24'hFF_FFFA, 0);     tags.push_back(op.tag); push_op(op);
+        op = make_data(node, 24'hFF_FFFD, 0);     tags.push_back(op.tag); push_op(op);
+        op = make_data(node, 24'h00_0001, 0);     tags.push_back(op.tag); push_op(op);
+        op = make_data(node, 24'hFF_FFFB, 0);     tags.push_back(op.tag); push_op(op);
+        op = make_data(node, 24'hFF_FFFC, 0);     tags.push_back(op.tag); push_op(op);
+        op = make_data(node, 24'hFF_FFFE, 0);     tags.push_back(op.tag); push_op(op);
+        op = make_data(node, 24'hFF_FFFF, 0);     tags.push_back(op.tag); push_op(op);
+        op = make_data(node, 24'h00_0000, 0);     tags.push_back(op.tag); push_op(op);
+        op = make_data(node, 24'hFF_FFF0, 0);     tags.push_back(op.tag); push_op(op);
+        op = make_data(node, 24'h00_0022, 0);     tags.push_back(op.tag); push_op(op);
+        wait_quiet();
+        expect_outcome(tags[2], DATA_OUT_OF_ORDER, "DATA beyond the wrap");
+        expect_outcome(tags[7], DATA_IN_ORDER, "in-order DATA at the wrap");
+        expect_outcome(tags[8], DATA_DUPLICATE, "DATA behind across the wrap");
+        expect_outcome(tags[9], DATA_OUT_OF_ORDER, "DATA 32 ahead after the wrap");
+        expect_register(node_field_address(node, FIELD_EXPECTED), 32'(model.expected[node]), "EXPECTED after the wrap");
+        expect_register(node_field_address(node, FIELD_BITMAP), model.bitmap[node], "BITMAP after the wrap");
+        tags.delete();
+
+        // Send sequence and acks across the wrap
+        node = 13;
+        config_node_field(node, FIELD_SEND_SEQ, 32'h00FF_FFF0);
+        config_node_field(node, FIELD_ACKED_SEQ, 32'h00FF_FFF0);
+        op = make_send(node, 104, 20);            tags.push_back(op.tag); push_op(op);
+        op = make_send(node, 104, 45);            tags.push_back(op.tag); push_op(op);
+        op = make_send(node, 104, 44);            tags.push_back(op.tag); push_op(op);
+        wait_quiet();
+        expect_outcome(tags[0], SEND_OK, "SEND across the wrap");
+        expect_outcome(tags[1], SEND_WINDOW, "window across the wrap");
+        expect_outcome(tags[2], SEND_OK, "SEND that fills the window after the wrap");
+        sent = result_by_tag[tags[0]];
+        op = make_ack(node, sent.msg_id, 24'h00_0031, 20);   tags.push_back(op.tag); push_op(op);
+        op = make_ack(node, sent.msg_id, 24'h00_0004, 20);   tags.push_back(op.tag); push_op(op);
+        op = make_ack(node, sent.msg_id, 24'h00_0004, 20);   tags.push_back(op.tag); push_op(op);
+        wait_quiet();
+        expect_outcome(tags[3], ACK_INVALID, "ACK beyond send_seq after the wrap");
+        expect_outcome(tags[4], ACK_COMPLETE, "ACK across the wrap");
+        expect_outcome(tags[5], ACK_INVALID, "ACK of a completed message");
+        expect_register(node_field_address(node, FIELD_ACKED_SEQ), 32'(model.acked_seq[node]), "ACKED_SEQ after the wrap");
+        expect_register(node_field_address(node, FIELD_SEND_SEQ), 32'(model.send_seq[node]), "SEND_SEQ after the wrap");
+        tags.delete();
+
+        // ACK outcomes
+        node = 14;
+        op = make_send(node, 105, 3);             tags.push_back(op.tag); push_op(op);
+        wait_quiet();
+        sent = result_by_tag[tags[0]];
+        free_id = (sent.msg_id + 512) % MESSAGES;
+        while (model.message_valid[free_id])
+            free_id = (free_id + 1) % MESSAGES;
+        op = make_ack(node, free_id, sent.seq + 24'd3, 3);              tags.push_back(op.tag); push_op(op);
+        op = make_ack(node + 1, sent.msg_id, sent.seq + 24'd3, 3);      tags.push_back(op.tag); push_op(op);
+        op = make_ack(node, sent.msg_id, sent.seq + 24'd4, 3);          tags.push_back(op.tag); push_op(op);
+        op = make_ack(node, sent.msg_id, sent.seq + 24'd1, 2);          tags.push_back(op.tag); push_op(op);
+        op = make_ack(node, sent.msg_id, sent.seq + 24'd1, 1);          tags.push_back(op.tag); push_op(op);
+        op = make_ack(node, sent.msg_id, sent.seq + 24'd2, 1);          tags.push_back(op.tag); push_op(op);
+        op = make_ack(node, sent.msg_id, sent.seq + 24'd3, 3);          tags.push_back(op.tag); push_op(op);
+        op = make_ack(node, sent.msg_id, sent.seq + 24'd3, 3);          tags.push_back(op.tag); push_op(op);
+        wait_quiet();
+        expect_outcome(tags[1], ACK_INVALID, "ACK of a free message");
+        expect_outcome(tags[2], ACK_INVALID, "ACK from another node");
+        expect_outcome(tags[3], ACK_INVALID, "ACK beyond send_seq");
+        expect_outcome(tags[4], ACK_OK, "ACK whose total is not reached");
+        expect_outcome(tags[5], ACK_OK, "partial ACK");
+        expect_outcome(tags[6], ACK_OK, "older total kept");
+        expect_outcome(tags[7], ACK_COMPLETE, "completing ACK");
+        expect_outcome(tags[8], ACK_INVALID, "ACK after completion");
+        tags.delete();
+
+        // Message-ID exhaustion
+        config_endpoint(200, 1'b1, 0, 1023);
+        config_endpoint(201, 1'b1, 0, 1023);
+        wait_model_settled();
+        for (int i = 0; i < 1060; i++)
+            push_op(make_send(300 + (i % 40), 200 + (i % 2), 1));
+        wait_quiet();
+        if (model.no_message_seen == 0)
+            report_error("refusals: message IDs never ran out");
+        wait_cycles(20);
+        expect_register(REG_MESSAGES_IN_USE, 32'(model.messages_live), "MESSAGES_IN_USE when full");
+        while (ackable.size() > 0) begin
+            message_info_t message;
+            message = ackable.pop_front();
+            push_op(make_ack(message.node, message.id, peer_send_end[message.node], message.count));
+            if (requests.size() > 64)
+                wait_cycles(32);
+        end
+        wait_quiet();
+        wait_cycles(20);
+        expect_register(REG_MESSAGES_IN_USE, 32'(model.messages_live), "MESSAGES_IN_USE after completion");
+        expect_register(endpoint_count_address(200), 32'(model.committed[200]), "ENDPOINT[200].COUNT");
+        op = make_send(301, 200, 1);              tags.push_back(op.tag); push_op(op);
+        wait_quiet();
+        expect_outcome(tags[0], SEND_OK, "SEND after the IDs came back");
+        tags.delete();
+
+        // Counters
+        expect_register(REG_OPS_ACCEPTED, 32'(ops_taken - ops_base), "OPS_ACCEPTED");
+        expect_register(REG_RESULTS_REFUSED, 32'(model.results_refused - refused_base), "RESULTS_REFUSED");
+        $display("NOTE refusals: NODE_RANGE is not reachable, because every 10-bit node is below 4 x DESTINATIONS = 1024");
+    endtask
+
+    // ========================================================================
+    // hazards: back-to-back ops on every loop at spacings 1 to N+1
+    // ========================================================================
+
+    task automatic test_hazards();
+        op_t         op;
+        op_t         second;
+        op_t         third;
+        logic [47:0] tags [$];
+        logic [47:0] ack_tag;
+        result_t     sent;
+        result_t     sent_other;
+        int          node;
+        int          blocked_node;
+        logic [47:0] live_tag;
+        logic [23:0] first_seq;
+        int          reused_id;
+        int          rounds;
+        bit          found;
+
+        bring_up();
+
+        // Same node: SEND/SEND, DATA/DATA and ACK/ACK
+        for (int spacing = 1; spacing <= WINDOW_SLOTS + 1; spacing++) begin
+            wait_credits_full();
+            node   = 16 + spacing;
+            op     = make_send(node, 1, 3);
+            second = make_send(node, 2, 2);
+            push_op(op);
+            push_op(second, spacing - 1);
+            wait_quiet();
+            expect_spacing(op.tag, second.tag, spacing, "SEND/SEND");
+            expect_outcome(second.tag, SEND_OK, "second SEND on one node");
+
+            wait_credits_full();
+            node   = 48 + spacing;
+            op     = make_data(node, 24'd1, 0);
+            second = make_data(node, 24'd0, 0);
+            third  = make_data(node, 24'd2, 0);
+            push_op(op);
+            push_op(second, spacing - 1);
+            push_op(third, spacing - 1);
+            push_op(make_data(node, 24'd2, 0), spacing - 1);
+            wait_quiet();
+            expect_spacing(op.tag, second.tag, spacing, "DATA/DATA");
+            expect_outcome(third.tag, DATA_IN_ORDER, "DATA after an in-order DATA over a set bit");
+
+            node = 80 + spacing;
+            op     = make_send(node, 3, 2);
+            second = make_send(node, 3, 1);
+            push_op(op);
+            push_op(second);
+            wait_quiet();
+            sent       = result_by_tag[op.tag];
+            sent_other = result_by_tag[second.tag];
+            wait_credits_full();
+            op     = make_ack(node, sent.msg_id, sent.seq + 24'd1, 1);
+            second = make_ack(node, sent.msg_id, sent.seq + 24'd2, 2);
+            third  = make_ack(node, sent_other.msg_id, sent_other.seq + 24'd1, 1);
+            push_op(op);
+            push_op(second, spacing - 1);
+            push_op(third, spacing - 1);
+            push_op(make_ack(node, sent.msg_id, sent.seq + 24'd2, 2), spacing - 1);
+            wait_quiet();
+            expect_spacing(op.tag, second.tag, spacing, "ACK/ACK");
+            expect_outcome(second.tag, ACK_COMPLETE, "second ACK on one message");
+            expect_outcome(third.tag, ACK_COMPLETE, "ACK of another message on the node");
+        end
+
+        // Limit pairs with the first SEND refused by its window
+        blocked_node = 200;
+        config_window(blocked_node, 2);
+        config_endpoint(11, 1'b1, 0, 2);
+        op = make_send(blocked_node, 10, 2);
+        push_op(op);
+        second = make_send(201, 11, 1);
+        push_op(second);
+        wait_quiet();
+        expect_outcome(op.tag, SEND_OK, "SEND that fills a window of 2");
+        expect_outcome(second.tag, SEND_OK, "SEND that takes one place of limit 2");
+        for (int spacing = 1; spacing <= WINDOW_SLOTS + 1; spacing++) begin
+            wait_cycles(COMMIT_LAG);
+            wait_credits_full();
+            op     = make_send(blocked_node, 11, 1);
+            second = make_send(202, 11, 1);
+            push_op(op);
+            push_op(second, spacing - 1);
+            wait_quiet();
+            expect_spacing(op.tag, second.tag, spacing, "limit pair");
+            expect_outcome(op.tag, SEND_WINDOW, "first SEND of a limit pair");
+            expect_outcome(second.tag, spacing <= WINDOW_SLOTS ? SEND_LIMIT : SEND_OK, "second SEND of a limit pair");
+            if (expected_by_tag[second.tag] == SEND_OK) begin
+                wait_cycles(VISIBLE_SLOTS);
+                complete_message(second.tag, ack_tag);
+            end
+        end
+
+        // A completion followed by a SEND inside the window
+        config_endpoint(12, 1'b1, 0, 1);
+        op = make_send(203, 12, 1);
+        push_op(op);
+        wait_quiet();
+        live_tag = op.tag;
+        for (int spacing = 1; spacing <= WINDOW_SLOTS + 1; spacing++) begin
+            wait_cycles(COMMIT_LAG);
+            wait_credits_full();
+            sent   = result_by_tag[live_tag];
+            op     = make_ack(sent.node, sent.msg_id, sent.seq + 24'd1, 1);
+            second = make_send(204, 12, 1);
+            push_op(op);
+            push_op(second, spacing - 1);
+            wait_quiet();
+            expect_spacing(op.tag, second.tag, spacing, "completion then SEND");
+            expect_outcome(op.tag, ACK_COMPLETE, "completion ahead of a SEND");
+            expect_outcome(second.tag, spacing <= WINDOW_SLOTS ? SEND_LIMIT : SEND_OK, "SEND after a completion");
+            if (expected_by_tag[second.tag] == SEND_OK) begin
+                live_tag = second.tag;
+            end else begin
+                wait_cycles(COMMIT_LAG);
+                op = make_send(203, 12, 1);
+                push_op(op);
+                wait_quiet();
+                live_tag = op.tag;
+            end
+            wait_cycles(VISIBLE_SLOTS);
+        end
+
+        // ACKs on one message with the first invalid
+        node = 205;
+        for (int spacing = 1; spacing <= WINDOW_SLOTS + 1; spacing++) begin
+            op = make_send(node, 13, 2);
+            push_op(op);
+            second = make_send(node, 13, 3);
+            push_op(second);
+            wait_quiet();
+            sent       = result_by_tag[op.tag];
+            sent_other = result_by_tag[second.tag];
+            wait_credits_full();
+            tags.delete();
+            op = make_ack(node, sent.msg_id, model.send_seq[node] + 24'd3, 2);              tags.push_back(op.tag); push_op(op);
+            op = make_ack(node, sent.msg_id, sent.seq + 24'd2, 2);                          tags.push_back(op.tag); push_op(op, spacing - 1);
+            op = make_ack(node + 1, sent_other.msg_id, sent_other.seq + 24'd3, 3);          tags.push_back(op.tag); push_op(op, spacing - 1);
+            op = make_ack(node, sent_other.msg_id, sent_other.seq + 24'd1, 2);              tags.push_back(op.tag); push_op(op, spacing - 1);
+            op = make_ack(node, sent_other.msg_id, sent_other.seq + 24'd1, 1);              tags.push_back(op.tag); push_op(op, spacing - 1);
+            op = make_ack(node, sent_other.msg_id, sent_other.seq + 24'd3, 3);              tags.push_back(op.tag); push_op(op, spacing - 1);
+            wait_quiet();
+            expect_spacing(tags[0], tags[1], spacing, "invalid then valid ACK");
+            expect_outcome(tags[0], ACK_INVALID, "ACK beyond send_seq ahead of a valid one");
+            expect_outcome(tags[1], ACK_COMPLETE, "valid ACK after an invalid one");
+            expect_outcome(tags[2], ACK_INVALID, "ACK from another node ahead of valid ones");
+            expect_outcome(tags[3], ACK_OK, "ACK whose total is not reached");
+            expect_outcome(tags[4], ACK_OK, "partial ACK");
+            expect_outcome(tags[5], ACK_COMPLETE, "completing ACK");
+        end
+
+        // Two ACKs inside the window complete once
+        node = 207;
+        for (int spacing = 1; spacing <= WINDOW_SLOTS + 1; spacing++) begin
+            op = make_send(node, 14, 1);
+            push_op(op);
+            wait_quiet();
+            sent = result_by_tag[op.tag];
+            wait_credits_full();
+            op     = make_ack(node, sent.msg_id, sent.seq + 24'd1, 1);
+            second = make_ack(node, sent.msg_id, sent.seq + 24'd1, 1);
+            push_op(op);
+            push_op(second, spacing - 1);
+            wait_quiet();
+            expect_spacing(op.tag, second.tag, spacing, "duplicate ACK");
+            expect_outcome(op.tag, ACK_COMPLETE, "first of two equal ACKs");
+            expect_outcome(second.tag, ACK_INVALID, "second of two equal ACKs");
+        end
+        wait_cycles(COMMIT_LAG + 4);
+        expect_register(endpoint_count_address(14), 32'(model.committed[14]), "ENDPOINT[14].COUNT after duplicate ACKs");
+        op = make_send(node, 14, 1);
+        push_op(op);
+        wait_quiet();
+        expect_outcome(op.tag, SEND_OK, "SEND after duplicate ACKs");
+
+        // Late duplicate ACK on a reused message ID
+        node = 208;
+        op = make_send(node, 15, 1);
+        push_op(op);
+        wait_quiet();
+        sent      = result_by_tag[op.tag];
+        reused_id = sent.msg_id;
+        first_seq = sent.seq;
+        complete_message(op.tag, ack_tag);
+        found  = 1'b0;
+        rounds = 0;
+        tags.delete();
+        while (!found && rounds < 80) begin
+            logic [47:0] batch [$];
+            for (int i = 0; i < 16; i++) begin
+                op = make_send(node, 16 + (i % 8), 1);
+                batch.push_back(op.tag);
+                push_op(op);
+            end
+            foreach (tags[i]) begin
+                sent = result_by_tag[tags[i]];
+                if (sent.status == SEND_OK)
+                    push_op(make_ack(node, sent.msg_id, sent.seq + 24'd1, 1));
+            end
+            wait_quiet();
+            tags.delete();
+            foreach (batch[i]) begin
+                sent = result_by_tag[batch[i]];
+                if (sent.status == SEND_OK && sent.msg_id == reused_id && !found) begin
+                    found = 1'b1;
+                    wait_credits_full();
+                    op = make_ack(node, reused_id, first_seq + 24'd1, 1);
+                    push_op(op);
+                    wait_quiet();
+                    expect_outcome(op.tag, ACK_OK, "late duplicate ACK on a reused ID");
+                end
+                tags.push_back(batch[i]);
+            end
+            rounds++;
+        end
+        foreach (tags[i]) begin
+            sent = result_by_tag[tags[i]];
+            if (sent.status == SEND_OK)
+                push_op(make_ack(node, sent.msg_id, sent.seq + 24'd1, 1));
+        end
+        wait_quiet();
+        if (!found)
+            report_error($sformatf("hazards: message ID %0d was not allocated again in %0d SENDs", reused_id, rounds * 16));
+
+        // Mixed SEND, DATA and ACK on one node, every op back to back
+        profile_one_node(10'h155);
+        max_send_count = 2;
+        run_stream(1500);
+        drain_acks(600);
+        check_ack_coverage("hazards");
+    endtask
+
+    // ========================================================================
+    // acks: multi-message acks, and the ack port held not ready
+    // ========================================================================
+
+    task automatic data_burst(int cycles);
+        longint stop;
+        stop = cycle + cycles;
+        while (cycle < stop) begin
+            while (requests.size() < 4)
+                push_op(stream_data(data_nodes[rng.below(data_nodes.size())]));
+            @(posedge clk);
+        end
+        wait_quiet();
+        foreach (data_nodes[i])
+            push_op(make_data(data_nodes[i], model.expected[data_nodes[i]], 0));
+        wait_quiet();
+    endtask
+
+    task automatic test_acks();
+        op_t         op;
+        logic [47:0] sends [$];
+        logic [47:0] tags  [$];
+        result_t     sent  [6];
+        logic [23:0] packet_end;
+        int          node;
+        int          counts [6];
+        op_t         acks [$];
+        int          pick;
+
+        bring_up();
+
+        // One ack packet for several messages, duplicated and reordered
+        node   = 300;
+        counts = '{1, 2, 3, 1, 2, 3};
+        for (int i = 0; i < 6; i++) begin
+            op = make_send(node, 30, counts[i]);
+            sends.push_back(op.tag);
+            push_op(op);
+        end
+        wait_quiet();
+        for (int i = 0; i < 6; i++)
+            sent[i] = result_by_tag[sends[i]];
+        packet_end = sent[2].seq + 24'(counts[2]);
+        for (int repeat_count = 0; repeat_count < 2; repeat_count++)
+            for (int i = 0; i < 3; i++) begin
+                op = make_ack(node, sent[i].msg_id, packet_end, counts[i]);
+                tags.push_back(op.tag);
+                push_op(op);
+            end
+        op = make_ack(node, sent[4].msg_id, sent[4].seq + 24'd2, 2);                 tags.push_back(op.tag); push_op(op);
+        op = make_ack(node, sent[3].msg_id, sent[3].seq + 24'd1, 1);                 tags.push_back(op.tag); push_op(op);
+        op = make_ack(node, sent[5].msg_id, sent[5].seq + 24'd1, 1);                 tags.push_back(op.tag); push_op(op);
+        op = make_ack(node, sent[5].msg_id, sent[5].seq + 24'd3, 3);                 tags.push_back(op.tag); push_op(op);
+        op = make_ack(node, sent[5].msg_id, sent[5].seq + 24'd2, 2);                 tags.push_back(op.tag); push_op(op);
+        wait_quiet();
+        for (int i = 0; i < 3; i++) begin
+            expect_outcome(tags[i], ACK_COMPLETE, "ACK op of a packet that covers three messages");
+            expect_outcome(tags[i + 3], ACK_INVALID, "duplicate of that ack packet");
+        end
+        expect_outcome(tags[6], ACK_COMPLETE, "later message acknowledged first");
+        expect_outcome(tags[7], ACK_COMPLETE, "earlier message acknowledged behind acked_seq");
+        expect_outcome(tags[8], ACK_OK, "partial ACK before a lost ack packet");
+        expect_outcome(tags[9], ACK_COMPLETE, "ACK after a lost ack packet");
+        expect_outcome(tags[10], ACK_INVALID, "stale ACK after completion");
+        tags.delete();
+
+        // Ack packets over four nodes, shuffled and repeated
+        profile_mixed(4, 8, 8);
+        for (int round = 0; round < 6; round++) begin
+            for (int i = 0; i < 24; i++)
+                push_op(make_send(send_nodes[i % 4], endpoints[i % 8], rng.range(1, 4)));
+            wait_quiet();
+            acks.delete();
+            foreach (ackable[i]) begin
+                acks.push_back(make_ack(ackable[i].node, ackable[i].id, peer_send_end[ackable[i].node], ackable[i].count));
+                if (rng.chance(30))
+                    acks.push_back(make_ack(ackable[i].node, ackable[i].id, ackable[i].first + 24'(ackable[i].count),
+                                            ackable[i].count));
+                if (rng.chance(20))
+                    acks.push_back(make_ack(ackable[i].node, ackable[i].id, ackable[i].first + 24'(ackable[i].count),
+                                            rng.range(0, ackable[i].count)));
+            end
+            for (int i = acks.size() - 1; i > 0; i--) begin
+                op_t held;
+                pick       = rng.below(i + 1);
+                held       = acks[i];
+                acks[i]    = acks[pick];
+                acks[pick] = held;
+            end
+            foreach (acks[i])
+                push_op(acks[i], rng.chance(80) ? 0 : rng.range(1, 14));
+            wait_quiet();
+        end
+        wait_cycles(20);
+        expect_register(REG_MESSAGES_IN_USE, 32'(model.messages_live), "MESSAGES_IN_USE after shuffled acks");
+
+        // Ack port held low while DATA arrives
+        profile_mixed(4, 40, 8);
+        ready_mode = 2;
+        data_burst(1500);
+        wait_cycles(1500);
+        ready_mode    = 1;
+        ready_percent = 50;
+        wait_cycles(400);
+        drain_acks(800);
+        check_ack_coverage("ack_ready held low");
+
+        // Toggled at random with every DATA eligible at once
+        for (int s = 0; s < 4; s++)
+            config_coalesce(s, 1, 1, 2);
+        ready_mode    = 1;
+        ready_percent = 30;
+        data_burst(2000);
+        drain_acks(400);
+        check_ack_coverage("ack_ready at random, threshold 1");
+        for (int s = 0; s < 4; s++)
+            config_coalesce(s, 3, 4, 6);
+
+        // Long stretches low, short ones high
+        ready_mode = 3;
+        data_burst(3000);
+        drain_acks(800);
+        check_ack_coverage("ack_ready in long stretches");
+    endtask
+
+    // ========================================================================
+    // ring: register accesses, errors, hops and writes under traffic
+    // ========================================================================
+
+    task automatic ring_hop_check(logic [1:0] kind, int hop, logic [31:0] address, logic [31:0] data);
+        bit          got;
+        ring_frame_t frame;
+        logic [7:0]  tag;
+        logic [7:0]  hop_out;
+        tag = 8'(ring_tag);
+        ring_tag++;
+        while (ring_words.size() > 0)
+            @(posedge ring_clk);
+        @(negedge ring_clk);
+        ring_busy = 1'b1;
+        ring_queue_frame(ring_header(kind, tag, 8'(hop)), address, data);
+        ring_wait_frame(20, got, frame);
+        ring_busy        = 1'b0;
+        ring_quiet_cycle = cycle + 40;
+        hop_out = (kind < RING_RESPONSE) ? 8'(hop - 1) : 8'(hop);
+        if (!got)
+            report_error($sformatf("ring frame kind %0d hop %0d was not passed on", kind, hop));
+        else if (frame.header != ring_header(kind, tag, hop_out) || frame.address != address || frame.data != data)
+            report_error($sformatf("ring frame kind %0d hop %0d passed on as %h %h %h", kind, hop,
+                                   frame.header, frame.address, frame.data));
+        else if (frame.cycle != header_drive_cycle + 2)
+            report_error($sformatf("ring frame passed on after %0d ring cycles, not 1", frame.cycle - header_drive_cycle - 1));
+    endtask
+
+    task automatic test_ring();
+        logic [31:0] value;
+        int          window_node;
+        longint      issue_cycle;
+
+        bring_up();
+
+        // Registers after reset
+        expect_register(REG_ID, ID_VALUE, "ID");
+        expect_register(REG_STATUS, 32'd1, "STATUS");
+        expect_register(REG_ADMISSION, 32'd3, "ADMISSION[0]");
+        expect_register(REG_ADMISSION + 32'd20, 32'd0, "ADMISSION[5]");
+        expect_register(REG_ADMISSION + 32'd252, 32'd0, "ADMISSION[63]");
+        for (int s = 0; s < 4; s++)
+            expect_register(REG_COALESCE + 32'(32'h1000 * s), 32'h0000_0643, "COALESCE");
+        expect_register(REG_MESSAGES_IN_USE, 32'd0, "MESSAGES_IN_USE");
+        expect_register(endpoint_config_address(7), 32'h0400_0010, "ENDPOINT[7].CONFIG");
+        expect_register(endpoint_config_address(511), 32'h0400_0010, "ENDPOINT[511].CONFIG");
+        expect_register(endpoint_count_address(7), 32'd0, "ENDPOINT[7].COUNT");
+        expect_register(node_field_address(5, FIELD_WINDOW), 32'd64, "NODE[5].WINDOW");
+        expect_register(node_field_address(1023, FIELD_SEND_SEQ), 32'd0, "NODE[1023].SEND_SEQ");
+        expect_register(node_field_address(1022, FIELD_BITMAP), 32'd0, "NODE[1022].BITMAP");
+
+        // Writes and read-back
+        config_admission(9, 1'b0, 1'b1);
+        expect_register(REG_ADMISSION + 32'd36, 32'd2, "ADMISSION[9]");
+        config_coalesce(2, 1, 5, 2);
+        expect_register(REG_COALESCE + 32'h2000, 32'h0000_0251, "COALESCE[2]");
+        config_coalesce(2, 3, 4, 6);
+        config_endpoint(500, 1'b1, 3, 100);
+        expect_register(endpoint_config_address(500), 32'h0430_0064, "ENDPOINT[500].CONFIG");
+        config_window(1000, 300);
+        expect_register(node_field_address(1000, FIELD_WINDOW), 32'd300, "NODE[1000].WINDOW");
+        for (int s = 0; s < 4; s++) begin
+            int node;
+            node = node_of(s, 17 + s);
+            config_node_field(node, FIELD_BITMAP, 32'hA5A5_0F0F ^ 32'(s));
+            expect_register(node_field_address(node, FIELD_BITMAP), 32'hA5A5_0F0F ^ 32'(s), "NODE BITMAP in each slice");
+        end
+
+        // Error responses
+        ring_expect_error(RING_READ,  32'h0000_0008, 32'h1234_5678);
+        ring_expect_error(RING_READ,  32'h0000_0100, 32'h0);
+        ring_expect_error(RING_READ,  32'h0000_1104, 32'h0);
+        ring_expect_error(RING_READ,  32'h0000_2004, 32'h0);
+        ring_expect_error(RING_READ,  32'h0000_6000, 32'h0);
+        ring_expect_error(RING_READ,  32'h3000_0000, 32'h0);
+        ring_expect_error(RING_READ,  endpoint_config_address(512), 32'h0);
+        ring_expect_error(RING_WRITE, endpoint_config_address(512), 32'h0400_0001);
+        ring_expect_error(RING_READ,  node_field_address(1024, FIELD_WINDOW), 32'h0);
+        ring_expect_error(RING_WRITE, node_field_address(1024, FIELD_WINDOW), 32'd5);
+        ring_expect_error(RING_READ,  node_field_address(3, 5), 32'h0);
+        ring_expect_error(RING_WRITE, node_field_address(3, 7), 32'h0);
+        ring_expect_error(RING_WRITE, REG_ID, 32'h0);
+        ring_expect_error(RING_WRITE, REG_STATUS, 32'h0);
+        ring_expect_error(RING_WRITE, REG_MESSAGES_IN_USE, 32'h5);
+        ring_expect_error(RING_WRITE, endpoint_count_address(3), 32'h5);
+        expect_register(REG_ID, ID_VALUE, "ID after a write");
+        expect_register(endpoint_count_address(3), 32'd0, "ENDPOINT[3].COUNT after a write");
+        $display("NOTE ring: node-range refusal of ops is not reachable at 1024 nodes; the ring's node and endpoint range errors were run");
+
+        // Hops and passing responses
+        ring_hop_check(RING_READ, 3, REG_ID, 32'h0);
+        ring_hop_check(RING_WRITE, 1, REG_ADMISSION + 32'd40, 32'd3);
+        ring_hop_check(RING_RESPONSE, 0, 32'hDEAD_0000, 32'h0BAD_F00D);
+        ring_hop_check(RING_ERROR, 7, 32'h0000_0004, 32'h1);
+        expect_register(REG_ADMISSION + 32'd40, 32'd0, "ADMISSION[10] after a write meant for another station");
+
+        // Writes and reads under traffic, link saturated
+        profile_mixed(48, 16, 32);
+        config_endpoint(33, 1'b1, 1, 16);
+        config_admission(1, 1'b1, 1'b1);
+        endpoints.push_back(33);
+        data_vni_percent = 10;
+        window_node = send_nodes[0];
+        for (int i = 0; i < 6; i++)
+            send_nodes.push_back(window_node);
+        max_send_count = 6;
+        fork
+            run_stream(9000);
+            begin
+                wait_cycles(300);
+                config_window(window_node, 8);
+                wait_cycles(200);
+                config_endpoint(5, 1'b1, 0, 2);
+                wait_cycles(200);
+                config_admission(1, 1'b0, 1'b1);
+                wait_cycles(150);
+                config_admission(1, 1'b1, 1'b0);
+                wait_cycles(150);
+                config_endpoint(5, 1'b1, 0, 16);
+                wait_cycles(100);
+                config_window(window_node, 200);
+                wait_cycles(100);
+                config_endpoint(6, 1'b0, 0, 16);
+                wait_cycles(100);
+                config_endpoint(6, 1'b1, 0, 16);
+                config_admission(1, 1'b1, 1'b1);
+
+                // Reads under traffic
+                wait_model_settled();
+                model.start_watch(window_node, 5, cycle);
+                issue_cycle = cycle;
+                ring_read(node_field_address(window_node, FIELD_SEND_SEQ), value);
+                wait_cycles(LATENCY + 2);
+                if (!model.watched(1'b0, value, issue_cycle, cycle))
+                    report_error($sformatf("SEND_SEQ of node %0d read %h under traffic, a value it never held then", window_node, value));
+                issue_cycle = cycle;
+                ring_read(endpoint_count_address(5), value);
+                wait_cycles(LATENCY + 2);
+                if (!model.watched(1'b1, value, issue_cycle, cycle))
+                    report_error($sformatf("ENDPOINT[5].COUNT read %0d under traffic, a value it never held then", value));
+                expect_register(node_field_address(window_node, FIELD_WINDOW), 32'd200, "window under traffic");
+                expect_register(endpoint_config_address(5), 32'h0400_0010, "ENDPOINT[5].CONFIG under traffic");
+                expect_register(REG_ID, ID_VALUE, "ID under traffic");
+                expect_register(REG_ADMISSION + 32'd4, 32'd3, "ADMISSION[1] under traffic");
+                for (int i = 0; i < 8; i++) begin
+                    issue_cycle = cycle;
+                    ring_read(endpoint_config_address(i), value);
+                    if (cycle - issue_cycle > 600)
+                        report_error($sformatf("table read took %0d cycles under a saturated link", cycle - issue_cycle));
+                end
+            end
+        join
+        wait_quiet();
+        wait_cycles(COMMIT_LAG + 4);
+        expect_register(endpoint_count_address(5), 32'(model.committed[5]), "ENDPOINT[5].COUNT after traffic");
+        expect_register(node_field_address(window_node, FIELD_SEND_SEQ), 32'(model.send_seq[window_node]), "SEND_SEQ after traffic");
+        expect_register(node_field_address(window_node, FIELD_ACKED_SEQ), 32'(model.acked_seq[window_node]), "ACKED_SEQ after traffic");
+        expect_register(REG_MESSAGES_IN_USE, 32'(model.messages_live), "MESSAGES_IN_USE after traffic");
+        drain_acks(700);
+        check_ack_coverage("ring");
+    endtask
+
+    // ========================================================================
+    // Resets
+    // ========================================================================
+
+    task automatic pulse_core_reset(int cycles);
+        #(period_ns * 0.37);
+        rst_n = 1'b0;
+        repeat (cycles) @(posedge clk);
+        #(period_ns * 0.41);
+        rst_n = 1'b1;
+    endtask
+
+    task automatic pulse_ring_reset(int cycles);
+        #3.7;
+        ring_rst_n = 1'b0;
+        repeat (cycles) @(posedge ring_clk);
+        #4.1;
+        ring_rst_n = 1'b1;
+    endtask
+
+    // Header is driven in the third ring cycle after the release, so that the
+    // station sees one idle word after its synchronizer lets go. A transfer
+    // still waiting for its dropped response is abandoned first.
+    task automatic ring_access_after_ring_reset(logic [31:0] address, output logic [31:0] value, input string what);
+        bit          got;
+        ring_frame_t response;
+        logic [7:0]  tag;
+        int          tries;
+        tries        = 0;
+        value        = 32'hx;
+        ring_abandon = 1'b1;
+        repeat (2) @(posedge ring_clk);
+        ring_abandon = 1'b0;
+        @(negedge ring_clk);
+        do begin
+            tag = 8'(ring_tag);
+            ring_tag++;
+            ring_busy = 1'b1;
+            ring_queue_frame(ring_header(RING_READ, tag, 8'd0), address, 32'h0);
+            ring_wait_frame(2000, got, response);
+            ring_busy        = 1'b0;
+            ring_quiet_cycle = cycle + 40;
+            tries++;
+            if (!got) begin
+                report_error($sformatf("%s: no response to an access right after the ring reset", what));
+                return;
+            end
+            if (response.header[23:16] != tag || response.address != address)
+                report_error($sformatf("%s: response %h %h does not answer tag %0d", what, response.header, response.address, tag));
+            if (response.header[31:30] == RING_ERROR)
+                repeat (4) @(posedge ring_clk);
+        end while (response.header[31:30] == RING_ERROR && tries < 8);
+        if (response.header[31:30] != RING_RESPONSE)
+            report_error($sformatf("%s: access after the ring reset still refused after %0d tries", what, tries));
+        else if (tries > 1)
+            $display("INFO %s: first access after the ring reset got %0d busy responses", what, tries - 1);
+        value = response.data;
+    endtask
+
+    task automatic test_core_reset();
+        bit          got;
+        ring_frame_t response;
+        ring_frame_t busy_frame;
+        logic [31:0] value;
+        logic [31:0] seen;
+        logic [31:0] address;
+        logic [31:0] reset_value;
+        longint      response_cycle;
+        longint      assert_cycle;
+        longint      busy_drive;
+        logic [7:0]  tag;
+
+        bring_up();
+        profile_mixed(64, 16, 32);
+
+        // Reset in mid-traffic at the minimum length
+        fork
+            run_stream(1200);
+            begin
+                wait_cycles(500);
+                pulse_core_reset(8);
+            end
+        join
+        wait_initial_credits();
+        run_stream(400);
+        wait_quiet();
+
+        // Ops while in reset are discarded, ops in the sweep are counted
+        fork
+            pulse_core_reset(8);
+            begin
+                wait (core_in_reset);
+                @(posedge clk);
+                for (int i = 0; i < 3; i++)
+                    push_dropped_op(make_send(40 + i, 0, 1));
+            end
+        join
+        wait_cycles(30);
+        for (int i = 0; i < 5; i++)
+            push_dropped_op(make_data(44 + i, 24'd0, 0));
+        wait_initial_credits();
+        expect_register(REG_OPS_DROPPED, 32'd5, "OPS_DROPPED after ops in the sweep");
+        expect_register(REG_OPS_ACCEPTED, 32'd0, "OPS_ACCEPTED after a reset");
+        expect_register(endpoint_config_address(0), 32'h0400_0010, "ENDPOINT[0].CONFIG after a reset");
+
+        // Ring accesses in the first cycle after the reset
+        pulse_core_reset(8);
+        fork
+            config_endpoint(77, 1'b1, 2, 77);
+            begin
+                wait_initial_credits();
+            end
+        join
+        config_admission(3, 1'b1, 1'b1);
+        expect_register(endpoint_config_address(77), endpoint_config_word(1'b1, 6'd2, 10'd77), "ENDPOINT[77] written right after reset");
+        expect_register(REG_ADMISSION + 32'd12, 32'd3, "ADMISSION[3] written right after reset");
+        expect_register(REG_STATUS, 32'd1, "STATUS after the sweep");
+
+        // Reset swept over a ring transfer
+        for (int i = 0; i < 24; i++) begin
+            int offset;
+            offset = 3 + 7 * i;
+            if (i % 3 == 1) begin
+                address     = REG_ADMISSION + 32'(4 * (20 + i));
+                value       = 32'd3;
+                reset_value = 32'd0;
+            end else begin
+                address     = endpoint_config_address(120 + i);
+                value       = endpoint_config_word(1'b1, 6'(i), 10'(200 + i));
+                reset_value = 32'h0400_0010;
+            end
+            response_cycle = 0;
+            fork
+                begin
+                    ring_transfer(i % 3 == 2 ? RING_READ : RING_WRITE, address, value, 3000, got, response);
+                    response_cycle = cycle;
+                end
+                begin
+                    wait (ring_busy);
+                    wait_cycles(offset);
+                    assert_cycle = cycle;
+                    pulse_core_reset(8);
+                end
+            join
+            wait_initial_credits();
+            if (!got)
+                report_error($sformatf("reset sweep %0d: no response to the access", i));
+            else if (response.header[31:30] != RING_RESPONSE)
+                report_error($sformatf("reset sweep %0d: access answered with an error", i));
+            if (i % 3 != 2) begin
+                ring_read(address, seen);
+                if (response_cycle < assert_cycle && seen !== reset_value)
+                    report_error($sformatf("reset sweep %0d: %h reads %h after a reset that followed its response", i, address, seen));
+                else if (seen !== reset_value && seen !== value)
+                    report_error($sformatf("reset sweep %0d: %h reads %h, neither written nor reset value", i, address, seen));
+            end
+        end
+
+        // A request while the core is held in reset, then a second one finds the station busy
+        #(period_ns * 0.37);
+        rst_n = 1'b0;
+        wait_cycles(20);
+        address = endpoint_config_address(150);
+        value   = endpoint_config_word(1'b1, 6'd1, 10'd150);
+        tag     = 8'(ring_tag);
+        ring_tag++;
+        @(negedge ring_clk);
+        ring_busy = 1'b1;
+        ring_queue_frame(ring_header(RING_WRITE, tag, 8'd0), address, value);
+        while (ring_words.size() > 0)
+            @(posedge ring_clk);
+        repeat (3) @(posedge ring_clk);
+        @(negedge ring_clk);
+        ring_queue_frame(ring_header(RING_READ, tag + 8'd1, 8'd0), REG_ID, 32'h5A5A_0001);
+        while (ring_words.size() > 0)
+            @(posedge ring_clk);
+        busy_drive = header_drive_cycle;
+        ring_wait_frame(20, got, busy_frame);
+        if (!got)
+            report_error("request to a busy station got no response");
+        else if (busy_frame.header != ring_header(RING_ERROR, tag + 8'd1, 8'd0) || busy_frame.address != REG_ID
+                 || busy_frame.data != 32'h5A5A_0001)
+            report_error($sformatf("request to a busy station answered %h %h %h", busy_frame.header, busy_frame.address, busy_frame.data));
+        else if (busy_frame.cycle != busy_drive + 2)
+            report_error($sformatf("busy error response after %0d ring cycles, not in place", busy_frame.cycle - busy_drive - 1));
+        wait_cycles(200);
+        #(period_ns * 0.41);
+        rst_n = 1'b1;
+        ring_wait_frame(2000, got, response);
+        ring_busy        = 1'b0;
+        ring_quiet_cycle = cycle + 40;
+        if (!got || response.header != ring_header(RING_RESPONSE, tag, 8'd0) || response.data != value)
+            report_error($sformatf("request held over a core reset answered %0d %h %h", got, response.header, response.data));
+        wait_initial_credits();
+        expect_register(address, value, "ENDPOINT[150] written while the core was in reset");
+
+        // Traffic after all of it
+        run_stream(600);
+        drain_acks(600);
+        check_ack_coverage("core_reset");
+    endtask
+
+    task automatic test_ring_reset();
+        bit          got;
+        ring_frame_t response;
+        logic [31:0] address;
+        logic [31:0] value;
+        logic [31:0] old_value;
+        logic [31:0] seen;
+        longint      assert_ring_cycle;
+
+        bring_up();
+        profile_mixed(64, 16, 32);
+        fork
+            run_stream(12000);
+            begin
+                // Ring reset alone with the ring idle
+                wait_cycles(200);
+                pulse_ring_reset(4);
+                ring_access_after_ring_reset(REG_ID, seen, "ring reset while idle");
+                if (seen !== ID_VALUE)
+                    report_error($sformatf("ID reads %h right after the ring reset", seen));
+
+                // A frame during the reset is ignored
+                #3.7;
+                ring_rst_n = 1'b0;
+                @(negedge ring_clk);
+                ring_queue_frame(ring_header(RING_READ, 8'd200, 8'd0), REG_ID, 32'h0);
+                repeat (6) @(posedge ring_clk);
+                #4.1;
+                ring_rst_n = 1'b1;
+                repeat (30) @(posedge ring_clk);
+                if (ring_frames.size() > 0) begin
+                    report_error($sformatf("ring answered a frame sent during its reset: %h", ring_frames[0].header));
+                    ring_frames.delete();
+                end
+
+                // A stream of valid words across the release is not taken as a frame
+                #3.7;
+                ring_rst_n = 1'b0;
+                @(negedge ring_clk);
+                for (int i = 0; i < 3; i++) begin
+                    ring_words.push_back('{valid: 1'b1, data: ring_header(RING_READ, 8'(210 + i), 8'd0), header: 1'b0});
+                    ring_words.push_back('{valid: 1'b1, data: REG_ID, header: 1'b0});
+                    ring_words.push_back('{valid: 1'b1, data: 32'h0, header: 1'b0});
+                end
+                ring_words.push_back('{valid: 1'b0, data: 32'h0, header: 1'b0});
+                repeat (4) @(posedge ring_clk);
+                #4.1;
+                ring_rst_n = 1'b1;
+                repeat (30) @(posedge ring_clk);
+                if (ring_frames.size() > 0) begin
+                    report_error($sformatf("ring took a frame cut by its reset: %h", ring_frames[0].header));
+                    ring_frames.delete();
+                end
+                expect_register(REG_ID, ID_VALUE, "ID after a cut frame");
+
+                // Reset swept over a ring write
+                for (int i = 0; i < 32; i++) begin
+                    int offset;
+                    offset = i % 16;
+                    case (i % 4)
+                        0: begin
+                            address   = endpoint_config_address(90 + i);
+                            value     = endpoint_config_word(1'b1, 6'(i), 10'(300 + i));
+                            old_value = 32'h0400_0010;
+                        end
+                        1: begin
+                            address   = REG_ADMISSION + 32'(4 * (40 + (i % 20)));
+                            value     = 32'(i % 4) ^ 32'd3;
+                            old_value = 32'hFFFF_FFFF;
+                        end
+                        2: begin
+                            address   = node_field_address(900 + i, FIELD_WINDOW);
+                            value     = 32'(100 + i);
+                            old_value = 32'd64;
+                        end
+                        default: begin
+                            address   = REG_COALESCE + 32'(32'h1000 * (i % 4));
+                            value     = 32'h0000_0643;
+                            old_value = 32'h0000_0643;
+                        end
+                    endcase
+                    if (i % 4 == 1)
+                        ring_read(address, old_value);
+                    assert_ring_cycle = 0;
+                    fork
+                        ring_transfer(RING_WRITE, address, value, 200, got, response);
+                        begin
+                            wait (ring_busy);
+                            repeat (offset) @(posedge ring_clk);
+                            if (i >= 16)
+                                #7.0;
+                            assert_ring_cycle = ring_cycle;
+                            pulse_ring_reset(4);
+                            ring_access_after_ring_reset(address, seen, "ring sweep read-back");
+                        end
+                    join
+                    if (got && response.cycle > assert_ring_cycle + 1)
+                        report_error($sformatf("ring sweep %0d: response sent %0d ring cycles after the ring reset",
+                                               i, response.cycle - assert_ring_cycle));
+                    if (got && seen !== value)
+                        report_error($sformatf("ring sweep %0d: %h reads %h after its write was answered, wrote %h",
+                                               i, address, seen, value));
+                    else if (seen !== value && seen !== old_value)
+                        report_error($sformatf("ring sweep %0d: %h reads %h, neither old %h nor written %h",
+                                               i, address, seen, old_value, value));
+                end
+            end
+        join
+        wait_quiet();
+        drain_acks(600);
+        check_ack_coverage("ring_reset");
+    endtask
+
+    task automatic test_both_resets();
+        bit          got;
+        ring_frame_t response;
+        logic [31:0] address;
+        logic [31:0] value;
+        logic [31:0] read_value;
+
+        bring_up();
+        profile_mixed(64, 16, 32);
+        for (int round = 0; round < 4; round++) begin
+            address = endpoint_config_address(130 + round);
+            value   = endpoint_config_word(1'b1, 6'd4, 10'(round + 1));
+            fork
+                run_stream(500);
+                begin
+                    wait_cycles(150);
+                    fork
+                        ring_transfer(RING_WRITE, address, value, 40, got, response);
+                        begin
+                            wait (ring_busy);
+                            repeat (round + 1) @(posedge ring_clk);
+                            case (round)
+                                0: fork
+                                       pulse_core_reset(8);
+                                       pulse_ring_reset(4);
+                                   join
+                                1: begin
+                                       fork
+                                           pulse_ring_reset(4);
+                                           begin
+                                               wait_cycles(30);
+                                               pulse_core_reset(8);
+                                           end
+                                       join
+                                   end
+                                2: begin
+                                       fork
+                                           pulse_core_reset(8);
+                                           begin
+                                               wait_cycles(4);
+                                               pulse_ring_reset(4);
+                                           end
+                                       join
+                                   end
+                                default: begin
+                                       fork
+                                           pulse_ring_reset(4);
+                                           begin
+                                               repeat (3) @(posedge ring_clk);
+                                               pulse_core_reset(8);
+                                           end
+                                       join
+                                   end
+                            endcase
+                            ring_access_after_ring_reset(REG_ID, read_value, "both resets");
+                            if (read_value !== ID_VALUE)
+                                report_error($sformatf("ID reads %h right after both resets", read_value));
+                        end
+                    join
+                    ring_frames.delete();
+                    wait_initial_credits();
+                end
+            join
+            expect_register(address, 32'h0400_0010, "endpoint written across both resets");
+            expect_register(REG_OPS_DROPPED, 32'd0, "OPS_DROPPED after both resets");
+        end
+        run_stream(500);
+        drain_acks(600);
+        check_ack_coverage("both_resets");
+    endtask
