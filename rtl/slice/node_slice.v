@@ -590,10 +590,10 @@ module node_slice #(
     // S2: result and verdict
     // ========================================================================
 
-    wire        s2_send_ok  = s2_send & update_accept;
-    wire        s2_ack_ok   = s2_ack & update_accept;
-    wire        s2_freed    = s2_ctx_valid & s2_ack & s2_base_completed;
-    wire [3:0]  s2_result_status = s2_ctx_valid ? update_status : s2_status;
+    wire        s2_send_ok         = s2_send & update_accept;
+    wire        s2_ack_ok          = s2_ack & update_accept;
+    wire        s2_freed           = s2_ctx_valid & s2_ack & s2_base_completed;
+    wire [3:0]  s2_result_status   = s2_ctx_valid ? update_status : s2_status;
 
     wire [9:0]  s2_result_msg_id   = s2_send ? (s2_send_ok ? s2_b_msg_id : 10'd0) :
                                      s2_bad  ? 10'd0 :
