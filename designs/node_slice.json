@@ -36,6 +36,7 @@
       "rtl/msg/msg_unit.v",
       "rtl/top/ack_buffer.v",
       "rtl/top/egress.v",
+      "rtl/top/event_counter.v",
       "rtl/top/ingress.v",
       "rtl/top/kullun_e2e.v",
       "rtl/top/register_block.v",

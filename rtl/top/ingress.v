@@ -140,8 +140,13 @@ module ingress #(
     wire credit_due    = (credits_owed != 4'd0) | op_entering;
     wire credit_return = credit_due & !cfg_op_pending;
 
-    wire [3:0] credits_added   = (credit_grant ? CREDITS : 4'd0) + {3'd0, op_entering};
-    wire [3:0] credits_removed = {3'd0, credit_return};
+    // Both outcomes of the count are formed from registers, so that the op_valid
+    // port only selects between them. An entering op either leaves with its own
+    // credit or, while a configuration op waits, adds one to the count.
+    wire [3:0] credits_base        = credits_owed + (credit_grant ? CREDITS : 4'd0);
+    wire       credit_from_count   = (credits_owed != 4'd0) & !cfg_op_pending;
+    wire [3:0] credits_if_entering = credits_base + {3'd0, cfg_op_pending};
+    wire [3:0] credits_if_idle     = credits_base - {3'd0, credit_from_count};
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -149,7 +154,7 @@ module ingress #(
             credits_granted <= 1'b0;
             op_credit       <= 1'b0;
         end else begin
-            credits_owed    <= credits_owed + credits_added - credits_removed;
+            credits_owed    <= op_entering ? credits_if_entering : credits_if_idle;
             credits_granted <= credits_granted | init_done;
             op_credit       <= credit_return;
         end

@@ -143,43 +143,42 @@ module register_block #(
 
     wire counter_write = (state == STATE_DECODE) & access_write;
 
-    reg [31:0] ops_accepted_count;
-    reg [31:0] ops_dropped_count;
-    reg [31:0] results_refused_count;
-    reg [31:0] ack_requests_count;
+    wire [31:0] ops_accepted_count;
+    wire [31:0] ops_dropped_count;
+    wire [31:0] results_refused_count;
+    wire [31:0] ack_requests_count;
 
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            ops_accepted_count    <= 32'd0;
-            ops_dropped_count     <= 32'd0;
-            results_refused_count <= 32'd0;
-            ack_requests_count    <= 32'd0;
-        end else begin
-            if (counter_write & select_accepted) begin
-                ops_accepted_count <= 32'd0;
-            end else if (op_accepted) begin
-                ops_accepted_count <= ops_accepted_count + 32'd1;
-            end
+    event_counter u_accepted_counter (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .clear     (counter_write & select_accepted),
+        .increment (op_accepted),
+        .count     (ops_accepted_count)
+    );
 
-            if (counter_write & select_dropped) begin
-                ops_dropped_count <= 32'd0;
-            end else if (op_dropped) begin
-                ops_dropped_count <= ops_dropped_count + 32'd1;
-            end
+    event_counter u_dropped_counter (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .clear     (counter_write & select_dropped),
+        .increment (op_dropped),
+        .count     (ops_dropped_count)
+    );
 
-            if (counter_write & select_refused) begin
-                results_refused_count <= 32'd0;
-            end else if (result_refused) begin
-                results_refused_count <= results_refused_count + 32'd1;
-            end
+    event_counter u_refused_counter (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .clear     (counter_write & select_refused),
+        .increment (result_refused),
+        .count     (results_refused_count)
+    );
 
-            if (counter_write & select_ack_requests) begin
-                ack_requests_count <= 32'd0;
-            end else if (ack_taken) begin
-                ack_requests_count <= ack_requests_count + 32'd1;
-            end
-        end
-    end
+    event_counter u_ack_request_counter (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .clear     (counter_write & select_ack_requests),
+        .increment (ack_taken),
+        .count     (ack_requests_count)
+    );
 
     wire [31:0] local_rdata = ({32{select_id}}           & CHIP_ID)               |
                               ({32{select_status}}       & {31'd0, init_done})    |
