@@ -356,8 +356,12 @@
         logic [47:0] live_tag;
         logic [23:0] first_seq;
         int          reused_id;
+        int          reused_pair;
+        logic [23:0] first_pair;
         int          rounds;
+        int          in_use;
         bit          found;
+        bit          found_pair;
 
         bring_up();
 
@@ -494,9 +498,11 @@
             expect_outcome(tags[5], ACK_COMPLETE, "completing ACK");
         end
 
-        // Two ACKs inside the window complete once
+        // Two ACKs inside the window complete once, with a SEND between them from 13 slots on
         node = 207;
-        for (int spacing = 1; spacing <= WINDOW_SLOTS + 1; spacing++) begin
+        wait_cycles(COMMIT_LAG);
+        in_use = model.messages_live;
+        for (int spacing = 1; spacing <= VISIBLE_SLOTS + 1; spacing++) begin
             op = make_send(node, 14, 1);
             push_op(op);
             wait_quiet();
@@ -505,42 +511,122 @@
             op     = make_ack(node, sent.msg_id, sent.seq + 24'd1, 1);
             second = make_ack(node, sent.msg_id, sent.seq + 24'd1, 1);
             push_op(op);
-            push_op(second, spacing - 1);
+            if (spacing > COMMIT_LAG) begin
+                third = make_send(node, 14, 1);
+                push_op(third, COMMIT_LAG - 1);
+                push_op(second, spacing - COMMIT_LAG - 1);
+            end else begin
+                push_op(second, spacing - 1);
+            end
             wait_quiet();
             expect_spacing(op.tag, second.tag, spacing, "duplicate ACK");
             expect_outcome(op.tag, ACK_COMPLETE, "first of two equal ACKs");
             expect_outcome(second.tag, ACK_INVALID, "second of two equal ACKs");
+            if (spacing > COMMIT_LAG) begin
+                expect_outcome(third.tag, SEND_OK, "SEND between two equal ACKs");
+                wait_cycles(VISIBLE_SLOTS);
+                complete_message(third.tag, ack_tag);
+            end
         end
         wait_cycles(COMMIT_LAG + 4);
         expect_register(endpoint_count_address(14), 32'(model.committed[14]), "ENDPOINT[14].COUNT after duplicate ACKs");
+        expect_register(REG_MESSAGES_IN_USE, 32'(in_use), "MESSAGES_IN_USE after duplicate ACKs");
         op = make_send(node, 14, 1);
         push_op(op);
         wait_quiet();
         expect_outcome(op.tag, SEND_OK, "SEND after duplicate ACKs");
 
-        // Late duplicate ACK on a reused message ID
+        // Stale total held back, then a completing ACK, on a message with one packet acknowledged
+        node = 209;
+        for (int spacing = 1; spacing <= WINDOW_SLOTS + 1; spacing++) begin
+            op = make_send(node, 24, 3);
+            push_op(op);
+            wait_quiet();
+            sent = result_by_tag[op.tag];
+            push_op(make_ack(node, sent.msg_id, sent.seq + 24'd1, 1));
+            wait_quiet();
+            wait_cycles(VISIBLE_SLOTS);
+            op     = make_ack(node, sent.msg_id, sent.seq + 24'd1, 2);
+            second = make_ack(node, sent.msg_id, sent.seq + 24'd3, 3);
+            push_op(op);
+            push_op(second, spacing - 1);
+            wait_quiet();
+            expect_spacing(op.tag, second.tag, spacing, "stale total then completion");
+            expect_outcome(op.tag, ACK_OK, "ACK whose total its cum_seq does not reach");
+            expect_outcome(second.tag, ACK_COMPLETE, "completing ACK behind a stale total");
+        end
+
+        // Transmit and receive halves of one node, and four ops on one context
+        node = 210;
+        for (int spacing = 1; spacing <= 4; spacing++) begin
+            wait_credits_full();
+            op     = make_send(node, 25, 1);
+            second = make_data(node, model.expected[node], 0);
+            push_op(op);
+            push_op(second, spacing - 1);
+            push_op(make_send(node, 25, 2), spacing - 1);
+            push_op(make_data(node, model.expected[node] + 24'd1, 0), spacing - 1);
+            wait_quiet();
+            expect_spacing(op.tag, second.tag, spacing, "SEND then DATA");
+            expect_outcome(second.tag, DATA_IN_ORDER, "DATA right behind a SEND on its node");
+            sent = result_by_tag[op.tag];
+            wait_credits_full();
+            op     = make_ack(node, sent.msg_id, sent.seq + 24'd1, 1);
+            second = make_send(node, 25, 1);
+            third  = make_ack(node, sent.msg_id, sent.seq + 24'd1, 1);
+            push_op(op);
+            push_op(second, spacing - 1);
+            push_op(third, spacing - 1);
+            wait_quiet();
+            expect_outcome(op.tag, ACK_COMPLETE, "ACK ahead of a SEND on its node");
+            expect_outcome(third.tag, ACK_INVALID, "ACK behind a SEND, message already complete");
+            sent = result_by_tag[second.tag];
+            wait_credits_full();
+            for (int i = 0; i < 4; i++) begin
+                op = make_send(node, 26 + i, 1);
+                push_op(op);
+            end
+            push_op(make_ack(node, sent.msg_id, sent.seq + 24'd1, 1), spacing - 1);
+            wait_quiet();
+            foreach (ackable[i])
+                if (ackable[i].node == node)
+                    push_op(make_ack(node, ackable[i].id, peer_send_end[node], ackable[i].count));
+            wait_quiet();
+        end
+
+        // Late duplicate ACKs on reused message IDs: a one-packet message acknowledged twice,
+        // and a two-packet message named again with the total it had
         node = 208;
         op = make_send(node, 15, 1);
         push_op(op);
+        second = make_send(node, 15, 2);
+        push_op(second);
         wait_quiet();
-        sent      = result_by_tag[op.tag];
-        reused_id = sent.msg_id;
-        first_seq = sent.seq;
-        complete_message(op.tag, ack_tag);
-        found  = 1'b0;
-        rounds = 0;
+        sent        = result_by_tag[op.tag];
+        sent_other  = result_by_tag[second.tag];
+        reused_id   = sent.msg_id;
+        reused_pair = sent_other.msg_id;
+        first_seq   = sent.seq;
+        first_pair  = sent_other.seq;
+        wait_cycles(VISIBLE_SLOTS);
+        push_op(make_ack(node, reused_id, first_seq + 24'd1, 1));
+        push_op(make_ack(node, reused_pair, first_pair + 24'd2, 2));
+        wait_quiet();
+        found       = 1'b0;
+        found_pair  = 1'b0;
+        rounds      = 0;
         tags.delete();
-        while (!found && rounds < 80) begin
+        while (!(found && found_pair) && rounds < 80) begin
             logic [47:0] batch [$];
             for (int i = 0; i < 16; i++) begin
-                op = make_send(node, 16 + (i % 8), 1);
+                op = make_send(node, 16 + (i % 8), 1 + (i % 2));
                 batch.push_back(op.tag);
                 push_op(op);
             end
             foreach (tags[i]) begin
                 sent = result_by_tag[tags[i]];
                 if (sent.status == SEND_OK)
-                    push_op(make_ack(node, sent.msg_id, sent.seq + 24'd1, 1));
+                    push_op(make_ack(node, sent.msg_id, sent.seq + 24'(sent.count), sent.count));
             end
             wait_quiet();
             tags.delete();
@@ -554,6 +640,14 @@
                     wait_quiet();
                     expect_outcome(op.tag, ACK_OK, "late duplicate ACK on a reused ID");
                 end
+                if (sent.status == SEND_OK && sent.msg_id == reused_pair && !found_pair) begin
+                    found_pair = 1'b1;
+                    wait_credits_full();
+                    op = make_ack(node, reused_pair, first_pair + 24'd2, 2);
+                    push_op(op);
+                    wait_quiet();
+                    expect_outcome(op.tag, ACK_OK, "stale total of two on a reused ID");
+                end
                 tags.push_back(batch[i]);
             end
             rounds++;
@@ -561,11 +655,12 @@
         foreach (tags[i]) begin
             sent = result_by_tag[tags[i]];
             if (sent.status == SEND_OK)
-                push_op(make_ack(node, sent.msg_id, sent.seq + 24'd1, 1));
+                push_op(make_ack(node, sent.msg_id, sent.seq + 24'(sent.count), sent.count));
         end
         wait_quiet();
-        if (!found)
-            report_error($sformatf("hazards: message ID %0d was not allocated again in %0d SENDs", reused_id, rounds * 16));
+        if (!found || !found_pair)
+            report_error($sformatf("hazards: message IDs %0d and %0d were not both allocated again in %0d SENDs",
+                                   reused_id, reused_pair, rounds * 16));
 
         // Mixed SEND, DATA and ACK on one node, every op back to back
         profile_one_node(10'h155);
@@ -603,6 +698,7 @@
         int          counts [6];
         op_t         acks [$];
         int          pick;
+        int          previous_acks;
 
         bring_up();
 
@@ -640,6 +736,22 @@
         expect_outcome(tags[9], ACK_COMPLETE, "ACK after a lost ack packet");
         expect_outcome(tags[10], ACK_INVALID, "stale ACK after completion");
         tags.delete();
+
+        // A duplicate DATA after its node's ack request was taken asks for another request
+        node = 901;
+        op   = make_data(node, 24'd0, 0);
+        push_op(op);
+        drain_acks(450);
+        previous_acks = model.ack_count[node];
+        if (previous_acks != 1)
+            report_error($sformatf("one DATA on node %0d gave %0d ack requests", node, previous_acks));
+        op = make_data(node, 24'd0, 0);
+        push_op(op);
+        drain_acks(450);
+        expect_outcome(op.tag, DATA_DUPLICATE, "DATA repeated after its ack request");
+        if (model.ack_count[node] != previous_acks + 1)
+            report_error($sformatf("a duplicate DATA on node %0d gave %0d more ack requests, not 1",
+                                   node, model.ack_count[node] - previous_acks));
 
         // Ack packets over four nodes, shuffled and repeated
         profile_mixed(4, 8, 8);
