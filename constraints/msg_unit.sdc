@@ -6,8 +6,8 @@
 # Mode and periods (ps)
 # ----------------------------------------------------------------------------
 
-# The flow reads this file with no mode set, so scan_en and test_mode stay
-# free there and shift paths get hold repair.
+# Synthesis and layout read this file with no mode set. scan_en then stays
+# free, so that shift paths get hold repair.
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
@@ -49,6 +49,9 @@ if {$mode eq "func"} {
     # Scan shift with clock gates and reset bypass forced open
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
+} else {
+    # Synthesis and layout hold test_mode at its functional value
+    set_case_analysis 0 [get_ports test_mode]
 }
 
 # ----------------------------------------------------------------------------
