@@ -65,7 +65,7 @@ define synth_level
 synth-$(1): $(BUILD)/$(1)/synth/$(1).v
 
 $(BUILD)/$(1)/synth/$(1).v: designs/$(1).json constraints/$(1).sdc tools/synth.tcl scripts/cell_mix.tcl \
-                            $(call design_files,$(1)) $(SYNTH_LIBS) $(SRAM_LIB)
+                            $(call design_files,$(1)) $(SYNTH_LIBS) $(SRAM_LIB) $(VIEWS_$(1))
 	@rm -rf $(BUILD)/$(1)/synth
 	@mkdir -p $(BUILD)/$(1)/synth
 	@echo "synthesis of $(1) into $(BUILD)/$(1)/synth"
