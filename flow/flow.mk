@@ -45,7 +45,8 @@ $(addprefix floorplan-,$(LAYOUT_LEVELS)): floorplan-%:
 # ============================================================================
 
 $(addprefix place-,$(LAYOUT_LEVELS)): place-%:
-	$(call layout_make,$*) do-place
+	$(call layout_make,$*) do-place do-3_6_place_repair_timing
+	cp $(call results_dir,$*)/3_6_place_repair_timing.odb $(call results_dir,$*)/3_place.odb
 	$(call layout_def,$*,3_place,place)
 	$(call layout_make,$*) run RUN_SCRIPT=$(abspath flow/common/report_place.tcl) RUN_LOG_NAME_STEM=report_place
 	test $(call layout_dir,$*)/reports/asap7/$*/base/place_timing.rpt -nt $(call results_dir,$*)/3_place.odb
@@ -80,7 +81,9 @@ pictures:
 	for level in $(LAYOUT_LEVELS); do \
 	  if [ -f $(BUILD)/$$level/place/$$level.place.def ]; then \
 	    QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(BUILD)/$$level/place/$$level.place.def \
-	      PICTURE=runs/$$level.place.png $(VIEWER) -exit flow/common/picture.tcl || exit 1; \
+	      VIEW_LEFS="$(wildcard $(BUILD)/node_slice/views/*.lef $(BUILD)/msg_unit/views/*.lef)" \
+	      PICTURE=$(abspath runs)/$$level.place.png $(VIEWER) -exit flow/common/picture.tcl || exit 1; \
+	    test -s runs/$$level.place.png || exit 1; \
 	  fi; \
 	done
 

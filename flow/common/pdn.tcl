@@ -36,29 +36,36 @@ if { [llength $partitions] == 0 } {
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
 
-  # Register files take the M5 straps that cross them on their M4 pins
+  # Each register file draws about 6 mA through M4 pins only 8.36 um long, so
+  # it gets M5 straps of its own every 1.08 um in place of the core's 5.4 um
   define_pdn_grid -name register_files -macro -cells fakeregfile_128x64 -voltage_domains CORE \
     -halo {1.0 1.0 1.0 1.0}
+  add_pdn_stripe -grid register_files -layer M5 -width 0.120 -spacing 0.420 -pitch 1.080 -offset 0.300
   add_pdn_connect -grid register_files -layers {M4 M5}
+  add_pdn_connect -grid register_files -layers {M5 M6}
 }
 
 # ============================================================================
-# Top: rails and M5 in the channels, M7 over all, M8 and M9 mesh
+# Top: rails, M5 and M6 around the partitions, M7 over all, M8 and M9 mesh
 # ============================================================================
 
-# M9 straps repeat every 32 um per rail, so every bump site sits on its own
-# strap; M8 and M9 are 1.6 um wide because M9 is thin.
+# M5 and M7 both run north-south, so the rails reach M7 through an M5 and M6
+# mesh in the strips and channels. M9 straps repeat every 32 um per rail, so
+# every bump site sits on its own strap; M8 and M9 are 1.6 um wide because
+# M9 is thin.
 if { [llength $partitions] > 0 } {
   define_pdn_grid -name core -voltage_domains CORE
   add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 0.513
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.480 -pitch 8.000 -offset 2.000
   add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 6.400 -pitch 16.000 -offset 4.000
   add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 14.400 -pitch 32.000 -offset 8.000
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
-  add_pdn_connect -grid core -layers {M5 M7} -cut_pitch 0.078
+  add_pdn_connect -grid core -layers {M5 M6}
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

@@ -8,12 +8,12 @@ foreach flavor {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeregfile_128x64.lef
-foreach lef [glob -nocomplain $::env(PROJECT_DIR)/build/*/views/*.lef] {
+foreach lef [split [string trim $::env(VIEW_LEFS)]] {
   read_lef $lef
 }
 read_def $::env(LAYOUT_DEF)
 
-save_image -width 900 \
+save_image -width 480 \
   -display_option {Layers/* false} \
   -display_option {Rows/* false} \
   -display_option {Nets/Power false} \

@@ -290,4 +290,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   puts $report "chain $chain length $length"
 }
 close $report
+
+# New buffers join the supply nets as every other cell
+global_connect
 utl::info FLW 933 "Stitched $chain_count scan chains."

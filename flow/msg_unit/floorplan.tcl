@@ -59,8 +59,9 @@ set band_high [expr { $north_y - 1.0 }]
 set middle    [expr { ($core_ly + $core_uy) / 2.0 }]
 
 place_edge_pins west [bus_ports {op_in_valid op_in_cfg op_in_data op_in_slice op_in_index op_in_status}] \
-  {M4 3 M6 2} [expr { $middle - 30.0 }] [expr { $middle + 30.0 }]
+  {M4 2} [expr { $middle - 30.0 }] [expr { $middle + 30.0 }]
 
+# Pins on M4 alone keep M6 free for the top's supply straps in the channel.
 # East edge: the slot leaves level with the middle channel, with the clock and
 # controls at its centre and each verdict chain on the side of its row
 set slot_out [bus_ports {op_out_valid op_out_cfg op_out_data op_out_slice op_out_index op_out_status
@@ -69,20 +70,20 @@ set half [expr { [llength $slot_out] / 2 }]
 
 place_edge_pins east [bus_ports {vrd_in_south_valid vrd_in_south_accept vrd_in_south_complete
                                  vrd_in_south_total vrd_in_south_first}] \
-  {M4 3 M6 2} $band_low [expr { $band_low + 7.0 }]
+  {M4 2} $band_low [expr { $band_low + 7.0 }]
 place_edge_pins east [bus_ports {cfg_req_valid cfg_req_write cfg_req_addr cfg_req_wdata}] \
-  {M4 3 M6 2} [expr { $band_low + 8.0 }] [expr { $middle - 22.0 }]
+  {M4 2} [expr { $band_low + 8.0 }] [expr { $middle - 22.0 }]
 place_edge_pins east [lrange $slot_out 0 [expr { $half - 1 }]] \
-  {M4 3 M6 2} [expr { $middle - 21.0 }] [expr { $middle - 2.0 }]
+  {M4 2} [expr { $middle - 21.0 }] [expr { $middle - 2.0 }]
 place_edge_pins east [bus_ports {rst_n scan_en test_mode scan_in}] \
   {M4 3} [expr { $middle - 1.5 }] [expr { $middle - 0.3 }]
 place_edge_pins east [bus_ports {clk}] {M4 1} $middle [expr { $middle + 0.05 }]
 place_edge_pins east [bus_ports {scan_out init_done}] \
   {M4 3} [expr { $middle + 0.3 }] [expr { $middle + 1.5 }]
 place_edge_pins east [lrange $slot_out $half end] \
-  {M4 3 M6 2} [expr { $middle + 2.0 }] [expr { $middle + 21.0 }]
+  {M4 2} [expr { $middle + 2.0 }] [expr { $middle + 21.0 }]
 place_edge_pins east [bus_ports {cfg_rsp_valid cfg_rsp_rdata}] \
-  {M4 3 M6 2} [expr { $middle + 22.0 }] [expr { $band_high - 8.0 }]
+  {M4 2} [expr { $middle + 22.0 }] [expr { $band_high - 8.0 }]
 place_edge_pins east [bus_ports {vrd_in_north_valid vrd_in_north_accept vrd_in_north_complete
                                  vrd_in_north_total vrd_in_north_first}] \
-  {M4 3 M6 2} [expr { $band_high - 7.0 }] $band_high
+  {M4 2} [expr { $band_high - 7.0 }] $band_high

@@ -53,8 +53,10 @@ set east_buses {
   op_out_valid op_out_cfg op_out_data op_out_slice op_out_index op_out_status
   op_out_msg_id op_out_endpoint op_out_count op_out_total op_out_first
 }
-place_edge_pins west [bus_ports $west_buses] {M4 3 M6 2} $band_low $band_high
-place_edge_pins east [bus_ports $east_buses] {M4 3 M6 2} $band_low $band_high
+# M4 alone: the south row is mirrored at the top, where M4 pins stay on track
+# in both orientations and M6 pins cannot
+place_edge_pins west [bus_ports $west_buses] {M4 1} $band_low $band_high
+place_edge_pins east [bus_ports $east_buses] {M4 1} $band_low $band_high
 
 # Middle-channel edge: configuration either side of the clock and controls
 set middle [expr { ($core_lx + $core_ux) / 2.0 }]
