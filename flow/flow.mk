@@ -24,7 +24,7 @@ layout_make       = $(MAKE) --no-print-directory -C $(call layout_dir,$(1)) -f $
                     DONT_USE_CELLS="$(LAYOUT_DONT_USE)" $(PNR_FLOW_VARS)
 
 layout_def        = $(call layout_make,$(1)) run RUN_SCRIPT=$(abspath flow/common/write_def.tcl) RUN_LOG_NAME_STEM=write_def \
-                    LAYOUT_DB=$(abspath $(call results_dir,$(1)))/$(2).odb LAYOUT_DEF=$(abspath $(call layout_dir,$(1)))/$(1).$(3).def \
+                    LAYOUT_DB=$(abspath $(call results_dir,$(1)))/$(2).odb LAYOUT_DEF=$(abspath $(call layout_dir,$(1)))/$(1).$(3).def $(4) \
                     && test $(call layout_dir,$(1))/$(1).$(3).def -nt $(call results_dir,$(1))/$(2).odb
 
 .PHONY: $(addprefix floorplan-,$(LAYOUT_LEVELS)) $(addprefix place-,$(LAYOUT_LEVELS)) place pictures
@@ -47,7 +47,8 @@ $(addprefix floorplan-,$(LAYOUT_LEVELS)): floorplan-%:
 $(addprefix place-,$(LAYOUT_LEVELS)): place-%:
 	$(call layout_make,$*) do-place do-3_6_place_repair_timing
 	cp $(call results_dir,$*)/3_6_place_repair_timing.odb $(call results_dir,$*)/3_place.odb
-	$(call layout_def,$*,3_place,place)
+	$(call layout_def,$*,3_place,place,LAYOUT_VERILOG=$(abspath $(call layout_dir,$*))/$*.place.v)
+	test -s $(call layout_dir,$*)/$*.place.v
 	$(call layout_make,$*) run RUN_SCRIPT=$(abspath flow/common/report_place.tcl) RUN_LOG_NAME_STEM=report_place
 	test $(call layout_dir,$*)/reports/asap7/$*/base/place_timing.rpt -nt $(call results_dir,$*)/3_place.odb
 	head -12 $(call layout_dir,$*)/reports/asap7/$*/base/place_timing.rpt
