@@ -75,6 +75,28 @@ views-node_slice views-msg_unit: views-%:
 	test -s $(BUILD)/$*/views/$*.lef
 
 # ============================================================================
+# Static drop estimate
+# ============================================================================
+
+ir_report         = $(call layout_dir,$(1))/reports/asap7/$(1)/base/ir_estimate.rpt
+ir_power          = $(shell awk '/^power_w/ {print $$2}' $(call ir_report,$(1)) 2>/dev/null)
+
+.PHONY: $(addprefix ir-estimate-,$(LAYOUT_LEVELS))
+
+ir-estimate-node_slice ir-estimate-msg_unit: ir-estimate-%:
+	$(call layout_make,$*) run RUN_SCRIPT=$(abspath flow/common/ir_estimate.tcl) RUN_LOG_NAME_STEM=ir_estimate \
+	  IR_FEED_LAYER=M6
+	test $(call ir_report,$*) -nt $(call results_dir,$*)/3_place.odb
+	cat $(call ir_report,$*)
+
+ir-estimate-kullun_e2e:
+	test -s $(call ir_report,node_slice) && test -s $(call ir_report,msg_unit)
+	$(call layout_make,kullun_e2e) run RUN_SCRIPT=$(abspath flow/common/ir_estimate.tcl) RUN_LOG_NAME_STEM=ir_estimate \
+	  IR_FEED_LAYER=M9 IR_PARTITION_POWER="node_slice $(call ir_power,node_slice) msg_unit $(call ir_power,msg_unit)"
+	test $(call ir_report,kullun_e2e) -nt $(call results_dir,kullun_e2e)/3_place.odb
+	cat $(call ir_report,kullun_e2e)
+
+# ============================================================================
 # Pictures
 # ============================================================================
 

@@ -57,6 +57,20 @@ proc ::feed_points { block net_name layer_name step } {
 }
 
 set report [open $::env(REPORTS_DIR)/ir_estimate.rpt w]
+set total_power [lindex [sta::design_power [sta::find_corner slow]] 3]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set sta_inst [sta::find_instance [$inst getName]]
+  if { $master eq "fakeregfile_128x64" } {
+    set own_power $sram_power
+  } elseif { [info exists ::env(IR_PARTITION_POWER)] && [dict exists $::env(IR_PARTITION_POWER) $master] } {
+    set own_power [dict get $::env(IR_PARTITION_POWER) $master]
+  } else {
+    continue
+  }
+  set total_power [expr { $total_power - [lindex [sta::instance_power $sta_inst [sta::find_corner slow]] 3] + $own_power }]
+}
+puts $report [format "power_w %.4f" $total_power]
 foreach net_name {VDD VSS} {
   set voltage [expr { $net_name eq "VDD" ? $supply : 0.0 }]
   if { $::env(IR_FEED_LAYER) eq "M6" } {
@@ -81,7 +95,14 @@ foreach net_name {VDD VSS} {
   set_pdnsim_net_voltage -net $net_name -voltage $voltage -corner slow
   analyze_power_grid -net $net_name -corner slow -vsrc $::env(REPORTS_DIR)/ir_sources_$net_name.csv \
     -voltage_file $::env(REPORTS_DIR)/ir_$net_name.csv
-  puts $report "$net_name feed points [llength $points]"
+  set worst 0.0
+  set file [open $::env(REPORTS_DIR)/ir_$net_name.csv r]
+  gets $file
+  while { [gets $file line] >= 0 } {
+    set worst [expr { max($worst, abs([lindex [split $line ,] end] - $voltage)) }]
+  }
+  close $file
+  puts $report [format "%s feed_points %d worst_drop_pct %.2f" $net_name [llength $points] [expr { 100.0 * $worst / $supply }]]
 }
 close $report
 report_power -corner slow > $::env(REPORTS_DIR)/ir_power.rpt
