@@ -592,7 +592,6 @@ module node_slice #(
 
     wire        s2_send_ok         = s2_send & update_accept;
     wire        s2_ack_ok          = s2_ack & update_accept;
-    wire        s2_freed           = s2_ctx_valid & s2_ack & s2_base_completed;
     wire [3:0]  s2_result_status   = s2_ctx_valid ? update_status : s2_status;
 
     wire [9:0]  s2_result_msg_id   = s2_send ? (s2_send_ok ? s2_b_msg_id : 10'd0) :
@@ -604,7 +603,10 @@ module node_slice #(
     wire [23:0] s2_result_seq      = (s2_send || s2_ack_ok) ? update_sequence :
                                      s2_bad                 ? 24'd0 :
                                                               s2_seq;
-    wire [8:0]  s2_result_endpoint = s2_ack ? (s2_freed ? 9'd0 : s2_b_endpoint) :
+    // An ACK names its message's endpoint only when it is valid. A message that
+    // another node's ACK completed inside the B window still looks live here.
+    wire        s2_ack_named       = (s2_result_status == 4'd10) | (s2_result_status == 4'd11);
+    wire [8:0]  s2_result_endpoint = s2_ack ? (s2_ack_named ? s2_b_endpoint : 9'd0) :
                                      s2_bad ? 9'd0 :
                                               s2_endpoint;
 
