@@ -11,6 +11,11 @@ SYNTH_VT       ?= LVT RVT
 SYNTH_CORNER   ?= SS
 SYNTH_EFFORT   ?= high
 
+# Synthesis aims at the B0 clock, so that A0 leaves room for the B0 timing ECO.
+# Slack is also reported at the A0 clock of sign-off.
+SYNTH_PERIOD_PS   ?= 1023.9
+SIGNOFF_PERIOD_PS ?= 1066.6
+
 # ----------------------------------------------------------------------------
 # Libraries, gunzipped into the build
 # ----------------------------------------------------------------------------
@@ -70,6 +75,8 @@ $(BUILD)/$(1)/synth/$(1).v: designs/$(1).json constraints/$(1).sdc tools/synth.t
 	@mkdir -p $(BUILD)/$(1)/synth
 	@echo "synthesis of $(1) into $(BUILD)/$(1)/synth"
 	@SYNTH_TOP=$(1) \
+	CORE_PERIOD_PS=$(SYNTH_PERIOD_PS) \
+	SYNTH_SIGNOFF_PERIOD_PS=$(SIGNOFF_PERIOD_PS) \
 	SYNTH_OUT=$(BUILD)/$(1)/synth \
 	SYNTH_SDC=constraints/$(1).sdc \
 	SYNTH_THREADS=$(THREADS) \
@@ -82,7 +89,8 @@ $(BUILD)/$(1)/synth/$(1).v: designs/$(1).json constraints/$(1).sdc tools/synth.t
 	    || { tail -40 $(BUILD)/$(1)/synth/synth.log; exit 1; }
 	@grep -h "FLOW-040\|FLOW-042" $(BUILD)/$(1)/synth/synth.log || true
 	@tclsh scripts/cell_mix.tcl $$@ $(1) | tee $(BUILD)/$(1)/synth/cell_mix.txt
-	@cat $(BUILD)/$(1)/synth/slack.txt
+	@echo "at $(SYNTH_PERIOD_PS) ps:"; cat $(BUILD)/$(1)/synth/slack.txt
+	@echo "at $(SIGNOFF_PERIOD_PS) ps:"; cat $(BUILD)/$(1)/synth/slack_signoff.txt
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))

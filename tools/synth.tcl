@@ -26,7 +26,7 @@ foreach lib $::env(SYNTH_LIBS) {
 #   DFFHQx4, DFFLQx4 no scan twin
 #   DHL*, DLL*      latches
 #   DFF* _R and _SL flops stay LVT for clock-to-output
-set_dont_use {
+set_dont_use -quiet {
     *x1p*_ASAP7* *xp*_ASAP7*
     SDF*
     DFFHQx4* DFFLQx4*
@@ -75,3 +75,13 @@ report_checks -path_count 20   > $out_dir/paths.txt
 report_estimate -path_count 5  > $out_dir/estimate.txt
 
 write_netlist $out_dir/$top.v
+
+# ----------------------------------------------------------------------------
+# Slack at the sign-off clock
+# ----------------------------------------------------------------------------
+
+set ::env(CORE_PERIOD_PS) $::env(SYNTH_SIGNOFF_PERIOD_PS)
+read_sdc -read_dir /opt/signoff $sdc_file
+report_worst_slack -max        > $out_dir/slack_signoff.txt
+report_tns -max                >> $out_dir/slack_signoff.txt
+report_checks -path_count 20   > $out_dir/paths_signoff.txt
