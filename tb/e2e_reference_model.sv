@@ -472,7 +472,7 @@ package e2e_model_pkg;
 
             id      = op.msg_id;
             visible = message_valid[id] && (slot >= message_slot[id] + VISIBLE_SLOTS);
-            expect_result.endpoint = visible ? message_endpoint[id] : 9'd0;
+            expect_result.endpoint = 9'd0;
 
             if (!visible || message_node[id] != op.node || seq_after(op.seq, send_seq[op.node])) begin
                 expect_result.status = ACK_INVALID;

@@ -1046,7 +1046,11 @@
         longint      assert_cycle;
         longint      busy_drive;
         logic [7:0]  tag;
+        int          answered_before;
+        int          written_after;
 
+        answered_before = 0;
+        written_after   = 0;
         bring_up();
         profile_mixed(64, 16, 32);
 
@@ -1094,9 +1098,9 @@
         expect_register(REG_STATUS, 32'd1, "STATUS after the sweep");
 
         // Reset swept over a ring transfer
-        for (int i = 0; i < 24; i++) begin
+        for (int i = 0; i < 28; i++) begin
             int offset;
-            offset = 3 + 7 * i;
+            offset = (i < 24) ? 3 + 7 * i : 164 + 45 * (i - 23);
             if (i % 3 == 1) begin
                 address     = REG_ADMISSION + 32'(4 * (20 + i));
                 value       = 32'd3;
@@ -1124,14 +1128,20 @@
                 report_error($sformatf("reset sweep %0d: no response to the access", i));
             else if (response.header[31:30] != RING_RESPONSE)
                 report_error($sformatf("reset sweep %0d: access answered with an error", i));
+            if (response_cycle < assert_cycle)
+                answered_before++;
             if (i % 3 != 2) begin
                 ring_read(address, seen);
+                if (seen === value)
+                    written_after++;
                 if (response_cycle < assert_cycle && seen !== reset_value)
                     report_error($sformatf("reset sweep %0d: %h reads %h after a reset that followed its response", i, address, seen));
                 else if (seen !== reset_value && seen !== value)
                     report_error($sformatf("reset sweep %0d: %h reads %h, neither written nor reset value", i, address, seen));
             end
         end
+        $display("INFO core_reset sweep: 28 accesses, %0d answered before the reset, %0d of 19 writes hold the written value",
+                 answered_before, written_after);
 
         // A request while the core is held in reset, then a second one finds the station busy
         #(period_ns * 0.37);
@@ -1185,7 +1195,13 @@
         logic [31:0] old_value;
         logic [31:0] seen;
         longint      assert_ring_cycle;
+        int          answered;
+        int          dropped_taken;
+        int          dropped_lost;
 
+        answered      = 0;
+        dropped_taken = 0;
+        dropped_lost  = 0;
         bring_up();
         profile_mixed(64, 16, 32);
         fork
@@ -1273,6 +1289,12 @@
                             ring_access_after_ring_reset(address, seen, "ring sweep read-back");
                         end
                     join
+                    if (got)
+                        answered++;
+                    else if (seen === value)
+                        dropped_taken++;
+                    else
+                        dropped_lost++;
                     if (got && response.cycle > assert_ring_cycle + 1)
                         report_error($sformatf("ring sweep %0d: response sent %0d ring cycles after the ring reset",
                                                i, response.cycle - assert_ring_cycle));
@@ -1285,6 +1307,8 @@
                 end
             end
         join
+        $display("INFO ring_reset sweep: %0d writes answered before the reset, %0d dropped but performed, %0d dropped before the core",
+                 answered, dropped_taken, dropped_lost);
         wait_quiet();
         drain_acks(600);
         check_ack_coverage("ring_reset");
