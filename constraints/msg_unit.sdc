@@ -46,7 +46,7 @@ if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
 } elseif {$mode eq "shift"} {
-    # Scan shift with clock gates and reset bypass forced open
+    # Scan shift with the clock gates forced open
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
 } else {
