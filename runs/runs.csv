@@ -1,0 +1,13 @@
+run,level,netlist,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow_tracks,drc,cell_area_um2,cells,utilization_pct,slvt_pct,ir_drop_pct,note
+place-slice-1,node_slice,synth 03:41,place,111.8,0.0,-5.7,,not run,2729.3,19189,51.3,3.8,,die 100.008 x 79.65; pins M4 and M6; utilization without hold buffers; no post-placement repair
+place-slice-2,node_slice,synth 03:41,place,75.3,0.0,-5.8,,not run,2720.9,19191,53.8,2.3,,die 111.24 x 70.2; pins M4 and M6
+place-slice-3,node_slice,synth 03:41,place,63.9,0.0,-6.1,2,not run,2727.3,19193,53.9,2.0,0.87,slot pins on M4 only; register files on core M5 straps only
+place-slice-4,node_slice,synth 04:07,place,62.9,0.0,2.3,,not run,2635.7,18531,52.7,0.6,0.50,register-file M5 straps; post-placement repair
+place-slice-5,node_slice,synth 04:19 b53141e38b,place,44.5,0.0,1.7,0,not run,2677.9,19100,53.2,3.0,0.53,final run of this session
+place-msg-1,msg_unit,synth 03:56,place,105.2,0.0,6.3,0,not run,2214.1,14220,50.6,1.9,,die 85.02 x 150.12; pins M4 and M6
+place-msg-2,msg_unit,synth 04:19 3a7611d2c1,place,111.6,0.0,8.4,0,not run,2189.7,14061,50.4,1.9,0.70,pins M4 only; post-placement repair; final run of this session
+place-top-1,kullun_e2e,synth 03:56,place,-253.0,-7499.9,3.6,,not run,1167.5,7727,,3.6,,ring pins at the middle of the north edge; functional slack (flow SDC -496.1)
+place-top-2,kullun_e2e,synth 03:56,place,-106.0,-879.0,3.0,30,not run,1177.6,7855,,2.9,34.0,ring pins over u_msg; M5 and M7 straps only; functional slack (flow SDC -225.4)
+place-top-3,kullun_e2e,synth 04:13,place,-248.3,-9096.1,3.0,,not run,1176.0,7834,,3.6,0.84,M5 and M6 mesh in the channels; functional slack (flow SDC -249.1)
+place-top-4,kullun_e2e,synth 04:13,place,41.8,0.0,4.7,,not run,1185.1,8024,,4.4,,post-placement repair; functional slack (flow SDC 17.4)
+place-top-5,kullun_e2e,synth 04:19 5d73be6737,place,107.9,0.0,5.1,6,not run,1216.3,8495,,3.3,0.84,final run of this session; functional slack (flow SDC 35.5)
