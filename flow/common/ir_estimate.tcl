@@ -6,9 +6,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 estimate_parasitics -placement
 
-# M8 and M9 carry no resistance in the kit's LEF; these are the extraction rules' values
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+source $::env(FLOW_DIR)/common/upper_layer_rc.tcl
 
 # B0 clock, typical supply, every register file at 4 mW scaled to B0
 set supply       0.70

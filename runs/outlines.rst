@@ -1,9 +1,9 @@
-=====================================
-node_slice outline and pin layers
-=====================================
+==========================
+Outlines and pin layers
+==========================
 
-1. Outline
-==========
+1. node_slice outline
+=====================
 
 The plan sized the slice at 100 x 69 um for 54% utilization, assuming 0.14 um2
 a cell after scan and about five hold buffers on each register-file input. The
@@ -57,5 +57,43 @@ Setup WNS at SS (ps)       75.3            63.9
 Cells                      19,191          19,193
 =========================  ==============  ==============
 
-Not checked here: detailed routing of the pin band, which comes with the routed
-flow.
+3. msg_unit outline
+===================
+
+msg_unit keeps the plan's 85.02 x 150.12 um. Its trial netlist (synthesis of
+03:56) has 12,833 standard cells in 1,848 um2 and twelve register files
+(3,371 um2). Placed (place-msg-2), the cells take 2,264 um2 and the hold buffers
+for its 1,484 driven register-file inputs another 541 um2, which reads 50.4%
+against the target of 52%. Shrinking it to 52% would shorten msg_unit by about
+5 um, and the slices, whose rows it spans, would then need to grow wider still.
+The register files stand in two rows of six, so the pin gaps between pairs are
+10.9 um wide. The trial global route found no overflow there.
+
+4. Top outline
+==============
+
+The top's die follows from the partitions and the strips. The following table
+gives the widths from west to east and the heights from south to north.
+
+=================================  =========  ==========
+Part                               Width um   Height um
+=================================  =========  ==========
+West strip (ingress)               12.00
+u_msg                              85.02      150.12
+Channel to the west slices         10.02
+Slice column                       111.24     2 x 70.2
+Channel between the columns        10.01
+Slice column                       111.24
+East strip (egress) and rounding   12.01
+Middle channel between the rows               9.72
+South margin                                  2.11
+North strip (ring, clock entry)               12.00
+Die                                351.54     164.23
+=================================  =========  ==========
+
+Against the plan's 335 x 164 um, the die is 16.5 um wider because the slices
+grew from 100 to 111.24 um. The widest channel is 10.02 um, under the limit of
+12 um.
+
+Not checked here: detailed routing of the pin bands and channels, which comes
+with the routed flow.

@@ -1,0 +1,7 @@
+# ============================================================================
+# upper_layer_rc.tcl : resistance of the supply mesh layers
+# ============================================================================
+
+# The kit's LEF gives M8 and M9 no resistance, which stops the drop analysis
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
