@@ -53,7 +53,12 @@ $(addprefix place-,$(LAYOUT_LEVELS)): place-%:
 	test $(call layout_dir,$*)/reports/asap7/$*/base/place_timing.rpt -nt $(call results_dir,$*)/3_place.odb
 	head -12 $(call layout_dir,$*)/reports/asap7/$*/base/place_timing.rpt
 
-place: $(addprefix place-,$(LAYOUT_LEVELS))
+# Partitions first, since the top reads their views and chain lengths
+place:
+	for level in node_slice msg_unit; do \
+	  $(MAKE) --no-print-directory floorplan-$$level place-$$level views-$$level || exit 1; \
+	done
+	$(MAKE) --no-print-directory floorplan-kullun_e2e place-kullun_e2e
 
 # ============================================================================
 # Partition views for the top
