@@ -1,0 +1,61 @@
+# ============================================================================
+# model.mk : protocol model runs, outside CI
+# ============================================================================
+
+MODEL_OUT     := $(BUILD)/model
+MODEL_THREADS := 4
+MODEL_TIMEOUT := 300
+RUMUR         ?= rumur
+MODEL_CC      ?= gcc
+
+# ============================================================================
+# Runs
+# ============================================================================
+
+# Each run is: name, model, edits to its constants, deadlock mode, and either
+# "pass" or the error that the edited model must report.
+
+define model_run
+$(MODEL_OUT)/$(1).result: model/$(2).m model/model.mk
+	@mkdir -p $(MODEL_OUT)
+	sed $(3) model/$(2).m > $(MODEL_OUT)/$(1).m
+	$(RUMUR) --threads $(MODEL_THREADS) --value-type int32_t --deadlock-detection $(4) \
+	  --output $(MODEL_OUT)/$(1).c $(MODEL_OUT)/$(1).m
+	$(MODEL_CC) -O2 -mcx16 -o $(MODEL_OUT)/$(1) $(MODEL_OUT)/$(1).c -lpthread
+	@rm -f $$@
+	@start=$$$$(date +%s); \
+	 timeout $(MODEL_TIMEOUT) $(MODEL_OUT)/$(1) > $(MODEL_OUT)/$(1).log 2>&1; rc=$$$$?; \
+	 seconds=$$$$(( $$$$(date +%s) - start )); \
+	 states=$$$$(grep -Eo '^[[:space:]]*[0-9]+ states, [0-9]+ rules fired' $(MODEL_OUT)/$(1).log | tail -1); \
+	 if [ $$$$rc -eq 124 ]; then echo "$(1): FAIL, no result within $(MODEL_TIMEOUT) s"; exit 1; fi; \
+	 if [ "$(5)" = pass ]; then \
+	   if [ $$$$rc -ne 0 ] || ! grep -q 'No error found' $(MODEL_OUT)/$(1).log; then \
+	     echo "$(1): FAIL, see $(MODEL_OUT)/$(1).log"; exit 1; fi; \
+	 else \
+	   if [ $$$$rc -eq 0 ] || ! grep -Eq '$(5)' $(MODEL_OUT)/$(1).log; then \
+	     echo "$(1): FAIL, the expected error was not reported"; exit 1; fi; \
+	 fi; \
+	 if [ "$(5)" = pass ]; then verdict="no error"; else verdict="expected error reported"; fi; \
+	 echo "$(1): $$$$verdict,$$$$states, $$$$seconds s" | tee $$@
+endef
+
+MODEL_RUNS := transport transport_no_first_seq transport_no_rename \
+              pipeline_transmit pipeline_receive pipeline_forward \
+              pipeline_no_history pipeline_forward_two
+
+TRANSMIT_MIX := -e 's/^\(  RECEIVE_OPS *: \)true;/\1false;/' -e 's/^\(  NODES *: \)2;/\11;/' -e 's/^\(  IN_FLIGHT *: \)3;/\12;/'
+RECEIVE_MIX  := -e 's/^\(  TRANSMIT_OPS *: \)true;/\1false;/' -e 's/^\(  IN_FLIGHT *: \)3;/\12;/'
+FORWARD_MIX  := -e 's/^\(  TRANSMIT_OPS *: \)true;/\1false;/' -e 's/^\(  NODES *: \)2;/\11;/'
+
+$(eval $(call model_run,transport,transport,-e '',stuck,pass))
+$(eval $(call model_run,transport_no_first_seq,transport,-e 's/^\(  FIRST_SEQ_RULE *: \)true;/\1false;/',stuck,completion of data the peer has not received in order|total within delivered data|total beyond the packet count))
+$(eval $(call model_run,transport_no_rename,transport,-e 's/^\(  RENAME_ON_DUPLICATE *: \)true;/\1false;/',stuck,liveness property .every message completes. violated))
+$(eval $(call model_run,pipeline_transmit,pipeline,$(TRANSMIT_MIX),off,pass))
+$(eval $(call model_run,pipeline_receive,pipeline,$(RECEIVE_MIX),off,pass))
+$(eval $(call model_run,pipeline_forward,pipeline,$(FORWARD_MIX),off,pass))
+$(eval $(call model_run,pipeline_no_history,pipeline,$(TRANSMIT_MIX) -e 's/^\(  HISTORY_RULE *: \)true;/\1false;/',off,ACK validity differs from the reference|completion of a free message|ID freed twice))
+$(eval $(call model_run,pipeline_forward_two,pipeline,$(TRANSMIT_MIX) -e 's/^\(  FORWARD_DEPTH *: \)3;/\12;/',off,context read collided with a write))
+
+.PHONY: model
+model: $(addprefix $(MODEL_OUT)/,$(addsuffix .result,$(MODEL_RUNS)))
+	@cat $^
