@@ -51,7 +51,7 @@ set targets {
     }
   }
   kullun_e2e {
-    utilization 0  macros 5  chains 8  top_layer M7  supply_layer M9
+    utilization 0  macros 5  chains 8  top_layer M7  supply_layer {M8 M9}
     orientations {R0 MX}
     edges {
       west   {op_*}
@@ -87,10 +87,8 @@ foreach file [list $flow_dir/common/platform.mk $flow_dir/$level/config.mk] {
   close $channel
 }
 foreach {name expected} [list MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER [dict get $target top_layer]] {
-  if { $level eq "kullun_e2e" || $name ne "MAX_ROUTING_LAYER" || $expected eq "M6" } {
-    set value [expr { [dict exists $settings $name] ? [dict get $settings $name] : "unset" }]
-    verdict [expr { $value eq $expected }] routing_layers "$name is $value, target $expected"
-  }
+  set value [expr { [dict exists $settings $name] ? [dict get $settings $name] : "unset" }]
+  verdict [expr { $value eq $expected }] routing_layers "$name is $value, target $expected"
 }
 
 # ============================================================================
@@ -319,7 +317,32 @@ verdict [expr { [llength $wrong_side] == 0 }] pin_sides "[llength $wrong_side] p
 verdict [expr { [llength $high_pins] == 0 }] pin_layers "[llength $high_pins] signal pins above [dict get $target top_layer]"
 if { $level ne "kullun_e2e" } {
   set layers [dict keys $supply_layers]
-  verdict [expr { $layers eq [list [dict get $target supply_layer]] }] supply_pins "supply pins on $layers"
+  verdict [expr { $layers eq [dict get $target supply_layer] }] supply_pins "supply pins on $layers"
+}
+
+# Supply straps end on M6 in a partition; at the top M8 and M9 carry the mesh
+set strap_layers [dict create]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  if { $net eq "NULL" } {
+    verdict 0 supply_straps "no $net_name net"
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { ![$box isVia] } {
+        dict set strap_layers [[$box getTechLayer] getName] 1
+      }
+    }
+  }
+}
+set highest [lindex [lsort -dictionary [dict keys $strap_layers]] end]
+if { $level eq "kullun_e2e" } {
+  verdict [expr { [dict exists $strap_layers M8] && [dict exists $strap_layers M9] }] supply_straps \
+    "supply straps on [lsort -dictionary [dict keys $strap_layers]]"
+} else {
+  verdict [expr { $highest eq [dict get $target supply_layer] }] supply_straps \
+    "supply straps on [lsort -dictionary [dict keys $strap_layers]]"
 }
 
 # Feedthrough band: no macro level with the west-edge slot pins
