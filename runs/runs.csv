@@ -11,3 +11,13 @@ place-top-2,kullun_e2e,synth 03:56,place,-106.0,-879.0,3.0,30,not run,1177.6,785
 place-top-3,kullun_e2e,synth 04:13,place,-248.3,-9096.1,3.0,,not run,1176.0,7834,,3.6,0.84,M5 and M6 mesh in the channels; functional slack (flow SDC -249.1)
 place-top-4,kullun_e2e,synth 04:13,place,41.8,0.0,4.7,,not run,1185.1,8024,,4.4,,post-placement repair; functional slack (flow SDC 17.4)
 place-top-5,kullun_e2e,synth 04:19 5d73be6737,place,107.9,0.0,5.1,6,not run,1216.3,8495,,3.3,0.84,final run of this session; functional slack (flow SDC 35.5)
+route-slice-1,node_slice,synth 04:19 b53141e38b,route,-11.0,-659.3,3.4,,0,,24417,58.6,,,stock clock tree and routing on place-slice-5; 4620 hold buffers; slack from global-route estimate after routing
+route-msg-1,msg_unit,synth 04:19 3a7611d2c1,route,,,,,425,,,,,,stock clock tree and routing on place-msg-2; all markers at the pin column of u_endpoint_bank1 and u_endpoint_bank3
+route-msg-2,msg_unit,synth 04:19 3a7611d2c1,route,,,,,4429,,,,,,register files moved so that an M5 track runs along each pin column; reverted
+route-msg-3,msg_unit,synth 04:19 3a7611d2c1,route,,,,,218,,,,,,register files moved so that an M3 track and no M5 track lie within 8 nm of each pin column; reverted
+route-slice-2,node_slice,synth 04:19 b53141e38b,route,,,,,3,,,,,,same rule as route-msg-3; the three markers are between abutting register files left 5 nm apart; reverted
+route-slice-3,node_slice,synth 04:19 b53141e38b,route,,,,,629,,,,,,pin columns centred on M3 tracks and pairs 40 nm apart; reverted
+route-msg-4,msg_unit,synth 04:19 3a7611d2c1,route,,,,,907,,,,,,pin columns centred on M3 tracks and pairs 40 nm apart; reverted
+place-slice-6,node_slice,synth 04:19 b53141e38b,place,56.5,0.0,2.3,0,not run,2701.7,18938,53.6,2.0,0.52,constraints of f93ccc2 and later; final run of this session
+place-msg-3,msg_unit,synth 04:19 3a7611d2c1,place,111.6,0.0,8.4,0,not run,2189.7,14061,50.4,1.9,0.70,same layout as place-msg-2; final run of this session
+place-top-6,kullun_e2e,synth 04:19 5d73be6737,place,-31.9,-50.9,4.4,6,not run,1197.5,8062,,3.1,0.84,views of place-slice-6 and place-msg-3; functional slack (flow SDC -83.1); final run of this session
