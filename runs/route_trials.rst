@@ -1,6 +1,6 @@
-==============================
+================================
 Routing trials of the partitions
-==============================
+================================
 
 1. Purpose
 ==========
@@ -22,7 +22,7 @@ u_endpoint_bank3).
 
   Short          srcs: net:_04122_ net:VSS   bbox = (75.6040, 1.1520) - (75.6250, 1.1760) on Layer M4
   Metal Spacing  srcs: net:_04124_ net:VDD   bbox = (75.6040, 1.4640) - (75.6250, 1.4880) on Layer M4
-  [WARNING DRT-9910] 218 violations are left after 7 rounds; this layout does not close.
+  [INFO DRT-0199]   Number of violations = 425.
 
 The signal wires reach past the 24 nm wide pins towards the macro's own M4
 supply bars, which start 24 nm inside the pins. Three rules for placing the
@@ -49,8 +49,9 @@ must touch exactly or keep at least 40 nm apart.
 
 The stock tree put 4,620 hold buffers into the slice (route-slice-1), against
 the 1,600 that the outline allows for, and the routed slice reads 58.6%
-utilization against the target of 54%. Nearly all end at scan inputs (SI), data
-inputs and scan enables (SE) of flops, not at register-file inputs.
+utilization against the target of 54%. Most chains of them end at scan inputs
+(SI), data inputs and scan enables (SE) of flops; no register-file input is among
+the twelve most frequent ends.
 
 ::
 
