@@ -37,10 +37,11 @@ RVT twins, which have the same function.
 2. Run netlist-1
 ================
 
-Run netlist-1 is ``make netlist-checks`` on the netlists found at 04:41: the
-slice and msg_unit placed at 04:38, the top placed at 04:20, and all three
-synthesized at 04:19. It took 1 min 42 s on one thread per job. Every figure
-below comes from this run.
+Run netlist-1 is ``make netlist-checks`` started at 04:48 on the slice placed
+at 04:47, msg_unit placed at 04:48, the top placed at 04:44, and all three
+synthesized at 04:19. No input changed during the run, which took 1 min 39 s
+with one thread per job. Every figure below comes from this run, except where
+a trial on the same inputs is named.
 
 2.1 Scan flush
 --------------
@@ -101,9 +102,9 @@ Stage      Order       Verdict  Unknown outputs (samples, last cycle after relea
 synth      together    FAIL     op_credit, res_valid, ack_valid (about 6,850 each, to the end),
                                 ring_out_valid (199, ring cycle 369)
 synth      ring_first  PASS     none in 717 clk and 36 ring_clk cycles
-place      together    FAIL     as synth, and scan_out[6:0] (to the end), scan_out[7] (362)
-place      ring_first  FAIL     scan_out[0] (208, cycle 215), scan_out[3] and scan_out[6]
-                                (717, to the end), scan_out[7] (24, ring cycle 27)
+place      together    FAIL     as synth, and scan_out[0], [1], [2], [5] (to the end),
+                                scan_out[7] (362, ring cycle 369)
+place      ring_first  FAIL     scan_out[0] (152, cycle 159), scan_out[7] (24, ring cycle 27)
 =========  ==========  =======  ==============================================================
 
 The first miss lies in the register block. Its request synchronizer has no
@@ -118,16 +119,23 @@ the ring side has been cleared, for example by clearing the ring request
 register with the asynchronous assertion of the ring reset.
 
 The second miss lies in the stitching. In functional mode each scan_out shows
-the last flop of its chain, and five of the eight chains end on data flops
-without reset, such as ``u_slice2/u_link.out_data[2]`` (top chain 3) and
-``u_slice3/u_link.out_data[2]`` (chain 6), which hold X until the logic loads
-them. Ending each chain on a flop with reset, or gating scan_out with scan_en,
+the last flop of its chain, and four of the eight chains end on data flops
+without reset. Two of them were still X when the check began:
+``u_msg/track_entry[13][1]`` (top chain 0) until cycle 159, and
+``u_ring_station.data_buffer[17]`` (chain 7) until ring cycle 27. Which flops
+end the chains changes with each placement, so a later run can show others. Ending each chain on a flop with reset, or gating scan_out with scan_en,
 would keep scan_out at a known value.
 
 The fault case feeds the D input of ``u_ingress.op_credit`` from its own QN in
 a copy of the synthesized top. The ``ring_first`` run, which passes on the real
 netlist, then reports ``RESET X FAIL ring_first: 1486 unknown samples (first
 op_credit in clk cycle 8 after release)``.
+
+A trial outside the run, with a copy of the bench whose first ring_clk edge
+falls at 10 ns in place of 13.1 ns, failed the ``together`` order on the
+synthesized top in the same way, because the core's
+synchronizer still passes the unknown request for two clk cycles after that
+edge.
 
 2.3 Flat timing
 ---------------
@@ -137,21 +145,32 @@ from Liberty alone, and each corner and mode is timed in a session of its own
 with the top's constraints. Parasitics are the wire estimates of each level's
 own placement, read for every partition instance under its path. The clock
 trees are not built yet, so clocks are ideal, and the hold figures say little
-until the routed netlists and extracted parasitics are read. About 1,150
-clock-gate outputs (ideal clock nets), 1,500 tie outputs and some unconnected
-register-file data outputs have no parasitics, and every other driver has
-them.
+until the routed netlists and extracted parasitics are read. The drivers left
+without parasitics are 1,145 clock-gate outputs (ideal clock nets), 1,495 tie
+outputs, 180 unused register-file data outputs, 25 unused full-adder outputs,
+the clock ports, and test_mode with its one inverter, which case analysis
+holds constant. Each session writes that listing beside its report.
 
 The worst slack of each session is given below.
 
-=======  =====  =============  ============  ========================================
+=======  =====  =============  ============  ================================================
 Corner   Mode   Setup (ps)     Hold (ps)     Worst setup path
-=======  =====  =============  ============  ========================================
-SS       func   56.1           23.7          inside u_msg (free list)
-SS       shift  683.9          24.9          inside the partitions
-FF       func   288.6          5.1           partition flop to scan_out port
-FF       shift  886.2          5.1           partition flop to scan_out port
-=======  =====  =============  ============  ========================================
+=======  =====  =============  ============  ================================================
+SS       func   -31.9          22.8          u_register_block.access_address[9] to
+                                             u_ingress.out_slice[0], inside the top
+SS       shift  686.9          22.9          u_register_block.ring_rdata[15] to
+                                             u_ring_station.data_buffer[15]
+FF       func   287.9          4.4           u_slice3/cfg_rsp_rdata_q[20] to scan_out[6]
+FF       shift  890.1          4.4           inside the top, as at SS
+=======  =====  =============  ============  ================================================
+
+The SS functional session fails on three endpoints of the ingress register
+(-31.9, -17.7 and -1.3 ps, listed by a trial session on the same inputs), all
+fed from the register block's held access
+address for a configuration op. These paths lie inside the top, and the top's
+own placement report gives the same worst slack and total (-50.9 ps). Inside
+the partitions the worst setup slack is 52.3 ps (u_msg) and 56.5 ps (each
+slice).
 
 The paths that cross a partition boundary are not the worst ones. The worst
 crossing of each kind at SS in the functional mode is given below, with the
@@ -160,23 +179,26 @@ worst hold crossing at FF.
 ========================  ==========  =========  ==================================================
 Crossing                  Setup SS    Hold FF    Worst setup path
 ========================  ==========  =========  ==================================================
-partition to output port  92.1        146.5      u_slice3/cfg_rsp_rdata_q[20] to scan_out[6]
-top to partition          230.2       58.1       u_register_block.access_address[6] to
-                                                 u_slice1/cfg_addr_q[6]
-partition to top          343.9       50.7       u_slice1/res_valid_q to u_egress.merge_data[127]
-partition to partition    530.2       73.8       u_slice0/op_total_q[6] to u_slice1/op_total_q[6]
+partition to output port  85.3        122.9      u_slice2/cfg_rsp_rdata_q[20] to scan_out[3]
+top to partition          115.6       57.8       u_register_block.access_address[7] to
+                                                 u_slice3/cfg_addr_q[7]
+partition to top          211.3       53.1       u_slice1/res_valid_q to u_egress.merge_data[121]
+partition to partition    641.1       73.8       u_slice0/op_index_q[0] to u_slice1/op_index_q[0]
 ========================  ==========  =========  ==================================================
 
-The fault case times the SS functional session at a core period of 800 ps and
-fails with a setup slack of -210.5 ps.
+The worst hold crossing at FF runs from u_msg/op_out_data[49] to the top's
+south spine register (south_op_data[49]). The fault case times the SS
+functional session at a core period of 800 ps and fails with a setup slack of
+-298.5 ps.
 
 3. Open items
 =============
 
 * Both reset-x misses stand, as listed in 2.2, until the RTL and the stitching
   change. The checks are not relaxed for them.
-* The top's placed netlist (04:20) predates the partitions' placement (04:38).
-  The chain lengths still agree with the stitch reports, but the top was not
+* The SS functional flat session misses by 31.9 ps inside the top (2.3).
+* The top's placed netlist (04:44) predates the partitions' placement (04:47
+  and 04:48). The chain lengths and ports still agree, but the top was not
   placed against these partitions.
 * Flat timing has not read routed netlists or extracted parasitics, nor
   propagated clocks. For the routed levels, FLAT_STAGE, FLAT_DATABASE and
