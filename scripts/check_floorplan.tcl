@@ -225,6 +225,12 @@ foreach macro $macros {
         set clear 0
       }
     }
+    # Pins on M4 tracks, and x modulo 144 nm at a place that routed clean
+    set residue [expr { int(round($x0)) % int(round(0.144 * $dbu)) }]
+    set clean_residues [expr { $facing_east ? {0 36 72} : {28 136} }]
+    set on_grid [expr { int(round($y0)) % int(round(0.048 * $dbu)) == 0 && $residue in $clean_residues }]
+    verdict $on_grid sram_pin_access [format "%s at x %.3f um (%d nm modulo 144), y %.3f um" $name \
+      [expr { $x0 / $dbu }] $residue [expr { $y0 / $dbu }]]
     verdict $clear sram_pins_face_logic [format "%s pins face %s, %s" $name \
       [expr { $facing_east ? "east" : "west" }] \
       [expr { $nearest eq "" ? "core edge beyond" : [format "%s at %.1f um" [$nearest getName] [expr { $nearest_distance / $dbu }]] }]]

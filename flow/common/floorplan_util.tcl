@@ -112,10 +112,53 @@ proc core_box { } {
                [expr { double([$core xMax]) / $dbu }] [expr { double([$core yMax]) / $dbu }]]
 }
 
-# Fixes a macro with its M4 pins on the 48 nm track grid, x on the 1 nm grid
+# Fixes a register file with its M4 pins on M4 tracks. Its pins are 24 nm
+# squares 24 nm from the macro's own M4 supply bars, and whether the router
+# reaches them cleanly depends on where the M3 and M5 tracks cross them, which
+# repeats every 144 nm. The x positions below, modulo 144 nm, are those whose
+# pins routed without markers in trial routes of both partitions; one other
+# left 425 markers. A macro is moved east to the next of them, or west if it
+# is flush with the core's east edge, and abuts a fixed neighbour exactly.
 proc place_fixed_macro { name x y orientation } {
-  set x [expr { round($x * 1000.0) / 1000.0 }]
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  set dbu [$block getDbUnitsPerMicron]
+  set width [expr { double([[$inst getMaster] getWidth]) / $dbu }]
+  set height [expr { double([[$inst getMaster] getHeight]) / $dbu }]
+  lassign [core_box] core_lx core_ly core_ux core_uy
   set y [expr { floor($y / 0.048 + 1e-6) * 0.048 }]
-  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
-  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+  set x [expr { round($x * 1000.0) / 1000.0 }]
+
+  foreach other [$block getInsts] {
+    if { $other eq $inst || ![[$other getMaster] isBlock] || [$other getPlacementStatus] ne "FIRM" } {
+      continue
+    }
+    set box [$other getBBox]
+    set other_lx [expr { double([$box xMin]) / $dbu }]
+    set other_ux [expr { double([$box xMax]) / $dbu }]
+    set other_ly [expr { double([$box yMin]) / $dbu }]
+    set other_uy [expr { double([$box yMax]) / $dbu }]
+    if { $other_ly < $y + $height && $y < $other_uy && $other_lx < $x + $width && $x < $other_ux } {
+      set x $other_ux
+    }
+  }
+
+  set period 0.144
+  set residues [expr { $orientation in {MY R180} ? {0.000 0.036 0.072} : {0.028 0.136} }]
+  set west [expr { $x + $width >= $core_ux - 1e-6 }]
+  set best ""
+  foreach residue $residues {
+    set base [expr { floor($x / $period) * $period + $residue }]
+    foreach candidate [list [expr { $base - $period }] $base [expr { $base + $period }]] {
+      set candidate [expr { round($candidate * 1000.0) / 1000.0 }]
+      if { ($west && $candidate > $x + 1e-6) || (!$west && $candidate < $x - 1e-6) } {
+        continue
+      }
+      if { $best eq "" || abs($candidate - $x) < abs($best - $x) } {
+        set best $candidate
+      }
+    }
+  }
+  place_macro -macro_name $name -location [list $best $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
 }
