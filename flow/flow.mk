@@ -21,6 +21,7 @@ layout_make       = $(MAKE) --no-print-directory -C $(call layout_dir,$(1)) -f $
                     DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath $(call layout_dir,$(1))) \
                     BUILD_DIR=$(abspath $(BUILD)) NUM_CORES=$(THREADS) \
                     SYNTH_NETLIST_FILES=$(abspath $(NETLIST_$(1))) SDC_FILE=$(abspath $(SDC_$(1))) \
+                    FLOW_SDC=$(abspath $(SDC_$(1))) \
                     DONT_USE_CELLS="$(LAYOUT_DONT_USE)" $(PNR_FLOW_VARS)
 
 layout_def        = $(call layout_make,$(1)) run RUN_SCRIPT=$(abspath flow/common/write_def.tcl) RUN_LOG_NAME_STEM=write_def \

@@ -60,6 +60,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL       = $(FLOW_DIR)/common/post_cts.tcl
 
 # ============================================================================
 # Routing
