@@ -25,30 +25,37 @@ u_endpoint_bank3).
   [INFO DRT-0199]   Number of violations = 425.
 
 The signal wires reach past the 24 nm wide pins towards the macro's own M4
-supply bars, which start 24 nm inside the pins. Three rules for placing the
-register files to the nanometre were tried, each on both partitions, and each
-was reverted.
+supply bars, which start 24 nm inside the pins. Whether the router finds a clean
+access depends on where the M3 and M5 tracks cross the pins, which repeats every
+144 nm. Three rules for placing the register files to the nanometre were tried,
+each on both partitions, and each was reverted. The rule that was kept allows
+only the x positions, modulo 144 nm, at which pins had routed clean in the first
+trials (28 or 136 nm for pins facing west, 0, 36 or 72 nm for pins facing east).
+It leaves every slice macro where it was and moves u_endpoint_bank1 and
+u_endpoint_bank3 from 75.556 to 75.484 um.
 
 The following table gives the markers left after routing.
 
 ==============================================  ==========  ========
 Register-file x position                        node_slice  msg_unit
 ==============================================  ==========  ========
-As computed from the core (kept)                0           425
+As computed from the core                       0           425
 Pin column along an M5 track                                4,429
 M3 track and no M5 track within 8 nm            3           218
 Pin column centred on an M3 track               629         907
+Clean positions modulo 144 nm (kept)            0           0
 ==============================================  ==========  ========
 
 The three markers of the slice in the third row lie between two register files
-left 5 nm apart, whose obstructions then break metal spacing. Abutting files
-must touch exactly or keep at least 40 nm apart.
+left 5 nm apart, whose obstructions then break metal spacing, so abutting files
+touch exactly. The kept rule rests on these trials alone and is held by the
+floorplan check (sram_pin_access).
 
 3. Hold buffers
 ===============
 
 The stock tree put 4,620 hold buffers into the slice (route-slice-1), against
-the 1,600 that the outline allows for, and the routed slice reads 58.6%
+the 1,600 that the outline allows for, and the routed slice read 58.6%
 utilization against the target of 54%. Most chains of them end at scan inputs
 (SI), data inputs and scan enables (SE) of flops; no register-file input is among
 the twelve most frequent ends.
@@ -57,14 +64,27 @@ the twelve most frequent ends.
 
   553 SDFHx1/SI   434 SDFHx1/D   247 SDFHx1/SE   143 SDFHx4/D   52 SDFHx4/SI
 
+The stock flow keeps the ideal clock's port delays behind the tree, so every
+input path was padded by about the tree's latency. With the constraints read
+again behind the tree (route-slice-5), the slice takes 612 hold buffers at the
+tree and 963 after routing, and reads 53.9%.
+
+=====================  ==============  ==============
+Run                    route-slice-4   route-slice-5
+=====================  ==============  ==============
+Constraints behind     ideal clock     tree
+the tree
+Hold buffers           4,510           963
+Utilization            59.2%           53.9%
+Setup WNS at SS (ps)   -19.7           12.7
+Hold WNS at FF (ps)    1.9             11.3
+Router markers         0               0
+=====================  ==============  ==============
+
 4. Open
 =======
 
-* msg_unit's register-file pin access is not solved. It must be settled with the
-  routed flow, by the router's pin access settings or by the macros' x
-  positions, before msg_unit is routed for sign-off.
-* The hold buffer count depends on the tree and on the port constraints after
-  the tree, which these trials did not set (the SRAMs were on the macro tree and
-  the constraints were not read again after the tree). If the project's tree
-  settings do not bring it near the allowance, the slice outline must grow by
-  about 8%.
+* The trials use the stock tree otherwise: the register files hang on the macro
+  tree, and the clock wires are estimated at the platform's resistance.
+* msg_unit and the top were not taken through the tree with the constraints read
+  again.

@@ -21,3 +21,6 @@ route-msg-4,msg_unit,synth 04:19 3a7611d2c1,route,,,,,907,,,,,,pin columns centr
 place-slice-6,node_slice,synth 04:19 b53141e38b,place,56.5,0.0,2.3,0,not run,2701.7,18938,53.6,2.0,0.52,constraints of f93ccc2 and later; final run of this session
 place-msg-3,msg_unit,synth 04:19 3a7611d2c1,place,111.6,0.0,8.4,0,not run,2189.7,14061,50.4,1.9,0.70,same layout as place-msg-2; final run of this session
 place-top-6,kullun_e2e,synth 04:19 5d73be6737,place,-31.9,-50.9,4.4,6,not run,1197.5,8062,,3.1,0.84,views of place-slice-6 and place-msg-3; functional slack (flow SDC -83.1); final run of this session
+route-slice-4,node_slice,synth 04:19 b53141e38b,route,-19.7,-2119.1,1.9,,0,,24432,59.2,,,stock clock tree on the kept register-file positions; 4510 hold buffers
+route-msg-5,msg_unit,synth 04:19 3a7611d2c1,route,5.2,0.0,10.1,,0,,17952,49.1,,,stock clock tree on the kept register-file positions (u_endpoint_bank1 and 3 moved to 75.484 um); 2948 hold buffers
+route-slice-5,node_slice,synth 04:19 b53141e38b,route,12.7,0.0,11.3,,0,,20366,53.9,,,constraints read again behind the tree (post_cts.tcl); 612 hold buffers at the tree and 963 after routing
