@@ -26,7 +26,10 @@ module ring_bridge (
     assign done  = request & acknowledge_seen;
     assign ready = !request & !acknowledge_seen;
 
-    always @(posedge ring_clk) begin
+    // Cleared as soon as the ring reset is asserted, without a ring_clk edge,
+    // so that the core never samples a power-up request when it leaves its own
+    // reset first. Like the reset synchronizer, this flop stays off the chains.
+    always @(posedge ring_clk or negedge ring_rst_n) begin
         if (!ring_rst_n) begin
             request <= 1'b0;
         end else if (start) begin
