@@ -28,3 +28,4 @@ help:
 -include $(wildcard tools/*.mk)
 -include flow/flow.mk
 -include scripts/checks.mk
+-include scripts/netlist_checks.mk
