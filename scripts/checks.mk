@@ -2,7 +2,7 @@
 # checks.mk : sign-off checks and the integration run
 # ============================================================================
 
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 SIGNOFF_OUT     := $(BUILD)/signoff
 
 # Early sign-off reads the placed slice and the other levels' netlists
@@ -23,7 +23,12 @@ $(addprefix early-,$(LEVELS)): early-%:
 	test -f $(EARLY_$*)
 	signoff run signoff/$*.toml --early $(EARLY_$*) -j $(THREADS) --out $(SIGNOFF_OUT)/$*.early
 
-check: $(addprefix function-,$(LEVELS)) $(addprefix early-,$(LEVELS))
+# The levels' testbench and mutant runs go side by side, each on its own cores
+.PHONY: function
+function:
+	$(MAKE) --no-print-directory -k -j $(words $(LEVELS)) --output-sync=target $(addprefix function-,$(LEVELS))
+
+check: function $(addprefix early-,$(LEVELS))
 
 # ----------------------------------------------------------------------------
 # Integration run
@@ -31,7 +36,7 @@ check: $(addprefix function-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 
 # Every step runs even after a failure, so that one run lists every miss,
 # and the run fails if any step failed.
-CI_STEPS := $(addprefix function-,$(LEVELS)) \
+CI_STEPS := function \
             synth-node_slice floorplan-node_slice place-node_slice equiv-place-node_slice \
             synth-msg_unit synth-kullun_e2e \
             $(addprefix early-,$(LEVELS)) \
