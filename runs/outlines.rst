@@ -80,20 +80,22 @@ Part                               Width um   Height um
 =================================  =========  ==========
 West strip (ingress)               12.00
 u_msg                              85.02      150.12
-Channel to the west slices         10.02
+Spine channel                      11.99
 Slice column                       111.24     2 x 70.2
 Channel between the columns        10.01
 Slice column                       111.24
-East strip (egress) and rounding   12.01
+East strip (egress) and rounding   12.02
 Middle channel between the rows               9.72
 South margin                                  2.11
 North strip (ring, clock entry)               12.00
-Die                                351.54     164.23
+Die                                353.52     164.23
 =================================  =========  ==========
 
-Against the plan's 335 x 164 um, the die is 16.5 um wider because the slices
-grew from 100 to 111.24 um. The widest channel is 10.02 um, under the limit of
-12 um.
+The spine channel east of u_msg holds both copies of the spine stage and the
+wires from u_msg's slot output to both slice rows. At 10.02 um its trial global
+route overflowed by 96 tracks (place-top-7); at 11.99 um it shows none
+(place-top-8). Against the plan's 335 x 164 um, the die is 18.5 um wider, mostly
+because the slices grew from 100 to 111.24 um.
 
 Not checked here: detailed routing of the pin bands and channels, which comes
 with the routed flow.

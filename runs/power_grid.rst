@@ -33,10 +33,10 @@ VSS worst drop     0.85%          0.50%
 Power              24.4 mW        24.2 mW
 =================  =============  =============
 
-msg_unit reads 0.70% on VDD and 0.64% on VSS in place-msg-2, with 56.8 mW. Its
-worst point is a clock gate (u_gate_op4), to which the analysis charges the
-whole gated clock net, so the figure is expected to fall once the tree spreads
-that load over its buffers.
+msg_unit read 0.70% on VDD and 0.64% on VSS in place-msg-2, with 56.8 mW. Its
+worst point was a clock gate (u_gate_op4), to which the analysis charges the
+whole gated clock net, so the figure moves with the gate's place: place-msg-4
+reads 0.44% and 0.47%.
 
 3. Channel mesh at the top
 ==========================
@@ -56,8 +56,8 @@ VSS worst drop     37.2%        0.82%
 Power              159 mW       159 mW
 =================  ===========  ===========
 
-The final run of this session (place-top-5) reads 0.84% on VDD and 0.82% on VSS
-with 158 mW, below the plan's estimate of 170 to 190 mW.
+The final run of this session (place-top-8) reads 0.84% on VDD and 0.81% on VSS
+with 159 mW, below the plan's estimate of 170 to 190 mW.
 
 Not checked here: current density, the drop through the partitions and top
 together, and the sign-off analysis with the workload's activity.

@@ -3,14 +3,14 @@ place-slice-1,node_slice,synth 03:41,place,111.8,0.0,-5.7,,not run,2729.3,19189,
 place-slice-2,node_slice,synth 03:41,place,75.3,0.0,-5.8,,not run,2720.9,19191,53.8,2.3,,die 111.24 x 70.2; pins M4 and M6
 place-slice-3,node_slice,synth 03:41,place,63.9,0.0,-6.1,2,not run,2727.3,19193,53.9,2.0,0.87,slot pins on M4 only; register files on core M5 straps only
 place-slice-4,node_slice,synth 04:07,place,62.9,0.0,2.3,,not run,2635.7,18531,52.7,0.6,0.50,register-file M5 straps; post-placement repair
-place-slice-5,node_slice,synth 04:19 b53141e38b,place,44.5,0.0,1.7,0,not run,2677.9,19100,53.2,3.0,0.53,final run of this session
+place-slice-5,node_slice,synth 04:19 b53141e38b,place,44.5,0.0,1.7,0,not run,2677.9,19100,53.2,3.0,0.53,
 place-msg-1,msg_unit,synth 03:56,place,105.2,0.0,6.3,0,not run,2214.1,14220,50.6,1.9,,die 85.02 x 150.12; pins M4 and M6
-place-msg-2,msg_unit,synth 04:19 3a7611d2c1,place,111.6,0.0,8.4,0,not run,2189.7,14061,50.4,1.9,0.70,pins M4 only; post-placement repair; final run of this session
+place-msg-2,msg_unit,synth 04:19 3a7611d2c1,place,111.6,0.0,8.4,0,not run,2189.7,14061,50.4,1.9,0.70,pins M4 only; post-placement repair
 place-top-1,kullun_e2e,synth 03:56,place,-253.0,-7499.9,3.6,,not run,1167.5,7727,,3.6,,ring pins at the middle of the north edge; functional slack (flow SDC -496.1)
 place-top-2,kullun_e2e,synth 03:56,place,-106.0,-879.0,3.0,30,not run,1177.6,7855,,2.9,34.0,ring pins over u_msg; M5 and M7 straps only; functional slack (flow SDC -225.4)
 place-top-3,kullun_e2e,synth 04:13,place,-248.3,-9096.1,3.0,,not run,1176.0,7834,,3.6,0.84,M5 and M6 mesh in the channels; functional slack (flow SDC -249.1)
 place-top-4,kullun_e2e,synth 04:13,place,41.8,0.0,4.7,,not run,1185.1,8024,,4.4,,post-placement repair; functional slack (flow SDC 17.4)
-place-top-5,kullun_e2e,synth 04:19 5d73be6737,place,107.9,0.0,5.1,6,not run,1216.3,8495,,3.3,0.84,final run of this session; functional slack (flow SDC 35.5)
+place-top-5,kullun_e2e,synth 04:19 5d73be6737,place,107.9,0.0,5.1,6,not run,1216.3,8495,,3.3,0.84,; functional slack (flow SDC 35.5)
 route-slice-1,node_slice,synth 04:19 b53141e38b,route,-11.0,-659.3,3.4,,0,,24417,58.6,,,stock clock tree and routing on place-slice-5; 4620 hold buffers; slack from global-route estimate after routing
 route-msg-1,msg_unit,synth 04:19 3a7611d2c1,route,,,,,425,,,,,,stock clock tree and routing on place-msg-2; all markers at the pin column of u_endpoint_bank1 and u_endpoint_bank3
 route-msg-2,msg_unit,synth 04:19 3a7611d2c1,route,,,,,4429,,,,,,register files moved so that an M5 track runs along each pin column; reverted
@@ -19,8 +19,11 @@ route-slice-2,node_slice,synth 04:19 b53141e38b,route,,,,,3,,,,,,same rule as ro
 route-slice-3,node_slice,synth 04:19 b53141e38b,route,,,,,629,,,,,,pin columns centred on M3 tracks and pairs 40 nm apart; reverted
 route-msg-4,msg_unit,synth 04:19 3a7611d2c1,route,,,,,907,,,,,,pin columns centred on M3 tracks and pairs 40 nm apart; reverted
 place-slice-6,node_slice,synth 04:19 b53141e38b,place,56.5,0.0,2.3,0,not run,2701.7,18938,53.6,2.0,0.52,constraints of f93ccc2 and later; final run of this session
-place-msg-3,msg_unit,synth 04:19 3a7611d2c1,place,111.6,0.0,8.4,0,not run,2189.7,14061,50.4,1.9,0.70,same layout as place-msg-2; final run of this session
-place-top-6,kullun_e2e,synth 04:19 5d73be6737,place,-31.9,-50.9,4.4,6,not run,1197.5,8062,,3.1,0.84,views of place-slice-6 and place-msg-3; functional slack (flow SDC -83.1); final run of this session
+place-msg-3,msg_unit,synth 04:19 3a7611d2c1,place,111.6,0.0,8.4,0,not run,2189.7,14061,50.4,1.9,0.70,same layout as place-msg-2
+place-top-6,kullun_e2e,synth 04:19 5d73be6737,place,-31.9,-50.9,4.4,6,not run,1197.5,8062,,3.1,0.84,views of place-slice-6 and place-msg-3; functional slack (flow SDC -83.1)
 route-slice-4,node_slice,synth 04:19 b53141e38b,route,-19.7,-2119.1,1.9,,0,,24432,59.2,,,stock clock tree on the kept register-file positions; 4510 hold buffers
 route-msg-5,msg_unit,synth 04:19 3a7611d2c1,route,5.2,0.0,10.1,,0,,17952,49.1,,,stock clock tree on the kept register-file positions (u_endpoint_bank1 and 3 moved to 75.484 um); 2948 hold buffers
 route-slice-5,node_slice,synth 04:19 b53141e38b,route,12.7,0.0,11.3,,0,,20366,53.9,,,constraints read again behind the tree (post_cts.tcl); 612 hold buffers at the tree and 963 after routing
+place-msg-4,msg_unit,synth 04:19 3a7611d2c1,place,52.3,0.0,6.7,0,not run,2205.1,14264,50.5,0.9,0.44,u_endpoint_bank1 and 3 at 75.484 um; final run of this session
+place-top-7,kullun_e2e,synth 04:19 5d73be6737,place,85.1,0.0,4.8,96,not run,1181.4,7988,,3.5,0.84,views of place-slice-6 and place-msg-4; spine channel 10.02 um; functional slack (flow SDC 5.8)
+place-top-8,kullun_e2e,synth 04:19 5d73be6737,place,76.5,0.0,5.1,0,not run,1184.2,8058,,4.0,0.84,spine channel 11.99 um; die 353.52 x 164.232; functional slack (flow SDC -7.7); final run of this session

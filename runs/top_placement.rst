@@ -45,7 +45,8 @@ Cells                    7,727        7,855        7,834        8,024
 Run place-top-3 differs from place-top-2 in the power grid of the channels and
 in the netlist, and the placer put the register block back in the centre. The
 register block's location therefore still varies from run to run. The final run
-of this session (place-top-5) reads +107.9 ps.
+of this session (place-top-8, with the 12 um spine channel of the outline
+record) reads +76.5 ps.
 
 3. Paths left to the RTL
 ========================
@@ -68,7 +69,7 @@ The flow reads the constraints with scan_en free, so that shift paths get hold
 repair. At the top, scan_en reaches about 1,900 scan enables and the five
 partitions, and is timed at the functional period with half of it as input
 delay. Before repair it missed by 496.1 ps (place-top-1) and after repair it
-still sets the flow's worst slack (35.5 ps in place-top-5, against 107.9 ps for
+still sets the flow's worst slack (-7.7 ps in place-top-8, against +76.5 ps for
 the functional paths). The functional mode holds scan_en at 0 and shift runs at
 10 ns, so these paths only steer repair.
 

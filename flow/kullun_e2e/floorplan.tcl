@@ -15,13 +15,16 @@ set die_uy [expr { double([$die yMax]) / $dbu }]
 # Partitions
 # ============================================================================
 
-# West strip, u_msg at full height, then the slices in two columns. The south
+# West strip, u_msg at full height, then the slices in two columns. The
+# channel east of u_msg holds both copies of the spine stage, so it takes the
+# full 12 um; the slot buses between the columns need only their wires. The south
 # row is mirrored about x so both rows bring their controls to the middle
-# channel. Every corner sits on the 48 nm grid, and u_msg's on 192 nm, so
-# that M4 pins, and u_msg's M6 pins, land on the top's tracks.
-set west_strip  12.0
-set channel     10.0
-set south_y     2.112
+# channel. Every corner sits on the 48 nm grid, so that the partitions' M4
+# pins land on the top's tracks in either orientation.
+set west_strip    12.0
+set spine_channel 12.0
+set channel       10.0
+set south_y       2.112
 
 set msg [lindex [[$block findInst u_msg] getMaster] 0]
 set msg_width  [expr { double([$msg getWidth]) / $dbu }]
@@ -40,7 +43,7 @@ set slice_width  [expr { double([$slice_master getWidth]) / $dbu }]
 set slice_height [expr { double([$slice_master getHeight]) / $dbu }]
 
 set msg_x     $west_strip
-set west_x    [expr { ceil(($msg_x + $msg_width + $channel) / 0.048) * 0.048 }]
+set west_x    [expr { floor(($msg_x + $msg_width + $spine_channel) / 0.048) * 0.048 }]
 set east_x    [expr { ceil(($west_x + $slice_width + $channel) / 0.048) * 0.048 }]
 set north_y   [expr { $south_y + $msg_height - $slice_height }]
 
