@@ -81,10 +81,32 @@ Hold WNS at FF (ps)    1.9             11.3
 Router markers         0               0
 =====================  ==============  ==============
 
-4. Open
+4. Top
+======
+
+The top was taken through the stock tree from place-top-8 (route-top-1) with the
+partitions' views written at placement. Hold repair then put 2,610 buffers into
+the top, 1,531 of them in the spine channel and 1,032 in the middle channel, most
+of them ending at the spine registers' data inputs. Global routing then stopped
+on congestion where the two channels meet.
+
+::
+
+  Total          2675614        287870           10.76%            13 /  9 / 1613
+  [WARNING GRT-9012] 1% of the die asks for more than detailed routing can fill, up to 145% near (108.3, 73.0) um.
+  [ERROR GRT-0232] Routing congestion too high.
+
+A view written at placement has ideal clocks inside the partition, so a
+partition's outputs appear at the clock edge plus clock-to-output, before the
+top's own registers see the clock through the top's tree. The top's hold is
+therefore only meaningful with views written after the partitions' trees.
+
+5. Open
 =======
 
 * The trials use the stock tree otherwise: the register files hang on the macro
   tree, and the clock wires are estimated at the platform's resistance.
-* msg_unit and the top were not taken through the tree with the constraints read
-  again.
+* msg_unit was not taken through the tree with the constraints read again.
+* The top's tree and hold repair need partition views written after the
+  partitions' trees (make views-L with VIEW_STAGE set to a post-tree database),
+  and the top's routing was not reached.

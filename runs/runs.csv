@@ -27,3 +27,4 @@ route-slice-5,node_slice,synth 04:19 b53141e38b,route,12.7,0.0,11.3,,0,,20366,53
 place-msg-4,msg_unit,synth 04:19 3a7611d2c1,place,52.3,0.0,6.7,0,not run,2205.1,14264,50.5,0.9,0.44,u_endpoint_bank1 and 3 at 75.484 um; final run of this session
 place-top-7,kullun_e2e,synth 04:19 5d73be6737,place,85.1,0.0,4.8,96,not run,1181.4,7988,,3.5,0.84,views of place-slice-6 and place-msg-4; spine channel 10.02 um; functional slack (flow SDC 5.8)
 place-top-8,kullun_e2e,synth 04:19 5d73be6737,place,76.5,0.0,5.1,0,not run,1184.2,8058,,4.0,0.84,spine channel 11.99 um; die 353.52 x 164.232; functional slack (flow SDC -7.7); final run of this session
+route-top-1,kullun_e2e,synth 04:19 5d73be6737,global route (failed),,,,1613,,,,,,,stock tree on place-top-8 with placement-stage partition views; 2610 hold buffers (1531 in the spine channel and 1032 in the middle channel); GRT-0232
