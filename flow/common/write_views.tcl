@@ -17,6 +17,11 @@ read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
+# Behind a tree the view carries the partition's own clock latency
+if { [string index $::env(VIEW_STAGE) 0] >= 4 } {
+  set_propagated_clock [all_clocks]
+}
+
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
   $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
