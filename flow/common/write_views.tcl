@@ -11,14 +11,17 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(RESULTS_DIR)/$::env(VIEW_STAGE).odb
 
+# Behind a tree, port delays count from the tree and the view carries the
+# partition's own clock latency
+set behind_tree [expr { [string index $::env(VIEW_STAGE) 0] >= 4 }]
+set ::clock_tree_built $behind_tree
+
 # The constraints without driving cells, which would enter every arc
 set ::env(SDC_NO_DRIVERS) 1
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
-
-# Behind a tree the view carries the partition's own clock latency
-if { [string index $::env(VIEW_STAGE) 0] >= 4 } {
+if { $behind_tree } {
   set_propagated_clock [all_clocks]
 }
 
