@@ -713,16 +713,33 @@ nor cut. The op rate does not depend on it.
 14 Trial synthesis
 ==================
 
-The following table sets the estimates beside the cell counts of the first
-synthesis at ``DESTINATIONS`` = 256.
+The following table sets the estimates beside the cell counts of the trial
+synthesis at ``DESTINATIONS`` = 256 (``make synth``, timed at the B0 clock,
+before scan) and of the placed design after scan swap, repair and buffering
+(runs place-slice-6, place-msg-4 and place-top-8 of the run table).
 
-============  ===========  =================  ======================
-Level         Estimate     Measured           Run
-============  ===========  =================  ======================
-node_slice    18,000       not yet measured   not yet measured
-msg_unit      21,000       not yet measured   not yet measured
-kullun_e2e    13,000 own   not yet measured   not yet measured
-============  ===========  =================  ======================
+============  ===========  ===========  ======  ===========  ==========
+Level         Estimate     Synthesized  Flops   Placed       Difference
+============  ===========  ===========  ======  ===========  ==========
+node_slice    18,000       17,241       3,520   18,938       +5%
+msg_unit      21,000       12,832       3,417   14,264       -32%
+kullun_e2e    13,000 own   4,710        1,910   8,058        -38%
+============  ===========  ===========  ======  ===========  ==========
+
+The slice at 256 destinations comes within 5% of its estimate, so
+``DESTINATIONS`` stays at 256, the top of the usable range. A slice at 192
+destinations synthesized to 14,693 cells and would have moved further from
+the estimate.
+
+``msg_unit`` is a third below its estimate. Its endpoint and message state
+lies in the twelve SRAMs, and the logic around them (the admission table,
+the 1,024-bit free map with its finder, the limit check and the commit
+forwarding) needs fewer cells than planned. The top's own logic is a third
+below its estimate because each spine stage is a single register bank and
+the ring, bridge and counters are small. Placement adds about 3,300
+repeaters on the top's long spine wires. The block as placed holds 98,074
+cells against the 106,000 of the plan. No function was added or removed to
+move these counts, and the floorplan is sized from the measured areas.
 
 15 Known limitations
 ====================
