@@ -123,6 +123,60 @@
     // refusals: every refusal and DATA outcome, sequence wrap
     // ========================================================================
 
+    // SENDs until the model holds this many IDs, the last ones each alone and
+    // accepted: SEND_NO_MESSAGE is allowed only with fewer than 8 IDs free
+    task automatic fill_message_ids(int held, int alone);
+        op_t op;
+        int  burst;
+        burst = held - alone - model.messages_live;
+        for (int i = 0; i < burst; i++)
+            push_op(make_send(300 + (i % 40), 200 + (i % 2), 1));
+        wait_quiet();
+        while (model.messages_live < held) begin
+            op = make_send(300 + (model.messages_live % 40), 200 + (model.messages_live % 2), 1);
+            push_op(op);
+            wait_quiet();
+            expect_outcome(op.tag, SEND_OK, $sformatf("SEND with %0d IDs held", model.messages_live - 1));
+            if (expected_by_tag[op.tag] != SEND_OK)
+                break;
+        end
+    endtask
+
+    task automatic complete_message_ids(bit chosen [MESSAGES]);
+        message_info_t message;
+        message_info_t kept [$];
+        while (ackable.size() > 0) begin
+            message = ackable.pop_front();
+            if (!chosen[message.id]) begin
+                kept.push_back(message);
+                continue;
+            end
+            push_op(make_ack(message.node, message.id, peer_send_end[message.node], message.count));
+            if (requests.size() > 64)
+                wait_cycles(32);
+        end
+        wait_quiet();
+        wait_cycles(VISIBLE_SLOTS);
+        foreach (kept[i])
+            ackable.push_back(kept[i]);
+    endtask
+
+    task automatic complete_every_message();
+        bit chosen [MESSAGES];
+        for (int id = 0; id < MESSAGES; id++)
+            chosen[id] = 1'b1;
+        complete_message_ids(chosen);
+    endtask
+
+    // Frees one ID in each group of 32 from first to last - 1, at a position
+    // that moves with the group, and every ID of groups 30 and 31
+    task automatic free_one_id_per_group(int first, int last);
+        bit chosen [MESSAGES];
+        for (int id = 0; id < MESSAGES; id++)
+            chosen[id] = (id >= 960) || (id / 32 >= first && id / 32 < last && id % 32 == (7 * (id / 32) + 3) % 32);
+        complete_message_ids(chosen);
+    endtask
+
     task automatic test_refusals();
         op_t         op;
         logic [47:0] tags [$];
@@ -132,12 +186,25 @@
         int          node;
         int          free_id;
         result_t     sent;
+        int          vni;
+        logic [23:0] first_patterns [2] = '{24'hA5_A5A5, 24'h5A_5A5A};
 
         bring_up();
         wait_quiet();
         clear_counters();
         ops_base     = ops_taken;
         refused_base = model.results_refused;
+
+        // Data admission of every VNI after reset
+        for (vni = 0; vni < VNIS; vni++) begin
+            op = make_data(4, 24'd0, vni);
+            tags.push_back(op.tag);
+            push_op(op);
+        end
+        wait_quiet();
+        for (vni = 1; vni < VNIS; vni++)
+            expect_outcome(tags[vni], DATA_NO_VNI, "DATA on a VNI after reset");
+        tags.delete();
 
         // Bad ops
         op = make_bad(5);
@@ -195,6 +262,25 @@
         expect_outcome(tags[1], DATA_NO_VNI, "VNI 5 not admitted for data");
         expect_outcome(tags[2], SEND_NO_VNI, "VNI 5 no longer admitted for sending");
         expect_outcome(tags[3], DATA_IN_ORDER, "VNI 5 admitted for data");
+        tags.delete();
+
+        // Two entries in each group of sixteen, each with one bit, then DATA on every VNI
+        for (int group = 0; group < 4; group++) begin
+            vni = 16 * group + 4 + 3 * group;
+            config_admission(vni, 1'b1, 1'b0);
+            expect_register(REG_ADMISSION + 32'(4 * vni), 32'd1, "ADMISSION written with send alone");
+            config_admission(vni + 1, 1'b0, 1'b1);
+            expect_register(REG_ADMISSION + 32'(4 * (vni + 1)), 32'd2, "ADMISSION written with data alone");
+        end
+        for (vni = 0; vni < VNIS; vni++) begin
+            op = make_data(10, 24'd0, vni);
+            tags.push_back(op.tag);
+            push_op(op);
+        end
+        wait_quiet();
+        for (vni = 1; vni < VNIS; vni++)
+            if (vni % 16 != 5 + 3 * (vni / 16))
+                expect_outcome(tags[vni], DATA_NO_VNI, "DATA on a VNI not admitted for data");
         tags.delete();
 
         // DATA outcomes
@@ -306,6 +392,29 @@
         expect_outcome(tags[8], ACK_INVALID, "ACK after completion");
         tags.delete();
 
+        // Totals held back or applied by one sequence, with alternate bits in first_seq
+        foreach (first_patterns[i]) begin
+            node = 15 + i;
+            config_node_field(node, FIELD_SEND_SEQ, 32'(first_patterns[i]));
+            config_node_field(node, FIELD_ACKED_SEQ, 32'(first_patterns[i]));
+            op = make_send(node, 106, 3);
+            push_op(op);
+            wait_quiet();
+            sent = result_by_tag[op.tag];
+            wait_cycles(VISIBLE_SLOTS);
+            op = make_ack(node, sent.msg_id, sent.seq + 24'd1, 2);          tags.push_back(op.tag); push_op(op);
+            op = make_ack(node, sent.msg_id, sent.seq + 24'd2, 2);          tags.push_back(op.tag); push_op(op);
+            op = make_ack(node, sent.msg_id, sent.seq + 24'd3, 3);          tags.push_back(op.tag); push_op(op);
+            wait_quiet();
+            expect_outcome(tags[0], ACK_OK, "total one short of its cum_seq");
+            expect_outcome(tags[1], ACK_OK, "total reached by its cum_seq");
+            expect_outcome(tags[2], ACK_COMPLETE, "completion after a held total");
+            if (result_by_tag[tags[0]].count != 0 || result_by_tag[tags[1]].count != 2)
+                report_error($sformatf("totals %0d and %0d after ACKs around first_seq %h, meant 0 and 2",
+                                       result_by_tag[tags[0]].count, result_by_tag[tags[1]].count, first_patterns[i]));
+            tags.delete();
+        end
+
         // Message-ID exhaustion
         config_endpoint(200, 1'b1, 0, 1023);
         config_endpoint(201, 1'b1, 0, 1023);
@@ -332,6 +441,29 @@
         wait_quiet();
         expect_outcome(tags[0], SEND_OK, "SEND after the IDs came back");
         tags.delete();
+
+        // Every ID once more, the last ones one at a time, so none is lost
+        fill_message_ids(1016, 24);
+
+        // One free ID in each group of a band, cycled by SENDs that the window refuses
+        config_window(340, 0);
+        config_endpoint(202, 1'b1, 0, 1023);
+        for (int band = 0; band < 3; band++) begin
+            free_one_id_per_group(12 * band, band == 2 ? 30 : 12 * band + 12);
+            for (int i = 0; i < 48; i++) begin
+                op = make_send(340, 202, 1);
+                tags.push_back(op.tag);
+                push_op(op);
+            end
+            wait_quiet();
+            foreach (tags[i])
+                expect_outcome(tags[i], SEND_WINDOW, "SEND refused by a window of 0 with free IDs");
+            tags.delete();
+            fill_message_ids(1016, 0);
+        end
+        complete_every_message();
+        wait_cycles(20);
+        expect_register(REG_MESSAGES_IN_USE, 32'(model.messages_live), "MESSAGES_IN_USE after the second exhaustion");
 
         // Counters
         expect_register(REG_OPS_ACCEPTED, 32'(ops_taken - ops_base), "OPS_ACCEPTED");
@@ -362,6 +494,7 @@
         int          in_use;
         bit          found;
         bit          found_pair;
+        int          large_spacings [5] = '{1, 2, 5, 9, 12};
 
         bring_up();
 
@@ -556,6 +689,28 @@
             expect_outcome(second.tag, ACK_COMPLETE, "completing ACK behind a stale total");
         end
 
+        // Totals above 127 taken from the slice's recent ACKs
+        node = 211;
+        config_window(node, 255);
+        foreach (large_spacings[i]) begin
+            op = make_send(node, 27, 200);
+            push_op(op);
+            wait_quiet();
+            sent = result_by_tag[op.tag];
+            wait_cycles(VISIBLE_SLOTS);
+            wait_credits_full();
+            op     = make_ack(node, sent.msg_id, sent.seq + 24'd150, 150);
+            second = make_ack(node, sent.msg_id, sent.seq + 24'd150, 140);
+            third  = make_ack(node, sent.msg_id, sent.seq + 24'd200, 200);
+            push_op(op);
+            push_op(second, large_spacings[i] - 1);
+            push_op(third, large_spacings[i] - 1);
+            wait_quiet();
+            expect_spacing(op.tag, second.tag, large_spacings[i], "ACK totals above 127");
+            expect_outcome(second.tag, ACK_OK, "lower total behind a total of 150");
+            expect_outcome(third.tag, ACK_COMPLETE, "completing ACK of 200 packets");
+        end
+
         // Transmit and receive halves of one node, and four ops on one context
         node = 210;
         for (int spacing = 1; spacing <= 4; spacing++) begin
@@ -688,6 +843,104 @@
         wait_quiet();
     endtask
 
+    // One in-order DATA to every context of every slice, index by index
+    task automatic data_to_every_context(int gap);
+        int node;
+        for (int i = 0; i < 256; i++)
+            for (int slice = 0; slice < 4; slice++) begin
+                node = node_of(slice, i);
+                push_op(make_data(node, model.expected[node], 0), slice == 0 ? gap : 0);
+            end
+        wait_quiet();
+    endtask
+
+    task automatic note_ack_counts(output int counts [NODES]);
+        check_deferred_acks(1'b1);
+        for (int n = 0; n < NODES; n++)
+            counts[n] = model.ack_count[n];
+    endtask
+
+    // Every node got this many ack requests since the counts were noted
+    task automatic expect_context_acks(int counts [NODES], int wanted, string phase);
+        int    wrong;
+        int    seen;
+        string nodes;
+        check_deferred_acks(1'b1);
+        wrong = 0;
+        nodes = "";
+        for (int n = 0; n < NODES; n++) begin
+            seen = model.ack_count[n] - counts[n];
+            if (seen != wanted) begin
+                if (wrong < 8)
+                    nodes = {nodes, $sformatf(" %0d(slice %0d index %0d: %0d)", n, slice_of(10'(n)), n >> 2, seen)};
+                wrong++;
+            end
+        end
+        if (wrong != 0)
+            report_error($sformatf("%s: %0d nodes gave other than %0d ack requests:%s", phase, wrong, wanted, nodes));
+    endtask
+
+    task automatic config_every_coalesce(int threshold, int age_limit, int tick_shift);
+        for (int slice = 0; slice < 4; slice++)
+            config_coalesce(slice, threshold, age_limit, tick_shift);
+    endtask
+
+    // Threshold, age and count of every context, against bounds in time. Tick
+    // shift 15 keeps the age still until the tick counter wraps, 32768 cycles
+    // after the reset, and tick shift 13 gives a tick every 8192 cycles.
+    task automatic coalescer_contexts();
+        int     counts [NODES];
+        longint tick_cycle;
+
+        // Each context alone in its slice, threshold 1
+        config_every_coalesce(1, 7, 15);
+        note_ack_counts(counts);
+        data_to_every_context(2);
+        wait_cycles(60);
+        expect_context_acks(counts, 1, "one DATA at threshold 1, one context of a slice at a time");
+
+        // Below threshold 3 and below age limit 1
+        config_every_coalesce(3, 1, 15);
+        note_ack_counts(counts);
+        data_to_every_context(0);
+        wait_cycles(60);
+        expect_context_acks(counts, 0, "one DATA at threshold 3, age limit 1");
+        data_to_every_context(0);
+        wait_cycles(60);
+        expect_context_acks(counts, 0, "two DATA at threshold 3, age limit 1");
+
+        // Count saturates at 3 while the ack port is held
+        ready_mode = 2;
+        data_to_every_context(0);
+        wait_cycles(100);
+        data_to_every_context(0);
+        wait_cycles(20);
+        ready_mode = 0;
+        wait_cycles(2200);
+        expect_context_acks(counts, 1, "three and four DATA at threshold 3 behind a held ack port");
+
+        // Age limit 3 at a tick every 16 cycles
+        config_every_coalesce(3, 3, 4);
+        note_ack_counts(counts);
+        data_to_every_context(1);
+        wait_cycles(300);
+        expect_context_acks(counts, 1, "one or two DATA, age limit 3 at a tick every 16 cycles");
+
+        // Age limit 1 at the next tick of 8192 cycles
+        config_every_coalesce(3, 1, 13);
+        note_ack_counts(counts);
+        data_to_every_context(0);
+        tick_cycle = reset_release_cycle + 8192;
+        while (tick_cycle < cycle + 64)
+            tick_cycle += 8192;
+        wait_cycles(int'(tick_cycle - cycle - 48));
+        expect_context_acks(counts, 0, "one DATA before the tick, age limit 1");
+        wait_cycles(1200);
+        expect_context_acks(counts, 1, "one DATA after the tick, age limit 1");
+        config_every_coalesce(3, 4, 6);
+        check_ack_coverage("every context");
+    endtask
+
     task automatic test_acks();
         op_t         op;
         logic [47:0] sends [$];
@@ -699,8 +952,10 @@
         op_t         acks [$];
         int          pick;
         int          previous_acks;
+        logic [23:0] repeat_seq;
 
         bring_up();
+        coalescer_contexts();
 
         // One ack packet for several messages, duplicated and reordered
         node   = 300;
@@ -738,14 +993,16 @@
         tags.delete();
 
         // A duplicate DATA after its node's ack request was taken asks for another request
-        node = 901;
-        op   = make_data(node, 24'd0, 0);
+        node          = 901;
+        previous_acks = model.ack_count[node];
+        repeat_seq    = model.expected[node];
+        op            = make_data(node, repeat_seq, 0);
         push_op(op);
         drain_acks(450);
+        if (model.ack_count[node] != previous_acks + 1)
+            report_error($sformatf("one DATA on node %0d gave %0d ack requests", node, model.ack_count[node] - previous_acks));
         previous_acks = model.ack_count[node];
-        if (previous_acks != 1)
-            report_error($sformatf("one DATA on node %0d gave %0d ack requests", node, previous_acks));
-        op = make_data(node, 24'd0, 0);
+        op = make_data(node, repeat_seq, 0);
         push_op(op);
         drain_acks(450);
         expect_outcome(op.tag, DATA_DUPLICATE, "DATA repeated after its ack request");
@@ -1053,6 +1310,7 @@
         written_after   = 0;
         bring_up();
         profile_mixed(64, 16, 32);
+        config_admission(37, 1'b1, 1'b1);
 
         // Reset in mid-traffic at the minimum length
         fork
@@ -1063,6 +1321,7 @@
             end
         join
         wait_initial_credits();
+        expect_register(REG_ADMISSION + 32'd148, 32'd0, "ADMISSION[37] after a core reset");
         run_stream(400);
         wait_quiet();
 
