@@ -441,7 +441,8 @@ proc ::chain_next { net output } {
         lappend found [list flop $inst [[$inst findITerm QN] getNet] ""]
       } elseif { [regexp {^scan_in\[(\d+)\]$} $pin -> index] } {
         lappend found [list segment $inst [[$inst findITerm "scan_out\[$index\]"] getNet] $index]
-      } elseif { [regexp {^(BUF|INV|HB)} $master] } {
+      } elseif { [regexp {^(BUF|INV|HB)} $master] || ([string match AND2* $master] && $pin eq "A"
+                 && [clock_root [$inst findITerm B]] eq "scan_en") } {
         set out [$inst findITerm Y]
         if { $out ne "NULL" && [$out getNet] ne "NULL" } {
           lappend queue [$out getNet]

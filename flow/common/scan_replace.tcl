@@ -10,8 +10,9 @@ if { $scan_enable eq "NULL" } {
   utl::error FLW 920 "No scan_en net."
 }
 
-# Synchronizer first stages and the reset synchronizer stay plain flops
-set excluded_patterns {*sync_stage1* *release_stage*}
+# Synchronizer first stages, the reset synchronizers and the ring-side
+# request, which the ring reset clears without a clock, stay plain flops
+set excluded_patterns {*sync_stage1* *release_stage* *u_ring_bridge.request*}
 
 set swapped 0
 set kept {}

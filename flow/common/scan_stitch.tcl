@@ -236,7 +236,8 @@ if { [llength $segments] == 0 } {
 # Stitching
 # ============================================================================
 
-set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set scan_enable [$block findNet scan_en]
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
@@ -260,7 +261,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     incr length $count
   }
 
-  # The RTL ties each scan output low; a buffer from the chain's end replaces the tie
+  # The RTL ties each scan output low; a gate from the chain's end replaces the tie
   set output_net [$output_port getNet]
   foreach iterm [$output_net getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -277,20 +278,24 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
       }
     }
   }
-  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-  [$buffer findITerm A] connect $previous
-  [$buffer findITerm Y] connect $output_net
+  # The chain's last flop has no reset, so scan_out would leave reset unknown
+  # in the functional mode. An AND with scan_en holds it at 0 there and passes
+  # the chain in shift, without a reset flop at the end of every chain.
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect $output_net
   set box [$output_port getBBox]
   set core [$block getCoreArea]
   set x [expr { min(max([$box xMin], [$core xMin]), [$core xMax] - 2 * $dbu) }]
   set y [expr { min(max([$box yMin], [$core yMin]), [$core yMax] - $dbu) }]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
 
   puts $report "chain $chain length $length"
 }
 close $report
 
-# New buffers join the supply nets as every other cell
+# New gates join the supply nets as every other cell
 global_connect
 utl::info FLW 933 "Stitched $chain_count scan chains."

@@ -26,3 +26,8 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+# Chain 0 ends in a gate on test_mode in place of scan_en
+set gate [$block findInst scan_out_gate_0]
+[$gate findITerm B] disconnect
+[$gate findITerm B] connect [$block findNet test_mode]

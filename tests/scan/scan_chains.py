@@ -199,7 +199,17 @@ def successors(modules, module, net):
                 output = pins.get("Y", [])
                 if output:
                     pending.append((output[0], parity ^ buffer_parity(cell)))
+            elif cell.startswith("AND2") and pin == "A" and scan_gate(module, pins):
+                output = pins.get("Y", [])
+                if output:
+                    pending.append((output[0], parity))
     return hits
+
+
+# A chain's last element may reach scan_out through an AND with scan_en
+def scan_gate(module, pins):
+    enable = pins.get("B", [])
+    return bool(enable) and source_parity(module, enable[0], "scan_en") == 0
 
 
 def source_parity(module, net, port):
