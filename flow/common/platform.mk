@@ -44,7 +44,7 @@ export MACRO_ROWS_HALO_X  = 1.0
 export MACRO_ROWS_HALO_Y  = 1.0
 export TAPCELL_TCL        = $(FLOW_DIR)/common/tapcell.tcl
 export PDN_TCL            = $(FLOW_DIR)/common/pdn.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_replace.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/post_floorplan.tcl
 
 # ============================================================================
 # Placement
@@ -58,9 +58,18 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
 # Clock tree and repair
 # ============================================================================
 
+# Clock wires are estimated on M5 at every stage (clock_rc.tcl)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/common/clock_rc.tcl
+export CTS_ARGS           = -repair_clock_nets -buf_list {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+                            -max_skew $(CTS_MAX_SKEW)
+CTS_MAX_SKEW             ?= 20
+
+# Hold is repaired 10 ps past the constraints' own uncertainty, so that
+# flat timing of the levels together keeps its 4 to 6 ps
 export HOLD_SLACK_MARGIN  = 10
 export SETUP_SLACK_MARGIN = 0
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL        = $(FLOW_DIR)/common/pre_cts.tcl
 export POST_CTS_TCL       = $(FLOW_DIR)/common/post_cts.tcl
 
 # ============================================================================
@@ -69,3 +78,9 @@ export POST_CTS_TCL       = $(FLOW_DIR)/common/post_cts.tcl
 
 export MIN_ROUTING_LAYER  = M2
 export MIN_CLK_ROUTING_LAYER = M4
+
+# ============================================================================
+# Final report
+# ============================================================================
+
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/common/report_final.tcl

@@ -1,5 +1,88 @@
 # ============================================================================
-# post_cts.tcl : constraints read again behind the tree, then repair
+# post_cts.tcl : register files onto the tree, then repair
+# ============================================================================
+
+# ============================================================================
+# Register-file clock pins
+# ============================================================================
+
+# A register file's two clock pins take about 50 fF, which slowed a shared
+# leaf by up to 90 ps. Each file gets a buffer of its own, driven from the
+# net above the leaf of the nearest flop on the ungated tree, so that it sits
+# at the same depth as the flops around it.
+proc ::ungated_leaf { net } {
+  for { set depth 0 } { $depth < 32 } { incr depth } {
+    if { [llength [$net getBTerms]] > 0 } {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if { $net eq "NULL" } {
+      return 0
+    }
+  }
+  return 0
+}
+
+proc ::nearest_leaf_net { block x y } {
+  set best "NULL"
+  set best_distance 0
+  foreach inst [$block getInsts] {
+    if { ![string match SDFH* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if { $net eq "NULL" } {
+      continue
+    }
+    set box [$inst getBBox]
+    set distance [expr { abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y) }]
+    if { ($best eq "NULL" || $distance < $best_distance) && [ungated_leaf $net] } {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+if { [info exists ::register_file_clock_pins] } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set files [dict create]
+  foreach entry $::register_file_clock_pins {
+    lassign $entry inst_name pin
+    dict lappend files $inst_name $pin
+  }
+  set index 0
+  dict for {inst_name pins} $files {
+    set inst [$block findInst $inst_name]
+    set box [[$inst findITerm [lindex $pins 0]] getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    set leaf [nearest_leaf_net $block $x $y]
+    if { $leaf eq "NULL" } {
+      utl::error FLW 941 "No leaf of the register tree near $inst_name."
+    }
+    set parent [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
+    set loads {}
+    foreach pin $pins {
+      [$inst findITerm $pin] connect $parent
+      lappend loads [get_pins $inst_name/$pin]
+    }
+    set buffer [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $loads \
+      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+      -buffer_name register_file_clock_$index -net_name register_file_clock_$index]
+    utl::info FLW 942 "$inst_name clocked by [get_full_name $buffer] from [$parent getName]."
+    incr index
+  }
+  detailed_placement
+}
+
+# ============================================================================
+# Constraints behind the tree and repair
 # ============================================================================
 
 # Port delays count from the mean clock arrival once the tree exists. Without
@@ -7,6 +90,7 @@
 # 4,500 buffers into the slice where 600 were needed.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+source $::env(FLOW_DIR)/common/flow_exceptions.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
