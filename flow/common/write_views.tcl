@@ -20,7 +20,12 @@ set ::clock_tree_built $behind_tree
 set ::env(SDC_NO_DRIVERS) 1
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set spef $::env(RESULTS_DIR)/$::env(VIEW_STAGE).spef
+if { [file exists $spef] } {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 if { $behind_tree } {
   set_propagated_clock [all_clocks]
 }

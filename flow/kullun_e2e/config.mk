@@ -47,7 +47,10 @@ export SCAN_PARTITION_CHAINS = \
 export MAX_ROUTING_LAYER  = M7
 
 # ============================================================================
-# Final report
+# Final report and GDS
 # ============================================================================
+
+# The partitions' routed GDS are merged into the top's
+export ADDITIONAL_GDS     = $(BUILD_DIR)/node_slice/final/node_slice.gds $(BUILD_DIR)/msg_unit/final/msg_unit.gds
 
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/common/upper_layer_rc.tcl
