@@ -494,7 +494,6 @@
         int          in_use;
         bit          found;
         bit          found_pair;
-        int          large_spacings [5] = '{1, 2, 5, 9, 12};
 
         bring_up();
 
@@ -692,7 +691,7 @@
         // Totals above 127 taken from the slice's recent ACKs
         node = 211;
         config_window(node, 255);
-        foreach (large_spacings[i]) begin
+        for (int spacing = 1; spacing < VISIBLE_SLOTS; spacing++) begin
             op = make_send(node, 27, 200);
             push_op(op);
             wait_quiet();
@@ -703,10 +702,10 @@
             second = make_ack(node, sent.msg_id, sent.seq + 24'd150, 140);
             third  = make_ack(node, sent.msg_id, sent.seq + 24'd200, 200);
             push_op(op);
-            push_op(second, large_spacings[i] - 1);
-            push_op(third, large_spacings[i] - 1);
+            push_op(second, spacing - 1);
+            push_op(third, spacing - 1);
             wait_quiet();
-            expect_spacing(op.tag, second.tag, large_spacings[i], "ACK totals above 127");
+            expect_spacing(op.tag, second.tag, spacing, "ACK totals above 127");
             expect_outcome(second.tag, ACK_OK, "lower total behind a total of 150");
             expect_outcome(third.tag, ACK_COMPLETE, "completing ACK of 200 packets");
         end
@@ -1545,7 +1544,16 @@
                                 #7.0;
                             assert_ring_cycle = ring_cycle;
                             pulse_ring_reset(4);
-                            ring_access_after_ring_reset(address, seen, "ring sweep read-back");
+
+                            // A table write may still be in the core: the next request must get its own answer
+                            if (i % 4 == 0) begin
+                                ring_access_after_ring_reset(REG_ID, seen, "ring sweep ID read");
+                                if (seen !== ID_VALUE)
+                                    report_error($sformatf("ring sweep %0d: ID reads %h after the ring reset", i, seen));
+                                ring_read(address, seen);
+                            end else begin
+                                ring_access_after_ring_reset(address, seen, "ring sweep read-back");
+                            end
                         end
                     join
                     if (got)
