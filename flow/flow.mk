@@ -40,7 +40,7 @@ layout_def        = $(call layout_make,$(1)) run RUN_SCRIPT=$(abspath flow/commo
 # rewritten only when a checksum changes. A resynthesis that gives the same
 # netlist, or a fresh checkout, then redoes no stage.
 stamp_dir         = $(call layout_dir,$(1))/inputs
-LEVEL_SETTINGS    = flow/common/platform.mk flow/common/clock_rc.tcl flow/flow.mk tools/pnr.mk
+LEVEL_SETTINGS    = flow/common/platform.mk flow/common/clock_rc.tcl flow/flow.mk $(PNR_SETTINGS_FILES)
 
 define content_stamp
 	@mkdir -p $(@D)
@@ -55,6 +55,7 @@ PARTITION_FILES   = $(foreach level,node_slice msg_unit,$(BUILD)/$(level)/views/
                       $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(level)/views/$(level)_$(corner).lib) \
                       $(call layout_dir,$(level))/reports/asap7/$(level)/base/scan_chains.rpt)
 partition_inputs  = $(if $(filter kullun_e2e,$(1)),$(PARTITION_FILES))
+partition_reports = $(if $(filter kullun_e2e,$(1)),$(foreach level,node_slice msg_unit,$(BUILD)/$(level)/final/$(level).summary.rpt))
 partition_layouts = $(if $(filter kullun_e2e,$(1)),$(foreach level,node_slice msg_unit,$(BUILD)/$(level)/final/$(level).gds))
 
 define layout_stages
@@ -70,14 +71,14 @@ $(call stamp_dir,$(1))/place.sha: $(call results_dir,$(1))/2_floorplan.odb $(cal
 	$$(content_stamp)
 
 $(call stamp_dir,$(1))/cts.sha: $(call results_dir,$(1))/3_place.odb $(call results_dir,$(1))/3_place.sdc flow/common/pre_cts.tcl \
-    flow/common/post_cts.tcl flow/common/flow_exceptions.tcl layout-FORCE
+    flow/common/post_cts.tcl flow/common/clock_util.tcl flow/common/flow_exceptions.tcl $(call partition_reports,$(1)) layout-FORCE
 	$$(content_stamp)
 
 $(call stamp_dir,$(1))/route.sha: $(call results_dir,$(1))/4_cts.odb $(call results_dir,$(1))/4_cts.sdc layout-FORCE
 	$$(content_stamp)
 
 $(call stamp_dir,$(1))/final.sha: $(call results_dir,$(1))/5_route.odb $(call results_dir,$(1))/5_route.sdc flow/common/report_final.tcl \
-    flow/common/upper_layer_rc.tcl $(call partition_layouts,$(1)) layout-FORCE
+    flow/common/upper_layer_rc.tcl flow/common/clock_util.tcl $(call partition_reports,$(1)) $(call partition_layouts,$(1)) layout-FORCE
 	$$(content_stamp)
 
 $(call results_dir,$(1))/2_floorplan.odb: $(call stamp_dir,$(1))/floorplan.sha

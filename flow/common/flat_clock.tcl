@@ -37,14 +37,18 @@ proc ::level_of { name } {
 }
 
 set arrivals [dict create]
+set unclocked [dict create]
 foreach pin [all_registers -clock_pins -rise_clock clk] {
   set master [get_property [get_cells -of_objects $pin] ref_name]
   if { [string match fakeregfile* $master] || [string match ICG* $master] } {
     continue
   }
   with_output_to_variable text { report_arrival -digits 3 $pin }
+  # Partition inputs that the top ties off hold some clock gates closed in
+  # the functional mode; those registers are counted apart
   if { ![regexp {\(clk \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> early late] } {
-    utl::error FLW 960 "No clock arrival at [get_full_name $pin]."
+    dict incr unclocked [level_of [get_full_name $pin]]
+    continue
   }
   dict lappend arrivals [level_of [get_full_name $pin]] [expr { ($early + $late) / 2.0 }]
 }
@@ -55,8 +59,9 @@ foreach level [lsort [dict keys $arrivals]] {
   set values [dict get $arrivals $level]
   set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
   lappend means $mean
-  puts $report [format "%-6s %-9s registers %5d  mean_ps %6.1f  min_ps %6.1f  max_ps %6.1f" $corner $level \
-    [llength $values] $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+  set closed [expr { [dict exists $unclocked $level] ? [dict get $unclocked $level] : 0 }]
+  puts $report [format "%-6s %-9s registers %5d  mean_ps %6.1f  min_ps %6.1f  max_ps %6.1f  unclocked %4d" $corner $level \
+    [llength $values] $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $closed]
 }
 puts $report [format "%-6s levels    mean_spread_ps %6.1f" $corner \
   [expr { [tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means] }]]

@@ -2,6 +2,8 @@
 # post_cts.tcl : register files onto the tree, then repair
 # ============================================================================
 
+source $::env(FLOW_DIR)/common/clock_util.tcl
+
 # ============================================================================
 # Register-file clock pins
 # ============================================================================
@@ -77,6 +79,46 @@ if { [info exists ::register_file_clock_pins] } {
       -buffer_name register_file_clock_$index -net_name register_file_clock_$index]
     utl::info FLW 942 "$inst_name clocked by [get_full_name $buffer] from [$parent getName]."
     incr index
+  }
+  detailed_placement
+}
+
+# ============================================================================
+# Partition clock pins
+# ============================================================================
+
+# The tree builder balances the top's registers against the latest clock pin
+# of each partition's view, register files included, which leaves the
+# partitions' registers up to 45 ps ahead of the top's at SS. Buffers go ahead
+# of each partition's clock pin until its register mean, timed flat at SS, is
+# less than 8 ps ahead of the top's.
+if { [info exists ::env(PARTITION_CLOCK_REPORTS)] } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set index 0
+  foreach inst [partition_instances $block] {
+    set master [$inst getMaster]
+    set name [$inst getName]
+    set pin [get_pins $name/clk]
+    set inside [partition_insertion [$master getName] slow]
+    set box [[$inst findITerm clk] getBBox]
+    set location [list [expr { double([$box xMin]) / $dbu }] [expr { double([$box yMin]) / $dbu }]]
+    set added 0
+    while { 1 } {
+      set behind [expr { [mean_of [register_arrivals $block slow clk]] - [pin_arrival $pin slow] - $inside }]
+      if { $behind < 8.0 || $added == 8 } {
+        break
+      }
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location $location \
+        -buffer_name partition_clock_$index -net_name partition_clock_$index
+      incr index
+      incr added
+      estimate_parasitics -placement
+    }
+    utl::info FLW 946 [format "%s: %d clock buffers, registers %.1f ps from the top's mean at SS." \
+      $name $added [expr { -$behind }]]
   }
   detailed_placement
 }

@@ -33,57 +33,53 @@ final_slack $report functional $::env(CORNERS)
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 # ============================================================================
-# Clock arrival at registers and register files
+# Clock arrival at registers, register files and partitions
 # ============================================================================
 
-proc ::clock_arrival_at { pin corner } {
-  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
-  if { [regexp {\(\S+ \^\) r\s+([-0-9.]+):([-0-9.]+)} $text -> early late] } {
-    return [expr { ($early + $late) / 2.0 }]
-  }
-  return ""
-}
+source $::env(FLOW_DIR)/common/clock_util.tcl
 
 set block [ord::get_db_block]
-set flop_pins {}
-set macro_pins {}
+set register_files {}
 foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if { [string match SDFH* $master] || [string match DFF* $master] } {
-    lappend flop_pins [get_pins [$inst getName]/CLK]
-  } elseif { $master eq "fakeregfile_128x64" } {
-    foreach pin {rclk wclk} {
-      lappend macro_pins [get_pins [$inst getName]/$pin]
-    }
-  } elseif { [$inst getMaster] ne "NULL" && [[$inst getMaster] isBlock] } {
-    lappend macro_pins [get_pins [$inst getName]/clk]
+  if { [[$inst getMaster] getName] eq "fakeregfile_128x64" } {
+    lappend register_files [$inst getName]
   }
 }
 
 puts $report ""
 foreach corner $::env(CORNERS) {
-  set arrivals {}
-  foreach pin $flop_pins {
-    set arrival [clock_arrival_at $pin $corner]
-    if { $arrival ne "" } {
-      lappend arrivals $arrival
+  foreach clock [lmap item [all_clocks] { get_name $item }] {
+    set arrivals [register_arrivals $block $corner $clock]
+    if { [llength $arrivals] == 0 } {
+      utl::error FLW 950 "No arrival of $clock at the registers in corner $corner."
+    }
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    puts $report [format "%-6s clock %-8s registers %5d  insertion_mean_ps %6.1f  min_ps %6.1f  max_ps %6.1f  spread_ps %5.1f" \
+      $corner $clock [llength $arrivals] [mean_of $arrivals] $low $high [expr { $high - $low }]]
+  }
+  set mean [mean_of [register_arrivals $block $corner clk]]
+  foreach name $register_files {
+    foreach pin {rclk wclk} {
+      set arrival [pin_arrival [get_pins $name/$pin] $corner]
+      if { $arrival eq "" } {
+        utl::error FLW 951 "No clock arrival at $name/$pin in corner $corner."
+      }
+      puts $report [format "%-6s register_file %-40s arrival_ps %6.1f  from_mean_ps %6.1f" \
+        $corner $name/$pin $arrival [expr { $arrival - $mean }]]
     }
   }
-  if { [llength $arrivals] == 0 } {
-    utl::error FLW 950 "No clock arrival at the registers in corner $corner."
-  }
-  set low [tcl::mathfunc::min {*}$arrivals]
-  set high [tcl::mathfunc::max {*}$arrivals]
-  set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
-  puts $report [format "%-6s clock      registers %5d  insertion_mean_ps %6.1f  min_ps %6.1f  max_ps %6.1f  spread_ps %5.1f" \
-    $corner [llength $arrivals] $mean $low $high [expr { $high - $low }]]
-  foreach pin $macro_pins {
-    set arrival [clock_arrival_at $pin $corner]
+
+  # A partition's registers see the arrival at its pin plus its own insertion
+  foreach inst [partition_instances $block] {
+    set name [$inst getName]
+    set arrival [pin_arrival [get_pins $name/clk] $corner]
     if { $arrival eq "" } {
-      utl::error FLW 951 "No clock arrival at [get_full_name $pin] in corner $corner."
+      utl::error FLW 952 "No clock arrival at $name/clk in corner $corner."
     }
-    puts $report [format "%-6s clock      %-40s arrival_ps %6.1f  from_mean_ps %6.1f" \
-      $corner [get_full_name $pin] $arrival [expr { $arrival - $mean }]]
+    set registers [expr { $arrival + [partition_insertion [[$inst getMaster] getName] $corner] }]
+    puts $report [format "%-6s partition %-10s pin_ps %6.1f  registers_mean_ps %6.1f  from_mean_ps %6.1f" \
+      $corner $name $arrival $registers [expr { $registers - $mean }]]
   }
 }
 puts $report ""
@@ -130,7 +126,7 @@ puts $report [format "cells %d  cell_area_um2 %.1f  slvt_pct %.1f  hold_cells %d
 # Router markers from the last iteration's report; a missing report is a fault
 set drc_file $::env(REPORTS_DIR)/5_route_drc.rpt
 if { ![file exists $drc_file] } {
-  utl::error FLW 952 "No router report $drc_file."
+  utl::error FLW 953 "No router report $drc_file."
 }
 set channel [open $drc_file r]
 set markers [regexp -all -line {^\s*violation type:} [read $channel]]

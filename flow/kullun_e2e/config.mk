@@ -41,6 +41,15 @@ export SCAN_PARTITION_CHAINS = \
   msg_unit $(BUILD_DIR)/msg_unit/place/reports/asap7/msg_unit/base/scan_chains.rpt
 
 # ============================================================================
+# Clock tree
+# ============================================================================
+
+# Register latency inside each partition, which post_cts.tcl matches
+export PARTITION_CLOCK_REPORTS = \
+  node_slice $(BUILD_DIR)/node_slice/final/node_slice.summary.rpt \
+  msg_unit $(BUILD_DIR)/msg_unit/final/msg_unit.summary.rpt
+
+# ============================================================================
 # Routing
 # ============================================================================
 
