@@ -50,3 +50,67 @@ ci:
 	done; \
 	if [ -n "$$failed" ]; then echo "==== failed:$$failed"; exit 1; fi; \
 	echo "==== every step passed"
+
+# ============================================================================
+# Whole sign-off, the project's own measures and make signoff
+# ============================================================================
+
+MEASURES_DIR   := $(BUILD)/measures
+MEASURES_FAULT := tests/cases/measures_fault
+IR_SOURCES     := $(BUILD)/kullun_e2e/place/reports/asap7/kullun_e2e/base/ir_sources
+
+.PHONY: $(addprefix signoff-,$(LEVELS)) power-sources measures measures-fault signoff
+
+# The top's check 'levels' reads the partitions' whole runs: run them first
+$(addprefix signoff-,$(LEVELS)): signoff-%:
+	signoff run signoff/$*.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$*.whole
+
+power-sources:
+	python3 scripts/power_sources.py $(IR_SOURCES)_VDD.csv $(IR_SOURCES)_VSS.csv signoff/kullun_e2e.sources.toml
+
+# SLVT shares come from each final netlist, channels from the floorplan check
+# of the routed top
+measure_inputs = $(foreach level,$(LEVELS),--report $(level)=$(1)/$(level).report.json --mix $(level)=$(1)/$(level).mix.txt) \
+                 --floorplan $(1)/kullun_e2e.floorplan.log
+
+measures:
+	mkdir -p $(MEASURES_DIR)
+	for level in $(LEVELS); do \
+	    tclsh scripts/cell_mix.tcl $(BUILD)/$$level/final/$$level.v $$level > $(MEASURES_DIR)/$$level.mix.txt || exit 1; \
+	    cp $(SIGNOFF_OUT)/$$level.whole/report.json $(MEASURES_DIR)/$$level.report.json || exit 1; \
+	done
+	test -s $(BUILD)/kullun_e2e/final/kullun_e2e.def
+	-$(call check_floorplan,kullun_e2e,$(BUILD)/kullun_e2e/final/kullun_e2e.def,) > $(MEASURES_DIR)/kullun_e2e.floorplan.log 2>&1
+	python3 scripts/measures.py $(call measure_inputs,$(MEASURES_DIR)) \
+	    --flat-clock $(FLAT_CLOCK_DIR)/flat_clock_slow.rpt --csv $(MEASURES_DIR)/measures.csv
+
+# Every measure must fail on the faulty inputs, and registers without a clock
+# must stop the clock measure
+measures-fault:
+	mkdir -p $(MEASURES_DIR)
+	if python3 scripts/measures.py $(call measure_inputs,$(MEASURES_FAULT)) \
+	    --flat-clock $(MEASURES_FAULT)/flat_clock_slow.rpt > $(MEASURES_DIR)/fault.log 2>&1; then \
+	    echo "measures-fault FAIL: the measures passed faulty inputs"; exit 1; fi
+	for measure in utilization_node_slice_pct utilization_msg_unit_pct slvt_node_slice_pct slvt_msg_unit_pct \
+	               slvt_kullun_e2e_pct channel_widest_um clock_register_spread_ps ir_drop_sum_pct; do \
+	    grep -q "^FAIL   $$measure " $(MEASURES_DIR)/fault.log || { echo "measures-fault FAIL: $$measure passed"; exit 1; }; \
+	done
+	if python3 scripts/measures.py $(call measure_inputs,$(MEASURES_FAULT)) \
+	    --flat-clock $(MEASURES_FAULT)/flat_clock_unclocked.rpt > $(MEASURES_DIR)/fault_unclocked.log 2>&1; then \
+	    echo "measures-fault FAIL: unclocked registers passed"; exit 1; fi
+	grep -q "registers with no clock arrival" $(MEASURES_DIR)/fault_unclocked.log
+	@echo "measures-fault PASS: every measure failed on its faulty input"
+
+# From a clean checkout to GDS, then every level's sign-off and the project's
+# own checks. Every step runs after a failure, and the run lists them all.
+SIGNOFF_STEPS := layout ir-estimate-node_slice ir-estimate-msg_unit ir-estimate-kullun_e2e power-sources \
+                 $(addprefix signoff-,$(LEVELS)) netlist-checks flat-clock measures measures-fault
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "==== $$step"; \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "==== failed:$$failed"; exit 1; fi; \
+	echo "==== every step passed"

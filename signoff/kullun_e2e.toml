@@ -2,7 +2,7 @@
 # kullun_e2e.toml : sign-off of the top level
 # ============================================================================
 
-include = "signoff/kullun_e2e.limits.toml"
+include = ["signoff/kullun_e2e.limits.toml", "signoff/kullun_e2e.sources.toml"]
 design  = "designs/kullun_e2e.json"
 
 [files]
