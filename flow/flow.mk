@@ -1,9 +1,10 @@
 # ============================================================================
-# flow.mk : floorplan and placement targets for every level
+# flow.mk : layout stages of every level, floorplan to views
 # ============================================================================
 
 LAYOUT_LEVELS    := node_slice msg_unit kullun_e2e
 VIEWER           ?= openroad
+PYTHON_EXE       ?= python3
 
 layout_dir        = $(BUILD)/$(1)/place
 results_dir       = $(BUILD)/$(1)/place/results/asap7/$(1)/base
@@ -248,6 +249,7 @@ layout: layout-partitions
 # Static drop estimate
 # ============================================================================
 
+IR_STAGE         ?= 6_final
 ir_report         = $(call layout_dir,$(1))/reports/asap7/$(1)/base/ir_estimate.rpt
 ir_power          = $(shell awk '/^power_w/ {print $$2}' $(call ir_report,$(1)) 2>/dev/null)
 
@@ -255,15 +257,15 @@ ir_power          = $(shell awk '/^power_w/ {print $$2}' $(call ir_report,$(1)) 
 
 ir-estimate-node_slice ir-estimate-msg_unit: ir-estimate-%:
 	$(call layout_make,$*) run RUN_SCRIPT=$(abspath flow/common/ir_estimate.tcl) RUN_LOG_NAME_STEM=ir_estimate \
-	  IR_FEED_LAYER=M6
-	test $(call ir_report,$*) -nt $(call results_dir,$*)/3_place.odb
+	  IR_FEED_LAYER=M6 IR_STAGE=$(IR_STAGE)
+	test $(call ir_report,$*) -nt $(call results_dir,$*)/$(IR_STAGE).odb
 	cat $(call ir_report,$*)
 
 ir-estimate-kullun_e2e:
 	test -s $(call ir_report,node_slice) && test -s $(call ir_report,msg_unit)
 	$(call layout_make,kullun_e2e) run RUN_SCRIPT=$(abspath flow/common/ir_estimate.tcl) RUN_LOG_NAME_STEM=ir_estimate \
-	  IR_FEED_LAYER=M9 IR_PARTITION_POWER="node_slice $(call ir_power,node_slice) msg_unit $(call ir_power,msg_unit)"
-	test $(call ir_report,kullun_e2e) -nt $(call results_dir,kullun_e2e)/3_place.odb
+	  IR_FEED_LAYER=M9 IR_STAGE=$(IR_STAGE) IR_PARTITION_POWER="node_slice $(call ir_power,node_slice) msg_unit $(call ir_power,msg_unit)"
+	test $(call ir_report,kullun_e2e) -nt $(call results_dir,kullun_e2e)/$(IR_STAGE).odb
 	cat $(call ir_report,kullun_e2e)
 
 # ============================================================================
@@ -278,6 +280,16 @@ pictures:
 	      PICTURE=$(abspath runs)/$$level.place.png $(VIEWER) -exit flow/common/picture.tcl || exit 1; \
 	    test -s runs/$$level.place.png || exit 1; \
 	  fi; \
+	done
+
+# Routed levels from their GDS, with the partitions' own cells and wires
+.PHONY: pictures-routed
+
+pictures-routed:
+	for level in $(LAYOUT_LEVELS); do \
+	  test -s $(call final_dir,$$level)/$$level.gds || exit 1; \
+	  QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=720 $(PYTHON_EXE) flow/common/picture_gds.py \
+	    $(call final_dir,$$level)/$$level.gds runs/$$level.route.png || exit 1; \
 	done
 
 # ============================================================================

@@ -1,9 +1,9 @@
 # ============================================================================
-# ir_estimate.tcl : static drop of the placed grid at B0 power
+# ir_estimate.tcl : static drop of a level's grid at B0 power
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
+load_design $::env(IR_STAGE).odb $::env(IR_STAGE).sdc
 estimate_parasitics -placement
 
 source $::env(FLOW_DIR)/common/upper_layer_rc.tcl
