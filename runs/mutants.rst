@@ -27,12 +27,11 @@ node_slice    756da99     28 of 30    20 of 20   705 s        3
 msg_unit      before      17 of 30    16 of 20   426 s        4
 msg_unit      756da99     22 of 30    17 of 20   718 s        2
 kullun_e2e    8f26976     25 of 30    18 of 20   756 s        4
+kullun_e2e    756da99     26 of 30    18 of 20   1080 s       3
 ============  ==========  ==========  =========  ===========  ======
 
-node_slice meets both bars. msg_unit meets the control bar and misses the bar
-over all modules by 4 mutants. The top level was run on commit 8f26976, before
-the ACK totals were taken at every spacing, and one of its survivors (18) is
-caught by that test in a direct run of the mutated testbench.
+node_slice and kullun_e2e meet both bars. msg_unit meets the control bar and
+misses the bar over all modules by 4 mutants.
 
 3 Survivors and their tests
 ===========================
@@ -112,7 +111,8 @@ take about 32 s for both starts already.
 
 The first top-level draw found 19 survivors, most in single coalescer contexts
 of slices 1 to 3, which the pass over all four slices now reaches. The draw on
-commit 8f26976 left the survivors below.
+commit 8f26976 left the survivors below, and the draw on commit 756da99 left
+all of them except 18.
 
 =======  =====================================  ============================================
 Mutant   Change                                 Cause or test
@@ -139,8 +139,10 @@ Mutant   Change                                 Cause or test
 4 Time in CI
 ============
 
-A level takes 12 to 13 minutes at 2 to 4 cores: most of it is spent on the
-mutants whose nine runs all pass (about 30 s each) and on their proofs. The
-three levels together take about 36 minutes, which is over the 20 minutes
-that CI aims at for everything. node_slice is the level that meets its bars,
-and it is the one that fits CI beside the other checks.
+A partition level takes 12 minutes at 2 to 4 cores and the top level 13 to
+18 minutes. Most of it is spent on the mutants whose nine runs all pass (about
+30 s each) and on their proofs. The three levels together take about 42
+minutes, which is over the 20 minutes that CI aims at for everything and well
+inside its 180 minutes. One level fits the 20 minutes, and node_slice is the
+better choice because it is the shortest level that meets its bars. The
+others can run in a nightly job.
