@@ -39,7 +39,7 @@ layout_def        = $(call layout_make,$(1)) run RUN_SCRIPT=$(abspath flow/commo
 
 # Each stage database depends on a list of its inputs' checksums, which is
 # rewritten only when a checksum changes. A resynthesis that gives the same
-# netlist, or a fresh checkout, then redoes no stage.
+# netlist, or inputs whose dates alone changed, then redo no stage.
 stamp_dir         = $(call layout_dir,$(1))/inputs
 LEVEL_SETTINGS    = flow/common/platform.mk flow/common/clock_rc.tcl flow/flow.mk $(PNR_SETTINGS_FILES)
 

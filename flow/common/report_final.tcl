@@ -26,11 +26,9 @@ proc ::final_slack { report label corners } {
   }
 }
 
-# The flow leaves scan_en free; the functional figures hold it at 0
+# The flow leaves scan_en free; the functional figures, which hold it at 0,
+# come last because the case analysis stays
 final_slack $report flow $::env(CORNERS)
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-final_slack $report functional $::env(CORNERS)
-unset_case_analysis [get_ports {scan_en test_mode}]
 
 # ============================================================================
 # Clock arrival at registers, register files and partitions
@@ -133,9 +131,13 @@ set markers [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
 puts $report "router_markers $markers"
 puts $report "antenna_violations [check_antennas -report_file $::env(REPORTS_DIR)/final_antennas.rpt]"
-close $report
 
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
   > $::env(REPORTS_DIR)/final_setup_paths.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 \
   > $::env(REPORTS_DIR)/final_hold_paths.rpt
+
+puts $report ""
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+final_slack $report functional $::env(CORNERS)
+close $report
