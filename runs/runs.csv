@@ -28,3 +28,15 @@ place-msg-4,msg_unit,synth 04:19 3a7611d2c1,place,52.3,0.0,6.7,0,not run,2205.1,
 place-top-7,kullun_e2e,synth 04:19 5d73be6737,place,85.1,0.0,4.8,96,not run,1181.4,7988,,3.5,0.84,views of place-slice-6 and place-msg-4; spine channel 10.02 um; functional slack (flow SDC 5.8)
 place-top-8,kullun_e2e,synth 04:19 5d73be6737,place,76.5,0.0,5.1,0,not run,1184.2,8058,,4.0,0.84,spine channel 11.99 um; die 353.52 x 164.232; functional slack (flow SDC -7.7); final run of this session
 route-top-1,kullun_e2e,synth 04:19 5d73be6737,global route (failed),,,,1613,,,,,,,stock tree on place-top-8 with placement-stage partition views; 2610 hold buffers (1531 in the spine channel and 1032 in the middle channel); GRT-0232
+place-slice-7,node_slice,synth 04:19 b53141e38b,place,48.4,0.0,2.2,1,not run,2696.3,18938,53.5,1.7,,chains end on an AND with scan_en; clock wires estimated on M5
+place-msg-5,msg_unit,synth 04:19 3a7611d2c1,place,163.0,0.0,5.3,3,not run,2188.2,13929,50.4,2.7,,chains end on an AND with scan_en; clock wires estimated on M5
+route-slice-6,node_slice,synth 04:19 b53141e38b,route,57.3,0.0,4.8,,0,2857.7,20300,54.1,1.3,,BUFx12 tree with 20 ps skew bound; register files on the leaf of the nearest flop; register spread 29.3 ps at SS; slack from extraction
+route-msg-6,msg_unit,synth 04:19 3a7611d2c1,route,86.8,0.0,-25.1,,0,2455.9,16725,48.2,0.4,,as route-slice-6; register spread 91.2 ps at SS; 2402 hold cells
+route-slice-7,node_slice,synth 04:19 b53141e38b,route,41.4,0.0,4.3,,0,2830.4,19943,53.7,1.8,,each register file on a BUFx12 of its own; register spread 13.6 ps at SS
+route-msg-7,msg_unit,synth 04:19 3a7611d2c1,route,74.0,0.0,5.0,,0,2329.1,15324,47.1,1.4,,as route-slice-7; register spread 14.4 ps at SS; 1018 hold cells
+route-slice-8,node_slice,synth 04:19 b53141e38b,route,32.1,0.0,5.6,0,0,2850.9,20089,54.0,1.6,0.43,from place-slice-7; scan_en to scan_out untimed in the flow; 754 hold cells; final run of this session
+route-msg-8,msg_unit,synth 04:19 3a7611d2c1,route,97.2,0.0,7.7,0,0,2312.5,14923,47.0,0.0,0.48,from place-msg-5; 906 hold cells; final run of this session
+place-top-9,kullun_e2e,synth 05:47,place,112.0,0.0,5.7,1,not run,1185.0,7954,,2.5,,views of route-slice-7 and route-msg-7; functional slack (flow SDC -16.7)
+route-top-2,kullun_e2e,synth 05:47,route,21.1,0.0,10.0,0,0,1764.4,14341,80.7,4.9,,from place-top-9; buffers ahead of partition clock pins; 4337 crosstalk buffers at global route; 1910 hold cells; functional slack (flow SDC -49.5)
+place-top-10,kullun_e2e,synth 05:57 43b442725e,place,39.1,0.0,4.6,1,not run,1076.2,7039,,3.8,,views of route-slice-8 and route-msg-8; crosstalk buffering off; functional slack (flow SDC 2.8)
+route-top-3,kullun_e2e,synth 05:57 43b442725e,route,62.2,0.0,9.4,0,0,1264.5,8950,79.8,4.1,1.49,from place-top-10; 1590 hold cells; flat register means within 13.9 ps at SS; functional slack (flow SDC -36.4); final run of this session

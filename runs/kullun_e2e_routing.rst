@@ -1,0 +1,123 @@
+================================
+kullun_e2e clock tree and routing
+================================
+
+1. Partition views behind the tree
+==================================
+
+The top is placed and repaired against the partitions' views written from
+their routed and extracted databases (clock_tree.rst). With views written at
+placement, the partitions' outputs appeared at the clock edge plus
+clock-to-output, before the top's registers saw the clock, and hold repair
+put 2,610 buffers into the channels, after which global routing failed
+(route-top-1). With the routed views, hold repair adds 451 buffers behind
+the tree and 1,139 at global route, most of them on the west input registers
+of the ingress (five to seven each, since the inputs' hold delay is 0 from
+the mean clock arrival) and one or two on each slot-bus register.
+
+2. Crosstalk buffering
+======================
+
+The first routed top (route-top-2) took 4,337 buffers in the repair at
+global route, although only one net broke a limit.
+
+::
+
+  Iteration |   Area    | Resized | Buffers | Nets repaired | Remaining
+      final |     +0.8% |    2264 |    4337 |          4272 |         0
+  [INFO RSZ-0034] Found 1 slew violations.
+
+The layout tool buffers nets into hardened blocks and wires over them against
+crosstalk, which no limit of the project asks for. With that turned off in
+the tool's settings (tools/), the same repair adds 2 buffers. The placed top
+also has 915 fewer cells (place-top-10 against place-top-9, which differ in
+the partitions' views as well).
+
+=========================  ===========  ===========
+Figure                     route-top-2  route-top-3
+=========================  ===========  ===========
+Buffers at global route    4,337        2
+Hold cells                 1,910        1,590
+Cells                      14,341       8,950
+Cell area (um2)            1,764.4      1,264.5
+Setup WNS at SS (ps)       21.1         62.2
+Hold WNS at FF (ps)        10.0         9.4
+=========================  ===========  ===========
+
+3. Clock tree and latency balance
+=================================
+
+The clock enters at the middle of the north edge and the tree drives the
+top's registers and each partition's clock pin, balanced against the
+partitions' insertion delay as their views give it. The view's clock-tree
+delay is above the partition's register mean, so the tree left the
+partitions' registers ahead of the top's, u_msg by about 45 ps at SS by the
+estimate below.
+
+After the tree, the flow puts BUFx4 cells ahead of a partition's clock pin
+until its register mean, the arrival at the pin plus the partition's own
+mean insertion delay from its final report, is less than 8 ps ahead of the
+top's register mean at SS.
+
+::
+
+  [INFO FLW-0946] u_msg: 2 clock buffers, registers 13.2 ps from the top's mean at SS.
+  [INFO FLW-0946] u_slice0: 1 clock buffers, registers 12.3 ps from the top's mean at SS.
+
+The partitions' own insertion delays include their clock port's driving cell,
+so this estimate places the partitions about 20 ps later than flat timing
+does. The balance is judged by make flat-clock, which times the routed
+netlists of all levels together with their extracted parasitics. The next
+table gives its register latency by level for route-top-3.
+
+===========  ==========  ============  ============  ============  ============
+Level        Registers   Mean SS (ps)  Range SS      Mean FF (ps)  Range FF
+===========  ==========  ============  ============  ============  ============
+top          1,790       323.0         316.9-330.5   196.3         189.4-201.2
+u_msg        3,417       336.9         332.0-346.2   200.2         194.9-207.8
+u_slice0     3,520       324.6         320.1-332.1   191.6         186.8-198.8
+u_slice1     3,520       324.7         320.2-332.2   192.6         187.8-199.8
+u_slice2     3,520       324.4         319.9-331.9   191.5         186.7-198.7
+u_slice3     3,520       324.4         319.9-331.9   192.3         187.6-199.6
+===========  ==========  ============  ============  ============  ============
+
+The level means lie within 13.9 ps at SS and 8.7 ps at FF, and every register
+of all levels within 29.3 ps at SS. The flat timing runs in the flow's mode
+with scan_en free. In the functional mode, 192 registers each of u_slice0 and
+u_slice2 get no clock, because the top ties off inputs that open their clock
+gates. The ring_clk tree drives 120 registers with a mean of 147.8 ps at SS.
+
+4. Final run
+============
+
+The following table gives route-top-3 from the final report, with the drop
+from the static estimate at the bump sites.
+
+===============================  ===========================
+Figure                           route-top-3
+===============================  ===========================
+Setup WNS at SS, functional      62.2 ps
+Setup WNS at FF, functional      341.4 ps
+Hold WNS at SS, functional       30.1 ps
+Hold WNS at FF, functional       9.4 ps
+Setup WNS at SS, flow            -36.4 ps (TNS -1,388.7 ps)
+Global route overflow            0
+Router markers                   0
+Antenna violations               0
+Utilization                      79.8% (partitions as macros)
+Cells                            8,950
+SLVT share                       4.1%
+Worst drop (VDD, VSS)            1.16%, 1.49% at 172 mW
+===============================  ===========================
+
+Signals are routed on M2 to M7, and M8 and M9 carry only the supply mesh. The
+GDS holds the partitions' GDS merged into the top (runs/kullun_e2e.route.png,
+drawn by make pictures-routed from M1 to M5 of that GDS).
+
+The flow figures time scan_en at the functional period with half of it as
+input delay. Their misses are on scan_en to scan enables and clock-gate test
+enables across the die, which both sign-off modes hold constant.
+
+Not checked here: sign-off timing, DRC and LVS of the top, flat timing of the
+levels with the constraints (only the clock latency was timed flat), and the
+typical corner, which the flow does not time.
