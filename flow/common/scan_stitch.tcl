@@ -237,6 +237,7 @@ if { [llength $segments] == 0 } {
 # ============================================================================
 
 set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set scan_enable [$block findNet scan_en]
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 
@@ -280,17 +281,24 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   }
   # The chain's last flop has no reset, so scan_out would leave reset unknown
   # in the functional mode. An AND with scan_en holds it at 0 there and passes
-  # the chain in shift, without a reset flop at the end of every chain.
+  # the chain in shift, without a reset flop at the end of every chain. The
+  # port keeps a buffer of its own, as every port does.
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $scan_enable
-  [$gate findITerm Y] connect $output_net
+  [$gate findITerm Y] connect $gated_net
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $gated_net
+  [$buffer findITerm Y] connect $output_net
   set box [$output_port getBBox]
   set core [$block getCoreArea]
   set x [expr { min(max([$box xMin], [$core xMin]), [$core xMax] - 2 * $dbu) }]
   set y [expr { min(max([$box yMin], [$core yMin]), [$core yMax] - $dbu) }]
-  $gate setLocation $x $y
-  $gate setPlacementStatus PLACED
+  foreach inst [list $gate $buffer] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
 
   puts $report "chain $chain length $length"
 }
