@@ -138,6 +138,11 @@ foreach inst [$block getInsts] {
     set macro_area [expr { $macro_area + $area }]
     continue
   }
+
+  # Fill of a routed level is no part of its utilization
+  if { [$master getType] eq "CORE_SPACER" } {
+    continue
+  }
   set cell_area [expr { $cell_area + $area }]
   if { [$master getType] eq "CORE_WELLTAP" } {
     continue
@@ -441,7 +446,7 @@ proc ::chain_next { net output } {
         lappend found [list flop $inst [[$inst findITerm QN] getNet] ""]
       } elseif { [regexp {^scan_in\[(\d+)\]$} $pin -> index] } {
         lappend found [list segment $inst [[$inst findITerm "scan_out\[$index\]"] getNet] $index]
-      } elseif { [regexp {^(BUF|INV|HB)} $master] || ([string match AND2* $master] && $pin eq "A"
+      } elseif { [regexp {^(BUF|INV|CKINV|HB)} $master] || ([string match AND2* $master] && $pin eq "A"
                  && [clock_root [$inst findITerm B]] eq "scan_en") } {
         set out [$inst findITerm Y]
         if { $out ne "NULL" && [$out getNet] ne "NULL" } {
