@@ -58,42 +58,47 @@ left.
 3. Final runs
 =============
 
-The final runs (route-slice-8, route-msg-8) differ from the runs above only
-in the flow's own exception on scan_en, which the chains' end gates need
-(scan_end.rst), and in the layout tool's settings. The following table gives
-their figures from the final report, with the drop from the static estimate
-on the routed database.
+The final runs (route-slice-9, route-msg-9) differ from the runs above in the
+flow's own exception on scan_en, which the chains' end gates need, and in the
+buffer that each scan_out port keeps behind its gate (scan_end.rst), so both
+partitions were placed again. The following table gives their figures from
+the final report, with the drop from the static estimate on the routed
+database.
 
 ===============================  =============  ===========
-Figure                           route-slice-8  route-msg-8
+Figure                           route-slice-9  route-msg-9
 ===============================  =============  ===========
-Setup WNS at SS (ps)             32.1           97.2
-Setup WNS at FF (ps)             196.2          243.3
-Hold WNS at SS (ps)              14.2           36.0
-Hold WNS at FF (ps)              5.6            7.7
-Insertion mean at SS (ps)        192.2          173.3
-Insertion mean at FF (ps)        109.2          100.1
-Register spread at SS (ps)       12.0           14.2
-Register spread at FF (ps)       12.0           12.9
+Setup WNS at SS (ps)             44.7           88.0
+Setup WNS at FF (ps)             201.5          236.3
+Hold WNS at SS (ps)              17.3           34.9
+Hold WNS at FF (ps)              3.3            10.6
+Insertion mean at SS (ps)        196.7          191.5
+Insertion mean at FF (ps)        110.9          112.8
+Register spread at SS (ps)       14.5           15.7
+Register spread at FF (ps)       13.0           14.3
+Register files after the mean    23 to 34       21 to 47
+at SS (ps)
 Router markers                   0              0
 Antenna violations               0              0
-Utilization                      54.0%          47.0%
-Cells                            20,089         14,923
-Hold cells                       754            906
-SLVT share                       1.6%           0.0%
-Worst drop (VDD, VSS)            0.43%, 0.32%   0.45%, 0.48%
-Power in the drop estimate       27 mW          58 mW
+Utilization                      54.6%          46.8%
+Cells                            20,120         14,983
+Hold cells                       753            952
+SLVT share                       1.1%           0.0%
+Worst drop (VDD, VSS)            0.29%, 0.28%   0.45%, 0.48%
+Power in the drop estimate       28 mW          58 mW
 ===============================  =============  ===========
 
 The functional and flow figures are equal in both partitions. The skew that
-report_clock_skew prints (147 ps and 152 ps at setup) is between a register
-and a clock gate's clock pin, which the tree reaches 80 to 110 ps earlier than
-the registers by design.
+report_clock_skew prints (about 150 ps at setup) is between a register and a
+clock gate's clock pin, which the tree reaches 80 to 110 ps earlier than the
+registers by design.
 
-Hold at FF keeps 5.6 ps in the slice and 7.7 ps in msg_unit, which covers
-the 4 to 6 ps that hold inside a block can lose when the levels are timed
-together. Flat timing of the routed levels with the constraints was not run
-here.
+The slice's worst hold at FF (3.3 ps) lies on an input port path, whose hold
+the top sets once the levels are timed together. Between registers the worst
+hold at FF is 10.8 ps in the slice and 10.6 ps in msg_unit (a query on the
+final databases), which covers the 4 to 6 ps that hold inside a block can
+lose when the levels are timed together. Flat timing of the routed levels
+with the constraints was not run here.
 
 4. Views for the top
 ====================
@@ -101,8 +106,8 @@ here.
 Each partition's LEF and its slow, fast and typical Liberty are written from
 the routed database with its extracted parasitics, in one session a corner,
 from the constraints read behind the tree and without driving cells. The
-clock pin of the slice's slow view has a max_clock_tree_path of 214.7 ps at
-the smallest slew, against a register mean of 192.2 ps, so the top's tree
+clock pin of the slice's slow view has a max_clock_tree_path of 208.5 ps at
+the smallest slew, against a register mean of 196.7 ps, so the top's tree
 sees each partition later than its registers are (kullun_e2e_routing.rst).
 
 Not checked here: sign-off timing and DRC of the partitions, and whether the

@@ -10,10 +10,12 @@ their routed and extracted databases (clock_tree.rst). With views written at
 placement, the partitions' outputs appeared at the clock edge plus
 clock-to-output, before the top's registers saw the clock, and hold repair
 put 2,610 buffers into the channels, after which global routing failed
-(route-top-1). With the routed views, hold repair adds 451 buffers behind
-the tree and 1,139 at global route, most of them on the west input registers
-of the ingress (five to seven each, since the inputs' hold delay is 0 from
-the mean clock arrival) and one or two on each slot-bus register.
+(route-top-1). With the routed views, hold repair adds 452 buffers behind
+the tree and 1,337 at global route, and the top routes with no overflow
+(route-top-4). In route-top-3, where they were counted, the chains ended
+mostly at the west input registers of the ingress (five to seven buffers
+each, since the inputs' hold delay is 0 from the mean clock arrival) and at
+the slot-bus registers (one or two each).
 
 2. Crosstalk buffering
 ======================
@@ -61,53 +63,57 @@ top's register mean at SS.
 
 ::
 
-  [INFO FLW-0946] u_msg: 2 clock buffers, registers 13.2 ps from the top's mean at SS.
-  [INFO FLW-0946] u_slice0: 1 clock buffers, registers 12.3 ps from the top's mean at SS.
+  [INFO FLW-0946] u_msg: 2 clock buffers, registers 5.2 ps from the top's mean at SS.
+  [INFO FLW-0946] u_slice0: 1 clock buffers, registers 15.6 ps from the top's mean at SS.
 
 The partitions' own insertion delays include their clock port's driving cell,
-so this estimate places the partitions about 20 ps later than flat timing
+so this estimate places the partitions 10 to 23 ps later than flat timing
 does. The balance is judged by make flat-clock, which times the routed
 netlists of all levels together with their extracted parasitics. The next
-table gives its register latency by level for route-top-3.
+table gives its register latency by level for the final run (route-top-4).
 
 ===========  ==========  ============  ============  ============  ============
 Level        Registers   Mean SS (ps)  Range SS      Mean FF (ps)  Range FF
 ===========  ==========  ============  ============  ============  ============
-top          1,790       323.0         316.9-330.5   196.3         189.4-201.2
-u_msg        3,417       336.9         332.0-346.2   200.2         194.9-207.8
-u_slice0     3,520       324.6         320.1-332.1   191.6         186.8-198.8
-u_slice1     3,520       324.7         320.2-332.2   192.6         187.8-199.8
-u_slice2     3,520       324.4         319.9-331.9   191.5         186.7-198.7
-u_slice3     3,520       324.4         319.9-331.9   192.3         187.6-199.6
+top          1,790       358.0         350.9-362.4   217.3         211.6-221.6
+u_msg        3,417       365.5         361.1-376.8   222.2         217.2-231.5
+u_slice0     3,520       355.9         351.6-366.1   212.3         208.5-221.6
+u_slice1     3,520       356.0         351.7-366.2   211.3         207.4-220.5
+u_slice2     3,520       355.8         351.5-365.9   212.3         208.5-221.5
+u_slice3     3,520       355.9         351.6-366.1   211.2         207.4-220.4
 ===========  ==========  ============  ============  ============  ============
 
-The level means lie within 13.9 ps at SS and 8.7 ps at FF, and every register
-of all levels within 29.3 ps at SS. The flat timing runs in the flow's mode
-with scan_en free. In the functional mode, 192 registers each of u_slice0 and
-u_slice2 get no clock, because the top ties off inputs that open their clock
-gates. The ring_clk tree drives 120 registers with a mean of 147.8 ps at SS.
+The level means lie within 9.7 ps at SS and 11.0 ps at FF, and every register
+of all levels within 25.9 ps at SS. In route-top-3 the level means lay within
+13.9 ps at SS. The flat timing runs in the flow's mode with scan_en free. In
+the functional mode, 192 registers each of u_slice0 and u_slice2 get no clock,
+because the top ties off inputs that open their clock gates. The ring_clk tree
+drives 120 registers with a mean of 153.9 ps at SS.
 
 4. Final run
 ============
 
-The following table gives route-top-3 from the final report, with the drop
-from the static estimate at the bump sites.
+The final run (route-top-4) reads the views of route-slice-9 and route-msg-9,
+whose chains keep a buffer behind their end gates. The following table gives
+its figures from the final report, with the drop from the static estimate at
+the bump sites.
 
 ===============================  ===========================
-Figure                           route-top-3
+Figure                           route-top-4
 ===============================  ===========================
-Setup WNS at SS, functional      62.2 ps
-Setup WNS at FF, functional      341.4 ps
-Hold WNS at SS, functional       30.1 ps
-Hold WNS at FF, functional       9.4 ps
-Setup WNS at SS, flow            -36.4 ps (TNS -1,388.7 ps)
+Setup WNS at SS, functional      77.2 ps
+Setup WNS at FF, functional      310.9 ps
+Hold WNS at SS, functional       31.5 ps
+Hold WNS at FF, functional       10.0 ps
+Setup WNS at SS, flow            -97.4 ps (TNS -9,228.7 ps)
 Global route overflow            0
 Router markers                   0
 Antenna violations               0
 Utilization                      79.8% (partitions as macros)
-Cells                            8,950
-SLVT share                       4.1%
-Worst drop (VDD, VSS)            1.16%, 1.49% at 172 mW
+Cells                            8,874
+Hold cells                       1,789
+SLVT share                       2.8%
+Worst drop (VDD, VSS)            0.92%, 1.31% at 174 mW
 ===============================  ===========================
 
 Signals are routed on M2 to M7, and M8 and M9 carry only the supply mesh. The
@@ -115,8 +121,9 @@ GDS holds the partitions' GDS merged into the top (runs/kullun_e2e.route.png,
 drawn by make pictures-routed from M1 to M5 of that GDS).
 
 The flow figures time scan_en at the functional period with half of it as
-input delay. Their misses are on scan_en to scan enables and clock-gate test
-enables across the die, which both sign-off modes hold constant.
+input delay. All 120 endpoints that miss start at scan_en and end at scan
+enables and clock-gate test enables, most of them in u_ring_station, which
+both sign-off modes hold constant.
 
 Not checked here: sign-off timing, DRC and LVS of the top, flat timing of the
 levels with the constraints (only the clock latency was timed flat), and the

@@ -34,9 +34,15 @@ route-slice-6,node_slice,synth 04:19 b53141e38b,route,57.3,0.0,4.8,,0,2857.7,203
 route-msg-6,msg_unit,synth 04:19 3a7611d2c1,route,86.8,0.0,-25.1,,0,2455.9,16725,48.2,0.4,,as route-slice-6; register spread 91.2 ps at SS; 2402 hold cells
 route-slice-7,node_slice,synth 04:19 b53141e38b,route,41.4,0.0,4.3,,0,2830.4,19943,53.7,1.8,,each register file on a BUFx12 of its own; register spread 13.6 ps at SS
 route-msg-7,msg_unit,synth 04:19 3a7611d2c1,route,74.0,0.0,5.0,,0,2329.1,15324,47.1,1.4,,as route-slice-7; register spread 14.4 ps at SS; 1018 hold cells
-route-slice-8,node_slice,synth 04:19 b53141e38b,route,32.1,0.0,5.6,0,0,2850.9,20089,54.0,1.6,0.43,from place-slice-7; scan_en to scan_out untimed in the flow; 754 hold cells; final run of this session
-route-msg-8,msg_unit,synth 04:19 3a7611d2c1,route,97.2,0.0,7.7,0,0,2312.5,14923,47.0,0.0,0.48,from place-msg-5; 906 hold cells; final run of this session
+route-slice-8,node_slice,synth 04:19 b53141e38b,route,32.1,0.0,5.6,0,0,2850.9,20089,54.0,1.6,0.43,from place-slice-7; scan_en to scan_out untimed in the flow; 754 hold cells
+route-msg-8,msg_unit,synth 04:19 3a7611d2c1,route,97.2,0.0,7.7,0,0,2312.5,14923,47.0,0.0,0.48,from place-msg-5; 906 hold cells
 place-top-9,kullun_e2e,synth 05:47,place,112.0,0.0,5.7,1,not run,1185.0,7954,,2.5,,views of route-slice-7 and route-msg-7; functional slack (flow SDC -16.7)
 route-top-2,kullun_e2e,synth 05:47,route,21.1,0.0,10.0,0,0,1764.4,14341,80.7,4.9,,from place-top-9; buffers ahead of partition clock pins; 4337 crosstalk buffers at global route; 1910 hold cells; functional slack (flow SDC -49.5)
 place-top-10,kullun_e2e,synth 05:57 43b442725e,place,39.1,0.0,4.6,1,not run,1076.2,7039,,3.8,,views of route-slice-8 and route-msg-8; crosstalk buffering off; functional slack (flow SDC 2.8)
-route-top-3,kullun_e2e,synth 05:57 43b442725e,route,62.2,0.0,9.4,0,0,1264.5,8950,79.8,4.1,1.49,from place-top-10; 1590 hold cells; flat register means within 13.9 ps at SS; functional slack (flow SDC -36.4); final run of this session
+route-top-3,kullun_e2e,synth 05:57 43b442725e,route,62.2,0.0,9.4,0,0,1264.5,8950,79.8,4.1,1.49,from place-top-10; 1590 hold cells; flat register means within 13.9 ps at SS; functional slack (flow SDC -36.4)
+place-slice-8,node_slice,synth 04:19 b53141e38b,place,55.2,0.0,2.2,1,not run,2702.1,18942,53.6,2.0,,a buffer between each chain's end gate and scan_out
+place-msg-6,msg_unit,synth 04:19 3a7611d2c1,place,61.2,0.0,6.9,6,not run,2171.5,13875,50.2,0.1,,a buffer between each chain's end gate and scan_out
+route-slice-9,node_slice,synth 04:19 b53141e38b,route,44.7,0.0,3.3,0,0,2897.5,20120,54.6,1.1,0.29,from place-slice-8; 753 hold cells; worst hold at FF on an input port path (10.8 ps between registers); final run of the routing stage
+route-msg-9,msg_unit,synth 04:19 3a7611d2c1,route,88.0,0.0,10.6,0,0,2290.5,14983,46.8,0.0,0.48,from place-msg-6; 952 hold cells; final run of the routing stage
+place-top-11,kullun_e2e,synth 06:18 90aa81d94d,place,74.9,0.0,5.0,1,not run,1067.0,6943,,3.3,,views of route-slice-9 and route-msg-9; functional slack (flow SDC 7.3)
+route-top-4,kullun_e2e,synth 06:18 90aa81d94d,route,77.2,0.0,10.0,0,0,1257.9,8874,79.8,2.8,1.31,from place-top-11; 1789 hold cells; flat register means within 9.7 ps at SS; functional slack (flow SDC -97.4); final run of the routing stage

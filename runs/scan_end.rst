@@ -15,8 +15,9 @@ request, was mended in the RTL.
 =========
 
 The stitch now ends every chain on an AND2x2 (scan_out_gate_N) whose other
-input is scan_en, in place of the buffer. In the functional mode scan_en is 0,
-so scan_out is 0 from reset on. In shift it passes the chain unchanged, and
+input is scan_en, followed by the port's buffer (scan_out_buffer_N), since
+every port needs a buffer of its own. In the functional mode scan_en is 0, so
+scan_out is 0 from reset on. In shift it passes the chain unchanged, and
 the tester strobes scan_out only in shift cycles. A flop with a reset at the
 end of each chain was the alternative, but it would lengthen every chain by
 one and needs an asynchronous-reset flop, which has no scan twin in the kit.
@@ -52,10 +53,26 @@ routed     ring_first           PASS
 
   reset-x place together PASS  control outputs known from 8 clk and 4 ring_clk cycles after release, 720 and 32 cycles checked, 4 results, 1 ack request, ring ID read
 
-The scan flush of the placed slice passes with the gates (880 cycles to the
-first one on every chain). The chain tracers of the floorplan check and of the
-scan flush follow the gate only where its other input comes from scan_en, and
-both fail on a slice whose gate of chain 0 takes test_mode instead.
+The scan flush (make scan-flush) passes at every level with the gates and
+their buffers, on the placed netlists of route-slice-9, route-msg-9 and
+route-top-4, and scan-flush-fault still fails its broken chain. The next
+table gives the flush results.
 
-Not checked here: the scan flush of msg_unit and of the top with the gates,
-which make netlist-checks runs.
+==============  ======  ==========================================  ============  ==========
+Level           Chains  Lengths                                     Shift cycles  Mismatches
+==============  ======  ==========================================  ============  ==========
+node_slice      4       880 880 880 880                             2,737         0
+msg_unit        4       854 854 854 855                             2,662         0
+kullun_e2e      8       2755 2755 2755 2755 2755 2755 2754 116      8,362         0
+==============  ======  ==========================================  ============  ==========
+
+The top's chain 7 is one flop shorter than in run netlist-1, since the
+ring-side request flop is off the chains. The chain tracers of the floorplan
+check and of the scan flush follow the gate only where its other input comes
+from scan_en, and both fail on a slice whose gate of chain 0 takes test_mode
+instead. The floorplan check also follows the clock-style inverters
+(CKINVDCx20) that repair put between the top's last chain element and its
+gate, where its trace had stopped.
+
+Not checked here: the flush of the routed netlists, and shift timing, which
+the sign-off's shift mode times.
