@@ -160,10 +160,11 @@ $(addprefix do-cts-,$(LAYOUT_LEVELS)): do-cts-%:
 $(addprefix do-route-,$(LAYOUT_LEVELS)): do-route-%:
 	$(call layout_make,$*) do-route
 
-# The final report and the GDS; copies under final/ are the hand-off
+# Final report and GDS, copied under final/ for the hand-off
 $(addprefix do-final-,$(LAYOUT_LEVELS)): do-final-%:
 	$(call layout_make,$*) do-finish do-gds
-	test -s $(call layout_dir,$*)/reports/asap7/$*/base/final_summary.rpt
+	test $(call layout_dir,$*)/reports/asap7/$*/base/final_summary.rpt -nt $(call results_dir,$*)/6_final.odb
+	test $(call results_dir,$*)/6_final.gds -nt $(call results_dir,$*)/6_final.odb
 	mkdir -p $(call final_dir,$*)
 	for kind in odb def v spef gds; do \
 	  cp $(call results_dir,$*)/6_final.$$kind $(call final_dir,$*)/$*.$$kind || exit 1; \

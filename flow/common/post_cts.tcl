@@ -1,5 +1,5 @@
 # ============================================================================
-# post_cts.tcl : register files onto the tree, then repair
+# post_cts.tcl : register-file and partition clocks, then repair
 # ============================================================================
 
 source $::env(FLOW_DIR)/common/clock_util.tcl
