@@ -16,6 +16,7 @@ help:
 	@echo "make model       protocol models (outside CI)"
 	@echo "make synth       synthesis of every level"
 	@echo "make place       floorplan and placement of every level"
+	@echo "make layout      every level to GDS and partition views"
 	@echo "make check       lock, design, bench and early sign-off of every level"
 	@echo "make signoff     every level to GDS and the whole sign-off (outside CI)"
 
