@@ -1,6 +1,6 @@
-================================
+=================================
 kullun_e2e clock tree and routing
-================================
+=================================
 
 1. Partition views behind the tree
 ==================================
