@@ -317,9 +317,11 @@ module kullun_e2e_tb;
         end
 
         // Results
+        // Outputs are not judged before the reset has acted on them
         if (res_valid === 1'b1) begin
-            if (core_in_reset && cycle > reset_assert_cycle) begin
-                report_error("res_valid during core reset");
+            if (core_in_reset) begin
+                if (cycle > reset_assert_cycle)
+                    report_error("res_valid during core reset");
             end else if (init_phase && initial_credits == 0) begin
                 report_error("res_valid before the clearing sweep ended");
             end else if (inflight.size() == 0) begin
@@ -385,10 +387,11 @@ module kullun_e2e_tb;
                                        ack_hold_data, ack_valid, ack_data));
         end
         ack_holding = 1'b0;
-        if (ack_valid === 1'b1) begin
-            if (core_in_reset && cycle > reset_assert_cycle)
+        if (ack_valid === 1'b1 && core_in_reset) begin
+            if (cycle > reset_assert_cycle)
                 report_error("ack_valid during core reset");
-            else if (init_phase && initial_credits == 0 && cycle > reset_release_cycle + 1)
+        end else if (ack_valid === 1'b1) begin
+            if (init_phase && initial_credits == 0 && cycle > reset_release_cycle + 1)
                 report_error("ack_valid before the clearing sweep ended");
             if ($isunknown(ack_data))
                 report_error($sformatf("ack_data has unknown bits: %h", ack_data));
