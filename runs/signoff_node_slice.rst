@@ -1,0 +1,84 @@
+=========================
+Sign-off of node_slice
+=========================
+
+1 Run signoff-slice-2
+=====================
+
+Run signoff-slice-2 is ``make signoff-node_slice`` with ``--record`` (signoff
+1.6d, 4 cores), started at 06:28 on the routed slice of 06:16 (route-slice-8,
+with a buffer behind each chain's end gate) and the synthesized netlist of
+05:21. It took 1,632 s. The verdict is the following.
+
+::
+
+   SIGNOFF OPEN node_slice (not signed off): 26 passed; open: gatesim;
+   not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The whole report is kept in build/signoff/node_slice.whole/report.json, and the
+recorded figures are the node_slice rows of runs/signoff.csv.
+
+1.1 Open item
+-------------
+
+The only miss is the gate simulation from the all-ones start. Every run passes
+on both netlists from the three random starts, and every run fails from all
+ones (0 of 18 items), for example::
+
+   fail synth/test=one_node: fails from ones: BENCH FAIL 3 errors, after:
+   BENCH ERROR [1000 ps, cycle 1] result with no op in flight: TYPE3
+   node=1023 DATA_NO_VNI msg=1023 count=255 seq=0xffffff ep=511 ...
+
+The testbench judged results and ack requests from the first cycle, while
+``rst_n`` was still low. Its gate simulation was built at 06:30 from the
+testbench before commit 9654912, which starts the monitors only once the core
+reset has acted. The row ``node_slice:gatesim`` in signoff/pending stays until a
+run on that testbench passes.
+
+1.2 Figures by class
+--------------------
+
+The main figures of the run are given in the following table.
+
+=====================  ==========================================================
+Check                  Figure
+=====================  ==========================================================
+size                   17,222 cells (36,000 planned), 3,520 registers
+placement              die 111.24 x 70.2 um, 20,120 cells, utilisation 54.6%
+routing                140,071 um of wire, 198,032 vias, 0 router violations
+slack                  setup +59.6 ps (func, SS), hold +5.7 ps (func, FF)
+clocks                 latency 195.1 ps SS, skew 13.9 ps, port skew 7.0 ps,
+                       clock slew 23.0 ps
+power                  39.38 mW at TT on test=workload, 36.71 mW of it SRAMs
+ir                     VDD 0.265%, VSS 0.261% (limit 0.8%)
+drc                    0 violations (15,134 markers of stock rules)
+lvs, equiv, rtl        clean, 3,520 of 3,520 registers proved
+coverage               lines 99.3%, branches 99.5%
+mutants                28 of 30 and 20 of 20 caught
+=====================  ==========================================================
+
+A few report lines of the run follow.
+
+::
+
+   setup/func/SS | 0.059639 ns (at least 0), s2_from5$_SDFF_PP0_/QN to s3_ctx_data[11]$_DFF_P_/D
+   hold/func/SS  | 0.018384 ns (at least 0), ack_in_data[10] to u_link.gen_entry[0].entry_data[10]$_DFF_P_/D
+   port_skew/func/SS/clk | 0.0069771 ns (at most 0.05333), ... 0 of 681 port registers over
+   drop/VDD      | 0.26457 % (at most 0.8), 1.85 mV at hold3421 (65.529, 67.23)
+   opens         | 0 of 20893 signal nets open
+   lines         | 99.301 % (at least 90), 426 of 429 covered; not rtl/common/sync_bit.v:17, ...
+
+The three uncovered lines are the reset branch of sync_bit, whose two
+instances in the top have ``rst_n`` tied high.
+
+2 Run signoff-slice-1
+=====================
+
+An earlier whole run (started 05:57, 1,667 s) on the routed slice before the
+chain-end buffers gave ``SIGNOFF FAIL`` with four misses. Electrical failed
+with ``port_buffers: 4 ports meet logic with no buffer or pad between:
+scan_out[0] ... scan_out[3]``, which the layout mended by a buffer behind each
+chain's end gate. Gate simulation failed from all ones as in section 1.1. The
+two mutant rows of the pending list then in force covered nothing, since the
+testbench of 756da99 catches 28 of 30 and 20 of 20, and ``record`` had no row
+yet. Its report was replaced by run signoff-slice-2.
