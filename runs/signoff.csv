@@ -1,4 +1,18 @@
 name,figure,value
+msg_unit,bench_latency_cycles,16
+msg_unit,bench_ops_per_kcycle,1000
+msg_unit,cell_area_um2,2290.47
+msg_unit,core_area_um2,12256.4
+msg_unit,die_area_um2,12763.2
+msg_unit,excepted_endpoints,0
+msg_unit,exceptions,4
+msg_unit,hold_slack_ns,0.010365
+msg_unit,period_ns,1.0666
+msg_unit,power_mw,115.278
+msg_unit,setup_slack_ns,0.10126
+msg_unit,synth_cells,12820
+msg_unit,timed_endpoints,17150
+msg_unit,wire_length_um,142711
 node_slice,bench_latency_cycles,16
 node_slice,bench_ops_per_kcycle,1000
 node_slice,cell_area_um2,2897.47

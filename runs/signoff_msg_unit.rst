@@ -1,0 +1,77 @@
+=======================
+Sign-off of msg_unit
+=======================
+
+1 Run signoff-msg-1
+===================
+
+Run signoff-msg-1 is ``make signoff-msg_unit`` with ``--record`` (signoff
+1.6d, 6 cores), started at 07:02 in a clean checkout of commit 9654912 on the
+routed msg_unit of 06:18 (route-msg-8) and the synthesized netlist of the same
+build. It took 893 s. The verdict is the following.
+
+::
+
+   SIGNOFF OPEN msg_unit (not signed off): 26 passed; open: mutants;
+   not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The whole report is kept in build/signoff/msg_unit.whole/report.json, and the
+recorded figures are the msg_unit rows of runs/signoff.csv.
+
+1.1 Open item
+-------------
+
+The testbench catches 22 of the 30 mutants drawn over all modules, against a
+bar of 26, and 17 of the 20 in control logic, against a bar of 14. The row
+``msg_unit:mutants:all`` in signoff/pending holds the miss. The survivors are
+listed below as the run prints them.
+
+::
+
+   fail all: 73.333 % (at least 85), 22 of 30 caught (1 others proved equivalent)
+   survivor 1 (all): rtl/msg/msg_free_list.v:50: u_free_list.gen_group[18].group_bits[19] stuck at 1 in 'bits[1] & bits[3]'
+   survivor 8 (all): bit 0 of a constant inverted in 'memwr_v2', in the logic of track_ack
+   survivor 9 (all): rtl/msg/msg_free_list.v:49: u_free_list.gen_group[3].group_bits[5] stuck at 1 in 'bits[0] & bits[1]'
+   survivor 10 (all): rtl/msg/msg_free_list.v:171: u_free_list.gen_group[23].group_return stuck at 0
+   survivor 22 (all): rtl/msg/msg_free_list.v:62: '|bits[4*nibble +: 4]' inverted
+   survivor 25 (all): rtl/msg/msg_admission.v:51: cfg_wdata_q[1] stuck at 1
+   survivor 26 (all): rtl/msg/msg_free_list.v:50: u_free_list.gen_group[1].group_bits[21] stuck at 1
+   survivor 30 (all): rtl/msg/msg_admission.v:48: reset_stage2 stuck at 0
+
+Their causes are given in Mutation testing, section 3.2.
+
+1.2 Figures by class
+--------------------
+
+The main figures of the run are given in the following table.
+
+=====================  ==========================================================
+Check                  Figure
+=====================  ==========================================================
+size                   12,814 cells (42,000 planned), 3,417 registers
+placement              die 85.02 x 150.12 um, 14,983 cells, utilisation 46.8%
+routing                142,711 um of wire, 157,062 vias, 0 router violations
+slack                  setup +101.3 ps (func, SS), hold +10.4 ps (func, FF)
+clocks                 latency 191.2 ps SS, skew 15.5 ps, port skew 8.1 ps,
+                       clock slew 27.0 ps
+power                  115.3 mW at TT on test=workload, 110.2 mW of it SRAMs
+ir                     VDD 0.503%, VSS 0.530% (limit 0.8%)
+drc                    0 violations (16,168 markers of stock rules)
+lvs, equiv, rtl        clean, 3,417 of 3,417 registers proved
+gatesim                18 of 18, from three random starts and from all ones
+coverage               lines 99.1%, branches 99.4%
+=====================  ==========================================================
+
+A few report lines of the run follow.
+
+::
+
+   setup/func/SS | 0.10126 ns (at least 0), u_free_list.finder_select[17]$_SDFF_PP0_/QN to u_free_list.gen_group[19].group_bits[21]$_SDFF_PP1_/D
+   hold/func/SS  | 0.035014 ns (at least 0), track_node[14][1]$_DFF_P_/QN to op6_data[103]$_DFF_P_/SI
+   port_skew/func/SS/clk | 0.0080597 ns (at most 0.05333), ... 0 of 475 port registers over
+   drop/VSS      | 0.53043 % (at most 0.8), 3.71 mV at register_file_clock_32749 (73.926, 32.94)
+   opens         | 0 of 16055 signal nets open
+
+The SRAMs are taken at 4 mW each, as the limits state, so power and drop are
+estimates for them. The utilisation of 46.8% is below the floorplan's target
+of 52%, which the project's own measures judge (Project measures, section 2).
