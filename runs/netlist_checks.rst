@@ -208,3 +208,37 @@ functional session at a core period of 800 ps and fails with a setup slack of
   the chains and not their hold timing, which is the timer's. Capture through
   the functional D inputs is not exercised.
 * The reset run starts from X only. A random start state is not run here.
+
+4. Run flat-routed-1
+====================
+
+Run flat-routed-1 is ``make flat-timing-routed``. It reads the final netlists
+of route-slice-9, route-msg-9 and route-top-4 with the parasitics extracted
+from each routed database (one set of RC rules, so the same file serves both
+corners), links the top with its five partition instances and times the top's
+constraints with propagated clocks, each corner and mode in its own session.
+The four sessions pass.
+
+================  ==============  =============
+Corner and mode   Setup WNS (ps)  Hold WNS (ps)
+================  ==============  =============
+SS, func          +49.2           +31.5
+SS, shift         +683.3          +31.5
+FF, func          +316.7          +10.0
+FF, shift         +870.6          +10.0
+================  ==============  =============
+
+The worst setup path at SS lies inside each slice, in the context loop::
+
+  u_slice0 -> u_slice0   49.2   6949  u_slice0/s2_from5$_SDFF_PP0_/QN -> u_slice0/s3_ctx_data[11]$_DFF_P_/D
+
+The worst setup path that crosses a partition boundary has +152.0 ps at SS
+(``u_msg/cfg_rsp_valid`` into the register block), and the worst hold path
+across a boundary +48.9 ps at FF (``u_ingress.out_data[79]`` into
+``u_msg/op3_data[79]``). The worst hold path overall is +10.0 ps at FF, on a
+scan connection inside the top. Each session reports 228 drivers without
+parasitics, all of them tie outputs and unread register-file data pins.
+
+This run replaces the open item on routed flat timing of section 3. Its setup
+figure at SS (+49.2 ps) is below the slice's own +59.6 ps of its whole sign-off
+run, because the top's clock reaches the slices through its own tree.

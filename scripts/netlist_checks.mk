@@ -97,6 +97,23 @@ flat-timing-fault: flat-parasitics
 	    echo "flat-timing-fault PASS  the session failed at $(FLAT_FAULT_PERIOD) ps"; \
 	fi
 
+# Routed levels: the extracted parasitics of each final database, the same
+# file for both corners because the kit has one set of RC rules
+FLAT_ROUTED_DIR    := $(NETLIST_CHECKS_DIR)/flat_routed
+
+.PHONY: flat-routed-parasitics flat-timing-routed
+flat-routed-parasitics:
+	@mkdir -p $(FLAT_ROUTED_DIR)
+	@for level in $(FLAT_LEVELS); do \
+	    test -s $(BUILD)/$$level/final/$$level.spef || { echo "flat-timing FAIL: no extracted parasitics of $$level"; exit 1; }; \
+	    for corner in $(FLAT_CORNERS); do \
+	        ln -sfn $(abspath $(BUILD))/$$level/final/$$level.spef $(FLAT_ROUTED_DIR)/$${level}_$$corner.spef; \
+	    done; \
+	done
+
+flat-timing-routed: flat-routed-parasitics
+	@$(MAKE) --no-print-directory -o flat-parasitics flat-timing FLAT_STAGE=final FLAT_CLOCKS=propagated FLAT_DIR=$(FLAT_ROUTED_DIR)
+
 # ============================================================================
 # All netlist checks
 # ============================================================================
