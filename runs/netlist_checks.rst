@@ -239,6 +239,7 @@ across a boundary +48.9 ps at FF (``u_ingress.out_data[79]`` into
 scan connection inside the top. Each session reports 228 drivers without
 parasitics, all of them tie outputs and unread register-file data pins.
 
-This run replaces the open item on routed flat timing of section 3. Its setup
-figure at SS (+49.2 ps) is below the slice's own +59.6 ps of its whole sign-off
-run, because the top's clock reaches the slices through its own tree.
+This run closes the open item on routed flat timing of section 3. Its setup
+figure at SS (+49.2 ps) lies between the flow's own report of the routed slice
+(+44.7 ps) and the slice's whole sign-off run (+59.6 ps). The difference was not
+analysed.
