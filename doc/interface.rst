@@ -180,9 +180,12 @@ A SEND on node *n*, endpoint *e*, with count *c* is checked in this order.
 
 Any free ID may be allocated. SEND_NO_MESSAGE is given only when fewer than
 8 IDs are free or in the free-ID prefetch, so it can come before the last ID
-is taken. A reference model that counts at least 992 IDs (1,024 - 8 - 11 -
-13) held or reserved accepts either SEND_NO_MESSAGE or its own outcome and
-follows the design. Below 992 the outcome is exact.
+is taken. When neither a SEND nor an ACK that completes a message has entered
+in the 16 slots before a SEND, that SEND is refused with SEND_NO_MESSAGE only
+when all 1,024 IDs are held. Elsewhere, a reference model that counts at
+least 992 IDs (1,024 - 8 - 11 - 13) held or reserved accepts either
+SEND_NO_MESSAGE or its own outcome and follows the design. Below 992 the
+outcome is exact.
 
 4.2 DATA
 --------

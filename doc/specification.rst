@@ -248,7 +248,11 @@ in place of an in-order count.
 
 Message IDs follow the same window. An ID is reserved at the check and, if
 the slice refuses the SEND, returns to the free list at the commit. An ID
-freed by a completion is reusable after its commit.
+freed by a completion is reusable after its commit. An ID returned by the
+commit of slot k-17 reaches the free-ID prefetch, which refills at one ID a
+cycle, before the check of slot *k*, so when neither a SEND nor a completing
+ACK has entered in the 16 slots before a SEND, that SEND is refused with
+SEND_NO_MESSAGE only when all 1,024 IDs are held.
 
 4.4 Message total and completion
 --------------------------------

@@ -19,8 +19,10 @@ package e2e_bench_pkg;
     localparam int VNIS           = 64;
     localparam int SWEEP_CYCLES   = 128;
 
-    // The model accepts SEND_NO_MESSAGE only with this many IDs held or reserved
+    // The model accepts SEND_NO_MESSAGE only with this many IDs held or reserved,
+    // and after QUIET_SLOTS slots with no SEND and no completion only with every ID held
     localparam int EXHAUSTION_EDGE = MESSAGES - 8 - 11 - 13;
+    localparam int QUIET_SLOTS     = 16;
 
     // ========================================================================
     // Op types and status codes

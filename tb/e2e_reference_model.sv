@@ -69,6 +69,8 @@ package e2e_model_pkg;
         longint      message_slot     [MESSAGES];
         longint      message_freed    [MESSAGES];
         int          messages_live;
+        longint      last_send_slot;
+        longint      last_completion_slot;
 
         count_change_t    count_changes [$];
         admission_entry_t admitted      [$];
@@ -141,7 +143,9 @@ package e2e_model_pkg;
                 message_slot[m]  = -1000;
                 message_freed[m] = -1000;
             end
-            messages_live = 0;
+            messages_live        = 0;
+            last_send_slot       = -1000;
+            last_completion_slot = -1000;
             count_changes.delete();
             admitted.delete();
             completions.delete();
@@ -367,6 +371,7 @@ package e2e_model_pkg;
             bit         admitted_by_b;
             logic [3:0] status;
             int         held;
+            bit         quiet;
 
             status_now    = send_verdict(op, slot, 1'b0, admitted_now);
             status        = status_now;
@@ -380,9 +385,11 @@ package e2e_model_pkg;
                 end
             end
 
-            // Near exhaustion the free-ID prefetch may already be empty
-            held = ids_held(slot);
-            if (admitted_by_b && actual.status == SEND_NO_MESSAGE && held >= EXHAUSTION_EDGE) begin
+            // Near exhaustion the free-ID prefetch may already be empty, except after a quiet stretch
+            held  = ids_held(slot);
+            quiet = (slot - last_send_slot > QUIET_SLOTS) && (slot - last_completion_slot > QUIET_SLOTS);
+            last_send_slot = slot;
+            if (admitted_by_b && actual.status == SEND_NO_MESSAGE && held >= EXHAUSTION_EDGE && !quiet) begin
                 status        = SEND_NO_MESSAGE;
                 admitted_by_b = 1'b0;
             end
@@ -495,6 +502,7 @@ package e2e_model_pkg;
                 message_valid[id]    = 1'b0;
                 message_freed[id]    = slot;
                 messages_live--;
+                last_completion_slot = slot;
                 count[message_endpoint[id]]--;
                 count_changes.push_back('{slot: slot, endpoint: int'(message_endpoint[id]), delta: -1});
                 completions.push_back(slot);

@@ -120,25 +120,98 @@
     endtask
 
     // ========================================================================
+    // Free-list rounds
+    // ========================================================================
+
+    // A burst of SENDs that the window refuses cycles one free ID in each
+    // band group, with group 31 to feed it, so that each group is emptied
+    // several times in one burst. A refill that stalls then shows as
+    // SEND_NO_MESSAGE with more than 30 IDs free. Group 31 has no group above
+    // it, so its positions are not reached.
+    localparam int ROUND_BURST = 36;
+
+    int free_rounds_exact = 0;
+    int retake_count      = 0;
+
+    function automatic int round_position(int group, int round);
+        return (round + 7 * group + 3) % 32;
+    endfunction
+
+    task automatic free_list_round(int first, int last, int round);
+        int          ids [$];
+        logic [47:0] burst [$];
+        logic [47:0] retakes [$];
+        op_t         op;
+        bit          exact;
+
+        // Groups up to the band's end full before the round frees its IDs
+        exact = 1'b1;
+        for (int id = 0; id < 32 * last; id++)
+            if (!model.message_valid[id])
+                exact = 1'b0;
+        if (exact)
+            free_rounds_exact++;
+
+        for (int group = first; group < last; group++)
+            ids.push_back(32 * group + round_position(group, round));
+        for (int id = 992; id < MESSAGES; id++)
+            if (model.message_valid[id])
+                ids.push_back(id);
+        complete_ids(ids);
+
+        // Burst behind the completions' commits
+        for (int i = 0; i < ROUND_BURST; i++) begin
+            op = make_send(340, 202, 1);
+            burst.push_back(op.tag);
+            push_op(op, i == 0 ? 20 : 0);
+        end
+
+        // The band's IDs taken back, and the prefetch emptied of group 31
+        for (int i = 0; i < last - first + 3; i++) begin
+            op = make_send(400 + (retake_count % 400), 200 + (i % 2), 1);
+            retake_count++;
+            retakes.push_back(op.tag);
+            push_op(op, i == 0 ? QUIET_SLOTS : 0);
+        end
+        wait_quiet();
+        foreach (burst[i])
+            expect_outcome(burst[i], SEND_WINDOW, $sformatf("SEND refused by a window of 0, band %0d to %0d, round %0d",
+                                                             first, last - 1, round));
+        foreach (retakes[i])
+            expect_outcome(retakes[i], SEND_OK, "SEND that takes a band ID back");
+    endtask
+
+    // ========================================================================
     // refusals: every refusal and DATA outcome, sequence wrap
     // ========================================================================
 
-    // SENDs until the model holds this many IDs, the last ones each alone and
-    // accepted: SEND_NO_MESSAGE is allowed only with fewer than 8 IDs free
+    // SENDs until the model holds this many IDs. The last ones each follow
+    // QUIET_SLOTS empty slots, so each must be accepted while any ID is free.
     task automatic fill_message_ids(int held, int alone);
-        op_t op;
-        int  burst;
+        op_t         op;
+        logic [47:0] tags [$];
+        int          burst;
         burst = held - alone - model.messages_live;
         for (int i = 0; i < burst; i++)
             push_op(make_send(300 + (i % 40), 200 + (i % 2), 1));
+        for (int i = 0; i < alone; i++) begin
+            op = make_send(300 + (i % 40), 200 + (i % 2), 1);
+            tags.push_back(op.tag);
+            push_op(op, QUIET_SLOTS);
+        end
         wait_quiet();
-        while (model.messages_live < held) begin
-            op = make_send(300 + (model.messages_live % 40), 200 + (model.messages_live % 2), 1);
-            push_op(op);
-            wait_quiet();
-            expect_outcome(op.tag, SEND_OK, $sformatf("SEND with %0d IDs held", model.messages_live - 1));
-            if (expected_by_tag[op.tag] != SEND_OK)
-                break;
+        foreach (tags[i])
+            expect_outcome(tags[i], SEND_OK, $sformatf("SEND after a quiet stretch with %0d IDs free", alone - i));
+        if (model.messages_live != held)
+            report_error($sformatf("%0d IDs held after the fill, meant %0d", model.messages_live, held));
+    endtask
+
+    // ACKs that complete the messages holding these IDs
+    task automatic complete_ids(int ids [$]);
+        int node;
+        foreach (ids[i]) begin
+            node = model.message_node[ids[i]];
+            push_op(make_ack(node, ids[i], peer_send_end[node], int'(model.message_count[ids[i]])));
         end
     endtask
 
@@ -165,15 +238,6 @@
         bit chosen [MESSAGES];
         for (int id = 0; id < MESSAGES; id++)
             chosen[id] = 1'b1;
-        complete_message_ids(chosen);
-    endtask
-
-    // Frees one ID in each group of 32 from first to last - 1, at a position
-    // that moves with the group, and every ID of groups 30 and 31
-    task automatic free_one_id_per_group(int first, int last);
-        bit chosen [MESSAGES];
-        for (int id = 0; id < MESSAGES; id++)
-            chosen[id] = (id >= 960) || (id / 32 >= first && id / 32 < last && id % 32 == (7 * (id / 32) + 3) % 32);
         complete_message_ids(chosen);
     endtask
 
@@ -442,25 +506,24 @@
         expect_outcome(tags[0], SEND_OK, "SEND after the IDs came back");
         tags.delete();
 
-        // Every ID once more, the last ones one at a time, so none is lost
-        fill_message_ids(1016, 24);
+        // Every ID once more, the last ones after quiet stretches, so none is lost
+        fill_message_ids(MESSAGES, 24);
+        op = make_send(301, 200, 1);
+        push_op(op, QUIET_SLOTS);
+        wait_quiet();
+        expect_outcome(op.tag, SEND_NO_MESSAGE, "SEND after a quiet stretch with every ID held");
 
-        // One free ID in each group of a band, cycled by SENDs that the window refuses
+        // Free-list rounds over three bands of groups
         config_window(340, 0);
         config_endpoint(202, 1'b1, 0, 1023);
-        for (int band = 0; band < 3; band++) begin
-            free_one_id_per_group(12 * band, band == 2 ? 30 : 12 * band + 12);
-            for (int i = 0; i < 48; i++) begin
-                op = make_send(340, 202, 1);
-                tags.push_back(op.tag);
-                push_op(op);
-            end
-            wait_quiet();
-            foreach (tags[i])
-                expect_outcome(tags[i], SEND_WINDOW, "SEND refused by a window of 0 with free IDs");
-            tags.delete();
-            fill_message_ids(1016, 0);
-        end
+        wait_model_settled();
+        for (int round = 0; round < 32; round++)
+            free_list_round(0, 11, round);
+        for (int round = 0; round < 32; round++)
+            free_list_round(11, 21, round);
+        for (int round = 0; round < 32; round++)
+            free_list_round(21, 31, round);
+        $display("INFO refusals: %0d of 96 free-list rounds began with every ID of their band held", free_rounds_exact);
         complete_every_message();
         wait_cycles(20);
         expect_register(REG_MESSAGES_IN_USE, 32'(model.messages_live), "MESSAGES_IN_USE after the second exhaustion");
