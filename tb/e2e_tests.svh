@@ -888,6 +888,102 @@
     endtask
 
     // ========================================================================
+    // Admission walk beside another run's traffic
+    // ========================================================================
+
+    // The walk and the run take turns on the ring, and the run goes first
+    localparam int RING_RUN  = 1;
+    localparam int RING_WALK = 2;
+
+    int ring_owner       = 0;
+    bit ring_run_waiting = 1'b0;
+
+    task automatic claim_ring(int owner);
+        if (owner == RING_RUN)
+            ring_run_waiting = 1'b1;
+        while (ring_owner != 0 || (owner == RING_WALK && ring_run_waiting))
+            @(posedge ring_clk);
+        ring_owner = owner;
+        if (owner == RING_RUN)
+            ring_run_waiting = 1'b0;
+    endtask
+
+    task automatic release_ring();
+        ring_owner = 0;
+    endtask
+
+    // Probes change no state: a DATA far beyond its node's expected sequence
+    // is BEYOND when admitted, and a SEND on a node with window 0 is refused
+    // by the window when admitted.
+    localparam int WALK_DATA_NODE = 1022;
+    localparam int WALK_SEND_NODE = 1023;
+    localparam int WALK_ENDPOINT  = 448;
+
+    logic [47:0] walk_tags  [$];
+    logic [3:0]  walk_meant [$];
+    string       walk_what  [$];
+
+    task automatic probe_admission(int vni, logic [1:0] value, string what);
+        op_t op;
+        op = make_data(WALK_DATA_NODE, model.expected[WALK_DATA_NODE] + 24'h1000, vni);
+        walk_tags.push_back(op.tag);
+        walk_meant.push_back(value[1] ? DATA_BEYOND : DATA_NO_VNI);
+        walk_what.push_back($sformatf("DATA on VNI %0d %s", vni, what));
+        push_op(op);
+        op = make_send(WALK_SEND_NODE, WALK_ENDPOINT + vni, 1);
+        walk_tags.push_back(op.tag);
+        walk_meant.push_back(value[0] ? SEND_WINDOW : SEND_NO_VNI);
+        walk_what.push_back($sformatf("SEND on VNI %0d %s", vni, what));
+        push_op(op);
+    endtask
+
+    // Send alone on VNIs of even bit parity and data alone on the others, so
+    // that VNIs one index bit apart differ
+    function automatic logic [1:0] walk_value(int vni);
+        logic [5:0] index;
+        index = 6'(vni);
+        return ^index ? 2'd2 : 2'd1;
+    endfunction
+
+    // Every entry but VNI 0 probed after reset, written once and probed
+    // again. A ring access takes about 260 cycles, so the complement is not
+    // written, and only VNI 0, the VNIs of one set index bit and VNI 63 are
+    // read back.
+    task automatic admission_walk();
+        logic [1:0]  value;
+        logic [31:0] seen;
+
+        claim_ring(RING_WALK);
+        config_window(WALK_SEND_NODE, 0);
+        release_ring();
+        for (int vni = 1; vni < VNIS; vni++) begin
+            claim_ring(RING_WALK);
+            config_endpoint(WALK_ENDPOINT + vni, 1'b1, vni, 16);
+            release_ring();
+        end
+        wait_model_settled();
+        for (int vni = 1; vni < VNIS; vni++)
+            probe_admission(vni, 2'd0, "after reset");
+
+        for (int vni = 1; vni < VNIS; vni++) begin
+            value = walk_value(vni);
+            claim_ring(RING_WALK);
+            config_admission(vni, value[0], value[1]);
+            release_ring();
+        end
+        wait_model_settled();
+        for (int vni = 1; vni < VNIS; vni++)
+            probe_admission(vni, walk_value(vni), "after its write");
+        for (int vni = 0; vni < VNIS; vni = (vni == 0) ? 1 : (vni == 32 ? 63 : 2 * vni)) begin
+            claim_ring(RING_WALK);
+            ring_read(REG_ADMISSION + 32'(4 * vni), seen);
+            release_ring();
+            if (seen !== (vni == 0 ? 32'd3 : {30'd0, walk_value(vni)}))
+                report_error($sformatf("ADMISSION[%0d] reads %h after its write", vni, seen));
+        end
+    endtask
+
+    // ========================================================================
     // acks: multi-message acks, and the ack port held not ready
     // ========================================================================
 
@@ -943,8 +1039,10 @@
     endtask
 
     task automatic config_every_coalesce(int threshold, int age_limit, int tick_shift);
+        claim_ring(RING_RUN);
         for (int slice = 0; slice < 4; slice++)
             config_coalesce(slice, threshold, age_limit, tick_shift);
+        release_ring();
     endtask
 
     // Threshold, age and count of every context, against bounds in time. Tick
@@ -1003,7 +1101,7 @@
         check_ack_coverage("every context");
     endtask
 
-    task automatic test_acks();
+    task automatic acks_traffic();
         op_t         op;
         logic [47:0] sends [$];
         logic [47:0] tags  [$];
@@ -1016,7 +1114,6 @@
         int          previous_acks;
         logic [23:0] repeat_seq;
 
-        bring_up();
         coalescer_contexts();
 
         // One ack packet for several messages, duplicated and reordered
@@ -1100,7 +1197,9 @@
             wait_quiet();
         end
         wait_cycles(20);
+        claim_ring(RING_RUN);
         expect_register(REG_MESSAGES_IN_USE, 32'(model.messages_live), "MESSAGES_IN_USE after shuffled acks");
+        release_ring();
 
         // Ack port held low while DATA arrives
         profile_mixed(4, 40, 8);
@@ -1114,21 +1213,42 @@
         check_ack_coverage("ack_ready held low");
 
         // Toggled at random with every DATA eligible at once
-        for (int s = 0; s < 4; s++)
-            config_coalesce(s, 1, 1, 2);
+        config_every_coalesce(1, 1, 2);
         ready_mode    = 1;
         ready_percent = 30;
         data_burst(2000);
         drain_acks(400);
         check_ack_coverage("ack_ready at random, threshold 1");
-        for (int s = 0; s < 4; s++)
-            config_coalesce(s, 3, 4, 6);
+        config_every_coalesce(3, 4, 6);
 
         // Long stretches low, short ones high
         ready_mode = 3;
         data_burst(3000);
         drain_acks(800);
         check_ack_coverage("ack_ready in long stretches");
+    endtask
+
+    task automatic test_acks();
+        logic [1:0] value;
+
+        bring_up();
+        fork
+            acks_traffic();
+            admission_walk();
+        join
+
+        // VNI 0 alone, once the run's own traffic on it has ended
+        value = 2'd2;
+        repeat (2) begin
+            config_admission(0, value[0], value[1]);
+            wait_model_settled();
+            probe_admission(0, value, "VNI 0 with one bit");
+            value = ~value;
+        end
+        config_admission(0, 1'b1, 1'b1);
+        wait_quiet();
+        foreach (walk_tags[i])
+            expect_outcome(walk_tags[i], walk_meant[i], walk_what[i]);
     endtask
 
     // ========================================================================

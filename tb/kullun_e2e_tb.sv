@@ -1060,7 +1060,7 @@ module kullun_e2e_tb;
         case (test_name)
             "workload":    watchdog_us = 60.0;
             "hazards":     watchdog_us = 60.0;
-            "acks":        watchdog_us = 60.0;
+            "acks":        watchdog_us = 70.0;
             "core_reset":  watchdog_us = 80.0;
             "ring_reset":  watchdog_us = 80.0;
             default:       watchdog_us = 40.0;
