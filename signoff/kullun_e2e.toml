@@ -5,6 +5,9 @@
 include = ["signoff/kullun_e2e.limits.toml", "signoff/kullun_e2e.sources.toml"]
 design  = "designs/kullun_e2e.json"
 
+# The top carries five hardened blocks, so its tools get twice the time
+patience = 2
+
 [files]
 synth = "build/kullun_e2e/synth/kullun_e2e.v"
 def   = "build/kullun_e2e/final/kullun_e2e.def"
