@@ -2,40 +2,25 @@
 Sign-off of node_slice
 =========================
 
-1 Run signoff-slice-2
+1 Run signoff-slice-3
 =====================
 
-Run signoff-slice-2 is ``make signoff-node_slice`` with ``--record`` (signoff
-1.6d, 4 cores), started at 06:28 on the routed slice of 06:16 (route-slice-8,
-with a buffer behind each chain's end gate) and the synthesized netlist of
-05:21. It took 1,632 s. The verdict is the following.
+Run signoff-slice-3 is ``make signoff-node_slice`` with ``--record`` (signoff
+1.6d, 6 cores), started at 07:17 in a clean checkout of commit 92c241c on the
+routed slice of 06:16 (route-slice-8, with a buffer behind each chain's end
+gate) and the synthesized netlist of the same build. It took 1,040 s. The
+verdict is the following.
 
 ::
 
-   SIGNOFF OPEN node_slice (not signed off): 26 passed; open: gatesim;
-   not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS node_slice: 27 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults, record
 
 The whole report is kept in build/signoff/node_slice.whole/report.json, and the
-recorded figures are the node_slice rows of runs/signoff.csv.
+recorded figures are the node_slice rows of runs/signoff.csv. Nothing of the
+slice is on the pending list.
 
-1.1 Open item
--------------
-
-The only miss is the gate simulation from the all-ones start. Every run passes
-on both netlists from the three random starts, and every run fails from all
-ones (0 of 18 items), for example::
-
-   fail synth/test=one_node: fails from ones: BENCH FAIL 3 errors, after:
-   BENCH ERROR [1000 ps, cycle 1] result with no op in flight: TYPE3
-   node=1023 DATA_NO_VNI msg=1023 count=255 seq=0xffffff ep=511 ...
-
-The testbench judged results and ack requests from the first cycle, while
-``rst_n`` was still low. Its gate simulation was built at 06:30 from the
-testbench before commit 9654912, which starts the monitors only once the core
-reset has acted. The row ``node_slice:gatesim`` in signoff/pending stays until a
-run on that testbench passes.
-
-1.2 Figures by class
+1.1 Figures by class
 --------------------
 
 The main figures of the run are given in the following table.
@@ -53,6 +38,7 @@ power                  39.38 mW at TT on test=workload, 36.71 mW of it SRAMs
 ir                     VDD 0.265%, VSS 0.261% (limit 0.8%)
 drc                    0 violations (15,134 markers of stock rules)
 lvs, equiv, rtl        clean, 3,520 of 3,520 registers proved
+gatesim                18 of 18, from three random starts and from all ones
 coverage               lines 99.3%, branches 99.5%
 mutants                28 of 30 and 20 of 20 caught
 =====================  ==========================================================
@@ -71,14 +57,28 @@ A few report lines of the run follow.
 The three uncovered lines are the reset branch of sync_bit, whose two
 instances in the top have ``rst_n`` tied high.
 
-2 Run signoff-slice-1
-=====================
+2 Earlier runs
+==============
 
-An earlier whole run (started 05:57, 1,667 s) on the routed slice before the
-chain-end buffers gave ``SIGNOFF FAIL`` with four misses. Electrical failed
-with ``port_buffers: 4 ports meet logic with no buffer or pad between:
-scan_out[0] ... scan_out[3]``, which the layout mended by a buffer behind each
-chain's end gate. Gate simulation failed from all ones as in section 1.1. The
-two mutant rows of the pending list then in force covered nothing, since the
-testbench of 756da99 catches 28 of 30 and 20 of 20, and ``record`` had no row
-yet. Its report was replaced by run signoff-slice-2.
+Two earlier whole runs were made on the same build directory. Their reports
+were replaced by run signoff-slice-3.
+
+* signoff-slice-1 (started 05:57, 1,667 s) ran on the routed slice before the
+  chain-end buffers and gave ``SIGNOFF FAIL``. Electrical failed with
+  ``port_buffers: 4 ports meet logic with no buffer or pad between:
+  scan_out[0] ... scan_out[3]``, which the layout mended by a buffer behind
+  each chain's end gate. The two mutant rows of the pending list then in force
+  covered nothing, since the testbench of 756da99 catches 28 of 30 and 20 of
+  20, and ``record`` had no row yet.
+* signoff-slice-2 (started 06:28, 1,632 s) ran on the layout of run
+  signoff-slice-3 in the shared working tree and gave ``SIGNOFF OPEN`` on gate
+  simulation alone. Every run passed from the three random starts and failed
+  from all ones (0 of 18 items), because the testbench judged results and ack
+  requests while ``rst_n`` was still low::
+
+     fail synth/test=one_node: fails from ones: BENCH FAIL 3 errors, after:
+     BENCH ERROR [1000 ps, cycle 1] result with no op in flight: TYPE3
+     node=1023 DATA_NO_VNI msg=1023 count=255 seq=0xffffff ep=511 ...
+
+  Commit 9654912 starts the monitors once the core reset has acted, and run
+  signoff-slice-3 passes from all ones on both netlists.
