@@ -58,6 +58,14 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and chained after global placement"
 
+# The RTL ties the partitions' scan inputs to 0, and the stitch feeds them from
+# the chains. With scan_en at 0 every partition ignores them, which its own
+# equivalence run proves.
+[[inserted]]
+hold   = { "u_msg/scan_in*" = 0, "u_slice*/scan_in*" = 0 }
+stage  = "layout"
+reason = "the top's chains are stitched through the partitions' scan inputs after global placement"
+
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
