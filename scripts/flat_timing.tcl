@@ -24,7 +24,11 @@ foreach netlist $::env(FLAT_NETLISTS) {
 }
 link_design -hier $::env(FLAT_TOP)
 
+# Behind a built tree the port budgets count from the registers' mean arrival
 set ::env(SIGNOFF_MODE) $mode
+if { $::env(FLAT_CLOCKS) eq "propagated" } {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(FLAT_SDC)
 
 set spef_count 0
