@@ -523,6 +523,29 @@ The partitions route signals and supplies on M1 to M6 and bring their supply
 pins out on M6. The top routes signals up to M7. M8 and M9 carry only the
 supply mesh.
 
+8.6 Outlines as laid out
+------------------------
+
+The outlines were corrected from the trial netlists (section 14) and the
+first placements, and are those of the routed levels at RTL freeze. The
+slice height is set by ``msg_unit``, which spans both slice rows: 150.12 um
+less a 9.72 um middle channel leaves 70.2 um a row, and the slice grows in
+width to hold its trial netlist at 54%. The following table gives the
+outlines and core areas (run records Outlines and pin layers, and Layout
+runs).
+
+============  =====================  ======================  ===============
+Level         Die (um)               Core (um)               Core (um2)
+============  =====================  ======================  ===============
+kullun_e2e    353.52 x 164.232       351.36 x 162.0          56,920
+msg_unit      85.02 x 150.12         82.86 x 147.96          12,260
+node_slice    111.24 x 70.2          109.08 x 68.04          7,422
+============  =====================  ======================  ===============
+
+The die is 18.5 um wider than the first outline because the slices are. The
+channel east of ``u_msg`` is 11.99 um wide, as its trial global route
+overflowed at 10 um, and the middle channel is 9.72 um.
+
 9 Power
 =======
 
@@ -758,3 +781,11 @@ The following weaknesses are known and are not removed by this design.
   not defined (Kullun-E2E interface specification, section 8.3).
 * The bump pitch meets the top's IR share only if the scaled reference drop
   is at most 5.2% at 50 um (section 9.3).
+
+16 RTL freeze
+=============
+
+The RTL was frozen at commit fe6bbc6, the last change to ``rtl/``. Every
+level was routed and timed flat on that RTL, and every whole sign-off run in
+the run records was made on it. From this point an RTL change needs a reason
+from a report, a review or a failing test, named in its commit message.
