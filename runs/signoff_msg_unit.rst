@@ -75,3 +75,38 @@ A few report lines of the run follow.
 The SRAMs are taken at 4 mW each, as the limits state, so power and drop are
 estimates for them. The utilisation of 46.8% is below the floorplan's target
 of 52%, which the project's own measures judge (Project measures, section 2).
+
+2 Run signoff-msg-2
+===================
+
+Run signoff-msg-2 is ``signoff run signoff/msg_unit.toml -j 4 --out
+build/signoff/msg_unit.rerun`` (signoff 1.6d), started at 07:55 in the working
+tree at commit c6dbaaa, with the testbench of d278171, on the routed msg_unit of
+the final layout build (route-msg-9). It took about 20 minutes with the top's
+whole run beside it. The verdict is the following.
+
+::
+
+   SIGNOFF PASS msg_unit: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, goals, faults
+
+The main figures of the run are given in the following table.
+
+=====================  ==========================================================
+Check                  Figure
+=====================  ==========================================================
+mutants                29 of 30 and 17 of 20 caught
+coverage               lines 99.1%, branches 99.4%
+slack                  setup +101.3 ps (func, SS), hold +10.4 ps (func, FF)
+clocks                 latency 191.2 ps SS, skew 15.5 ps, port skew 8.1 ps,
+                       clock slew 27.0 ps
+placement              die 85.02 x 150.12 um, 14,983 cells, utilisation 46.8%
+routing                142,711 um of wire, 157,062 vias, 0 router violations
+power                  115.3 mW at TT on test=workload, 110.2 mW of it SRAMs
+ir                     0.53% (limit 0.8%)
+drc                    0 violations (16,168 markers of stock rules)
+=====================  ==========================================================
+
+It was not run with ``--record``, so runs/signoff.csv keeps the figures of
+signoff-msg-1, and the top's check of its levels reads the whole run in
+build/signoff/msg_unit.whole, which is signoff-msg-1 until that run is repeated.
