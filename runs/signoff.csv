@@ -1,4 +1,19 @@
 name,figure,value
+kullun_e2e,bench_latency_cycles,16
+kullun_e2e,bench_ops_per_kcycle,1000
+kullun_e2e,cell_area_um2,1257.93
+kullun_e2e,core_area_um2,56914.5
+kullun_e2e,die_area_um2,58059.3
+kullun_e2e,excepted_endpoints,420
+kullun_e2e,exceptions,12
+kullun_e2e,hold_slack_ns,0.009484
+kullun_e2e,max_delays_ns,1.0666
+kullun_e2e,period_ns,1.0666
+kullun_e2e,power_mw,276.387
+kullun_e2e,setup_slack_ns,0.070914
+kullun_e2e,synth_cells,4694
+kullun_e2e,timed_endpoints,11310
+kullun_e2e,wire_length_um,123638
 msg_unit,bench_latency_cycles,16
 msg_unit,bench_ops_per_kcycle,1000
 msg_unit,cell_area_um2,2290.47

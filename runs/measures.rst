@@ -1,0 +1,96 @@
+==================
+Project measures
+==================
+
+1 Measures
+==========
+
+The sign-off command gives these figures, or the data behind them, without a
+bar of the specification. ``make measures`` collects them from the whole
+sign-off runs, the final netlists, the floorplan check of the routed top and
+the flat clock session of the layout (``make flat-clock``), and judges each
+against the specification. It fails when an input, a line or a figure is
+missing. ``make measures-fault`` feeds it the faulty inputs in
+tests/cases/measures_fault and must see every measure fail, and a flat clock
+report with registers that have no clock arrival must stop it.
+
+The measures and their bars are listed in the following table.
+
+==========================  ==========================================  =================================
+Measure                     Source                                      Bar (specification section)
+==========================  ==========================================  =================================
+utilization_LEVEL_pct       signoff figure utilisation_pct (cells,      target 54% (slice) or 52%
+                            taps and macros over the core)              (msg_unit), within 2 points (8.1)
+slvt_LEVEL_pct              SLVT share of the standard cells of the     at most 32% (10.4)
+                            final netlist (scripts/cell_mix.tcl)
+channel_widest_um           floorplan check of the routed top DEF       at most 12 um (8.2)
+clock_register_spread_ps    latest minus earliest clock arrival over    at most 30 ps at SS (10.1)
+                            the registers of every level, timed flat
+ir_drop_sum_pct             signoff ir_drop_pct of the top plus that    at most 3% (9.2)
+                            of the worst partition
+bench figures               the top's bench_min_ops_per_kcycle and      judged by the goals check
+                            bench_max_latency_cycles                    of the top
+==========================  ==========================================  =================================
+
+The drop sum adds the worst net of each level, so it can only overstate the
+drop that a cell in a partition sees.
+
+2 Run measures-1
+================
+
+Run measures-1 is ``make measures`` at 08:20 on the whole runs
+signoff-slice-3, signoff-msg-1 and signoff-top-2, the final netlists of 06:16
+to 06:19, and the flat clock report of 06:21. Its figures are given in the
+following table.
+
+==========================  ========  ======================================================
+Measure                     Figure    Verdict and note
+==========================  ========  ======================================================
+utilization_node_slice_pct  54.63     PASS
+utilization_msg_unit_pct    46.80     FAIL, 5.2 points under the target of 52%
+slvt_node_slice_pct         1.1       PASS
+slvt_msg_unit_pct           0.0       PASS
+slvt_kullun_e2e_pct         2.8       PASS
+channel_widest_um           11.99     PASS, the spine channel east of u_msg
+clock_register_spread_ps    25.9      PASS, 350.9 to 376.8 ps, level means 355.8 to 365.5 ps
+ir_drop_sum_pct             5.89      FAIL, top 5.36% (VSS) plus msg_unit 0.53%
+bench_min_ops_per_kcycle    1000      recorded
+bench_max_latency_cycles    16        recorded
+==========================  ========  ======================================================
+
+msg_unit synthesized a third below its estimate (Kullun-E2E specification,
+section 14), and its outline of 85 x 150 um was kept, so its cells fill less
+of the core than planned. The drop sum misses because the top alone drops
+5.36%, which the top's sign-off record explains. Both misses stand in
+signoff/pending under their measure's name.
+
+The faulty inputs gave ``measures: 8 failed`` with every measure listed, and
+the report with 192 unclocked registers in u_slice2 stopped the run with
+``registers with no clock arrival: u_slice2 192``.
+
+3 Flat timing of the routed levels
+==================================
+
+``make flat-timing-final`` times the top flat with its partitions, from the
+final netlist and the extraction of each level's whole run (one SPEF a
+corner, each partition copy read at its instance path), with propagated clocks
+and the port budgets counted from the registers' mean arrival. The run at
+07:45 on signoff-slice-3, signoff-msg-1 and the extraction of signoff-top-2
+gave the following slack.
+
+======  =====  ===========  ==========
+Corner  Mode   Setup (ps)   Hold (ps)
+======  =====  ===========  ==========
+slow    func   +59.0        +30.1
+slow    shift  +686.9       +30.1
+fast    func   +314.2       +4.6
+fast    shift  +872.3       +3.8
+======  =====  ===========  ==========
+
+The worst setup paths lie inside the slices (s2_from5 to s3_ctx_data), as in
+the slice's own run. The worst hold path is the input ack_ready to
+u_egress.ack_taken at FF. The worst path between two partitions holds
++579.8 ps of setup (u_slice0 to u_slice1) and +64.5 ps of hold. The same
+session at a clock of 800 ps failed with setup_wns_ps -207.6, as it must.
+The session reports drivers without parasitics, mostly the register files'
+rdata_out pins and constant nets, whose wire load is therefore left out.

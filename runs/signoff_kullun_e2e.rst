@@ -1,0 +1,101 @@
+=========================
+Sign-off of kullun_e2e
+=========================
+
+1 Run signoff-top-2
+===================
+
+Run signoff-top-2 is ``make signoff-kullun_e2e`` with ``--record`` (signoff
+1.6d, 6 cores, patience 2), started at 07:42 in a clean checkout of commit
+b0224d8 on the routed top of 06:19 (route-top-3), the partitions' views and
+GDS of 06:16 to 06:18, and the whole runs signoff-slice-3 and signoff-msg-1.
+It took 2,069 s. The verdict is the following.
+
+::
+
+   SIGNOFF FAIL kullun_e2e (not signed off): 27 passed; failed: ir;
+   open: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The whole report is kept in build/signoff/kullun_e2e.whole/report.json, and the
+recorded figures are the kullun_e2e rows of runs/signoff.csv. The drop was
+added to signoff/pending after this run, so the verdict of the same run with
+the present list would be OPEN.
+
+1.1 Misses
+----------
+
+The static drop of the top's grid fails on both nets, as the run prints it.
+
+::
+
+   fail drop/VDD: 4.6287 % (at most 2.2), 32.4 mV at u_msg (54.498, 76.989)
+   fail drop/VSS: 5.3576 % (at most 2.2), 37.5 mV at u_msg (54.498, 76.605)
+   note: static, with ideal supplies: VDD at the 374 points of power.sources;
+         VSS at the 385 points of power.sources
+
+The feed points are the bump sites of signoff/kullun_e2e.sources.toml, 32 um
+apart on each rail's M9 straps. Each partition counts with its own run's
+power (node_slice 39.38 mW, msg_unit 115.3 mW), and in those runs every
+register file carries its Liberty power of about 5.2 mW plus the 4 mW of the
+limits, so the top draws 276.4 mW, of which 272.8 mW are in its macros. The
+bump pitch of the Kullun-E2E specification (section 9.3) was derived for
+194 mW, and the flow's own estimate on the same feed points found 1.16% and
+1.49% at 172 mW. The drop is worst at u_msg, the densest partition. The
+power alone does not account for a drop three times the estimate, and the
+difference between the two solvers was not looked into.
+
+The check ``levels`` is open because msg_unit's own run is OPEN on its
+mutants. node_slice's run says PASS on the same GDS and RTL.
+
+1.2 Figures by class
+--------------------
+
+The main figures of the run are given in the following table.
+
+=====================  ==========================================================
+Check                  Figure
+=====================  ==========================================================
+size                   4,684 cells of the top's own, 86,386 over all levels
+placement              die 353.52 x 164.232 um, 8,874 cells, utilisation 79.8%
+                       with the partitions counted as macros
+routing                123,638 um of wire, 80,614 vias, 0 router violations
+slack                  setup +70.9 ps (func, SS), hold +9.5 ps (func, FF)
+clocks                 latency 366.7 ps SS, skew 11.9 ps, port skew 6.0 ps,
+                       clock slew 27.1 ps
+crossings              137 crossings, every one under a listed scheme
+power                  276.4 mW at TT on test=workload
+drc                    0 violations on 123 of 612 windows (88,720 markers of
+                       stock rules)
+lvs, equiv, rtl        clean, 1,910 of 1,910 registers proved
+gatesim                18 of 18, from three random starts and from all ones
+coverage               lines 98.9%, branches 98.8%
+mutants                27 of 30 and 18 of 20 caught
+goals                  1,000 ops per kcycle (at least 1,000), latency 16
+                       cycles (at most 18)
+=====================  ==========================================================
+
+A few report lines of the run follow.
+
+::
+
+   setup/func/SS    | 0.070914 ns (at least 0), op_valid to u_ingress.op_credit$_DFF_P_/D
+   recovery/func/SS | 1.04 ns (at least 0), rst_n to u_reset_control.u_core_reset_sync.release_stage1$_DFF_PN0_/RESETN
+   port_skew/func/SS/clk | 0.0060317 ns (at most 0.05333), ... 0 of 340 port registers over
+   unlisted/func    | 0 crossings with no [[crossing]] entry
+   levels           | node_slice: build/signoff/node_slice.whole/report.json says PASS
+
+The top's clock figures count its own registers only. Flat timing across
+the levels and the spread of the clock over every level's registers are the
+project's own measures (Project measures, sections 2 and 3).
+
+1.3 Configuration
+-----------------
+
+The top holds the partitions' scan inputs at 0 for equivalence, as the RTL
+ties them, beside scan_en. The stitch feeds them from the chains, and every
+partition ignores them with scan_en at 0, which its own equivalence proves.
+Without that entry equiv failed with ``20 of 2184 macro inputs differ from
+the synthesised netlist: u_slice3/scan_in[0] ...`` in run signoff-top-1
+(started 07:38), which was stopped after four minutes and replaced by this run.
+The crossings listed in the configuration were checked on the routed top, and
+structure passed with no [[allow]] entry at the top.
