@@ -38,7 +38,7 @@ drop that a cell in a partition sees.
 2 Run measures-1
 ================
 
-Run measures-1 is ``make measures`` at 08:20 on the whole runs
+Run measures-1 is ``make measures`` at 08:17 on the whole runs
 signoff-slice-3, signoff-msg-1 and signoff-top-2, the final netlists of 06:16
 to 06:19, and the flat clock report of 06:21. Its figures are given in the
 following table.
