@@ -67,30 +67,3 @@ signoff/pending under their measure's name.
 The faulty inputs gave ``measures: 8 failed`` with every measure listed, and
 the report with 192 unclocked registers in u_slice2 stopped the run with
 ``registers with no clock arrival: u_slice2 192``.
-
-3 Flat timing of the routed levels
-==================================
-
-``make flat-timing-final`` times the top flat with its partitions, from the
-final netlist and the extraction of each level's whole run (one SPEF a
-corner, each partition copy read at its instance path), with propagated clocks
-and the port budgets counted from the registers' mean arrival. The run at
-07:45 on signoff-slice-3, signoff-msg-1 and the extraction of signoff-top-2
-gave the following slack.
-
-======  =====  ===========  ==========
-Corner  Mode   Setup (ps)   Hold (ps)
-======  =====  ===========  ==========
-slow    func   +59.0        +30.1
-slow    shift  +686.9       +30.1
-fast    func   +314.2       +4.6
-fast    shift  +872.3       +3.8
-======  =====  ===========  ==========
-
-The worst setup paths lie inside the slices (s2_from5 to s3_ctx_data), as in
-the slice's own run. The worst hold path is the input ack_ready to
-u_egress.ack_taken at FF. The worst path between two partitions holds
-+579.8 ps of setup (u_slice0 to u_slice1) and +64.5 ps of hold. The same
-session at a clock of 800 ps failed with setup_wns_ps -207.6, as it must.
-The session reports drivers without parasitics, mostly the register files'
-rdata_out pins and constant nets, whose wire load is therefore left out.

@@ -85,8 +85,8 @@ A few report lines of the run follow.
    levels           | node_slice: build/signoff/node_slice.whole/report.json says PASS
 
 The top's clock figures count its own registers only. Flat timing across
-the levels and the spread of the clock over every level's registers are the
-project's own measures (Project measures, sections 2 and 3).
+the levels is given in Netlist checks, section 4, and the spread of the clock
+over every level's registers in Project measures, section 2.
 
 1.3 Configuration
 -----------------

@@ -101,38 +101,10 @@ measures-fault:
 	grep -q "registers with no clock arrival" $(MEASURES_DIR)/fault_unclocked.log
 	@echo "measures-fault PASS: every measure failed on its faulty input"
 
-# Flat timing of the routed levels, from each whole run's netlist and extraction
-FLAT_FINAL_DIR := $(MEASURES_DIR)/flat_final
-
-.PHONY: flat-timing-final
-flat-timing-final: FLAT_DIR    = $(FLAT_FINAL_DIR)
-flat-timing-final: FLAT_STAGE  = final
-flat-timing-final: FLAT_CLOCKS = propagated
-flat-timing-final: netlist_of  = $(SIGNOFF_OUT)/$(1).whole/layout/final.v
-flat-timing-final:
-	@mkdir -p $(FLAT_FINAL_DIR)
-	@for level in $(LEVELS); do \
-	    for pair in slow:SS fast:FF; do \
-	        spef=$(SIGNOFF_OUT)/$$level.whole/parasitics/$${pair#*:}.spef; \
-	        test -s $$spef || { echo "flat-timing-final FAIL: no $$spef"; exit 1; }; \
-	        ln -sf $(abspath $(SIGNOFF_OUT))/$$level.whole/parasitics/$${pair#*:}.spef $(FLAT_FINAL_DIR)/$${level}_$${pair%:*}.spef; \
-	    done; \
-	done
-	@failed=0; \
-	for corner in $(FLAT_CORNERS); do \
-	    for mode in $(FLAT_MODES); do \
-	        report=$(FLAT_FINAL_DIR)/$${corner}_$$mode.rpt; \
-	        rm -f $$report; \
-	        $(call flat_session,$$corner,$$mode,$$report,); \
-	        $(call flat_verdict,$$report) || failed=$$((failed + 1)); \
-	    done; \
-	done; \
-	[ $$failed -eq 0 ]
-
 # From a clean checkout to GDS, then every level's sign-off and the project's
 # own checks. Every step runs after a failure, and the run lists them all.
 SIGNOFF_STEPS := layout ir-estimate-node_slice ir-estimate-msg_unit ir-estimate-kullun_e2e power-sources \
-                 $(addprefix signoff-,$(LEVELS)) netlist-checks flat-timing-final flat-clock measures measures-fault
+                 $(addprefix signoff-,$(LEVELS)) netlist-checks flat-timing-routed flat-clock measures measures-fault
 
 signoff:
 	@failed=""; \
