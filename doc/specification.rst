@@ -531,14 +531,14 @@ first placements, and are those of the routed levels at RTL freeze. The
 slice height is set by ``msg_unit``, which spans both slice rows: 150.12 um
 less a 9.72 um middle channel leaves 70.2 um a row, and the slice grows in
 width to hold its trial netlist at 54%. The following table gives the
-outlines and core areas (run records Outlines and pin layers, and Layout
-runs).
+outlines and the core areas that the whole sign-off runs measured (rows of
+the core snap to the site grid).
 
 ============  =====================  ======================  ===============
 Level         Die (um)               Core (um)               Core (um2)
 ============  =====================  ======================  ===============
-kullun_e2e    353.52 x 164.232       351.36 x 162.0          56,920
-msg_unit      85.02 x 150.12         82.86 x 147.96          12,260
+kullun_e2e    353.52 x 164.232       351.32 x 162.0          56,914
+msg_unit      85.02 x 150.12         82.84 x 147.96          12,256
 node_slice    111.24 x 70.2          109.08 x 68.04          7,422
 ============  =====================  ======================  ===============
 
