@@ -74,7 +74,7 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [limits]
-ir_drop_pct = 2.2                  # the top's share of 3%; each partition has 0.8%
+ir_drop_pct = 2.5                  # the top's share of 3%; each partition has 0.5%
 
 [routing]
 top_layer = "M7"
@@ -88,3 +88,13 @@ min = 1000
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 18
+
+# Line rate with one-packet messages: 390.6 M completions/s at 937.5 MHz
+[[goal]]
+figure = "bench_min_messages_completed_per_kcycle"
+min = 416
+
+# Outline at RTL freeze: the partitions with channels of 12 um or less
+[[goal]]
+figure = "die_area_um2"
+max = 58100

@@ -20,11 +20,14 @@ period_ns = 10.0                   # 100 MHz scan shift
 uncertainty_ns = [0.008, 0.030]
 
 [limits]
-ir_drop_pct = 0.8                  # the partition's share of 3%; the top has 2.2%
+ir_drop_pct = 0.5                  # the partition's share of 3%; the top has 2.5%
 
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
 
-[power]
-macro_mw = { fakeregfile_128x64 = 4.0 }   # every SRAM taken at 4 mW
+
+# Outline at RTL freeze: 52% utilization on the unit's area with its retirement queue
+[[goal]]
+figure = "die_area_um2"
+max = 12800
