@@ -222,6 +222,9 @@ module kullun_e2e (
     wire [7:0]   ingress_index;
     wire [3:0]   ingress_status;
 
+    wire [1:0]   queue_release;
+    wire         queue_drain;
+
     ingress #(
         .DESTINATIONS (DESTINATIONS)
     ) u_ingress (
@@ -231,6 +234,8 @@ module kullun_e2e (
         .op_valid        (op_valid),
         .op_data         (op_data),
         .op_credit       (op_credit),
+        .queue_release   (queue_release),
+        .queue_drain     (queue_drain),
         .cfg_op_pending  (cfg_op_pending),
         .cfg_op_target   (cfg_op_target),
         .cfg_op_write    (cfg_op_write),
@@ -295,6 +300,8 @@ module kullun_e2e (
         .op_in_slice            (ingress_slice),
         .op_in_index            (ingress_index),
         .op_in_status           (ingress_status),
+        .queue_release          (queue_release),
+        .queue_drain            (queue_drain),
         .op_out_valid           (msg_op_valid),
         .op_out_cfg             (msg_op_cfg),
         .op_out_data            (msg_op_data),
