@@ -22,6 +22,7 @@ module context_update (
     output wire [3:0]  status,
     output wire        accept,
     output wire        complete,
+    output wire        applied,
     output wire [7:0]  total_after,
     output wire [23:0] sequence_out,
     output wire        mark_pending,
@@ -71,7 +72,10 @@ module context_update (
     wire [23:0] past_acked    = op_seq - acked_seq;
     wire        ack_advances  = (past_acked != 24'd0) & !past_acked[23];
     wire [23:0] acked_next    = ack_advances ? op_seq : acked_seq;
-    wire        ack_valid     = !base_completed & !ack_beyond;
+    wire        ack_valid     = !ack_beyond;
+
+    // A packet count of 0 marks a message that is free or of another node
+    wire        ack_stale     = (message_count == 8'd0) | base_completed;
     wire [7:0]  raised_total  = (op_count > base_total) ? op_count : base_total;
     wire [7:0]  total_next    = total_reached ? raised_total : base_total;
     wire        ack_completes = total_next >= message_count;
@@ -169,6 +173,7 @@ module context_update (
 
     wire send_accept = is_send & send_fits;
     wire ack_accept  = is_ack & ack_valid;
+    wire ack_applied = ack_accept & !ack_stale;
     wire data_write  = is_data & (in_order | first_arrival);
     wire cfg_store   = is_cfg & cfg_write;
 
@@ -198,7 +203,9 @@ module context_update (
         end else if (is_data) begin
             outcome_status = data_status;
         end else if (is_ack) begin
-            outcome_status = !ack_valid ? ACK_INVALID : (ack_completes ? ACK_COMPLETE : ACK_OK);
+            outcome_status = !ack_valid                   ? ACK_INVALID  :
+                             (ack_applied & ack_completes) ? ACK_COMPLETE :
+                                                             ACK_OK;
         end else begin
             outcome_status = 4'd0;
         end
@@ -208,8 +215,9 @@ module context_update (
     assign write_enable  = send_accept | (ack_accept & ack_advances) | data_write | cfg_store;
     assign status        = outcome_status;
     assign accept        = send_accept | ack_accept;
-    assign complete      = ack_accept & ack_completes;
-    assign total_after   = ack_accept ? total_next : 8'd0;
+    assign complete      = ack_applied & ack_completes;
+    assign applied       = ack_applied;
+    assign total_after   = ack_applied ? total_next : 8'd0;
     assign sequence_out  = send_accept ? send_seq : (ack_accept ? acked_next : 24'd0);
     assign mark_pending  = is_data & (in_order | within_bitmap | behind);
     assign cfg_read_data = is_cfg ? field_read : 32'd0;

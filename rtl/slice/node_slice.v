@@ -73,6 +73,12 @@ module node_slice #(
     localparam [63:0] TX_DEFAULT = {16'd64, 24'd0, 24'd0};
     localparam [63:0] RX_DEFAULT = 64'd0;
 
+    localparam [3:0]  STATUS_RANGE    = 4'd13;
+    localparam [3:0]  STATUS_BAD_OP   = 4'd14;
+    localparam [1:0]  REPORT_OK       = 2'd1;
+    localparam [1:0]  REPORT_COMPLETE = 2'd2;
+    localparam [1:0]  REPORT_STALE    = 2'd3;
+
     // ========================================================================
     // Reset pipeline and strap
     // ========================================================================
@@ -377,7 +383,7 @@ module node_slice #(
     reg  [7:0]  s1_count;
     reg  [9:0]  s1_msg_id;
     reg  [23:0] s1_seq;
-    reg  [47:0] s1_tag;
+    reg  [31:0] s1_tag;
     reg  [3:0]  s1_status;
     reg  [9:0]  s1_b_msg_id;
     reg  [8:0]  s1_b_endpoint;
@@ -405,7 +411,7 @@ module node_slice #(
         s1_count      <= op_data_q[100:93];
         s1_msg_id     <= op_data_q[92:83];
         s1_seq        <= op_data_q[82:59];
-        s1_tag        <= op_data_q[47:0];
+        s1_tag        <= op_data_q[31:0];
         s1_status     <= op_status_q;
         s1_b_msg_id   <= op_msg_id_q;
         s1_b_endpoint <= op_endpoint_q;
@@ -463,12 +469,13 @@ module node_slice #(
     reg  [7:0]  s2_count;
     reg  [9:0]  s2_msg_id;
     reg  [23:0] s2_seq;
-    reg  [47:0] s2_tag;
+    reg  [31:0] s2_tag;
     reg  [3:0]  s2_status;
     reg  [9:0]  s2_b_msg_id;
     reg  [8:0]  s2_b_endpoint;
     reg  [7:0]  s2_b_count;
     reg  [7:0]  s2_b_total;
+    reg  [1:0]  s2_b_report;
     reg         s2_total_reached;
     reg  [63:0] s2_read_data;
     reg         s2_from3;
@@ -501,6 +508,7 @@ module node_slice #(
         s2_b_endpoint    <= s1_b_endpoint;
         s2_b_count       <= s1_b_count;
         s2_b_total       <= s1_b_total;
+        s2_b_report      <= s1_b_first[1:0];
         s2_total_reached <= s1_total_reached;
         s2_read_data     <= s1_read_data;
         s2_from3         <= s1_hit3;
@@ -542,6 +550,7 @@ module node_slice #(
     wire [3:0]  update_status;
     wire        update_accept;
     wire        update_complete;
+    wire        update_applied;
     wire [7:0]  update_total;
     wire [23:0] update_sequence;
     wire        update_mark;
@@ -566,6 +575,7 @@ module node_slice #(
         .status         (update_status),
         .accept         (update_accept),
         .complete       (update_complete),
+        .applied        (update_applied),
         .total_after    (update_total),
         .sequence_out   (update_sequence),
         .mark_pending   (update_mark),
@@ -577,7 +587,7 @@ module node_slice #(
         .reset_n           (reset_n),
         .lookup_msg_id     (s1_msg_id),
         .outcome_candidate (s2_ctx_valid & s2_ack),
-        .outcome_valid     (s2_ctx_valid & s2_ack & update_accept),
+        .outcome_valid     (s2_ctx_valid & s2_ack & update_applied),
         .outcome_msg_id    (s2_msg_id),
         .outcome_total     (update_total),
         .outcome_completed (update_complete),
@@ -592,26 +602,41 @@ module node_slice #(
 
     wire        s2_send_ok         = s2_send & update_accept;
     wire        s2_ack_ok          = s2_ack & update_accept;
+    wire        s2_ack_applied     = s2_ack & update_applied;
     wire [3:0]  s2_result_status   = s2_ctx_valid ? update_status : s2_status;
 
     wire [9:0]  s2_result_msg_id   = s2_send ? (s2_send_ok ? s2_b_msg_id : 10'd0) :
                                      s2_bad  ? 10'd0 :
                                                s2_msg_id;
-    wire [7:0]  s2_result_count    = s2_ack_ok ? update_total :
-                                     s2_bad    ? 8'd0 :
-                                                 s2_count;
+    wire [7:0]  s2_result_count    = s2_ack_applied ? update_total :
+                                     s2_bad         ? 8'd0 :
+                                                      s2_count;
     wire [23:0] s2_result_seq      = (s2_send || s2_ack_ok) ? update_sequence :
                                      s2_bad                 ? 24'd0 :
                                                               s2_seq;
-    // An ACK names its message's endpoint only when it is valid. A message that
-    // another node's ACK completed inside the B window still looks live here.
-    wire        s2_ack_named       = (s2_result_status == 4'd10) | (s2_result_status == 4'd11);
-    wire [8:0]  s2_result_endpoint = s2_ack ? (s2_ack_named ? s2_b_endpoint : 9'd0) :
+    wire [8:0]  s2_result_endpoint = s2_ack ? (s2_ack_applied ? s2_b_endpoint : 9'd0) :
                                      s2_bad ? 9'd0 :
                                               s2_endpoint;
 
+    // Entry 0 report of an accepted ACK
+    wire [1:0]  s2_entry_status    = !s2_ack_applied ? REPORT_STALE :
+                                     update_complete ? REPORT_COMPLETE :
+                                                       REPORT_OK;
+    wire [8:0]  s2_entry_endpoint  = s2_ack_applied ? s2_b_endpoint : 9'd0;
+    wire [7:0]  s2_entry_total     = s2_ack_applied ? update_total : s2_count;
+    wire [28:0] s2_entry_report    = {s2_entry_status, s2_msg_id, s2_entry_endpoint, s2_entry_total};
+
+    // A retirement rides in the message entry fields of the op bus, on a DATA,
+    // on an op that the ingress refused, or on a report-only op
+    wire        s2_bus_report_slot = (s2_type == 2'd1) | (s2_type == 2'd3) | (s2_status == STATUS_RANGE) | (s2_status == STATUS_BAD_OP);
+    wire [28:0] s2_bus_report      = {s2_b_report, s2_b_msg_id, s2_b_endpoint, s2_b_total};
+    wire [28:0] s2_report          = s2_bus_report_slot ? s2_bus_report :
+                                     s2_ack_ok          ? s2_entry_report :
+                                                          29'd0;
+    wire        s2_report_only     = s2_bad & (s2_status == 4'd0);
+
     wire [127:0] s2_op_result = {s2_type, s2_node, s2_result_status, s2_result_msg_id, s2_result_count,
-                                 s2_result_seq, 13'd0, s2_result_endpoint, s2_tag};
+                                 s2_result_seq, s2_result_endpoint, s2_report, s2_report_only, s2_tag[30:0]};
 
     // Endpoint fields come back from the message unit in the tag bits
     wire [31:0]  s2_cfg_read   = (s2_type == 2'd0) ? s2_tag[31:0] : update_cfg_read;
@@ -648,7 +673,7 @@ module node_slice #(
         s3_accept   <= update_accept;
         s3_complete <= update_complete;
         s3_total    <= update_total;
-        s3_first    <= s2_send_ok ? update_sequence : 24'd0;
+        s3_first    <= s2_send_ok ? update_sequence : {23'd0, update_applied};
     end
 
     always @(posedge clk) begin
