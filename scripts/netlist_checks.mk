@@ -114,6 +114,23 @@ flat-routed-parasitics:
 flat-timing-routed: flat-routed-parasitics
 	@$(MAKE) --no-print-directory -o flat-parasitics flat-timing FLAT_STAGE=final FLAT_CLOCKS=propagated FLAT_DIR=$(FLAT_ROUTED_DIR)
 
+# Room for B0: the routed A0 levels timed flat at the B0 period. A miss is
+# the ECO's work, so the figure is printed and only an incomplete report fails.
+FLAT_B0_PERIOD := 1023.9
+
+.PHONY: flat-timing-b0 flat-timing-b0-session
+flat-timing-b0: flat-routed-parasitics
+	@$(MAKE) --no-print-directory -o flat-parasitics flat-timing-b0-session FLAT_STAGE=final FLAT_CLOCKS=propagated FLAT_DIR=$(FLAT_ROUTED_DIR)
+
+flat-timing-b0-session:
+	@report=$(FLAT_DIR)/b0_slow_func.rpt; \
+	rm -f $$report; \
+	$(call flat_session,slow,func,$$report,CORE_PERIOD_PS=$(FLAT_B0_PERIOD)); \
+	line=$$(grep -E '^setup_wns_ps' $$report 2>/dev/null); \
+	setup=$$(echo "$$line" | awk '{print $$2}'); \
+	echo "$$setup" | grep -qE '^-?[0-9.]+$$' || { echo "flat-timing-b0 FAIL  report incomplete, see $${report%.rpt}.log"; exit 1; }; \
+	echo "flat-timing-b0 setup_wns_ps $$setup at $(FLAT_B0_PERIOD) ps (slow, func, routed A0)"
+
 # ============================================================================
 # All netlist checks
 # ============================================================================
