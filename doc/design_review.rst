@@ -167,11 +167,11 @@ anything. The following table gives each case and its status.
      - With one-packet messages SEND, DATA and ACK need 1,172 M ops/s
        against 937.5 M slots, because every message needs its own ACK op.
      - serious
-     - Held and still open. Line rate holds only while messages average at
-       least 2.5 packets. A multi-message ACK op is an architecture change
-       that needs the same review as the plan.
-     - no run, the bound is derived in the Kullun-E2E block specification,
-       section 7.2
+     - Fixed by ACK ops of up to three messages, after the review of
+       section 3. Line rate with one-packet messages needs 2.5 messages an
+       ACK op at A0, which the peer's coalescer settings give.
+     - ``test=line_rate``, the rate condition in the Kullun-E2E block
+       specification, section 7.2
    * - 4
      - A lost ack packet leaves its message outstanding for ever, because a
        later cumulative ack names only its own message.
@@ -189,3 +189,135 @@ anything. The following table gives each case and its status.
        returns 8 credits after the sweep, and ops before ``init_done`` are
        dropped and counted.
      - ``test=core_reset``, ``test=both_resets``
+
+3 Review of ACK ops with several messages
+=========================================
+
+The change that lets an ACK op carry up to three messages, with a retirement
+queue in ``u_msg`` for entries 1 and 2, was read against the requirements,
+the plan and the design as built, in one independent review that worked
+concrete cases through it. The following table gives its five findings
+(rows 1 to 5) and the refinements of the design made during implementation
+(rows 6 to 9), each with its reason. The last column names the model or
+bench run that checks each row. Whether those runs pass is recorded in the
+run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - One-packet message *m*, endpoint count 1. With both windows counted
+       from the check (11 slots), a queued entry for *m* retires 12 slots
+       after an ACK for *m* and reads *m* before that ACK's commit, so *m*
+       completes twice, the count wraps to 1,023 and a live ID is freed. A
+       retirement in slot 20 and a duplicate ACK in slot 33 fail the same
+       way in the other order.
+     - serious
+     - Both windows are counted from the message read in cycle 3, 13 slots.
+       The head entry waits while an ACK naming its message in entry 0 lies
+       in the 13 slots before, and ``u_msg`` forwards the retirements of the
+       13 slots before into later retirements and into the entry it sends
+       with an ACK.
+     - pipeline model (both cases), ``test=queue_hazards`` (one message in
+       entry 0 and in a queued entry at every spacing from 1 to 15 slots,
+       both orders)
+   * - 2
+     - A DATA result uses 115 of its 128 bits and a report needs about 30,
+       while at line rate most retirements fall in DATA slots, so the
+       report had no place.
+     - serious
+     - The tag of ops and results is 31 bits, the result's endpoint moves
+       to bits 69:61, and the report takes bits 60:31. Between the
+       partitions the report rides in the op-bus fields that carry the
+       message entry of an ACK, so no partition port widens.
+     - interface bit tables, every report field checked in
+       ``test=line_rate`` and ``test=queue_fill``, the floorplan check of
+       the slice pins
+   * - 3
+     - 64 peers served round-robin at line rate each get a DATA every 154
+       cycles, and the reset age rule fires after 193 to 256 cycles, so
+       acks cover two messages and the ops come to 976.6 M/s against 937.5 M
+       slots.
+     - serious
+     - The rate condition is stated (2.5 messages an ACK op at A0, 2.0 at
+       B0), the coalescer settings are derived for each fan-out (threshold
+       3, age limit 6, tick shift 6 at 64 nodes), and the fan-out limit set
+       by the 1,024 message IDs is a known limitation.
+     - ``test=line_rate`` at 64 nodes with the derived settings, with
+       messages_completed_per_kcycle of at least 416 and
+       ack_requests_per_data
+   * - 4
+     - ACK with S = 164, entry 0 free and entries 1 and 2 live. One rule
+       refused the op and left ``acked_seq`` at 100, another advanced it,
+       and a SEND in the next slot was SEND_WINDOW under one and SEND_OK
+       under the other.
+     - serious
+     - One rule. The op is refused as a whole only for NODE_RANGE, BAD_OP
+       (E = 3) or S beyond ``send_seq``. Otherwise ``acked_seq`` advances,
+       and an entry that finds its message free or of another node gets
+       REPORT_STALE without refusing the op.
+     - transport model, ``test=queue_hazards`` (this case)
+   * - 5
+     - The entries of an ACK op in cycle 0 become eligible near cycle 17 and
+       are reported from cycle 30, and after a burst of twelve three-entry
+       ops near cycle 85, so they cannot keep the op's fixed latency.
+     - serious
+     - Every op keeps its result at 16 cycles. A queued entry is reported in
+       the result of the slot that retires it, 31 cycles after its op at the
+       earliest, and the worst-case delay is derived from the depth, the
+       drain rule and the withholding (1,253 cycles for any stream).
+     - every report checked against the reference model's retirement slot,
+       ``test=queue_fill`` (max_report_delay_cycles against the bound)
+   * - 6
+     - A head entry whose message is named in entry 0 of an ACK every 13
+       slots, or a stream with a retirement slot only every few dozen slots,
+       holds the queue and its reports without a bound.
+     - refinement
+     - Drain rule. After 32 consecutive slots with an eligible entry and no
+       retirement, ``queue_drain`` withholds every credit until no eligible
+       entry is left. Reason: it bounds the report delay for every stream.
+     - ``test=queue_fill`` (queue-filling burst), ``test=queue_hazards``
+   * - 7
+     - The plan made entries eligible at the commit of their op without
+       naming the first slot that sees them, so a reference model could not
+       place retirements exactly.
+     - refinement
+     - Entries are written at the end of cycle k+17 and first seen in
+       cycle k+18 at ``op_in``, so they are eligible from slot k+15.
+       Reason: exact placement from the slot stream, and the read of slot
+       k+15 already sees the commit of slot *k*.
+     - every report checked against the reference model's retirement slot
+   * - 8
+     - The plan withheld credits while the queue could not take the entries
+       of every op that might still arrive, without a count that the
+       ingress could keep.
+     - refinement
+     - The ingress keeps R, the reserved places, from its own decode and
+       from ``queue_release`` of ``u_msg``, and returns a credit only while
+       (32 - R) >= 2 x (P + 1). Reason: no entry is lost, no accepted op is
+       delayed, and only two new ports cross from ``u_msg`` to the top.
+     - ``test=queue_fill`` (queue filled with a configuration op waiting, a
+       stream of ACK ops alone throttled without loss)
+   * - 9
+     - A retirement in an empty slot has no result to ride in.
+     - refinement
+     - The slot gives a report-only result: type 3, status 0 (given by no
+       op) and the report_only bit set, not counted as refused. Reason:
+       every report leaves at its retirement slot's fixed latency.
+     - ``test=queue_fill``, ``test=line_rate``, ``test=core_reset`` (no
+       report after a core reset)
+
+The review also found sound that the ACK op fits 128 bits with three
+entries, that three messages an op fill 97% of the slots at A0 and leave more
+retirement slots than entries, that each slot keeps one message read, one
+write, one endpoint change and one freed ID, that an ID allocated again before
+a late entry retires is protected by the first-sequence rule, that a stream
+of ACK ops alone is throttled without loss, that a waiting configuration op
+and retirements share empty slots in order, that a core reset empties the
+queue, and that the latency stays 16 cycles.

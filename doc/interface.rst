@@ -52,26 +52,52 @@ Every input may change at 0% of its period. Scan chain 7 is clocked by
 -------------
 
 An op is present on ``op_data`` in a cycle in which ``op_valid`` is 1 at the
-clock edge that ends the cycle. Its fields are given in the following table.
+clock edge that ends the cycle. The fields of SEND and DATA are given in the
+following table.
 
-=========  ===================  ====================  ==========================
-Bits       SEND (type 0)        DATA (type 1)         ACK (type 2)
-=========  ===================  ====================  ==========================
-127:126    type = 0             type = 1              type = 2
-125:116    node (destination)   node (source)         node (peer)
-115:107    endpoint             endpoint (local)      ignored
-106:101    ignored              vni                   ignored
-100:93     pkt_count (1..255)   pkt_index             total
-92:83      ignored              msg_id (sender's)     msg_id (own)
-82:59      ignored              seq                   cum_seq
-58:48      reserved             reserved              reserved
-47:0       tag                  tag                   tag
-=========  ===================  ====================  ==========================
+=========  ===================  ====================
+Bits       SEND (type 0)        DATA (type 1)
+=========  ===================  ====================
+127:126    type = 0             type = 1
+125:116    node (destination)   node (source)
+115:107    endpoint             endpoint (local)
+106:101    ignored              vni
+100:93     pkt_count (1..255)   pkt_index
+92:83      ignored              msg_id (sender's)
+82:59      ignored              seq
+58:31      reserved             reserved
+30:0       tag                  tag
+=========  ===================  ====================
 
-An ACK's ``cum_seq`` is the peer's expected receive sequence, so every
-sequence below it was received. Its ``total`` is the peer's running count of
-the named message's packets received in order. Reserved and ignored bits have
-no effect. Type 3 is a bad op.
+An ACK (type 2) acknowledges up to three messages of one peer, each with its
+message ID and running total, under one cumulative sequence. Its fields are
+given in the following table.
+
+=========  ==============================================
+Bits       ACK (type 2)
+=========  ==============================================
+127:126    type = 2
+125:116    node (peer)
+115:114    extra entries E (0, 1 or 2, and 3 is BAD_OP)
+113:104    msg_id of entry 1
+103:101    reserved
+100:93     total of entry 0
+92:83      msg_id of entry 0 (own)
+82:59      cum_seq S
+58:51      total of entry 1
+50:41      msg_id of entry 2
+40:33      total of entry 2
+32:31      reserved
+30:0       tag
+=========  ==============================================
+
+Entry 1 is present when E is 1 or 2, and entry 2 when E is 2. The fields of
+an absent entry are ignored. An ACK with E = 0 names one message, as entry 0.
+``cum_seq`` is the peer's expected receive sequence, so every sequence below
+it was received. The total of an entry is the peer's running count of that
+message's packets received in order. Every entry belongs to the op's node and
+is judged with the op's S. Reserved and ignored bits have no effect. Type 3
+is a bad op.
 
 2.2 Parser contract
 -------------------
@@ -84,14 +110,17 @@ The parser and the ingress keep to the following rules.
 * The parser holds no credit while ``rst_n`` is low and after reset, and sends
   nothing until credits arrive.
 * After the clearing sweep the ingress returns 8 credits, one per cycle.
-  Afterwards it returns one credit in the cycle after each accepted op, except
-  while it withholds credits for a configuration op. The withheld credits are
-  returned later, one per cycle.
+  Afterwards it returns one credit in the cycle after each accepted op,
+  except while it withholds credits for a configuration op, for the places
+  of the retirement queue, or for a drain of the queue (Kullun-E2E block
+  specification, section 6.1). The withheld credits are returned later, one
+  per cycle.
 * An op that arrives while the core is in reset is discarded. An op that
   arrives after the reset and before ``init_done`` is discarded and counted in
   OPS_DROPPED. Neither gives a result.
-* An ack packet that covers several messages is presented as one ACK op per
-  message, in sequence order.
+* An ack packet that covers several messages is presented as ACK ops of up
+  to three entries each, in sequence order. Every op of one packet carries
+  the packet's cumulative sequence.
 
 Every accepted op gives exactly one result.
 
@@ -102,9 +131,11 @@ Every accepted op gives exactly one result.
 -----------------
 
 An op accepted in cycle *t* gives ``res_valid`` = 1 and its result on
-``res_data`` in cycle *t* + 16. ``res_valid`` is 0 in every other cycle,
-including the slots of configuration ops. The packet builder takes every
-result (there is no ready). The fields are given in the following table.
+``res_data`` in cycle *t* + 16. An empty slot of cycle *t* in which a queued
+entry retires gives a report-only result in cycle *t* + 16 (section 4.4).
+``res_valid`` is 0 in every other cycle, including the slots of
+configuration ops. The packet builder takes every result (there is no
+ready). The fields are given in the following table.
 
 ========  ===========================================================================
 Bits      Field
@@ -112,17 +143,28 @@ Bits      Field
 127:126   type (echo)
 125:116   node (echo)
 115:112   status (section 3.2)
-111:102   msg_id: SEND_OK the allocated ID, other SEND 0, DATA and ACK echo
+111:102   msg_id: SEND_OK the allocated ID, other SEND 0, DATA echo, ACK entry 0's
+          msg_id (echo)
 101:94    count: SEND pkt_count echo, DATA pkt_index echo, ACK as in section 4.3
 93:70     seq: SEND_OK the first sequence assigned, other SEND 0, DATA seq echo,
           ACK as in section 4.3
-69:57     0
-56:48     endpoint: SEND and DATA echo, ACK as in section 4.3
-47:0      tag (echo)
+69:61     endpoint: SEND and DATA echo, ACK as in section 4.3
+60:59     report status (section 3.3)
+58:49     report msg_id
+48:40     report endpoint
+39:32     report total
+31        report_only: 1 when the result answers no op
+30:0      tag (echo)
 ========  ===========================================================================
 
-A type 3 op gives type 3, the node, its status and the tag, with every other
-field 0.
+A type 3 op gives type 3, the node, its status and the tag, with the fields
+from 111 to 61 at 0. Its report fields carry a retirement like those of any
+op that the ingress refuses.
+
+A report-only result has type 3, node 0, status 0, the fields from 111 to 61
+at 0, the report fields set, report_only = 1 and tag 0. Status 0 with type 3
+is given by no op. A report-only result is not counted in OPS_ACCEPTED or
+RESULTS_REFUSED. Every other result has report_only = 0.
 
 3.2 Status codes
 ----------------
@@ -143,23 +185,63 @@ Code  Name                Meaning                                               
 7     DATA_OUT_OF_ORDER   1 to 32 beyond the expected sequence, not yet seen
 8     DATA_DUPLICATE      behind the expected sequence, or already seen
 9     DATA_BEYOND         more than 32 beyond the expected sequence                    yes
-10    ACK_OK              valid ACK, message not complete
-11    ACK_COMPLETE        this ACK completed the message
-12    ACK_INVALID         no change                                                    yes
+10    ACK_OK              ACK accepted, entry 0 did not complete its message
+11    ACK_COMPLETE        ACK accepted, entry 0 completed its message
+12    ACK_INVALID         cumulative sequence beyond send_seq, no change               yes
 13    NODE_RANGE          node at or above 4 x DESTINATIONS                            yes
-14    BAD_OP              type 3, or SEND with pkt_count 0                             yes
+14    BAD_OP              type 3, SEND with pkt_count 0, or ACK with E = 3             yes
 15    DATA_NO_VNI         admission of the op's VNI for data is 0                      yes
 ====  ==================  ===========================================================  =======
+
+3.3 Reports
+-----------
+
+A report gives the outcome of one ACK entry. The report statuses are given
+in the following table.
+
+====  ===============  ========================================  ===================  ================
+Code  Name             Meaning                                   Report endpoint      Report total
+====  ===============  ========================================  ===================  ================
+0     none             no report, every report field 0           0                    0
+1     REPORT_OK        message live and of the op's node, total  message's endpoint   new total
+                       rule applied (the new total may equal
+                       the old one), message not complete
+2     REPORT_COMPLETE  as REPORT_OK, and the new total reached   message's endpoint   new total
+                       the packet count, so the message was
+                       freed and its endpoint count lowered
+3     REPORT_STALE     message free or of another node, nothing  0                    the entry's total
+                       changed                                                        (echo)
+====  ===============  ========================================  ===================  ================
+
+The report msg_id is the entry's message ID. Where a report appears is given
+in the following table.
+
+===============================================  ================================================
+Result                                           Report fields
+===============================================  ================================================
+ACK accepted (ACK_OK, ACK_COMPLETE)              entry 0 (status 1, 2 or 3)
+ACK_INVALID                                      none
+DATA with ingress status 0                       the retirement of its slot, if any
+op refused by the ingress (NODE_RANGE, BAD_OP),  the retirement of its slot, if any
+ACKs included
+report-only result                               the retirement of its slot
+SEND                                             none
+===============================================  ================================================
+
+Entries 1 and 2 of an accepted ACK are each reported once, in the result of
+the slot that retires them, at least 31 cycles after the ACK op entered
+(section 4.4). The entries of an ACK that is refused give no report.
 
 4 Op outcomes
 =============
 
 The outcome of every op equals that of a sequential model that applies the
-ops one at a time in slot order, except in three points. The SEND_LIMIT check
+ops one at a time in slot order, except in four points. The SEND_LIMIT check
 follows the check-to-commit window of the Kullun-E2E block specification,
 section 4.3. A new message can be acknowledged only from 14 slots after its
 SEND (section 4.3 below). SEND_NO_MESSAGE may be given slightly before the
-last ID is taken (section 4.1). Sequence numbers are 24 bits and compared in
+last ID is taken (section 4.1). Entries 1 and 2 of an ACK are applied in the
+slot that retires them, not in the op's slot (section 4.4). Sequence numbers are 24 bits and compared in
 serial arithmetic, where *a* is beyond *b* when (*a* - *b*) mod 2\ :sup:`24`
 lies in [1, 2\ :sup:`23`).
 
@@ -180,8 +262,8 @@ A SEND on node *n*, endpoint *e*, with count *c* is checked in this order.
 
 Any free ID may be allocated. SEND_NO_MESSAGE is given only when fewer than
 8 IDs are free or in the free-ID prefetch, so it can come before the last ID
-is taken. When neither a SEND nor an ACK that completes a message has entered
-in the 16 slots before a SEND, that SEND is refused with SEND_NO_MESSAGE only
+is taken. When no SEND, no ACK that completes a message and no retirement that
+completes one has been in the 16 slots before a SEND, that SEND is refused with SEND_NO_MESSAGE only
 when all 1,024 IDs are held. Elsewhere, a reference model that counts at
 least 992 IDs (1,024 - 8 - 11 - 13) held or reserved accepts either
 SEND_NO_MESSAGE or its own outcome and follows the design. Below 992 the
@@ -208,37 +290,95 @@ state, duplicates included (Kullun-E2E block specification, section 7.3).
 4.3 ACK
 -------
 
-An ACK on node *n* naming message *m* with cumulative sequence S and total T
-is judged as follows.
+An ACK on node *n* with cumulative sequence S and entries (*m*\ :sub:`i`,
+T\ :sub:`i`) is judged as follows.
 
-1. It is invalid (ACK_INVALID) if *m* is free, if *m* belongs to another node,
-   or if S is beyond send_seq. An invalid ACK changes nothing.
-2. Otherwise acked_seq takes the later of acked_seq and S.
-3. T is applied only if S reaches first_seq + T, that is if
-   (S - first_seq - T) mod 2\ :sup:`24` is below 2\ :sup:`23`. The new total
-   is the larger of the message's total and T if T is applied, and the
-   message's total otherwise.
-4. If the new total reaches the message's packet count, the result is
+1. NODE_RANGE and BAD_OP (E = 3) are given by the ingress first. The op is
+   then refused as a whole with ACK_INVALID only if S is beyond send_seq. A
+   refused op changes nothing, and its entries 1 and 2 are discarded without
+   a report.
+2. Otherwise acked_seq takes the later of acked_seq and S, whatever the
+   entries find.
+3. Entry 0 is judged in the op's own slot. It is stale if *m*\ :sub:`0` is
+   free, belongs to another node, or was completed by an older op or
+   retirement. A stale entry changes nothing.
+4. Otherwise T\ :sub:`0` is applied only if S reaches first_seq +
+   T\ :sub:`0`, that is if (S - first_seq - T\ :sub:`0`) mod 2\ :sup:`24`
+   is below 2\ :sup:`23`. The new total is the larger of the message's total
+   and T\ :sub:`0` if T\ :sub:`0` is applied, and the message's total
+   otherwise.
+5. If the new total reaches the message's packet count, the result is
    ACK_COMPLETE, the message is freed and the count of its endpoint falls by
-   one. Otherwise the result is ACK_OK and the new total is stored.
+   one. Otherwise the result is ACK_OK and the new total is stored. A stale
+   entry 0 gives ACK_OK.
+6. Entries 1 and 2 are judged later, at their retirement (section 4.4).
 
-A message completes once, and any later ACK for it finds it free. A message
+A message completes once, and any later entry for it finds it free. A message
 can be acknowledged from 14 slots after its SEND. An ACK that enters earlier
 finds the ID as it was before the SEND (free, or its previous owner) and is
 judged against that.
 
-The ACK result fields are given in the following table.
+The main fields of an ACK's own result are given in the following table. The
+report fields give entry 0 as in section 3.3.
 
-==========  ===============================  =======================
-Field       ACK_OK, ACK_COMPLETE             ACK_INVALID, refusals
-==========  ===============================  =======================
-msg_id      echo                             echo
-count       new total                        echo of T
-seq         acked_seq after the ACK          echo of S
-endpoint    the message's endpoint           0
-==========  ===============================  =======================
+==========  =========================  =======================  =======================
+Field       accepted, entry 0 applied  accepted, entry 0 stale  refused (ACK_INVALID)
+==========  =========================  =======================  =======================
+status      ACK_OK or ACK_COMPLETE     ACK_OK                   ACK_INVALID
+msg_id      echo                       echo                     echo
+count       new total                  echo of T\ :sub:`0`      echo of T\ :sub:`0`
+seq         acked_seq after the op     acked_seq after the op   echo of S
+endpoint    the message's endpoint     0                        0
+report      REPORT_OK or               REPORT_STALE             none
+            REPORT_COMPLETE
+==========  =========================  =======================  =======================
 
-4.4 Refusal precedence
+An ACK refused by the ingress gives the result of a refused op (section 4.5).
+
+4.4 Queued entries
+------------------
+
+Entries 1 and 2 of an accepted ACK wait in the retirement queue and are
+judged one at a time, in queue order, in later slots that hold no op, a DATA,
+or an op that the ingress refused (Kullun-E2E block specification, section
+4.5). The first slot that can retire an entry of the ACK of slot *k* is slot
+k+15. The reference model places every retirement exactly from the slot
+stream by the rules of that section: the queue contents, eligibility from
+k+15, the retirement slot classes, the head wait on entry 0 of ACKs in the 13
+slots before, and one retirement per slot.
+
+A retirement in slot *j* judges its entry against the message table as the
+commits of slots j-14 and older left it, with the retirements of slots j-13
+to j-1 applied. By the head wait no ACK entry 0 on that message lies in
+those slots. A SEND in slots j-13 to j-1 is not seen, so a new message is
+visible to a retirement from 14 slots after its SEND, as to an ACK. The entry
+is then judged by the rules of entry 0 with the S of its own op.
+
+* The message is free or belongs to another node: REPORT_STALE, nothing
+  changes.
+* Otherwise the total rule of section 4.3 is applied: REPORT_COMPLETE when
+  the new total reaches the packet count, with the message freed, the count
+  of its endpoint and MESSAGES_IN_USE lowered by one, and REPORT_OK with the
+  new total stored otherwise.
+* A retirement never changes a node context. Its op's S was applied to
+  acked_seq in the op's own slot.
+
+The retirement commits in its own slot, so the limit rule and the
+SEND_NO_MESSAGE rule of section 4.1 count a completion by a retirement at
+its slot, like an ACK_COMPLETE. Its report is in the result of its slot
+(section 3.3).
+
+A late entry can name an ID that a completion has freed and a SEND in a
+later slot than its ACK op has allocated again before the entry retires. The
+entry is then judged against the new message. Its S was not beyond the
+send_seq of its node when its op was accepted, and the new message's
+first_seq is at least that send_seq, so a total of 1 or more is not applied.
+The entry gives REPORT_OK without a change, or REPORT_STALE when the new
+message belongs to another node, and cannot complete the new message. When
+the SEND is older than the ACK op, the first-sequence rule protects the new
+message as for entry 0 (section 8.1).
+
+4.5 Refusal precedence
 ----------------------
 
 A refusal changes nothing anywhere (no count, message, context or pending
@@ -248,7 +388,7 @@ given.
 * SEND: NODE_RANGE, BAD_OP, SEND_NO_ENDPOINT, SEND_NO_VNI, SEND_LIMIT,
   SEND_NO_MESSAGE, SEND_WINDOW.
 * DATA: NODE_RANGE, DATA_NO_VNI, then the classification.
-* ACK: NODE_RANGE, ACK_INVALID.
+* ACK: NODE_RANGE, BAD_OP (E = 3), ACK_INVALID.
 * Type 3: NODE_RANGE, BAD_OP.
 
 5 Ack requests
@@ -424,13 +564,88 @@ The following rules apply where ops meet on one address or resource.
 * SENDs on one endpoint follow the limit rule of the Kullun-E2E block
   specification, section 4.3, which depends on their spacing. The window of a
   node is sequential.
-* ACKs on one message are sequential, and the message completes once. An ACK
-  of a message younger than 14 slots is judged as in section 4.3.
-* A SEND may reuse an ID whose completion has committed. An ACK for the
+* A SEND may reuse an ID whose completion has committed. An ACK entry for the
   earlier message then finds the new one and is judged against it, and its
   total is not applied unless its cumulative sequence reaches the new
   first_seq plus its total.
 * The order in which message IDs are allocated is free.
+
+An ACK entry 0, a queued entry, a SEND, a configuration access and a reset
+can meet on one message, endpoint or node. The following table gives the
+outcome of each pair. A retirement is placed in its slot as section 4.4
+gives, and "in order" means the sequential result in the order of the slots
+in which the two are applied.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Pair
+     - Resource
+     - Outcome
+   * - ACK entry 0 and ACK entry 0
+     - message
+     - In order of their slots, at any spacing. The message completes once.
+   * - ACK entry 0, then a queued entry
+     - message
+     - The entry does not retire while an ACK naming its message in entry 0
+       lies in the 13 slots before, so it sees that ACK's outcome. In order,
+       the ACK first.
+   * - Retirement, then ACK entry 0
+     - message
+     - The ACK sees the retirement's outcome at any spacing. In order, the
+       retirement first.
+   * - Queued entry and queued entry
+     - message
+     - Queue order, which is the order of their ops' commits and, within one
+       op, entry 1 before entry 2. In order. One message may appear in
+       several entries of one op. Entry 0 is then applied first, and a later
+       entry finds the larger total or a free message.
+   * - SEND, then ACK entry 0 or a retirement
+     - message
+     - The new message is seen from 14 slots after the SEND's slot. An
+       earlier ACK or retirement finds the ID as it was before the SEND.
+   * - Completion, then a SEND that reuses the ID
+     - message
+     - The ID is reusable after the completion's commit, whether an ACK or a
+       retirement completed it. A later entry for the old message is judged
+       against the new one (section 4.4).
+   * - ACK entry 0 or a retirement, and a SEND
+     - endpoint
+     - A completion lowers the count at its commit, so it frees a place for
+       SENDs 12 slots or more after its slot (limit rule).
+   * - ACK and SEND
+     - node
+     - In order. The ACK moves acked_seq in its own slot whatever its
+       entries find. A retirement never changes a node context.
+   * - Endpoint configuration write and a completion
+     - endpoint
+     - The write leaves the count as it is, so no completion is lost. The
+       new limit, VNI or enable applies from slot k+12 of the write's slot
+       *k*.
+   * - ENDPOINT[e].COUNT or MESSAGES_IN_USE read and a completion
+     - endpoint, counter
+     - The read returns the value after the commits that precede it,
+       completions by retirements included.
+   * - Node configuration write and a queued entry
+     - node
+     - No interaction, because a retirement reads and writes no context.
+   * - Configuration op and retirements
+     - empty slot
+     - A waiting configuration op takes the first empty slot, and
+       retirements take the empty slots after it. A configuration slot never
+       retires.
+   * - ACK refused with ACK_INVALID and its entries
+     - queue
+     - Entries 1 and 2 are discarded without a report. Entry 0 of the
+       refused ACK still holds a head that names the same message for 13
+       slots.
+   * - Core reset and queued entries
+     - queue
+     - The queue is emptied and its entries give no report (section 8.4).
+   * - Ring reset and queued entries
+     - queue
+     - No effect.
 
 8.2 Configuration and ring accesses
 -----------------------------------
@@ -486,8 +701,10 @@ following table gives what each reset clears and what the ports do.
      - Ports
    * - ``rst_n`` alone
      - Every core register, the ops in flight (they give no result), the
-       credits of every link, the pending acks, the admission and coalescer
-       settings and the counters. The sweep then clears every table.
+       credits of every link, the retirement queue and its reserved places
+       (queued entries give no report), the pending acks, the admission and
+       coalescer settings and the counters. The sweep then clears every
+       table and frees every message.
      - ``op_credit``, ``res_valid`` and ``ack_valid`` are 0 from the
        assertion until the sweep has ended, and ops are discarded. The ring
        port works, and a table access waits for the sweep.
@@ -500,7 +717,10 @@ following table gives what each reset clears and what the ports do.
      - As for each reset alone.
 
 A core reset keeps the ring side and its request. A ring reset keeps every
-core register, table and op in flight. Pending acks lost to a core reset are
-recovered by the peer's retransmission. After a ring reset the station
+core register, table, queued entry and op in flight. Pending acks lost to a
+core reset are recovered by the peer's retransmission. Reports of queued
+entries are not recovered, because the messages they name no longer exist
+after the sweep. Every message outstanding at a core reset ends with the
+reset, and an ACK entry for it that arrives later gets REPORT_STALE. After a ring reset the station
 ignores ``ring_in`` until it has seen one word with the valid at 0, so a
 frame cut by the reset is dropped and no partial frame is taken as a header.

@@ -15,8 +15,11 @@ a 400G HPC NIC. It takes one 128-bit op per cycle from the parser on its west
 edge, checks it against endpoint, message and per-destination state, and
 returns one 128-bit result on its east edge 16 cycles later. Ops are send
 requests (SEND), received data headers (DATA) and received acks (ACK).
-Received data is acknowledged by coalesced ack requests on a second east
-port. The ports, formats and outcomes are given in the Kullun-E2E interface
+An ACK op acknowledges up to three messages of one peer. The first is judged
+in the op's own slot, and the other two wait in a retirement queue in
+``u_msg`` and are judged in later slots, each with a report in the result of
+the slot that judges it. Received data is acknowledged by coalesced ack
+requests on a second east port. The ports, formats and outcomes are given in the Kullun-E2E interface
 specification.
 
 The block is built in ASAP7 as three levels. The following table lists them
@@ -28,7 +31,8 @@ Level         Instances               Contents                                  
 kullun_e2e    one                     ingress, egress merge, register ring,       none    13,000
                                       status counters, spine stages
 msg_unit      u_msg                   endpoint check, network-ID admission,       12      21,000
-                                      message table, free list, commit
+                                      message table, free list, commit,
+                                      retirement queue
 node_slice    u_slice0 to u_slice3    context pipeline, ack coalescer,            4 each  18,000 each
                                       feedthroughs
 ============  ======================  ==========================================  ======  =============
@@ -63,10 +67,11 @@ slot at the egress merge.
 2.2 Message unit
 ----------------
 
-``msg_unit`` reads the message entry of an ACK, then the endpoint entry (the
-op's endpoint for a SEND, the message's endpoint for an ACK). It checks
-admission, the outstanding limit and the free list, and takes a message ID
-for a SEND. It commits nothing at the check. Its updates are written at a
+``msg_unit`` reads the message entry of an ACK or of a retirement, then the
+endpoint entry (the op's endpoint for a SEND, the message's endpoint for an
+ACK or a retirement). It checks admission, the outstanding limit and the free
+list, and takes a message ID for a SEND. It also holds the retirement queue
+for entries 1 and 2 of ACK ops (section 4.5). It commits nothing at the check. Its updates are written at a
 fixed commit stage after the owning slice's verdict has returned on the
 ``vrd_`` chain, so a SEND that the slice refuses for its window leaves no
 count and no message behind. The verdict reaches ``u_msg`` at the same stage
@@ -140,7 +145,7 @@ Cycle  Level               Stage
 =====  ==================  ==========================================================
 1      top                 west input register
 2      top                 decode, hash, range check, configuration injection
-3      msg_unit            op_in register, message read address (ACK)
+3      msg_unit            op_in register, message read address (ACK, retirement)
 4      msg_unit            message data, endpoint read address
 5      msg_unit            endpoint data, message entry forwarded from commits
 6      msg_unit            check (admission, limit, free-ID take)
@@ -173,14 +178,33 @@ slice's. A spine register in the top follows (visible in cycle 16), and the
 ``vrd_in`` register of ``u_msg`` is visible in cycle 17, which is the commit
 cycle. Commit writes are captured at the end of cycle 17. The owner slice
 gives a verdict for every slot that it owns and that holds an op or a
-configuration op, refused ones included.
+configuration op, refused ones included. Slice 0 gives a verdict with accept
+at 0 for a report-only pseudo-op (section 4.5).
 
 3.3 Op rate
 -----------
 
 One op is accepted in each cycle in which the parser holds a credit, so the
-block carries 937.5 M ops/s at A0 and 976.6 M ops/s at B0. Sustained runs
-report accepted ops per 1,000 cycles, which must be 1,000.
+block carries 937.5 M ops/s at A0 and 976.6 M ops/s at B0 while credits
+return at once. Sustained runs report accepted ops per 1,000 cycles, which
+must be 1,000 for the streams below.
+
+Each slot keeps one message-table action. A SEND and entry 0 of an ACK take
+the action of their own slot, and entries 1 and 2 take that of a later
+retirement slot (section 4.5). The sustained rate is therefore one op per
+cycle for every stream in which, over any 32 consecutive slots, the SENDs
+plus all ACK entries do not exceed the slots, and in which the reserved
+queue places stay at 14 or fewer, where the credit rule of section 6.1 never
+acts. The line-rate mix of section 7.2 (SEND, DATA and three-entry ACK ops in
+3:3:1) holds at most 8 places, because each extra entry holds its place for
+about 24 cycles and an ACK op comes every 7.
+
+A stream that names more messages than it has slots is throttled by credits,
+and no entry is lost. Each three-entry ACK op needs two retirement slots
+besides its own, so a stream of three-entry ACK ops alone settles at one op
+every three cycles (333 ops and 1,000 acknowledged messages per 1,000
+cycles). Two-entry ops alone settle at one op every two cycles, and
+one-entry ops need no queue and keep one op per cycle.
 
 4 One-cycle loops
 =================
@@ -234,7 +258,8 @@ in each cycle, whether or not they hold an op. The limit rule for a SEND in
 slot *k* on endpoint *e* is exact.
 
 * committed(e, k) is the count of *e* after every commit of slots k-12 and
-  older. A SEND that the slice accepted adds 1 and an ACK_COMPLETE subtracts 1.
+  older. A SEND that the slice accepted adds 1, and an ACK_COMPLETE or a
+  retirement that completes its message subtracts 1.
 * pending(e, k) is the number of SENDs on *e* in slots k-11 to k-1 that
   ``u_msg`` admitted (passed the endpoint, VNI, limit and message-ID checks),
   whatever the slice decided later.
@@ -250,9 +275,10 @@ Message IDs follow the same window. An ID is reserved at the check and, if
 the slice refuses the SEND, returns to the free list at the commit. An ID
 freed by a completion is reusable after its commit. An ID returned by the
 commit of slot k-17 reaches the free-ID prefetch, which refills at one ID a
-cycle, before the check of slot *k*, so when neither a SEND nor a completing
-ACK has entered in the 16 slots before a SEND, that SEND is refused with
-SEND_NO_MESSAGE only when all 1,024 IDs are held.
+cycle, before the check of slot *k*, so when no SEND, no ACK that completes
+a message and no retirement that completes one has been in the 16 slots
+before a SEND, that SEND is refused with SEND_NO_MESSAGE only when all 1,024
+IDs are held.
 
 4.4 Message total and completion
 --------------------------------
@@ -264,17 +290,43 @@ captured at the end of cycle 3. That read reflects every commit of slot k-14
 and older (the commit of slot k-14 lands at the same edge and is forwarded).
 The commits of the 13 slots from k-13 to k-1 are not in it.
 
-``u_msg`` passes the entry's packet count, committed total and first
-sequence with the ACK. The slice keeps the outcome of each of its own valid
-ACKs for the last 13 slots (message ID, total after the ACK, completed). For
-an ACK on message *m* it takes the youngest history entry for *m* in place of
-the committed total. If that entry completed *m*, the message is already
-free and the ACK is invalid. Otherwise the ACK's total is applied by the rule
-of the Kullun-E2E interface specification, section 4.3, and the ACK completes
-the message when the new total reaches the packet count. The verdict carries
-the new total and the completion to the commit, which writes the total, or
-frees the message and lowers the endpoint count. A message therefore
-completes once, and its endpoint count is lowered once.
+This section covers entry 0 of an ACK op, which is judged in the op's own
+slot. ``u_msg`` applies the outcomes of the retirements of slots k-13 to k-1
+to the entry that it reads (section 4.5) and passes the packet count,
+committed total and first sequence with the ACK. The count is 0 when the
+message is free or belongs to another node, which tells the slice that entry
+0 is stale, because a live message never has 0 packets. ``u_msg`` gives no
+ACK refusal of its own and passes every ACK on with status 0.
+
+The slice keeps the outcome of entry 0 of each of its own ACKs for the last
+13 slots (message ID, total after the ACK, completed) when the entry was
+applied, that is not stale. For an ACK on message *m* it takes the youngest
+history entry for *m* in place of the committed total. Entry 0 is stale if
+the count is 0 or that history entry completed *m*. Otherwise the ACK's total
+is applied by the rule of the Kullun-E2E interface specification, section
+4.3, and entry 0 completes the message when the new total reaches the packet
+count. A stale entry 0 gets no history entry. The ACK is refused as a whole
+only when its cumulative sequence is beyond ``send_seq``.
+
+The verdict of an ACK carries accept (the op is not refused), complete
+(entry 0 completed *m*), the new total of entry 0 and applied (entry 0 is
+not stale). The commit acts on it as the following table gives.
+
+==========================  ===================================================
+Verdict                     Commit in cycle 17
+==========================  ===================================================
+accept, applied, complete   message written invalid, ID to the free list,
+                            endpoint count and MESSAGES_IN_USE lowered by 1,
+                            entries 1 and 2 written into the queue
+accept, applied             new total written, entries 1 and 2 written into
+                            the queue
+accept, stale               entries 1 and 2 written into the queue
+refused                     nothing written, entries 1 and 2 discarded and
+                            their places released
+==========================  ===================================================
+
+A message therefore completes once, and its endpoint count is lowered
+once.
 
 The closing cycle of this loop is in S2 of the slice. The message IDs of the
 13 history entries are compared with that of slot *k* in S1 and registered.
@@ -287,6 +339,172 @@ A message is written into the table at the commit of its SEND in slot
 the first to find it. An ACK in an earlier slot finds the entry as it was
 before (free, or the previous owner of the ID). A peer cannot answer a
 message that fast, and the reference model applies the same rule.
+
+4.5 Retirement queue
+--------------------
+
+Entries 1 and 2 of an ACK op cannot be judged in the op's own slot, because
+each slot keeps one message read, one message write, one endpoint count
+change and one freed ID. They wait in the retirement queue of ``u_msg`` and
+are judged one at a time in later slots that have no message-table action of
+their own. The queue holds QUEUE_DEPTH = 32 entries in flops (no SRAM is
+added). An entry has the fields in the following table.
+
+=========  ====  ======================================
+Field      Bits  Source
+=========  ====  ======================================
+node       10    node of the ACK op
+S          24    cum_seq of the ACK op
+msg_id     10    message ID of the entry
+total      8     running total of the entry
+=========  ====  ======================================
+
+``u_msg`` takes entries 1 and 2 of every ACK op that it checks with ingress
+status 0 and carries them from the check (cycle 6) to the commit (cycle 17).
+At the commit they are written at the queue tail, entry 1 before entry 2,
+when the verdict accepts the op, and discarded when it refuses it. An entry of
+the op in slot *k* is written at the end of cycle k+17, and the slot that is
+in ``op_in`` (cycle 3) in cycle k+18 is the first to see it, so the entry is
+eligible from slot k+15.
+
+**Retirement slots.** An entry retires in a slot that has no message-table
+action of its own. The class of slot *j* is decided from the op in ``op_in``
+in cycle j+3, as the following table gives.
+
+===============================================  ======================
+Slot content                                     Retirement slot
+===============================================  ======================
+no op and no configuration op (empty slot)       yes, report-only result
+DATA with ingress status 0                       yes
+any op refused by the ingress (NODE_RANGE,       yes
+BAD_OP), ACKs included
+SEND or ACK with ingress status 0                no
+configuration op                                 no
+===============================================  ======================
+
+**Head wait.** In a retirement slot *j* the head entry retires unless an ACK
+op with ingress status 0 in one of the slots j-13 to j-1 names the head's
+message ID in its entry 0, whatever that ACK's outcome. While the head waits,
+nothing retires. At most one entry retires per slot, in queue order. The wait
+is needed because the retirement reads its message in cycle 3 and that read
+sees only the commits of slot j-14 and older (section 4.4), while the slice
+keeps no history of retirements. Both windows are therefore 13 slots,
+counted from the message read. A window counted from the check (11 slots)
+lets one message complete twice.
+
+**Judgement.** A retirement reads its message in cycle 3 and the message's
+endpoint in cycle 4, like an ACK. ``u_msg`` judges it in cycles 5 and 6
+against the message word with the commit of slot j-14 forwarded at the read
+edge and with the outcome of the youngest retirement of the same message in
+slots j-13 to j-1, committed or not. No ACK on that message lies in those
+slots, by the head wait. A SEND in slots j-13 to j-1 is not forwarded, so a
+new message is visible to a retirement from 14 slots after its SEND, as it is
+to an ACK. The rules are those of the Kullun-E2E interface specification,
+section 4.4, with the S of the entry's own op. ``u_msg`` also applies the
+outcomes of the retirements of slots k-13 to k-1 to the message entry that it
+sends with an ACK of slot *k*. A completion makes the entry free and an OK
+replaces the total, so the slice history needs no retirements.
+
+**Commit.** A retirement commits at the end of cycle 17 of its slot, like an
+op. The following table gives the writes for each outcome.
+
+===============  =====================  ============  ==============  ===============
+Outcome          Message table          Free list     Endpoint count  MESSAGES_IN_USE
+===============  =====================  ============  ==============  ===============
+REPORT_COMPLETE  written invalid        ID returned   -1              -1
+REPORT_OK        new total (masked)     none          none            none
+REPORT_STALE     none                   none          none            none
+===============  =====================  ============  ==============  ===============
+
+The endpoint count is lowered through the commit forwarding of section 4.2,
+and the limit rule of section 4.3 counts a completion by a retirement at its
+slot, like an ACK_COMPLETE.
+
+**Report.** ``u_msg`` puts the retirement's report on the partition op bus
+of slot *j*, in fields that an ACK uses and that a DATA, a refused op or an
+empty slot leaves unused. The fields are given in the following table.
+
+======================  ==================================================
+Op bus field            Value
+======================  ==================================================
+op_out_msg_id           report msg_id
+op_out_endpoint         report endpoint
+op_out_total            report total
+op_out_first[1:0]       report status (0 when nothing retires)
+op_out_count            0
+======================  ==================================================
+
+In an empty slot ``u_msg`` sends a report-only pseudo-op with
+``op_out_valid`` = 1, ``op_out_cfg`` = 0, ``op_out_slice`` = 0,
+``op_out_index`` = 0, ``op_out_status`` = 0 and ``op_out_data`` = {2'b11,
+126'd0}. It touches no context and sets no pending state. The owner slice
+(slice 0 for a report-only pseudo-op) copies the report into the result, and
+the result leaves the east port at the slot's fixed latency, in cycle j+16.
+The result formats are given in the Kullun-E2E interface specification,
+section 3.
+
+**Release.** The registered output ``queue_release[1:0]`` gives the number
+of queue places freed in a cycle: 1 for a retirement, decided in cycle 3 of
+its slot, plus the extra entries of an op refused at its commit (0 to 2).
+
+**Drain rule.** ``u_msg`` counts the consecutive slots in which the queue
+holds an eligible entry and no entry retires. When the count reaches 32 it
+sets the registered output ``queue_drain``, which stays 1 until the queue
+holds no eligible entry. While the ingress sees ``queue_drain`` at 1 it
+withholds every credit (section 6.1), so the parser runs dry and empty slots
+arrive. The rule bounds the report delay where retirement slots are rare or
+the head waits.
+
+4.6 Report delay
+----------------
+
+The report delay of a queued entry is the number of cycles from its ACK op
+on the west port (slot *k*) to the result that carries its report on the
+east port, (j - k) + 16 for retirement slot *j*. The entry is eligible from
+slot k+15, so the delay is at least 31 cycles.
+
+After a burst into a queue that was empty, with only retirement slots
+following and no head wait, the queue empties at one entry a slot. The
+credit rule of section 6.1 lets at most 16 back-to-back three-entry ACK ops
+in (8 on the parser's credits and 8 on the credits returned while 14 or
+fewer places are reserved), which fill the 32 places. Entry *e* (1 or 2) of
+the *i*-th op (from 0) then retires in slot 16 + 2\ *i* + *e* - 1 counted
+from the first op, with a delay of 31 + *i* + *e* cycles. The largest is 48
+cycles, for entry 2 of the sixteenth op. Any stream in which every slot from
+slot k+15 is a retirement slot without a head wait gives at most 31 + 31 =
+62 cycles, because at most 31 entries are ahead of the entry.
+
+For any stream the bound is derived from the depth, the drain rule and the
+withholding, as follows.
+
+1. From slot k+15 until the entry retires the queue holds an eligible entry
+   in every slot. So within every 32 consecutive slots either an entry
+   retires or ``queue_drain`` is set. At most 31 entries are ahead of the
+   entry, so it retires by slot k + 14 + 32 x 32 = k + 1,038 unless the
+   drain is set, and the drain is set by that slot at the latest.
+2. Once the drain is set, in slot *s*, it stays 1 until the entry has
+   retired. The count reaches 32 in cycle s+3, ``queue_drain`` is visible in
+   cycle s+4, the ingress samples it into a register, and its credit
+   register holds back the pulse of cycle s+6. At most 5 credits are returned
+   after slot *s*, so at most 8 + 5 = 13 ops enter after slot *s*.
+3. After slot *s* a slot passes without a retirement only when it holds one
+   of those ops, when the head waits, or when it holds a configuration op.
+   Each op takes its own slot and, as an ACK naming the head, makes it wait
+   for 13 more. ACKs before slot *s* hold the head until slot s+13 at most.
+   A ring access takes more than 75 core cycles (four ``ring_clk`` words), so
+   at most 3 configuration ops fall into this time.
+4. The entry therefore retires by slot s + 13 + 13 x 14 + 3 + 1 = s + 199.
+   The largest delay comes when 31 entries retire 32 slots apart and the
+   drain is set after the thirty-second such stretch, s = k + 1,038.
+
+The report delay is therefore at most 1,038 + 199 + 16 = 1,253 cycles
+(1.34 us at A0) for any stream. The bound assumes the two registers of step
+2 and a parser that keeps to its credits. It is reached only by a stream that
+keeps retirement slots 32 apart for 31 entries, for example a stream of SENDs
+and one-entry ACK ops at one op per cycle with a DATA every 32 slots, or one
+that names the head's message in entry 0 of repeated ACK ops. A stream with
+no head wait and at least one retirement slot in every *m* consecutive slots
+gives at most 30 + 32 x *m* cycles, which is 62 cycles for *m* = 1.
 
 5 Ack coalescer
 ===============
@@ -336,9 +554,10 @@ DATA. A node that receives its next two DATA within 192 cycles of the first
 reaches the threshold first. The 0.4 bound therefore holds for traffic in
 which every node that receives DATA receives at least three within any 192
 cycles, and a run that checks the bound must offer such traffic. Traffic that
-spreads
-fewer DATA over many nodes gets up to one request per DATA. This is listed
-in section 15.
+spreads fewer DATA over many nodes gets up to one request per DATA at the
+reset settings. Section 7.2 derives the settings that keep the threshold
+deciding at a given fan-out, which also sets how many messages the peer's
+ACK ops carry.
 
 6 Credits and links
 ===================
@@ -353,13 +572,40 @@ clearing sweep. Ops are never buffered or delayed in the block, so the
 credits do not size a buffer. They set the loop that the parser may take.
 The ingress uses 1 cycle of it (op in cycle *t*, credit in cycle *t* + 1),
 so one op per cycle is sustained while the parser sends again within 7
-cycles of a credit pulse.
+cycles of a credit pulse and no credit is withheld.
 
-While a configuration op waits, the ingress withholds all credits that it
-would return. At most 8 ops can then arrive, so an empty slot arrives within
-9 slots of the start of withholding. The configuration op takes the first
-empty slot and the withheld credits are then returned one per cycle. An
-accepted op is never delayed.
+Credits also protect the retirement queue. The ingress keeps R, the number
+of queue places reserved, from 0 to 32. R rises by E at the decode of every
+ACK op with E extra entries that the ingress passes with status 0 (node in
+range, E of 2 or less, after ``init_done``), and falls by N for
+``queue_release`` = N. The ingress samples ``queue_release`` and
+``queue_drain`` into a register of its own, which only holds places a cycle
+longer. P = CREDITS - owed is the number of credits that the parser may hold
+or have in flight, where owed counts the credits that the ingress has yet to
+return. The ingress returns a credit in a cycle only while all of the
+following hold.
+
+* (32 - R) >= 2 x (P + 1), with an op that enters in that cycle counted as 2
+  places, because its decode comes one cycle later.
+* No configuration op waits.
+* ``queue_drain`` is 0.
+
+Every op that the parser can still send, including the one that the returned
+credit allows, adds at most 2 entries. The places reserved therefore never
+exceed 32, so every entry finds a place in the queue and none is lost. The
+rule acts only on credits, so an accepted op is never delayed. With P = 8 a
+credit leaves at once while R is 14 or less (32 - 2 x 9), which is the
+condition for one op per cycle in section 3.3. With R at 31 or 32 no credit
+leaves at all, the parser runs dry, and the empty slots that follow retire
+entries.
+
+While a configuration op waits, or while ``queue_drain`` is 1, the ingress
+withholds all credits that it would return. At most 8 ops can then arrive,
+so an empty slot arrives within 9 slots of the start of withholding. A
+waiting configuration op takes the first empty slot, which is then no
+longer a retirement slot, and retirements use the empty slots after it. The
+withheld credits are returned later one per cycle, within the rule above.
+An accepted op is never delayed.
 
 6.2 Ack links
 -------------
@@ -396,28 +642,80 @@ one-packet messages this makes 390.6 M SEND and 390.6 M DATA ops per second,
 781.3 M in all. The clock of 937.5 M slots per second leaves 20% above that,
 156.3 M slots or 0.4 per DATA, for acks and retries.
 
-7.2 One ACK op per message
---------------------------
+7.2 Messages per ACK op
+-----------------------
 
-An ACK op names one message, and every message needs one to complete. With
-one-packet messages the ACK ops add another 390.6 M/s, so SEND, DATA and ACK
-need 1,172 M ops/s against 937.5 M slots, 25% more than the clock carries,
-before any retry. Coalescing acks does not help, because an ack packet that
-covers several messages enters as one ACK op per message.
+An ACK op acknowledges up to three messages of one node. With one-packet
+messages at line rate, SEND and DATA take 781.3 M slots/s, and the ACK ops
+must fit into the 156.3 M slots/s that remain at A0 (195.3 M at B0). Every
+message needs one ACK entry, so the ACK ops must carry on average at least
+390.6 / 156.3 = 2.5 messages each at A0 and 2.0 at B0. At three messages an
+op they come to 130.2 M ops/s, so SEND, DATA and ACK fill 911.5 M slots, 97%
+of the slots at A0 and 93% at B0, and 26.0 M slots/s remain at A0 for
+retries. The sustained runs check the line rate by completed messages, which
+must reach 416 per 1,000 cycles (390.6 M messages/s at 937.5 MHz).
 
-If messages average *p* packets, each transmitted packet brings at least
-1/*p* ACK ops. These fit into the 0.4 slots per packet that the budget holds
-for acks and retries only while 1/*p* is at most 0.4, so line rate with the
-stated headroom holds only while messages average at least 2.5 packets.
-Counting the SEND slots that longer messages leave free, the slots run out
-entirely at *p* = 1.43 (390.6 M x (1 + 2/*p*) = 937.5 M). Between 1.43 and
-2.5 packets the ACK ops use the headroom that the requirement keeps for
-retries.
+In general, with *p* packets a message and *m* messages an ACK op, line rate
+fits the slots while (1 + 1/*m*) / *p* is at most 1.4 at A0 (1.5 at B0).
+Multi-packet messages therefore need no coalescing. At two packets a message
+one-entry ACK ops give 1.0, and SEND, DATA and ACK fill 83% of the slots at
+A0.
 
-This design does not remove the limitation. An ACK op that carried several
-message totals would change the op format, the message unit and the slice
-history, and is an architecture change that needs the same review as the
-plan.
+The number of messages in an ACK op is set by the peer's coalescer. The peer
+acknowledges the DATA that one of its ack requests covers in one ack packet,
+and the parser presents that packet as ACK ops of up to three entries. With
+one-packet messages an ack request at the threshold of 3 covers three
+messages and gives one three-entry op, while a request made by age covers
+fewer. At line rate a peer receives a DATA every 2.4 cycles, so with N nodes
+served round-robin each node receives one every 2.4 x N cycles and its third
+comes 4.8 x N cycles after its first. A node becomes eligible by age
+(age_limit - 1) x 2\ :sup:`tick_shift` + 1 to age_limit x
+2\ :sup:`tick_shift` cycles after its first unacknowledged DATA (section 5.3),
+so the threshold decides every request when
+
+  (age_limit - 1) x 2\ :sup:`tick_shift` + 1 > 4.8 x N
+
+The reset settings (threshold 3, age_limit 4, tick_shift 6, 193 cycles)
+serve up to 40 nodes. Age limit 6 with 2\ :sup:`tick_shift` at or above N
+gives 5 x N + 1 cycles and serves any fan-out with a margin of about 4%. The
+following table gives the settings for four fan-outs at A0. A peer on the B0
+clock receives a DATA every 2.5 cycles, so its third comes after 5.0 x N
+cycles, and age_limit 7 with the same tick_shift serves it with a margin of
+20%.
+
+=======  ===============  ================  =========  =========  ==========  ===============
+Nodes    DATA per node    Third DATA        threshold  age_limit  tick_shift  Eligible by age
+         every (cycles)   after (cycles)                                      (cycles)
+=======  ===============  ================  =========  =========  ==========  ===============
+16       38.4             76.8              3          6          4           81 to 96
+64       153.6            307.2             3          6          6           321 to 384
+256      614.4            1,228.8           3          6          8           1,281 to 1,536
+1,024    2,457.6          4,915.2           3          6          10          5,121 to 6,144
+=======  ===============  ================  =========  =========  ==========  ===============
+
+At these settings the peer makes one ack request for every three DATA, within
+the 0.4 of section 5.3, and the ACK ops carry three messages.
+
+The fan-out is limited by the delay that coalescing adds. The first message
+of a group waits up to 4.8 x N cycles for the third, and up to age_limit x
+2\ :sup:`tick_shift` cycles when no third comes. While it waits the message
+holds its ID in this block's message table and a place in its endpoint's
+outstanding limit. At line rate the block starts one-packet messages at 0.417
+a cycle, and with N nodes in the same phase of the round robin up to two
+messages a node wait for their third. Line rate with one-packet messages
+therefore needs
+
+  2 x N + 0.417 x T <= 1,024
+
+where T is the time in cycles from a SEND's slot to the slot of the ACK op
+that acknowledges it (fabric, the peer's pipeline, and the report delay of
+section 4.6 for a queued entry). At 64 nodes T may reach 2,150 cycles and at
+256 nodes 1,229 cycles. At 512 nodes or more no setting serves, because
+threshold 3 holds more messages than there are IDs, and a lower threshold
+gives fewer than 2.5 messages an op. SENDs are then refused with
+SEND_NO_MESSAGE, or SEND_LIMIT where an endpoint's limit is the smaller, and
+the message rate falls. The same count, taken over one endpoint's share of
+the traffic, sets the limit that the endpoint needs.
 
 7.3 Retransmission and repeated acks
 ------------------------------------
@@ -666,6 +964,12 @@ the core reset is released, each partition clears its SRAMs in one 128-cycle
 sweep (all banks in parallel) and raises ``init_done``, and the top registers
 the AND of them. ``test_mode`` holds both synchronized resets inactive.
 
+A core reset empties the retirement queue and drops the entries that
+``u_msg`` carries from check to commit, clears the drain count and
+``queue_drain``, and sets the ingress's reserved count R to 0. The queued
+entries give no report. The sweep frees every message, so no message is left
+waiting for one of them.
+
 What each reset alone does at the ports and registers is given in the
 Kullun-E2E interface specification, section 8.4.
 
@@ -773,10 +1077,24 @@ move these counts, and the floorplan is sized from the measured areas.
 
 The following weaknesses are known and are not removed by this design.
 
-* One ACK op per message limits line rate to messages of at least 2.5
-  packets on average (section 7.2).
+* Line rate with one-packet messages needs ACK ops of at least 2.5 messages
+  on average at A0 (2.0 at B0), which the peer's coalescer gives only with
+  settings matched to its fan-out (section 7.2).
+* Coalescing holds each message's ID while it waits, so line rate with
+  one-packet messages needs 2 x N + 0.417 x T <= 1,024 for N nodes and a
+  round trip of T cycles, and cannot be held at 512 nodes or more
+  (section 7.2).
+* The report of a queued entry follows its ACK op by 31 to 1,253 cycles.
+  The bound is 62 cycles for streams without a head wait that offer a
+  retirement slot in every slot, and the larger values need streams that
+  keep retirement slots 32 apart or repeat a queued message in entry 0
+  (section 4.6).
+* A stream that names more messages than it has slots is throttled by
+  credits, so three-entry ACK ops alone run at one op every three cycles
+  (section 3.3).
 * The coalescer keeps to 0.4 requests per DATA only while each receiving
-  node gets at least three DATA within 192 cycles (section 5.3).
+  node gets at least three DATA within its age window, 192 cycles at the
+  reset settings (section 5.3).
 * The read data of a ring access whose handshake overlaps a core reset is
   not defined (Kullun-E2E interface specification, section 8.3).
 * The bump pitch meets the top's IR share only if the scaled reference drop
@@ -785,7 +1103,13 @@ The following weaknesses are known and are not removed by this design.
 16 RTL freeze
 =============
 
-The RTL was frozen at commit fe6bbc6, the last change to ``rtl/``. Every
-level was routed and timed flat on that RTL, and every whole sign-off run in
-the run records was made on it. From this point an RTL change needs a reason
-from a report, a review or a failing test, named in its commit message.
+The RTL was frozen at commit fe6bbc6. Every level was routed and timed flat
+on that RTL, and every whole sign-off run in the run records was made on it.
+
+The freeze was lifted for the second review's case 3 (Kullun-E2E design
+review, section 2), which ACK ops of up to three messages now fix. The run
+records and the cell counts of section 14 still describe the RTL of
+fe6bbc6. A new freeze will be declared at a named commit once the change has
+passed the testbench and every level has been routed again. That commit is
+to be declared. From the new freeze an RTL change needs a reason from a
+report, a review or a failing test, named in its commit message.
