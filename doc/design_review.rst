@@ -281,7 +281,7 @@ run records.
      - refinement
      - Drain rule. After 32 consecutive slots with an eligible entry and no
        retirement, ``queue_drain`` withholds every credit until no eligible
-       entry is left. Reason: it bounds the report delay for every stream.
+       entry is left. The drain bounds the report delay for every stream.
      - ``test=queue_fill`` (queue-filling burst), ``test=queue_hazards``
    * - 7
      - The plan made entries eligible at the commit of their op without
@@ -290,8 +290,9 @@ run records.
      - refinement
      - Entries are written at the end of cycle k+17 and first seen in
        cycle k+18 at ``op_in``, so they are eligible from slot k+15.
-       Reason: exact placement from the slot stream, and the read of slot
-       k+15 already sees the commit of slot *k*.
+       The reference model can then place every retirement from the slot
+       stream, and the read of slot k+15 already sees the commit of slot
+       *k*.
      - every report checked against the reference model's retirement slot
    * - 8
      - The plan withheld credits while the queue could not take the entries
@@ -300,16 +301,16 @@ run records.
      - refinement
      - The ingress keeps R, the reserved places, from its own decode and
        from ``queue_release`` of ``u_msg``, and returns a credit only while
-       (32 - R) >= 2 x (P + 1). Reason: no entry is lost, no accepted op is
-       delayed, and only two new ports cross from ``u_msg`` to the top.
+       (32 - R) >= 2 x (P + 1). The rule loses no entry and delays no
+       accepted op, and only two new ports cross from ``u_msg`` to the top.
      - ``test=queue_fill`` (queue filled with a configuration op waiting, a
        stream of ACK ops alone throttled without loss)
    * - 9
      - A retirement in an empty slot has no result to ride in.
      - refinement
-     - The slot gives a report-only result: type 3, status 0 (given by no
-       op) and the report_only bit set, not counted as refused. Reason:
-       every report leaves at its retirement slot's fixed latency.
+     - The slot gives a report-only result with type 3, status 0 (given by
+       no op) and the report_only bit set, not counted as refused, so every
+       report leaves at its retirement slot's fixed latency.
      - ``test=queue_fill``, ``test=line_rate``, ``test=core_reset`` (no
        report after a core reset)
 

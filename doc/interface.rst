@@ -122,7 +122,8 @@ The parser and the ingress keep to the following rules.
   to three entries each, in sequence order. Every op of one packet carries
   the packet's cumulative sequence.
 
-Every accepted op gives exactly one result.
+Every accepted op gives exactly one result. A slot without an op can also
+give a report-only result (section 3.1).
 
 3 Results
 =========
@@ -235,15 +236,15 @@ the slot that retires them, at least 31 cycles after the ACK op entered
 4 Op outcomes
 =============
 
-The outcome of every op equals that of a sequential model that applies the
-ops one at a time in slot order, except in four points. The SEND_LIMIT check
+The outcome of every op equals that of a sequential model that applies the ops
+one at a time in slot order, except in four points. The SEND_LIMIT check
 follows the check-to-commit window of the Kullun-E2E block specification,
 section 4.3. A new message can be acknowledged only from 14 slots after its
 SEND (section 4.3 below). SEND_NO_MESSAGE may be given slightly before the
 last ID is taken (section 4.1). Entries 1 and 2 of an ACK are applied in the
-slot that retires them, not in the op's slot (section 4.4). Sequence numbers are 24 bits and compared in
-serial arithmetic, where *a* is beyond *b* when (*a* - *b*) mod 2\ :sup:`24`
-lies in [1, 2\ :sup:`23`).
+slot that retires them, not in the op's slot (section 4.4). Sequence numbers
+are 24 bits and compared in serial arithmetic, where *a* is beyond *b* when
+(*a* - *b*) mod 2\ :sup:`24` lies in [1, 2\ :sup:`23`).
 
 4.1 SEND
 --------
@@ -260,14 +261,14 @@ A SEND on node *n*, endpoint *e*, with count *c* is checked in this order.
    first_seq} is allocated with a free ID. The count of *e* rises by 1. The
    result is SEND_OK with the ID and first_seq.
 
-Any free ID may be allocated. SEND_NO_MESSAGE is given only when fewer than
-8 IDs are free or in the free-ID prefetch, so it can come before the last ID
-is taken. When no SEND, no ACK that completes a message and no retirement that
-completes one has been in the 16 slots before a SEND, that SEND is refused with SEND_NO_MESSAGE only
-when all 1,024 IDs are held. Elsewhere, a reference model that counts at
-least 992 IDs (1,024 - 8 - 11 - 13) held or reserved accepts either
-SEND_NO_MESSAGE or its own outcome and follows the design. Below 992 the
-outcome is exact.
+Any free ID may be allocated. SEND_NO_MESSAGE is given only when fewer than 8
+IDs are free or in the free-ID prefetch, so it can come before the last ID is
+taken. When no SEND, no ACK that completes a message and no retirement that
+completes one has been in the 16 slots before a SEND, that SEND is refused
+with SEND_NO_MESSAGE only when all 1,024 IDs are held. Elsewhere, a reference
+model that counts at least 992 IDs (1,024 - 8 - 11 - 13) held or reserved
+accepts either SEND_NO_MESSAGE or its own outcome and follows the design.
+Below 992 the outcome is exact.
 
 4.2 DATA
 --------
@@ -318,22 +319,25 @@ can be acknowledged from 14 slots after its SEND. An ACK that enters earlier
 finds the ID as it was before the SEND (free, or its previous owner) and is
 judged against that.
 
-The main fields of an ACK's own result are given in the following table. The
-report fields give entry 0 as in section 3.3.
+The fields of an ACK's own result are given in the following table.
 
-==========  =========================  =======================  =======================
-Field       accepted, entry 0 applied  accepted, entry 0 stale  refused (ACK_INVALID)
-==========  =========================  =======================  =======================
-status      ACK_OK or ACK_COMPLETE     ACK_OK                   ACK_INVALID
+==========  =========================  =======================  ===========================
+Field       accepted, entry 0 applied  accepted, entry 0 stale  refused (ACK_INVALID,
+                                                                NODE_RANGE, BAD_OP)
+==========  =========================  =======================  ===========================
+status      ACK_OK or ACK_COMPLETE     ACK_OK                   the refusal
 msg_id      echo                       echo                     echo
 count       new total                  echo of T\ :sub:`0`      echo of T\ :sub:`0`
 seq         acked_seq after the op     acked_seq after the op   echo of S
 endpoint    the message's endpoint     0                        0
-report      REPORT_OK or               REPORT_STALE             none
-            REPORT_COMPLETE
-==========  =========================  =======================  =======================
+report      entry 0, REPORT_OK or      entry 0, REPORT_STALE    none for ACK_INVALID, the
+            REPORT_COMPLETE                                     retirement of the slot for
+                                                                NODE_RANGE and BAD_OP
+==========  =========================  =======================  ===========================
 
-An ACK refused by the ingress gives the result of a refused op (section 4.5).
+An ACK refused by the ingress is in a retirement slot, so its report fields
+carry the retirement of its slot, if an entry retires there, and never its
+own entries.
 
 4.4 Queued entries
 ------------------
@@ -354,12 +358,12 @@ those slots. A SEND in slots j-13 to j-1 is not seen, so a new message is
 visible to a retirement from 14 slots after its SEND, as to an ACK. The entry
 is then judged by the rules of entry 0 with the S of its own op.
 
-* The message is free or belongs to another node: REPORT_STALE, nothing
-  changes.
-* Otherwise the total rule of section 4.3 is applied: REPORT_COMPLETE when
-  the new total reaches the packet count, with the message freed, the count
-  of its endpoint and MESSAGES_IN_USE lowered by one, and REPORT_OK with the
-  new total stored otherwise.
+* A message that is free or belongs to another node gives REPORT_STALE,
+  and nothing changes.
+* Otherwise the total rule of section 4.3 is applied. The entry gives
+  REPORT_COMPLETE when the new total reaches the packet count, with the
+  message freed and the count of its endpoint and MESSAGES_IN_USE lowered by
+  one, and REPORT_OK with the new total stored otherwise.
 * A retirement never changes a node context. Its op's S was applied to
   acked_seq in the op's own slot.
 
@@ -721,6 +725,8 @@ core register, table, queued entry and op in flight. Pending acks lost to a
 core reset are recovered by the peer's retransmission. Reports of queued
 entries are not recovered, because the messages they name no longer exist
 after the sweep. Every message outstanding at a core reset ends with the
-reset, and an ACK entry for it that arrives later gets REPORT_STALE. After a ring reset the station
-ignores ``ring_in`` until it has seen one word with the valid at 0, so a
-frame cut by the reset is dropped and no partial frame is taken as a header.
+reset. A later ACK for it changes nothing. It gets ACK_INVALID when its
+cumulative sequence is beyond the cleared send_seq, and REPORT_STALE
+otherwise. After a ring reset the station ignores ``ring_in`` until it has
+seen one word with the valid at 0, so a frame cut by the reset is dropped and
+no partial frame is taken as a header.

@@ -10,17 +10,17 @@ Kullun-E2E block specification
 1 Design
 ========
 
-Kullun-E2E is the reliable-datagram end-to-end context engine of one port of
-a 400G HPC NIC. It takes one 128-bit op per cycle from the parser on its west
+Kullun-E2E is the reliable-datagram end-to-end context engine of one port of a
+400G HPC NIC. It takes one 128-bit op per cycle from the parser on its west
 edge, checks it against endpoint, message and per-destination state, and
 returns one 128-bit result on its east edge 16 cycles later. Ops are send
-requests (SEND), received data headers (DATA) and received acks (ACK).
-An ACK op acknowledges up to three messages of one peer. The first is judged
-in the op's own slot, and the other two wait in a retirement queue in
-``u_msg`` and are judged in later slots, each with a report in the result of
-the slot that judges it. Received data is acknowledged by coalesced ack
-requests on a second east port. The ports, formats and outcomes are given in the Kullun-E2E interface
-specification.
+requests (SEND), received data headers (DATA) and received acks (ACK). An ACK
+op acknowledges up to three messages of one peer. The first is judged in the
+op's own slot, and the other two wait in a retirement queue in ``u_msg`` and
+are judged in later slots, each with a report in the result of the slot that
+judges it. Received data is acknowledged by coalesced ack requests on a second
+east port. The ports, formats and outcomes are given in the Kullun-E2E
+interface specification.
 
 The block is built in ASAP7 as three levels. The following table lists them
 with the cell estimates that sized the first floorplan.
@@ -71,12 +71,12 @@ slot at the egress merge.
 endpoint entry (the op's endpoint for a SEND, the message's endpoint for an
 ACK or a retirement). It checks admission, the outstanding limit and the free
 list, and takes a message ID for a SEND. It also holds the retirement queue
-for entries 1 and 2 of ACK ops (section 4.5). It commits nothing at the check. Its updates are written at a
-fixed commit stage after the owning slice's verdict has returned on the
-``vrd_`` chain, so a SEND that the slice refuses for its window leaves no
-count and no message behind. The verdict reaches ``u_msg`` at the same stage
-whichever slice owns the op, because a west slice delays its own verdict to
-line up with the east one.
+for entries 1 and 2 of ACK ops (section 4.5). It commits nothing at the check.
+Its updates are written at a fixed commit stage after the owning slice's
+verdict has returned on the ``vrd_`` chain, so a SEND that the slice refuses
+for its window leaves no count and no message behind. The verdict reaches
+``u_msg`` at the same stage whichever slice owns the op, because a west slice
+delays its own verdict to line up with the east one.
 
 2.3 Node context slice
 ----------------------
@@ -197,7 +197,7 @@ plus all ACK entries do not exceed the slots, and in which the reserved
 queue places stay at 14 or fewer, where the credit rule of section 6.1 never
 acts. The line-rate mix of section 7.2 (SEND, DATA and three-entry ACK ops in
 3:3:1) holds at most 8 places, because each extra entry holds its place for
-about 24 cycles and an ACK op comes every 7.
+about 22 cycles, from the decode to the release, and an ACK op comes every 7.
 
 A stream that names more messages than it has slots is throttled by credits,
 and no entry is lost. Each three-entry ACK op needs two retirement slots
@@ -348,7 +348,12 @@ each slot keeps one message read, one message write, one endpoint count
 change and one freed ID. They wait in the retirement queue of ``u_msg`` and
 are judged one at a time in later slots that have no message-table action of
 their own. The queue holds QUEUE_DEPTH = 32 entries in flops (no SRAM is
-added). An entry has the fields in the following table.
+added).
+
+4.5.1 Entries
+~~~~~~~~~~~~~
+
+An entry has the fields in the following table.
 
 =========  ====  ======================================
 Field      Bits  Source
@@ -367,7 +372,10 @@ the op in slot *k* is written at the end of cycle k+17, and the slot that is
 in ``op_in`` (cycle 3) in cycle k+18 is the first to see it, so the entry is
 eligible from slot k+15.
 
-**Retirement slots.** An entry retires in a slot that has no message-table
+4.5.2 Retirement slots
+~~~~~~~~~~~~~~~~~~~~~~
+
+An entry retires in a slot that has no message-table
 action of its own. The class of slot *j* is decided from the op in ``op_in``
 in cycle j+3, as the following table gives.
 
@@ -382,7 +390,10 @@ SEND or ACK with ingress status 0                no
 configuration op                                 no
 ===============================================  ======================
 
-**Head wait.** In a retirement slot *j* the head entry retires unless an ACK
+4.5.3 Head wait
+~~~~~~~~~~~~~~~
+
+In a retirement slot *j* the head entry retires unless an ACK
 op with ingress status 0 in one of the slots j-13 to j-1 names the head's
 message ID in its entry 0, whatever that ACK's outcome. While the head waits,
 nothing retires. At most one entry retires per slot, in queue order. The wait
@@ -392,7 +403,10 @@ keeps no history of retirements. Both windows are therefore 13 slots,
 counted from the message read. A window counted from the check (11 slots)
 lets one message complete twice.
 
-**Judgement.** A retirement reads its message in cycle 3 and the message's
+4.5.4 Judgement and forwarding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A retirement reads its message in cycle 3 and the message's
 endpoint in cycle 4, like an ACK. ``u_msg`` judges it in cycles 5 and 6
 against the message word with the commit of slot j-14 forwarded at the read
 edge and with the outcome of the youngest retirement of the same message in
@@ -405,7 +419,10 @@ outcomes of the retirements of slots k-13 to k-1 to the message entry that it
 sends with an ACK of slot *k*. A completion makes the entry free and an OK
 replaces the total, so the slice history needs no retirements.
 
-**Commit.** A retirement commits at the end of cycle 17 of its slot, like an
+4.5.5 Commit
+~~~~~~~~~~~~
+
+A retirement commits at the end of cycle 17 of its slot, like an
 op. The following table gives the writes for each outcome.
 
 ===============  =====================  ============  ==============  ===============
@@ -420,7 +437,10 @@ The endpoint count is lowered through the commit forwarding of section 4.2,
 and the limit rule of section 4.3 counts a completion by a retirement at its
 slot, like an ACK_COMPLETE.
 
-**Report.** ``u_msg`` puts the retirement's report on the partition op bus
+4.5.6 Report
+~~~~~~~~~~~~
+
+``u_msg`` puts the retirement's report on the partition op bus
 of slot *j*, in fields that an ACK uses and that a DATA, a refused op or an
 empty slot leaves unused. The fields are given in the following table.
 
@@ -443,11 +463,14 @@ the result leaves the east port at the slot's fixed latency, in cycle j+16.
 The result formats are given in the Kullun-E2E interface specification,
 section 3.
 
-**Release.** The registered output ``queue_release[1:0]`` gives the number
-of queue places freed in a cycle: 1 for a retirement, decided in cycle 3 of
-its slot, plus the extra entries of an op refused at its commit (0 to 2).
+4.5.7 Release and drain
+~~~~~~~~~~~~~~~~~~~~~~~
 
-**Drain rule.** ``u_msg`` counts the consecutive slots in which the queue
+The registered output ``queue_release[1:0]`` gives the number
+of queue places freed in a cycle. A retirement frees 1, decided in cycle 3 of
+its slot, and an op refused at its commit frees its extra entries (0 to 2).
+
+``u_msg`` counts the consecutive slots in which the queue
 holds an eligible entry and no entry retires. When the count reaches 32 it
 sets the registered output ``queue_drain``, which stays 1 until the queue
 holds no eligible entry. While the ingress sees ``queue_drain`` at 1 it
@@ -497,14 +520,14 @@ withholding, as follows.
    The largest delay comes when 31 entries retire 32 slots apart and the
    drain is set after the thirty-second such stretch, s = k + 1,038.
 
-The report delay is therefore at most 1,038 + 199 + 16 = 1,253 cycles
-(1.34 us at A0) for any stream. The bound assumes the two registers of step
-2 and a parser that keeps to its credits. It is reached only by a stream that
-keeps retirement slots 32 apart for 31 entries, for example a stream of SENDs
-and one-entry ACK ops at one op per cycle with a DATA every 32 slots, or one
-that names the head's message in entry 0 of repeated ACK ops. A stream with
-no head wait and at least one retirement slot in every *m* consecutive slots
-gives at most 30 + 32 x *m* cycles, which is 62 cycles for *m* = 1.
+The report delay is therefore at most 1,038 + 199 + 16 = 1,253 cycles (1.34 us
+at A0) for any stream. The bound assumes the two registers of step 2 and a
+parser that keeps to its credits. Only a stream that keeps retirement slots 32
+apart for 31 entries comes near it, for example a stream of SENDs and
+one-entry ACK ops at one op per cycle with a DATA every 32 slots, or one that
+names the head's message in entry 0 of repeated ACK ops. A stream with no head
+wait and at least one retirement slot in every *m* consecutive slots gives at
+most 30 + 32 x *m* cycles, which is 62 cycles for *m* = 1.
 
 5 Ack coalescer
 ===============
@@ -664,24 +687,25 @@ A0.
 The number of messages in an ACK op is set by the peer's coalescer. The peer
 acknowledges the DATA that one of its ack requests covers in one ack packet,
 and the parser presents that packet as ACK ops of up to three entries. With
-one-packet messages an ack request at the threshold of 3 covers three
-messages and gives one three-entry op, while a request made by age covers
-fewer. At line rate a peer receives a DATA every 2.4 cycles, so with N nodes
-served round-robin each node receives one every 2.4 x N cycles and its third
-comes 4.8 x N cycles after its first. A node becomes eligible by age
-(age_limit - 1) x 2\ :sup:`tick_shift` + 1 to age_limit x
-2\ :sup:`tick_shift` cycles after its first unacknowledged DATA (section 5.3),
-so the threshold decides every request when
+one-packet messages an ack request at the threshold of 3 covers three messages
+and gives one three-entry op, while a request made by age covers fewer. At
+line rate the block sends a DATA every 2.4 cycles, so with N nodes served
+round-robin each peer receives one from it every 2.4 x N cycles, and the third
+comes 4.8 x N cycles after the first. The peer's coalescer, which works as
+section 5 describes, makes the node eligible by age (age_limit - 1) x
+2\ :sup:`tick_shift` + 1 to age_limit x 2\ :sup:`tick_shift` cycles after its
+first unacknowledged DATA. The threshold therefore decides every request when
 
   (age_limit - 1) x 2\ :sup:`tick_shift` + 1 > 4.8 x N
 
-The reset settings (threshold 3, age_limit 4, tick_shift 6, 193 cycles)
-serve up to 40 nodes. Age limit 6 with 2\ :sup:`tick_shift` at or above N
-gives 5 x N + 1 cycles and serves any fan-out with a margin of about 4%. The
-following table gives the settings for four fan-outs at A0. A peer on the B0
-clock receives a DATA every 2.5 cycles, so its third comes after 5.0 x N
-cycles, and age_limit 7 with the same tick_shift serves it with a margin of
-20%.
+The reset settings (threshold 3, age_limit 4, tick_shift 6, 193 cycles) serve
+up to 40 nodes. Age limit 6 with 2\ :sup:`tick_shift` at or above N gives
+5 x N + 1 cycles and serves any fan-out with a margin of about 4%. The
+following table gives these settings for the peers' COALESCE registers at four
+fan-outs at A0. The same settings serve this block's own coalescer when the
+traffic is symmetric. A peer on the B0 clock receives a DATA every 2.5 cycles,
+so its third comes after 5.0 x N cycles, and age_limit 7 with the same
+tick_shift serves it with a margin of 20%.
 
 =======  ===============  ================  =========  =========  ==========  ===============
 Nodes    DATA per node    Third DATA        threshold  age_limit  tick_shift  Eligible by age
@@ -694,7 +718,9 @@ Nodes    DATA per node    Third DATA        threshold  age_limit  tick_shift  El
 =======  ===============  ================  =========  =========  ==========  ===============
 
 At these settings the peer makes one ack request for every three DATA, within
-the 0.4 of section 5.3, and the ACK ops carry three messages.
+the 0.4 of section 5.3, and the ACK ops carry three messages. The row of
+1,024 nodes still gives three messages an op, but the message IDs do not
+allow line rate at that fan-out, as follows.
 
 The fan-out is limited by the delay that coalescing adds. The first message
 of a group waits up to 4.8 x N cycles for the third, and up to age_limit x
@@ -1087,7 +1113,7 @@ The following weaknesses are known and are not removed by this design.
 * The report of a queued entry follows its ACK op by 31 to 1,253 cycles.
   The bound is 62 cycles for streams without a head wait that offer a
   retirement slot in every slot, and the larger values need streams that
-  keep retirement slots 32 apart or repeat a queued message in entry 0
+  keep retirement slots up to 32 apart or repeat a queued message in entry 0
   (section 4.6).
 * A stream that names more messages than it has slots is throttled by
   credits, so three-entry ACK ops alone run at one op every three cycles
@@ -1107,7 +1133,7 @@ The RTL was frozen at commit fe6bbc6. Every level was routed and timed flat
 on that RTL, and every whole sign-off run in the run records was made on it.
 
 The freeze was lifted for the second review's case 3 (Kullun-E2E design
-review, section 2), which ACK ops of up to three messages now fix. The run
+review, section 2), which ACK ops of up to three messages address. The run
 records and the cell counts of section 14 still describe the RTL of
 fe6bbc6. A new freeze will be declared at a named commit once the change has
 passed the testbench and every level has been routed again. That commit is
