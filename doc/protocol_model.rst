@@ -12,9 +12,10 @@ Transport protocol models
 The ordering and replay rules of the transport are checked in two Murphi
 models before the slice update logic and the commit of ``msg_unit`` are
 written. The transport model holds the messages between one sender and one
-peer over a network that loses, duplicates and reorders packets. The pipeline
-model holds the message unit and one node slice cycle by cycle, with their
-tables, forwarding and reservations, and compares every op against a
+peer over a network that loses, duplicates and reorders packets, with ACK
+ops of up to three entries and the retirement queue of the message unit. The
+pipeline model holds the message unit and one node slice cycle by cycle,
+with their tables, forwarding and reservations, and compares every op against a
 sequential reference. Both are explored exhaustively by rumur at the sizes in
 section 2.
 
@@ -30,15 +31,34 @@ completes. The peer keeps the expected sequence, a one-bit duplicate bitmap
 with the message ID and packet index of the packet held there, the running
 total of packets received in order for each message ID, and a flag per ID that
 names the ID in the next ack. Every DATA except one beyond the bitmap sets
-that flag, duplicates included. An ACK op carries the ID, the peer's expected
-sequence as ``cum_seq`` and the peer's total for that ID. The peer keys its
-totals on the ID alone, so after an ID is reused it can name it with the total
-of the previous message, which is the worst case a peer can present.
+that flag, duplicates included. An ACK op carries the peer's expected
+sequence as ``cum_seq`` and one to three entries, each a message ID with the
+peer's total for that ID. The peer builds an op from any of the IDs that it
+has named, in any order. An op may also name one ID more than once, so that
+three-entry ops occur with two IDs and an entry can meet an earlier entry of
+its own op. The peer keys its totals on the ID alone, so after an ID is
+reused it can name it with the total of the previous message, which is the
+worst case a peer can present.
 
-The sender handles an ACK by the op semantics of the specification. An ACK
-for a free ID changes nothing, ``acked_seq`` takes the later value, the total is applied only if ``cum_seq`` reaches ``first_seq`` plus the
-total, the larger total is kept, and the message completes when the total
-reaches its packet count.
+The sender handles an ACK op by the rules of the specification. The op is
+refused as a whole only for a ``cum_seq`` beyond ``send_seq``, which a peer
+never sends, so the model treats it as an error. Otherwise ``acked_seq``
+takes the later of ``acked_seq`` and ``cum_seq``, whatever the entries find.
+Entry 0 is judged at once. Entries 1 and 2 are written into a retirement
+queue of two places and keep the op's ``cum_seq``. The head of the queue is
+judged in a step of its own, at any later point, so SENDs, the reuse of an
+ID and the entry 0 of younger ops can come between an op and the retirement
+of its entries. Every entry is judged by the same message rules. It is stale
+when its ID is free or held by another node, and a stale entry changes
+nothing. Otherwise its total is applied only if ``cum_seq`` reaches
+``first_seq`` plus the total, the larger total is kept, and the message
+completes when the total reaches its packet count. An op waits in the
+network while the queue has no room for its extra entries, as the parser
+waits for credits, so no entry is lost.
+
+Another node of the same sender may take a free ID once and free it again
+later. Nothing else of that node is modelled, because every entry that finds
+its message is stale.
 
 Both directions of the network hold a bounded set of packets. Each ACK op
 travels as its own packet. This allows the ops of one ack packet to be lost or
@@ -105,13 +125,16 @@ Parameter                    Transport        Pipeline
 ===========================  ===============  ==============================
 Sequence space               4 bits (16)      3 bits (8)
 Window                       3                2
-Packet count                 1 or 2           1 or 2
+Packet count                 1 (see below)    1 or 2
 Message IDs                  2                2
 Messages sent                3                unbounded
 Duplicate bitmap             1 bit            1 bit
-Packets in flight            2 DATA, 2 ACK    not applicable
+Packets in flight            2 DATA, 1 ACK    not applicable
+Entries per ACK op           1 to 3           section 1.2
+Retirement queue             2 entries        section 1.2
 Endpoint limit               not modelled     2
-Nodes                        1                1 or 2 (section 5)
+Nodes                        1 and an ID      1 or 2 (section 5)
+                             of another node
 Ops in flight                not applicable   2 or 3 (section 5)
 B window N                   not applicable   4
 Forwarded writes             not applicable   3
@@ -121,7 +144,28 @@ Slice ACK history            not applicable   4 slots
 The transport model starts ``send_seq`` at 14, so the three messages cross
 the wrap of the sequence space, and it keeps an absolute count beside each
 sequence number to check order. The window of 3 keeps every serial comparison
-inside half the space. The pipeline model runs without a bound on time, so
+inside half the space.
+
+Two-packet messages, ops with extra entries and two ACK ops in the network do
+not fit into five minutes together. Trial runs of such combinations with the
+settings of ``make model`` had not finished after more than three minutes
+and 12 million states. The transport model is therefore run in four sizes,
+selected by its constants. The following table gives what each run changes
+against the sizes above, and which collisions it adds.
+
+=================  ===============================================  ===============================================
+Run                Changed sizes                                    Collisions added
+=================  ===============================================  ===============================================
+transport          none                                             three-entry ops, one ID twice in an op, ID of another node
+transport_reorder  2 ACK ops in flight, each ID once in an op       ACK ops with extra entries overtaking each other
+transport_packets  1 or 2 packets, 1 DATA in flight, each ID once   partial totals in queued entries
+transport_single   1 or 2 packets, 2 ACK ops in flight, 1 entry     the one-entry ops of the earlier model, at its sizes
+                   per op, no other node
+=================  ===============================================  ===============================================
+
+One DATA in flight still gives packets out of order and duplicates, because
+the sender transmits any packet of a live message in any order and repeats
+it. The pipeline model runs without a bound on time, so
 its sequence numbers wrap continuously.
 
 The pipeline depths are scaled from the design (N = 11, message view lag 14,
@@ -152,10 +196,12 @@ The following table lists the properties of the transport model.
 Property                             Check
 ===================================  =============================================================
 ID ownership                         At most one live message per ID, and the table entry is that message.
-Completion of delivered data         A message completes only when the peer holds all its packets in order.
+No ID leak                           A valid table entry belongs to a live message of the node, never to another node.
+Completion of delivered data         A message completes only when the peer holds all its packets in order. This also rules out a second completion.
 Total within delivered data          A stored total never exceeds the packets the peer holds in order.
 Order                                Every in-order delivery is the next sequence and the right packet of its message. ``acked_seq`` <= expected <= ``send_seq`` and the window holds.
-Unexpected message                   A DATA for a sequence never sent, or an ACK beyond ``send_seq``, is an error.
+Window reopens                       With no message live, ``acked_seq`` equals ``send_seq``.
+Unexpected message                   A DATA for a sequence never sent, or an ACK op beyond ``send_seq``, is an error.
 Total beyond count                   An applied total above the packet count is an error.
 No deadlock                          Every state has an enabled rule.
 Completion (liveness)                From every state, a state with every message sent and completed is reachable.
@@ -192,9 +238,17 @@ The models needed these decisions, which the RTL must follow.
   count. If the youngest history entry for the message completed it, the ACK
   is invalid (status ACK_INVALID). This is the rule of the specification and
   was confirmed necessary (section 6).
-* ``acked_seq`` advances on a valid ACK even when the first sequence rule
-  refuses its total, because ``cum_seq`` is still a correct cumulative
-  sequence.
+* ``acked_seq`` advances on every ACK op that is not refused as a whole,
+  even when the first sequence rule refuses a total and even when entry 0 is
+  stale, because ``cum_seq`` is still a correct cumulative sequence. Without
+  it the window of an idle node stays short (section 6).
+* A queued entry keeps the ``cum_seq`` of its op and is judged with it by the
+  first sequence rule at its retirement (section 6).
+* A stale entry, at entry 0 or in the queue, is not a refusal. It changes
+  nothing, and the other entries of the op are still judged.
+* An ACK op may name one message in more than one entry. The rules need no
+  extra check for it, because a later entry finds the message free or with
+  the total that the earlier entry left.
 * A DATA behind the expected sequence or already in the bitmap sets the
   pending-ack flag, so the peer names the message again. Without it a lost
   ack can leave a message live for ever (section 6).
@@ -207,24 +261,33 @@ The models needed these decisions, which the RTL must follow.
 5. Results
 ==========
 
-The figures below come from one ``make model`` run on this checkout with
-rumur v2025.02.02, compiled by gcc with ``-O2 -mcx16``, on 4 threads. Each
-pipeline configuration is one op mix of the same model file, selected by
-its constants.
+The figures below come from ``make model`` with rumur v2025.02.02, compiled
+by gcc with ``-O2 -mcx16``, on 4 threads. The transport rows come from the
+transport targets of ``make model`` (the files ``transport*.result``) on the
+model with several entries per ACK op, and the pipeline rows from the earlier
+run of the whole target. Each configuration is one set of constants of the
+same model file. Times include the liveness check.
 
 The following table gives the passing runs.
 
 =====================  ==================================================  ==============  ========
 Run                    Configuration                                       States          Time (s)
 =====================  ==================================================  ==============  ========
-transport              as in section 2                                     4,240,739       105
+transport              ops of 1 to 3 entries, one-packet messages          1,437,908       27
+transport_reorder      2 ACK ops in flight, each ID once in an op          1,900,484       44
+transport_packets      1 or 2 packets, 1 DATA in flight                    3,128,836       50
+transport_single       one entry per op, sizes of the earlier model        2,193,567       70
 pipeline_transmit      SEND and ACK, 1 node, 2 ops in flight               17,766,432      177
 pipeline_receive       DATA and ack reads, 2 nodes, 2 ops in flight        7,360,256       95
 pipeline_forward       DATA and ack reads, 1 node, 3 ops in flight         128,632         1
 =====================  ==================================================  ==============  ========
 
 No rule of the specification had to change. Every property in section 3
-holds in these runs, and every cover of the run's op mix is reached.
+holds in these runs, and every cover of the run's op mix is reached. Before
+the change to several entries, the one-entry model at the sizes of
+transport_single had 4,240,739 states (105 s). It kept the stale-total
+scenario in a state variable, which is now a cover statement and doubles no
+states.
 
 The pipeline model with every op type, two nodes and three ops in flight
 had explored more than 50 million states when it was stopped at five minutes,
@@ -240,26 +303,65 @@ and the copy must fail. ``make model`` runs these copies and fails if one of
 them passes. The following table gives the copies, the property that fails,
 and the case that the trace shows.
 
-=======================  ===================  ==========================================  ================================================
-Run                      Rule removed         Failing property                            Trace
-=======================  ===================  ==========================================  ================================================
-transport_no_first_seq   first sequence rule  completion of data not received in order    An ID completes and is reused. The peer, holding the old total for the ID, names it after receiving only the second packet of the new message. The total is applied and the new message completes.
-transport_no_rename      naming duplicates    completion (liveness)                       The ack naming a message is lost. Its retransmitted DATA is a duplicate and does not name it again, so it never completes.
-pipeline_no_history      history completion   ACK outcome differs from the reference      A message of one packet completes in slot k. A second ACK for it in slot k+1 completes it again.
-pipeline_forward_two     third forward        read collided with a write                  A write in slot k-3 meets the read of slot k on the same context.
-=======================  ===================  ==========================================  ================================================
+============================  ===================  ==========================================  ================================================
+Run                           Rule removed         Failing property                            Trace
+============================  ===================  ==========================================  ================================================
+transport_no_first_seq        first sequence rule  total beyond the packet count               An ID completes and is reused by a message of one packet. The peer names the ID again with the old total of 2. The total is applied to the new message.
+transport_no_rename           naming duplicates    completion (liveness)                       The ack naming a message is lost. Its retransmitted DATA is a duplicate and does not name it again, so it never completes.
+transport_no_stale_advance    advance on stale     window reopens                              Entry 0 names a message that an earlier op completed, entry 1 completes the last message. ``acked_seq`` stays one short, though no message is live.
+transport_queue_no_first_seq  first sequence rule  completion of data not received in order    Entry 0 completes a message and frees its ID, a SEND reuses the ID, and the queued entry of the same op then completes the new message with the old total.
+                              for queued entries
+pipeline_no_history           history completion   ACK outcome differs from the reference      A message of one packet completes in slot k. A second ACK for it in slot k+1 completes it again.
+pipeline_forward_two          third forward        read collided with a write                  A write in slot k-3 meets the read of slot k on the same context.
+============================  ===================  ==========================================  ================================================
 
-Because the runs use four threads, the first case may instead end on an
-applied total above the packet count of the new message, or on a stored total
-beyond the data received, and ``make model`` accepts any of the three. The
-first case also covers a late duplicate ACK of the old message that
-arrives after the ID is reused, which the first sequence rule refuses in the
-same way. The second case is the lost-ack case of the design review. Every
-counterexample is given to the testbench as a directed test at
-full size.
+transport_no_first_seq runs on the transport_single sizes and the other
+three transport copies on the transport sizes.
 
-The following scenarios were shown reachable by covers in the passing runs,
-and each is a directed test in the testbench.
+Because the runs use four threads, a run that removes a first sequence rule
+may end on any of three failures (completion of data not received, total
+beyond the packet count, stored total beyond the data received), and
+``make model`` accepts any of them. The first case also covers a late
+duplicate ACK of the old message that arrives after the ID is reused. The
+second case is the lost-ack case of the design review.
+
+Every counterexample is to be a directed test at full size. The tests of
+the earlier runs are in the testbench, and those of the runs added for ACK
+ops with several entries are still to be written. The following table gives
+the op sequences on one node with
+``send_seq`` at 0, the window at 64 and one-packet messages unless stated.
+A and B are the IDs that the SENDs return. Every ACK comes at least 14 slots
+after the SENDs that it names, and a queued entry is meant to retire at least
+14 slots after the last SEND of the sequence, so that its message read sees
+that SEND. The retirement is delayed past that point by slots that never
+retire (SEND and ACK ops on other nodes).
+
+=================================  ===================================================================  ============================================================
+Run                                Ops                                                                  Required outcome
+=================================  ===================================================================  ============================================================
+transport_no_first_seq             SEND count 2 (A, first 0). ACK S = 2, (A, 2). SEND count 1 (A        The second ACK gives ACK_OK, REPORT_OK, count 0, seq 2. A
+                                   again, first 2). ACK S = 2, (A, 2).                                  stays live.
+transport_no_rename                On the receive side: DATA in order, its ack request taken (and       DATA_DUPLICATE, and a new ack request for the node.
+                                   lost beyond the block), then the same DATA again.
+transport_no_stale_advance         SEND (A, first 0). SEND (B, first 1). ACK E = 0, S = 1, (A, 1).      ACK_COMPLETE, seq 1. Then ACK_OK, REPORT_STALE for A, seq 2.
+                                   ACK E = 2, S = 2, (A, 1), (B, 1), (B, 1). Then SEND count 64.        Reports REPORT_COMPLETE for B, then REPORT_STALE for B.
+                                                                                                        NODE[n].ACKED_SEQ reads 2, and the SEND gives SEND_OK
+                                                                                                        (SEND_WINDOW if ``acked_seq`` stayed at 1).
+transport_queue_no_first_seq       SEND (A, first 0). ACK E = 2, S = 1, (A, 1), (A, 1), (A, 1). SEND    ACK_COMPLETE for A at the op. Both reports are REPORT_OK for
+                                   that receives A again (first 1).                                     A with total 0, and A stays live (REPORT_COMPLETE would free
+                                                                                                        it before the peer has its packet).
+=================================  ===================================================================  ============================================================
+
+The last case needs the free list to hand out A again, for example with every
+other ID held. With each ID once in an op the same failure takes two messages:
+SEND (A, first 0), SEND (B, first 1), ACK S = 2, (A, 1), which completes A,
+SEND (A again, first 2), and ACK E = 1, S = 2, (B, 1), (A, 1), whose entry 1
+must give REPORT_OK for A with total 0. The model with ``REPEATED_ENTRIES``
+set to false gave this trace in a trial run outside ``make model``.
+
+The following scenarios were shown reachable by covers in the passing runs.
+The first nine are directed tests in the testbench, and the last seven, which
+came with ACK ops of several entries, are still to be written.
 
 ==========================================================  ================================================
 Scenario                                                    Outcome required
@@ -273,6 +375,13 @@ Completion on a total taken from the slice history          ACK_COMPLETE
 Context forwarded from three slots back                     reference context
 Youngest of two matching writes                             reference context
 Ack read forwarded from a DATA in flight                    request with the written context
+Stale entry 0 with a live entry 1                           ACK_OK, REPORT_STALE, ``acked_seq`` advanced
+Entry 0 on an ID that another node holds                    ACK_OK, REPORT_STALE, ``acked_seq`` advanced
+Queued entry on a free ID or one of another node            REPORT_STALE, nothing changed
+Queued entry refused by the first sequence rule             REPORT_OK with the old total
+Queued entry leaving a two-packet message live              REPORT_OK with the new total
+Queued entry completing its message                         REPORT_COMPLETE
+Three-entry ACK op                                          ACK result and two reports
 ==========================================================  ================================================
 
 7. Limits of the models
@@ -292,6 +401,18 @@ SEND_NO_MESSAGE is not reached. Configuration ops, admission, endpoint
 enable, resets, the ack credits and the coalescer thresholds are not in the
 models. The scanner may pick any pending node in any permitted slot, which
 includes every choice of the thresholds and the round-robin order.
+
+The transport model judges a whole op at once and treats a refused op as an
+error, because its peer never sends ``cum_seq`` beyond ``send_seq``. The
+discarding of a refused op's queued entries is therefore not checked. The
+timing of retirements, the wait of the queue head, the forwarding of
+retirements into later entries, the slice history, the credits and the drain
+rule belong to the pipeline and are not in the transport model, which lets an
+entry retire at any later point. The peer's ops are not limited to the
+coalescer's choices, and the network may split an ack packet into ops. Other
+nodes appear only as a holder of an ID, and three message IDs or more are not
+explored. No run has two-packet messages, ops with extra entries and two ACK
+ops in flight together (section 2).
 
 Liveness is checked in the transport model as reachability of completion from
 every state. Rumur has no fairness constraints, so the model does not show

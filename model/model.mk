@@ -39,7 +39,9 @@ $(MODEL_OUT)/$(1).result: model/$(2).m model/model.mk
 	 echo "$(1): $$$$verdict,$$$$states, $$$$seconds s" | tee $$@
 endef
 
-MODEL_RUNS := transport transport_no_first_seq transport_no_rename \
+MODEL_RUNS := transport transport_reorder transport_packets transport_single \
+              transport_no_first_seq transport_no_rename \
+              transport_no_stale_advance transport_queue_no_first_seq \
               pipeline_transmit pipeline_receive pipeline_forward \
               pipeline_no_history pipeline_forward_two
 
@@ -47,9 +49,19 @@ TRANSMIT_MIX := -e 's/^\(  RECEIVE_OPS *: \)true;/\1false;/' -e 's/^\(  NODES *:
 RECEIVE_MIX  := -e 's/^\(  TRANSMIT_OPS *: \)true;/\1false;/' -e 's/^\(  IN_FLIGHT *: \)3;/\12;/'
 FORWARD_MIX  := -e 's/^\(  TRANSMIT_OPS *: \)true;/\1false;/' -e 's/^\(  NODES *: \)2;/\11;/'
 
+REORDER_SIZES := -e 's/^\(  ACK_CAPACITY *: \)1;/\12;/' -e 's/^\(  REPEATED_ENTRIES *: \)true;/\1false;/'
+PACKET_SIZES  := -e 's/^\(  MAX_COUNT *: \)1;/\12;/' -e 's/^\(  DATA_CAPACITY *: \)2;/\11;/' -e 's/^\(  REPEATED_ENTRIES *: \)true;/\1false;/'
+SINGLE_SIZES  := -e 's/^\(  ENTRIES *: \)3;/\11;/' -e 's/^\(  MAX_COUNT *: \)1;/\12;/' -e 's/^\(  ACK_CAPACITY *: \)1;/\12;/' -e 's/^\(  FOREIGN_SENDS *: \)1;/\10;/'
+EARLY_COMPLETION := completion of data the peer has not received in order|total within delivered data|total beyond the packet count
+
 $(eval $(call model_run,transport,transport,-e '',stuck,pass))
-$(eval $(call model_run,transport_no_first_seq,transport,-e 's/^\(  FIRST_SEQ_RULE *: \)true;/\1false;/',stuck,completion of data the peer has not received in order|total within delivered data|total beyond the packet count))
+$(eval $(call model_run,transport_reorder,transport,$(REORDER_SIZES),stuck,pass))
+$(eval $(call model_run,transport_packets,transport,$(PACKET_SIZES),stuck,pass))
+$(eval $(call model_run,transport_single,transport,$(SINGLE_SIZES),stuck,pass))
+$(eval $(call model_run,transport_no_first_seq,transport,$(SINGLE_SIZES) -e 's/^\(  FIRST_SEQ_RULE *: \)true;/\1false;/',stuck,$(EARLY_COMPLETION)))
 $(eval $(call model_run,transport_no_rename,transport,-e 's/^\(  RENAME_ON_DUPLICATE *: \)true;/\1false;/',stuck,liveness property .every message completes. violated))
+$(eval $(call model_run,transport_no_stale_advance,transport,-e 's/^\(  ADVANCE_ON_STALE *: \)true;/\1false;/',stuck,window reopens when every message is complete))
+$(eval $(call model_run,transport_queue_no_first_seq,transport,-e 's/^\(  QUEUE_FIRST_SEQ_RULE *: \)true;/\1false;/',stuck,$(EARLY_COMPLETION)))
 $(eval $(call model_run,pipeline_transmit,pipeline,$(TRANSMIT_MIX),off,pass))
 $(eval $(call model_run,pipeline_receive,pipeline,$(RECEIVE_MIX),off,pass))
 $(eval $(call model_run,pipeline_forward,pipeline,$(FORWARD_MIX),off,pass))

@@ -7,19 +7,33 @@ const
   SEQ_HALF        : 8;
   SEQ_START       : 14;
   WINDOW          : 3;
-  MAX_COUNT       : 2;
+  MAX_COUNT       : 1;
   IDS             : 2;
   SENDS           : 3;
   BITMAP          : 1;
   DATA_CAPACITY   : 2;
-  ACK_CAPACITY    : 2;
+  ACK_CAPACITY    : 1;
+  ENTRIES         : 3;
+  QUEUE           : 2;
+  REPEATED_ENTRIES : true;
+  FOREIGN_SENDS   : 1;
   FIRST_SEQ_RULE  : true;
+  QUEUE_FIRST_SEQ_RULE : true;
+  ADVANCE_ON_STALE : true;
   RENAME_ON_DUPLICATE : true;
   RETRANSMIT_BELOW_ACKED : true;
+
+  -- Covers that a configuration cannot reach are not required of it. Entry 0
+  -- is stale only where the peer names a completed message again.
+  MULTIPLE        : ENTRIES > 1;
+  THREE           : ENTRIES = 3 & (REPEATED_ENTRIES | IDS > 2);
+  FOREIGN         : FOREIGN_SENDS > 0;
+  STALE_FIRST     : RENAME_ON_DUPLICATE;
 
 type
   seq_t      : 0..SEQ_MOD-1;
   id_t       : 0..IDS-1;
+  choice_t   : 0..IDS;
   count_t    : 1..MAX_COUNT;
   total_t    : 0..MAX_COUNT;
   index_t    : 0..MAX_COUNT-1;
@@ -29,6 +43,11 @@ type
   offset_t   : 1..BITMAP;
   data_slot_t : 1..DATA_CAPACITY;
   ack_slot_t  : 1..ACK_CAPACITY;
+  entry_index_t : 0..ENTRIES-1;
+  queue_slot_t  : 1..QUEUE;
+  queue_fill_t  : 0..QUEUE;
+  foreign_sent_t : 0..FOREIGN_SENDS;
+  key_t      : 0..65535;
 
   entry_t : record
     valid    : boolean;
@@ -45,11 +64,24 @@ type
     index : index_t;
   end;
 
+  report_t : record
+    id    : id_t;
+    total : total_t;
+  end;
+
+  -- An ACK op: one cumulative sequence, entry 0 and up to two extra entries.
   ack_t : record
     present : boolean;
-    id    : id_t;
-    cum   : seq_t;
-    total : total_t;
+    cum     : seq_t;
+    extra   : 0..ENTRIES-1;
+    entry   : array [entry_index_t] of report_t;
+  end;
+
+  queued_t : record
+    present : boolean;
+    id      : id_t;
+    total   : total_t;
+    cum     : seq_t;
   end;
 
   held_t : record
@@ -66,10 +98,12 @@ type
   end;
 
 var
-  -- sender context and message table
+  -- sender context, message table and retirement queue
   send_seq  : seq_t;
   acked_seq : seq_t;
   table     : array [id_t] of entry_t;
+  foreign   : array [id_t] of boolean;
+  queue     : array [queue_slot_t] of queued_t;
 
   -- network
   data_net : array [data_slot_t] of data_t;
@@ -86,7 +120,7 @@ var
   send_absolute : absolute_t;
   expected_absolute : absolute_t;
   messages      : array [instance_t] of message_t;
-  stale_total_refused : boolean;
+  foreign_sent  : foreign_sent_t;
 
 -- ============================================================================
 -- Serial arithmetic
@@ -124,20 +158,30 @@ end;
 -- Slots are kept packed and sorted so that one set of packets in flight is
 -- one state, whatever order it arrived in.
 
-function data_key(packet : data_t) : 0..255;
+function data_key(packet : data_t) : key_t;
 begin
   if !packet.present then
-    return 255;
+    return 65535;
   endif;
   return (packet.seq * IDS + packet.id) * MAX_COUNT + packet.index;
 end;
 
-function ack_key(ack : ack_t) : 0..255;
+function ack_key(ack : ack_t) : key_t;
+var
+  key : key_t;
 begin
   if !ack.present then
-    return 255;
+    return 65535;
   endif;
-  return (ack.id * SEQ_MOD + ack.cum) * (MAX_COUNT + 1) + ack.total;
+  key := ack.cum;
+  for e : entry_index_t do
+    if e <= ack.extra then
+      key := key * (IDS * (MAX_COUNT + 1) + 1) + 1 + ack.entry[e].id * (MAX_COUNT + 1) + ack.entry[e].total;
+    else
+      key := key * (IDS * (MAX_COUNT + 1) + 1);
+    endif;
+  endfor;
+  return key;
 end;
 
 procedure sort_data();
@@ -210,9 +254,9 @@ end;
 procedure remove_ack(s : ack_slot_t);
 begin
   ack_net[s].present := false;
-  undefine ack_net[s].id;
   undefine ack_net[s].cum;
-  undefine ack_net[s].total;
+  undefine ack_net[s].extra;
+  undefine ack_net[s].entry;
   sort_ack();
 end;
 
@@ -297,8 +341,30 @@ begin
   endif;
 end;
 
+-- Entry 1 may repeat entry 0, and entry 2 either of them, so that every
+-- later entry also meets an earlier one of its own op.
+function entries_allowed(first : id_t; second : choice_t; third : choice_t) : boolean;
+begin
+  if second = IDS then
+    return third = IDS;
+  endif;
+  if ENTRIES < 2 | !(peer_named[second] | (REPEATED_ENTRIES & second = first)) then
+    return false;
+  endif;
+  if !REPEATED_ENTRIES & second = first then
+    return false;
+  endif;
+  if third = IDS then
+    return true;
+  endif;
+  if ENTRIES < 3 | !(peer_named[third] | (REPEATED_ENTRIES & (third = first | third = second))) then
+    return false;
+  endif;
+  return REPEATED_ENTRIES | (third != first & third != second);
+end;
+
 -- ============================================================================
--- Sender ACK handling
+-- Sender message rules
 -- ============================================================================
 
 procedure complete(id : id_t);
@@ -317,30 +383,97 @@ begin
   undefine table[id].instance;
 end;
 
-procedure take_ack(ack : ack_t);
+-- One entry by the message rules: stale when the ID is free or held by
+-- another node, else the first sequence rule, the larger total and completion.
+procedure judge(id : id_t; total : total_t; cum : seq_t; queued : boolean);
 var
   applied : boolean;
 begin
-  assert !reaches(ack.cum, plus(send_seq, 1)) "ACK beyond send_seq";
+  cover "queued entry finds its message free"
+    !MULTIPLE | (queued & !table[id].valid & !foreign[id]);
+  cover "queued entry finds another node's message"
+    !MULTIPLE | !FOREIGN | (queued & foreign[id]);
+  cover "entry 0 finds another node's message"
+    !FOREIGN | !STALE_FIRST | (!queued & foreign[id]);
 
-  if table[ack.id].valid then
+  if !table[id].valid then
+    return;
+  endif;
+
+  if queued then
+    applied := !QUEUE_FIRST_SEQ_RULE | reaches(cum, plus(table[id].first, total));
+  else
+    applied := !FIRST_SEQ_RULE | reaches(cum, plus(table[id].first, total));
+  endif;
+  cover "stale total refused" !applied & total > table[id].total;
+  cover "queued entry total refused by the first sequence rule"
+    !MULTIPLE | (queued & !applied & total > table[id].total);
+
+  if applied & total > table[id].total then
+    assert total <= table[id].count "total beyond the packet count";
+    table[id].total := total;
+  endif;
+
+  cover "queued entry leaves its message live"
+    !MULTIPLE | MAX_COUNT < 2 | (queued & table[id].total > 0 & table[id].total < table[id].count);
+  cover "queued entry completes its message"
+    !MULTIPLE | (queued & table[id].total >= table[id].count);
+  if table[id].total >= table[id].count then
+    complete(id);
+  endif;
+end;
+
+function queue_fill() : queue_fill_t;
+var
+  fill : queue_fill_t;
+begin
+  fill := 0;
+  for q : queue_slot_t do
+    if queue[q].present then
+      fill := fill + 1;
+    endif;
+  endfor;
+  return fill;
+end;
+
+procedure push_entry(entry : report_t; cum : seq_t);
+var
+  tail : queue_slot_t;
+begin
+  tail := queue_fill() + 1;
+  queue[tail].present := true;
+  queue[tail].id      := entry.id;
+  queue[tail].total   := entry.total;
+  queue[tail].cum     := cum;
+end;
+
+procedure take_ack(ack : ack_t);
+var
+  live : boolean;
+  before : seq_t;
+begin
+  assert !reaches(ack.cum, plus(send_seq, 1)) "ACK beyond send_seq";
+  cover "three-entry ACK" !THREE | ack.extra = 2;
+
+  live := table[ack.entry[0].id].valid;
+  before := acked_seq;
+  if ADVANCE_ON_STALE | live then
     if !reaches(acked_seq, ack.cum) then
       acked_seq := ack.cum;
     endif;
-
-    applied := !FIRST_SEQ_RULE | reaches(ack.cum, plus(table[ack.id].first, ack.total));
-    if !applied & ack.total > table[ack.id].total then
-      stale_total_refused := true;
-    endif;
-    if applied & ack.total > table[ack.id].total then
-      assert ack.total <= table[ack.id].count "total beyond the packet count";
-      table[ack.id].total := ack.total;
-    endif;
-
-    if table[ack.id].total >= table[ack.id].count then
-      complete(ack.id);
-    endif;
   endif;
+  cover "stale entry 0 advances acked_seq"
+    !MULTIPLE | !STALE_FIRST | (!live & acked_seq != before);
+  cover "stale entry 0 with a live extra entry"
+    !MULTIPLE | !STALE_FIRST | (!live & ack.extra > 0 & table[ack.entry[1].id].valid);
+
+  judge(ack.entry[0].id, ack.entry[0].total, ack.cum, false);
+
+  for e : entry_index_t do
+    if e >= 1 & e <= ack.extra then
+      push_entry(ack.entry[e], ack.cum);
+    endif;
+  endfor;
 end;
 
 -- ============================================================================
@@ -349,7 +482,7 @@ end;
 
 ruleset id : id_t; count : count_t do
   rule "send"
-    sent < SENDS & !table[id].valid & outstanding() + count <= WINDOW
+    sent < SENDS & !table[id].valid & !foreign[id] & outstanding() + count <= WINDOW
   ==>
   begin
     table[id].valid    := true;
@@ -379,6 +512,49 @@ ruleset id : id_t; index : index_t do
     packet.id    := id;
     packet.index := index;
     add_data(packet);
+  end;
+end;
+
+-- Retirement of the queue head, at any point after its op.
+rule "retire entry"
+  queue[1].present
+==>
+var
+  head : queued_t;
+begin
+  head := queue[1];
+  for q : queue_slot_t do
+    if q < QUEUE then
+      queue[q] := queue[q + 1];
+    endif;
+  endfor;
+  queue[QUEUE].present := false;
+  undefine queue[QUEUE].id;
+  undefine queue[QUEUE].total;
+  undefine queue[QUEUE].cum;
+  judge(head.id, head.total, head.cum, true);
+end;
+
+-- ============================================================================
+-- Other node
+-- ============================================================================
+
+-- Another node of the same sender takes a free ID and later frees it. Its
+-- messages are not modelled further, since an entry for them is stale.
+ruleset id : id_t do
+  rule "other node takes ID"
+    foreign_sent < FOREIGN_SENDS & !table[id].valid & !foreign[id]
+  ==>
+  begin
+    foreign[id] := true;
+    foreign_sent := foreign_sent + 1;
+  end;
+
+  rule "other node frees ID"
+    foreign[id]
+  ==>
+  begin
+    foreign[id] := false;
   end;
 end;
 
@@ -413,9 +589,11 @@ ruleset s : data_slot_t do
   end;
 end;
 
+-- An ACK op waits in the network while the queue lacks room for its extra
+-- entries, as the parser waits for credits.
 ruleset s : ack_slot_t do
   rule "deliver ACK"
-    ack_net[s].present
+    ack_net[s].present & queue_fill() + ack_net[s].extra <= QUEUE
   ==>
   var
     ack : ack_t;
@@ -446,24 +624,38 @@ end;
 
 -- Each ACK op is its own packet here, so the network may also split and
 -- reorder the ops of one ack packet, which the parser contract rules out.
-ruleset id : id_t do
+ruleset first : id_t; second : choice_t; third : choice_t do
   rule "peer ACK"
-    peer_named[id] & ack_room()
+    peer_named[first] & ack_room() & entries_allowed(first, second, third)
   ==>
   var
     ack : ack_t;
   begin
-    ack.id    := id;
+    undefine ack;
     ack.cum   := expected;
-    ack.total := peer_total[id];
+    ack.extra := 0;
+    ack.entry[0].id    := first;
+    ack.entry[0].total := peer_total[first];
+    peer_named[first] := false;
+    if second != IDS then
+      ack.extra := 1;
+      ack.entry[1].id    := second;
+      ack.entry[1].total := peer_total[second];
+      peer_named[second] := false;
+    endif;
+    if third != IDS then
+      ack.extra := 2;
+      ack.entry[2].id    := third;
+      ack.entry[2].total := peer_total[third];
+      peer_named[third] := false;
+    endif;
     add_ack(ack);
-    peer_named[id] := false;
   end;
 end;
 
 rule "idle"
   sent = SENDS & forall id : id_t do !table[id].valid endforall
-  & !data_net[1].present & !ack_net[1].present
+  & !data_net[1].present & !ack_net[1].present & !queue[1].present
 ==>
 begin
 end;
@@ -482,8 +674,16 @@ begin
     undefine table[id].total;
     undefine table[id].first;
     undefine table[id].instance;
+    foreign[id]    := false;
     peer_total[id] := 0;
     peer_named[id] := false;
+  endfor;
+
+  for q : queue_slot_t do
+    queue[q].present := false;
+    undefine queue[q].id;
+    undefine queue[q].total;
+    undefine queue[q].cum;
   endfor;
 
   for s : data_slot_t do
@@ -494,9 +694,9 @@ begin
   endfor;
   for s : ack_slot_t do
     ack_net[s].present := false;
-    undefine ack_net[s].id;
     undefine ack_net[s].cum;
-    undefine ack_net[s].total;
+    undefine ack_net[s].extra;
+    undefine ack_net[s].entry;
   endfor;
 
   expected := SEQ_START;
@@ -510,7 +710,7 @@ begin
   send_absolute     := 0;
   expected_absolute := 0;
   undefine messages;
-  stale_total_refused := false;
+  foreign_sent      := 0;
 end;
 
 -- ============================================================================
@@ -528,18 +728,25 @@ invariant "table matches live messages"
       (table[messages[i].id].valid & table[messages[i].id].instance = i)
   endforall;
 
+invariant "no ID leak"
+  forall id : id_t do
+    table[id].valid -> (messages[table[id].instance].live & !foreign[id])
+  endforall;
+
 invariant "sequence order"
   absolute_of(acked_seq) <= expected_absolute & expected_absolute <= send_absolute
   & distance(send_seq, acked_seq) <= WINDOW;
+
+-- The ACK that completes the message ending at send_seq carries send_seq, so
+-- acked_seq must reach it once no message is outstanding.
+invariant "window reopens when every message is complete"
+  (forall id : id_t do !table[id].valid endforall) -> acked_seq = send_seq;
 
 invariant "total within delivered data"
   forall id : id_t do
     (table[id].valid & table[id].total > 0) ->
       (messages[table[id].instance].first + table[id].total <= expected_absolute)
   endforall;
-
-cover "stale total refused"
-  stale_total_refused;
 
 liveness "every message completes"
   sent = SENDS & forall id : id_t do !table[id].valid endforall;
