@@ -43,11 +43,25 @@ MODEL_RUNS := transport transport_reorder transport_packets transport_single \
               transport_no_first_seq transport_no_rename \
               transport_no_stale_advance transport_queue_no_first_seq \
               pipeline_transmit pipeline_receive pipeline_forward \
-              pipeline_no_history pipeline_forward_two
+              pipeline_retire pipeline_retire_total pipeline_retire_pair \
+              pipeline_retire_nodes \
+              pipeline_no_history pipeline_forward_two \
+              pipeline_no_wait pipeline_wait_short pipeline_no_retire_forward \
+              pipeline_no_entry_forward pipeline_stale_match
 
-TRANSMIT_MIX := -e 's/^\(  RECEIVE_OPS *: \)true;/\1false;/' -e 's/^\(  NODES *: \)2;/\11;/' -e 's/^\(  IN_FLIGHT *: \)3;/\12;/'
-RECEIVE_MIX  := -e 's/^\(  TRANSMIT_OPS *: \)true;/\1false;/' -e 's/^\(  IN_FLIGHT *: \)3;/\12;/'
-FORWARD_MIX  := -e 's/^\(  TRANSMIT_OPS *: \)true;/\1false;/' -e 's/^\(  NODES *: \)2;/\11;/'
+set_constant = -e 's/^\(  $(1) *: \)[A-Za-z0-9_]*;/\1$(2);/'
+
+TRANSMIT_MIX := $(call set_constant,RECEIVE_OPS,false) $(call set_constant,NODES,1) $(call set_constant,IN_FLIGHT,2) $(call set_constant,MAX_EXTRA,0)
+RECEIVE_MIX  := $(call set_constant,TRANSMIT_OPS,false) $(call set_constant,IN_FLIGHT,2) $(call set_constant,MAX_EXTRA,0)
+FORWARD_MIX  := $(call set_constant,TRANSMIT_OPS,false) $(call set_constant,NODES,1) $(call set_constant,MAX_EXTRA,0)
+
+# Retirement queue runs: SEND, ACK with extra entries and empty slots.
+RETIRE_MIX       := $(call set_constant,RECEIVE_OPS,false) $(call set_constant,NODES,1) $(call set_constant,IN_FLIGHT,1) $(call set_constant,MAX_COUNT,1)
+RETIRE_TOTAL_MIX := $(call set_constant,RECEIVE_OPS,false) $(call set_constant,NODES,1) $(call set_constant,IN_FLIGHT,1) $(call set_constant,MAX_EXTRA,1) $(call set_constant,QUEUE_DEPTH,1)
+RETIRE_PAIR_MIX  := $(call set_constant,RECEIVE_OPS,false) $(call set_constant,NODES,1) $(call set_constant,MAX_COUNT,1) $(call set_constant,MAX_EXTRA,1) $(call set_constant,QUEUE_DEPTH,1) $(call set_constant,DRAIN_LIMIT,1) $(call set_constant,IN_FLIGHT,2)
+RETIRE_NODES_MIX := $(call set_constant,RECEIVE_OPS,false) $(call set_constant,IN_FLIGHT,1) $(call set_constant,MAX_COUNT,1) $(call set_constant,MAX_EXTRA,1) $(call set_constant,QUEUE_DEPTH,1)
+RETIREMENT_FAULT := retirement outcome differs from the reference|completion of a free message|ID freed twice
+ENTRY_FAULT      := ACK outcome differs from the reference|completion of a free message|ID freed twice
 
 REORDER_SIZES := -e 's/^\(  ACK_CAPACITY *: \)1;/\12;/' -e 's/^\(  REPEATED_ENTRIES *: \)true;/\1false;/'
 PACKET_SIZES  := -e 's/^\(  MAX_COUNT *: \)1;/\12;/' -e 's/^\(  DATA_CAPACITY *: \)2;/\11;/' -e 's/^\(  REPEATED_ENTRIES *: \)true;/\1false;/'
@@ -65,8 +79,17 @@ $(eval $(call model_run,transport_queue_no_first_seq,transport,-e 's/^\(  QUEUE_
 $(eval $(call model_run,pipeline_transmit,pipeline,$(TRANSMIT_MIX),off,pass))
 $(eval $(call model_run,pipeline_receive,pipeline,$(RECEIVE_MIX),off,pass))
 $(eval $(call model_run,pipeline_forward,pipeline,$(FORWARD_MIX),off,pass))
-$(eval $(call model_run,pipeline_no_history,pipeline,$(TRANSMIT_MIX) -e 's/^\(  HISTORY_RULE *: \)true;/\1false;/',off,ACK validity differs from the reference|completion of a free message|ID freed twice))
-$(eval $(call model_run,pipeline_forward_two,pipeline,$(TRANSMIT_MIX) -e 's/^\(  FORWARD_DEPTH *: \)3;/\12;/',off,context read collided with a write))
+$(eval $(call model_run,pipeline_retire,pipeline,$(RETIRE_MIX),off,pass))
+$(eval $(call model_run,pipeline_retire_total,pipeline,$(RETIRE_TOTAL_MIX),off,pass))
+$(eval $(call model_run,pipeline_retire_pair,pipeline,$(RETIRE_PAIR_MIX),off,pass))
+$(eval $(call model_run,pipeline_retire_nodes,pipeline,$(RETIRE_NODES_MIX),off,pass))
+$(eval $(call model_run,pipeline_no_history,pipeline,$(TRANSMIT_MIX) $(call set_constant,HISTORY_RULE,false),off,$(ENTRY_FAULT)))
+$(eval $(call model_run,pipeline_forward_two,pipeline,$(TRANSMIT_MIX) $(call set_constant,FORWARD_DEPTH,2),off,context read collided with a write))
+$(eval $(call model_run,pipeline_no_wait,pipeline,$(RETIRE_MIX) $(call set_constant,HEAD_WAIT_RULE,false),off,$(RETIREMENT_FAULT)))
+$(eval $(call model_run,pipeline_wait_short,pipeline,$(RETIRE_MIX) $(call set_constant,WAIT_DEPTH,3),off,$(RETIREMENT_FAULT)))
+$(eval $(call model_run,pipeline_no_retire_forward,pipeline,$(RETIRE_MIX) $(call set_constant,RETIRE_FORWARD_RULE,false),off,$(RETIREMENT_FAULT)))
+$(eval $(call model_run,pipeline_no_entry_forward,pipeline,$(RETIRE_MIX) $(call set_constant,ENTRY_FORWARD_RULE,false),off,$(ENTRY_FAULT)))
+$(eval $(call model_run,pipeline_stale_match,pipeline,$(RETIRE_MIX) $(call set_constant,STALE_SKIP_RULE,false),off,$(ENTRY_FAULT)))
 
 .PHONY: model
 model: $(addprefix $(MODEL_OUT)/,$(addsuffix .result,$(MODEL_RUNS)))

@@ -23,8 +23,22 @@ const
   FORWARD_DEPTH  : 3;
   HISTORY_DEPTH  : 4;
 
-  FIRST_SEQ_RULE : true;
-  HISTORY_RULE   : true;
+  -- Retirement queue. The head waits on ACKs at ages 1 to WAIT_DEPTH, and
+  -- retirements at ages 2 to COMMIT_AGE are forwarded at the check.
+  MAX_EXTRA      : 2;
+  QUEUE_DEPTH    : 2;
+  WAIT_DEPTH     : 4;
+  DRAIN_LIMIT    : 2;
+  ENTRY_VALUES   : IDS * MAX_COUNT;
+  ENTRY_CHOICES  : 1 + (MAX_EXTRA >= 1 ? ENTRY_VALUES : 0)
+                     + (MAX_EXTRA >= 2 ? ENTRY_VALUES * ENTRY_VALUES : 0);
+
+  FIRST_SEQ_RULE      : true;
+  HISTORY_RULE        : true;
+  HEAD_WAIT_RULE      : true;
+  RETIRE_FORWARD_RULE : true;
+  ENTRY_FORWARD_RULE  : true;
+  STALE_SKIP_RULE     : true;
 
   -- Op mix of the run: transmit ops, receive ops and ack reads, or both.
   TRANSMIT_OPS   : true;
@@ -44,14 +58,21 @@ type
   hit_t     : 0..FORWARD_DEPTH;
   offset_t  : 0..3;
   choice_t  : 0..NODES;
+  extra_t   : 0..2;
+  extra_index_t : 1..2;
+  queue_count_t : 0..QUEUE_DEPTH;
+  queue_index_t : 0..QUEUE_DEPTH-1;
+  stall_t   : 0..DRAIN_LIMIT+WAIT_DEPTH;
 
   kind_t : enum { SEND, ACK, DATA };
 
   status_t : enum {
     SEND_OK, SEND_LIMIT, SEND_NO_MESSAGE, SEND_WINDOW,
     DATA_IN_ORDER, DATA_OUT_OF_ORDER, DATA_DUPLICATE, DATA_BEYOND,
-    ACK_OK, ACK_COMPLETE, ACK_INVALID_MESSAGE, ACK_INVALID_HISTORY, ACK_INVALID_SEQ
+    ACK_OK, ACK_COMPLETE, ACK_INVALID
   };
+
+  report_t : enum { REPORT_NONE, REPORT_OK, REPORT_COMPLETE, REPORT_STALE };
 
   tx_t : record
     send  : seq_t;
@@ -80,6 +101,13 @@ type
     wait  : wait_t;
   end;
 
+  queue_entry_t : record
+    node  : node_t;
+    id    : id_t;
+    seq   : seq_t;
+    total : count_t;
+  end;
+
   slot_t : record
     valid  : boolean;
     kind   : kind_t;
@@ -88,6 +116,13 @@ type
     id     : id_t;
     seq    : seq_t;
     total  : total_t;
+
+    extra       : extra_t;
+    extra_id    : array [extra_index_t] of id_t;
+    extra_total : array [extra_index_t] of count_t;
+
+    retire  : boolean;
+    r_entry : queue_entry_t;
 
     b_admit : boolean;
     b_valid : boolean;
@@ -101,6 +136,7 @@ type
     hit     : hit_t;
 
     status      : status_t;
+    report      : report_t;
     total_after : total_t;
     first       : seq_t;
     refused_total : boolean;
@@ -139,6 +175,14 @@ var
   free_list      : array [id_t] of id_t;
   free_count     : 0..IDS;
   reserved       : array [id_t] of boolean;
+  queue          : array [queue_index_t] of queue_entry_t;
+  queue_count    : queue_count_t;
+  stall          : stall_t;
+  drain          : boolean;
+
+  -- ingress
+  reserved_places : queue_count_t;
+  ops_in_flight   : 0..COMMIT_AGE+1;
 
   -- node slice
   tx_sram   : array [node_t] of tx_t;
@@ -155,6 +199,8 @@ var
   reference_rx    : array [node_t] of rx_t;
   reference_table : array [id_t] of reference_entry_t;
   reference_count : endpoint_count_t;
+  reference_queue : array [queue_index_t] of queue_entry_t;
+  reference_queue_count : queue_count_t;
 
 -- ============================================================================
 -- Serial arithmetic
@@ -241,6 +287,15 @@ begin
   return !FIRST_SEQ_RULE | reaches(cum, plus(first, total));
 end;
 
+-- New total of a live message under the total rule.
+function new_total(cum : seq_t; first : seq_t; base : total_t; total : total_t) : total_t;
+begin
+  if total_applies(cum, first, total) & total > base then
+    return total;
+  endif;
+  return base;
+end;
+
 -- ============================================================================
 -- Helpers
 -- ============================================================================
@@ -248,8 +303,9 @@ end;
 procedure clear_slot(var s : slot_t);
 begin
   undefine s;
-  s.valid := false;
-  s.scan  := false;
+  s.valid  := false;
+  s.scan   := false;
+  s.retire := false;
 end;
 
 function occupancy() : 0..COMMIT_AGE+1;
@@ -260,6 +316,21 @@ begin
   for a : age_t do
     if stage[a].valid then
       n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
+-- Queue places the ingress holds: entries queued, plus the extra entries of
+-- every ACK between the ingress and the commit.
+function queue_reserved() : 0..QUEUE_DEPTH+2*(COMMIT_AGE+1);
+var
+  n : 0..QUEUE_DEPTH+2*(COMMIT_AGE+1);
+begin
+  n := queue_count;
+  for a : age_t do
+    if stage[a].valid & stage[a].kind = ACK then
+      n := n + stage[a].extra;
     endif;
   endfor;
   return n;
@@ -290,33 +361,145 @@ begin
   return e;
 end;
 
-function ack_valid_in_reference(s : slot_t) : boolean;
+function reference_live(id : id_t; node : node_t) : boolean;
 begin
-  return reference_table[s.id].valid & reference_table[s.id].wait = 0
-    & reference_table[s.id].node = s.node
-    & !beyond(s.seq, reference_tx[s.node].send);
+  return reference_table[id].valid & reference_table[id].wait = 0
+    & reference_table[id].node = node;
 end;
 
 -- ============================================================================
 -- Message unit
 -- ============================================================================
 
+-- The slot at age 0 retires the head entry if it holds no op or a DATA, and
+-- no ACK at ages 1 to WAIT_DEPTH names the head's message in entry 0. This
+-- runs before the commit of the cycle, so entries pushed by the commit are
+-- eligible from the next slot on.
+procedure select_retirement(var s : slot_t);
+var
+  waits : boolean;
+begin
+  if queue_count = 0 then
+    stall := 0;
+    drain := false;
+    return;
+  endif;
+
+  waits := s.valid & s.kind != DATA;
+  if HEAD_WAIT_RULE then
+    for a : age_t do
+      if a >= 1 & a <= WAIT_DEPTH & stage[a].valid & stage[a].kind = ACK
+         & stage[a].id = queue[0].id then
+        waits := true;
+      endif;
+    endfor;
+  endif;
+
+  if waits then
+    assert stall < DRAIN_LIMIT + WAIT_DEPTH "queued entry starved past the drain bound";
+    stall := stall + 1;
+    if stall >= DRAIN_LIMIT then
+      drain := true;
+    endif;
+    return;
+  endif;
+
+  s.retire  := true;
+  s.r_entry := queue[0];
+  for q : queue_index_t do
+    if q + 1 < queue_count then
+      queue[q] := queue[q + 1];
+    endif;
+  endfor;
+  queue_count := queue_count - 1;
+  undefine queue[queue_count];
+  reserved_places := reserved_places - 1;
+  stall := 0;
+  if queue_count = 0 then
+    drain := false;
+  endif;
+end;
+
 procedure message_read(var s : slot_t);
+var
+  id   : id_t;
+  node : node_t;
 begin
   if s.valid & s.kind = ACK then
-    s.b_valid := table[s.id].valid & table[s.id].node = s.node;
-    if s.b_valid then
-      s.b_count := table[s.id].count;
-      s.b_total := table[s.id].total;
-      s.b_first := table[s.id].first;
+    id   := s.id;
+    node := s.node;
+  elsif s.retire then
+    id   := s.r_entry.id;
+    node := s.r_entry.node;
+  else
+    return;
+  endif;
+  s.b_valid := table[id].valid & table[id].node = node;
+  if s.b_valid then
+    s.b_count := table[id].count;
+    s.b_total := table[id].total;
+    s.b_first := table[id].first;
+  endif;
+end;
+
+-- Youngest retirement of slots k-4 to k-1 that changed the message. A stale
+-- retirement wrote nothing and is passed over.
+procedure forward_retirements(id : id_t; var valid : boolean; var total : total_t);
+begin
+  for a : age_t do
+    if a > CHECK_AGE & stage[a].retire & stage[a].r_entry.id = id
+       & (stage[a].report != REPORT_STALE | !STALE_SKIP_RULE) then
+      if stage[a].report = REPORT_COMPLETE then
+        valid := false;
+      elsif stage[a].report = REPORT_OK then
+        total := stage[a].total_after;
+      endif;
+      return;
+    endif;
+  endfor;
+end;
+
+procedure judge_retirement(var s : slot_t);
+begin
+  if RETIRE_FORWARD_RULE & s.b_valid then
+    forward_retirements(s.r_entry.id, s.b_valid, s.b_total);
+  endif;
+
+  if !s.b_valid then
+    s.report      := REPORT_STALE;
+    s.total_after := s.r_entry.total;
+  else
+    s.total_after := new_total(s.r_entry.seq, s.b_first, s.b_total, s.r_entry.total);
+    if s.total_after >= s.b_count then
+      s.report := REPORT_COMPLETE;
+    else
+      s.report := REPORT_OK;
     endif;
   endif;
+
+  undefine s.b_valid;
+  undefine s.b_count;
+  undefine s.b_total;
+  undefine s.b_first;
 end;
 
 procedure check(var s : slot_t);
 var
   in_window : 0..COMMIT_AGE+1;
 begin
+  if s.retire then
+    judge_retirement(s);
+  endif;
+
+  if s.valid & s.kind = ACK & ENTRY_FORWARD_RULE & s.b_valid then
+    forward_retirements(s.id, s.b_valid, s.b_total);
+    if !s.b_valid then
+      undefine s.b_count;
+      undefine s.b_total;
+      undefine s.b_first;
+    endif;
+  endif;
+
   if s.valid & s.kind = SEND then
     in_window := 0;
     for a : age_t do
@@ -355,6 +538,33 @@ begin
   free_count := free_count + 1;
 end;
 
+procedure complete(id : id_t);
+begin
+  assert table[id].valid "completion of a free message";
+  assert endpoint_count > 0 "endpoint count below zero";
+  undefine table[id];
+  table[id].valid := false;
+  endpoint_count := endpoint_count - 1;
+  release(id);
+end;
+
+procedure push(s : slot_t);
+var
+  e : queue_entry_t;
+begin
+  for x : extra_index_t do
+    if x <= s.extra then
+      assert queue_count < QUEUE_DEPTH "retirement queue overflow";
+      e.node  := s.node;
+      e.id    := s.extra_id[x];
+      e.seq   := s.seq;
+      e.total := s.extra_total[x];
+      queue[queue_count] := e;
+      queue_count := queue_count + 1;
+    endif;
+  endfor;
+end;
+
 procedure commit(var s : slot_t);
 begin
   if s.valid & s.kind = SEND & s.b_admit then
@@ -374,15 +584,25 @@ begin
 
   if s.valid & s.kind = ACK then
     if s.status = ACK_COMPLETE then
-      assert table[s.id].valid "completion of a free message";
-      assert endpoint_count > 0 "endpoint count below zero";
-      undefine table[s.id];
-      table[s.id].valid := false;
-      endpoint_count := endpoint_count - 1;
-      release(s.id);
-    elsif s.status = ACK_OK then
+      complete(s.id);
+    elsif s.report = REPORT_OK then
       table[s.id].total := s.total_after;
     endif;
+    if s.status != ACK_INVALID then
+      push(s);
+    else
+      reserved_places := reserved_places - s.extra;
+    endif;
+  endif;
+
+  if s.retire then
+    if s.report = REPORT_COMPLETE then
+      complete(s.r_entry.id);
+    elsif s.report = REPORT_OK then
+      table[s.r_entry.id].total := s.total_after;
+    endif;
+    assert endpoint_count = s.expect_count "endpoint count differs from the reference";
+    assert table[s.r_entry.id] = s.expect_entry "message entry differs from the reference";
   endif;
 
   if s.valid & (s.kind = ACK | (s.kind = SEND & s.b_admit)) then
@@ -438,8 +658,6 @@ var
   rx      : rx_t;
   h       : 0..HISTORY_DEPTH;
   base    : total_t;
-  applied : boolean;
-  total   : total_t;
 begin
   undefine write;
   write.valid := false;
@@ -493,24 +711,11 @@ begin
     return;
   endif;
 
-  -- ACK: the youngest uncommitted outcome replaces the committed total
-  if !s.b_valid then
-    s.status := ACK_INVALID_MESSAGE;
-    return;
-  endif;
-  h := history_hit(s.id);
-  s.from_history := h != 0;
-  if h = 0 then
-    base := s.b_total;
-  else
-    base := history[h].total;
-  endif;
-  if h != 0 & history[h].completed & HISTORY_RULE then
-    s.status := ACK_INVALID_HISTORY;
-    return;
-  endif;
+  -- ACK refused as a whole
+  s.report        := REPORT_NONE;
+  s.refused_total := false;
   if beyond(s.seq, tx.send) then
-    s.status := ACK_INVALID_SEQ;
+    s.status := ACK_INVALID;
     return;
   endif;
 
@@ -520,22 +725,33 @@ begin
   write.is_tx := true;
   write.tx    := tx;
 
-  applied := total_applies(s.seq, s.b_first, s.total);
-  s.refused_total := !applied & s.total > base;
-  total := base;
-  if applied & s.total > base then
-    total := s.total;
+  -- entry 0: the youngest applied outcome replaces the committed total
+  h := history_hit(s.id);
+  s.from_history := h != 0;
+  if !s.b_valid | (h != 0 & history[h].completed & HISTORY_RULE) then
+    s.status := ACK_OK;
+    s.report := REPORT_STALE;
+    return;
   endif;
-  s.total_after := total;
-  if total >= s.b_count then
+  if h = 0 then
+    base := s.b_total;
+  else
+    base := history[h].total;
+  endif;
+
+  s.total_after   := new_total(s.seq, s.b_first, base, s.total);
+  s.refused_total := s.total > base & !total_applies(s.seq, s.b_first, s.total);
+  if s.total_after >= s.b_count then
     s.status := ACK_COMPLETE;
+    s.report := REPORT_COMPLETE;
   else
     s.status := ACK_OK;
+    s.report := REPORT_OK;
   endif;
 
   outcome.valid     := true;
   outcome.id        := s.id;
-  outcome.total     := total;
+  outcome.total     := s.total_after;
   outcome.completed := s.status = ACK_COMPLETE;
 end;
 
@@ -556,14 +772,58 @@ end;
 -- Sequential reference
 -- ============================================================================
 
+-- Judge one message entry in slot order and apply it. A message is seen
+-- from READ_LAG slots after its SEND.
+procedure reference_judge(id : id_t; node : node_t; cum : seq_t; total : total_t;
+                          var report : report_t; var total_after : total_t);
+begin
+  if !reference_live(id, node) then
+    report := REPORT_STALE;
+    return;
+  endif;
+  total_after := new_total(cum, reference_table[id].first, reference_table[id].total, total);
+  if total_after >= reference_table[id].count then
+    report := REPORT_COMPLETE;
+    undefine reference_table[id];
+    reference_table[id].valid := false;
+    assert reference_count > 0 "reference count below zero";
+    reference_count := reference_count - 1;
+  else
+    report := REPORT_OK;
+    reference_table[id].total := total_after;
+  endif;
+end;
+
+procedure reference_retirement(var s : slot_t);
+var
+  report : report_t;
+  total  : total_t;
+begin
+  assert reference_queue_count > 0 & reference_queue[0] = s.r_entry
+    "retired entry out of queue order";
+  for q : queue_index_t do
+    if q + 1 < reference_queue_count then
+      reference_queue[q] := reference_queue[q + 1];
+    endif;
+  endfor;
+  reference_queue_count := reference_queue_count - 1;
+  undefine reference_queue[reference_queue_count];
+
+  undefine total;
+  reference_judge(s.r_entry.id, s.r_entry.node, s.r_entry.seq, s.r_entry.total, report, total);
+  assert s.report = report "retirement outcome differs from the reference";
+  if report != REPORT_STALE then
+    assert s.total_after = total "retirement total differs from the reference";
+  endif;
+  s.expect_count := reference_count;
+  s.expect_entry := reference_entry(s.r_entry.id);
+end;
+
 procedure reference_step(var s : slot_t);
 var
-  valid   : boolean;
-  tx      : tx_t;
-  status  : status_t;
-  total   : total_t;
-  base    : total_t;
-  applied : boolean;
+  report : report_t;
+  total  : total_t;
+  e      : queue_entry_t;
 begin
   for i : id_t do
     if reference_table[i].valid & reference_table[i].wait > 0 then
@@ -573,6 +833,10 @@ begin
 
   if s.scan then
     assert s.scan_value = reference_rx[s.scan_node] "ack read differs from the reference";
+  endif;
+
+  if s.retire then
+    reference_retirement(s);
   endif;
 
   if !s.valid then
@@ -585,9 +849,8 @@ begin
     else
       assert forward[s.hit].rx = reference_rx[s.node] "receive context lost an update";
     endif;
-    status := data_status(reference_rx[s.node], s.seq);
-    assert s.status = status "DATA outcome differs from the reference";
-    reference_rx[s.node] := data_update(reference_rx[s.node], status);
+    assert s.status = data_status(reference_rx[s.node], s.seq) "DATA outcome differs from the reference";
+    reference_rx[s.node] := data_update(reference_rx[s.node], s.status);
     return;
   endif;
 
@@ -621,29 +884,30 @@ begin
     return;
   endif;
 
-  valid := ack_valid_in_reference(s);
-  if !valid then
-    assert s.status = ACK_INVALID_MESSAGE | s.status = ACK_INVALID_HISTORY | s.status = ACK_INVALID_SEQ
-      "ACK validity differs from the reference";
+  -- ACK
+  if beyond(s.seq, reference_tx[s.node].send) then
+    assert s.status = ACK_INVALID "ACK refusal differs from the reference";
   else
-    assert s.status = ACK_OK | s.status = ACK_COMPLETE "ACK validity differs from the reference";
+    assert s.status != ACK_INVALID "ACK refusal differs from the reference";
     reference_tx[s.node] := acked_after(reference_tx[s.node], s.seq);
-    base    := reference_table[s.id].total;
-    applied := total_applies(s.seq, reference_table[s.id].first, s.total);
-    total   := base;
-    if applied & s.total > base then
-      total := s.total;
+    undefine total;
+    reference_judge(s.id, s.node, s.seq, s.total, report, total);
+    assert s.report = report "ACK outcome differs from the reference";
+    if report != REPORT_STALE then
+      assert s.total_after = total "ACK total differs from the reference";
     endif;
-    assert s.total_after = total "ACK total differs from the reference";
-    if total >= reference_table[s.id].count then
-      assert s.status = ACK_COMPLETE "ACK completion differs from the reference";
-      undefine reference_table[s.id];
-      reference_table[s.id].valid := false;
-      reference_count := reference_count - 1;
-    else
-      assert s.status = ACK_OK "ACK completion differs from the reference";
-      reference_table[s.id].total := total;
-    endif;
+
+    for x : extra_index_t do
+      if x <= s.extra then
+        assert reference_queue_count < QUEUE_DEPTH "reference queue overflow";
+        e.node  := s.node;
+        e.id    := s.extra_id[x];
+        e.seq   := s.seq;
+        e.total := s.extra_total[x];
+        reference_queue[reference_queue_count] := e;
+        reference_queue_count := reference_queue_count + 1;
+      endif;
+    endfor;
   endif;
   s.expect_count := reference_count;
   s.expect_entry := reference_entry(s.id);
@@ -664,6 +928,11 @@ begin
   undefine s.b_count;
   undefine s.scan_read;
   undefine s.scan_x;
+  if s.retire then
+    undefine s.r_entry.node;
+    undefine s.r_entry.seq;
+    undefine s.r_entry.total;
+  endif;
 end;
 
 procedure cycle(op : slot_t; scan_node : choice_t);
@@ -678,12 +947,18 @@ begin
     endif;
   endfor;
   stage[0] := op;
+  if op.valid & op.kind = ACK then
+    assert reserved_places + op.extra <= QUEUE_DEPTH "queue places over-reserved";
+    reserved_places := reserved_places + op.extra;
+  endif;
   if scan_node < NODES then
     stage[0].scan      := true;
     stage[0].scan_node := scan_node;
   endif;
 
-  -- message unit check before this cycle's commit
+  -- message unit: retirement choice, check, commit, then the read that
+  -- sees the commit at the same edge
+  select_retirement(stage[0]);
   check(stage[CHECK_AGE]);
   commit(stage[COMMIT_AGE]);
   message_read(stage[0]);
@@ -732,9 +1007,8 @@ begin
   history[1] := outcome;
 
   -- nothing of a committed slot is kept
-  if stage[COMMIT_AGE].valid then
-    clear_slot(stage[COMMIT_AGE]);
-  endif;
+  clear_slot(stage[COMMIT_AGE]);
+  ops_in_flight := occupancy();
 end;
 
 -- The scanner reads only the receive bank that the op of the slot leaves free.
@@ -744,6 +1018,22 @@ begin
     return true;
   endif;
   return RECEIVE_OPS & pending[scan_node] & !scan_in_flight(scan_node) & scan_node != data_node;
+end;
+
+function extra_of(entries : 0..ENTRY_CHOICES-1) : extra_t;
+begin
+  if entries = 0 then
+    return 0;
+  elsif entries <= ENTRY_VALUES then
+    return 1;
+  endif;
+  return 2;
+end;
+
+-- An op enters only while the ingress returns credits.
+function op_allowed() : boolean;
+begin
+  return ops_in_flight < IN_FLIGHT & !drain;
 end;
 
 -- ============================================================================
@@ -764,7 +1054,7 @@ end;
 
 ruleset scan_node : choice_t; node : node_t; count : count_t do
   rule "SEND"
-    TRANSMIT_OPS & occupancy() < IN_FLIGHT & scan_allowed(scan_node, NODES)
+    TRANSMIT_OPS & scan_allowed(scan_node, NODES) & op_allowed()
   ==>
   var
     op : slot_t;
@@ -779,12 +1069,17 @@ ruleset scan_node : choice_t; node : node_t; count : count_t do
 end;
 
 -- ACK sequence numbers are drawn around the reference send_seq of the node.
-ruleset scan_node : choice_t; node : node_t; id : id_t; offset : 0..2; total : count_t do
+-- The extra entries are one choice among ENTRY_CHOICES, so that each op is
+-- generated once.
+ruleset scan_node : choice_t; node : node_t; id : id_t; offset : 0..2; total : count_t;
+        entries : 0..ENTRY_CHOICES-1 do
   rule "ACK"
-    TRANSMIT_OPS & occupancy() < IN_FLIGHT & scan_allowed(scan_node, NODES)
+    TRANSMIT_OPS & reserved_places + extra_of(entries) <= QUEUE_DEPTH
+    & op_allowed() & scan_allowed(scan_node, NODES)
   ==>
   var
     op : slot_t;
+    v  : 0..ENTRY_CHOICES;
   begin
     clear_slot(op);
     op.valid := true;
@@ -793,6 +1088,18 @@ ruleset scan_node : choice_t; node : node_t; id : id_t; offset : 0..2; total : c
     op.id    := id;
     op.seq   := plus(reference_tx[node].send, SEQ_MOD + offset - 1);
     op.total := total;
+    op.extra := extra_of(entries);
+    if op.extra = 1 then
+      v := entries - 1;
+      op.extra_id[1]    := v % IDS;
+      op.extra_total[1] := v / IDS + 1;
+    elsif op.extra = 2 then
+      v := entries - 1 - ENTRY_VALUES;
+      op.extra_id[1]    := (v / ENTRY_VALUES) % IDS;
+      op.extra_total[1] := (v / ENTRY_VALUES) / IDS + 1;
+      op.extra_id[2]    := (v % ENTRY_VALUES) % IDS;
+      op.extra_total[2] := (v % ENTRY_VALUES) / IDS + 1;
+    endif;
     cycle(op, scan_node);
   end;
 end;
@@ -800,7 +1107,7 @@ end;
 -- DATA sequence numbers are drawn around the reference expected sequence.
 ruleset scan_node : choice_t; node : node_t; offset : offset_t do
   rule "DATA"
-    RECEIVE_OPS & occupancy() < IN_FLIGHT & scan_allowed(scan_node, node)
+    RECEIVE_OPS & scan_allowed(scan_node, node) & op_allowed()
   ==>
   var
     op : slot_t;
@@ -832,6 +1139,17 @@ begin
   endpoint_count  := 0;
   reference_count := 0;
 
+  for q : queue_index_t do
+    undefine queue[q];
+    undefine reference_queue[q];
+  endfor;
+  queue_count           := 0;
+  reference_queue_count := 0;
+  stall                 := 0;
+  drain                 := false;
+  reserved_places       := 0;
+  ops_in_flight         := 0;
+
   for n : node_t do
     tx_sram[n].send      := 0;
     tx_sram[n].acked     := 0;
@@ -859,8 +1177,8 @@ end;
 -- Properties
 -- ============================================================================
 
--- A cover for another op mix, or for three ops in flight, holds trivially
--- in a run without them.
+-- A cover for another op mix, for three ops in flight or for queued entries
+-- holds trivially in a run without them.
 
 invariant "endpoint count within the limit"
   endpoint_count <= LIMIT & reference_count <= LIMIT;
@@ -873,16 +1191,20 @@ invariant "ID owned once"
       endforall
   endforall;
 
+invariant "ingress reservation equals the queued and carried entries"
+  reserved_places = queue_reserved();
+
 cover "ACK on a message with a completion in flight"
-  !TRANSMIT_OPS | (stage[S2_AGE].valid & stage[S2_AGE].kind = ACK & stage[S2_AGE].status = ACK_INVALID_HISTORY);
+  !TRANSMIT_OPS | IN_FLIGHT < 2 | (stage[S2_AGE].valid & stage[S2_AGE].kind = ACK & stage[S2_AGE].report = REPORT_STALE
+  & stage[S2_AGE].from_history);
 
 cover "stale ACK then a completing ACK one slot later"
-  !TRANSMIT_OPS | (stage[S2_AGE].valid & stage[S2_AGE].kind = ACK & stage[S2_AGE].status = ACK_COMPLETE
+  !TRANSMIT_OPS | IN_FLIGHT < 2 | (stage[S2_AGE].valid & stage[S2_AGE].kind = ACK & stage[S2_AGE].status = ACK_COMPLETE
   & stage[S3_AGE].valid & stage[S3_AGE].kind = ACK & stage[S3_AGE].id = stage[S2_AGE].id
   & stage[S3_AGE].status = ACK_OK & stage[S3_AGE].refused_total);
 
 cover "limit refusal caused by a SEND the window refused"
-  !TRANSMIT_OPS | (stage[CHECK_AGE].valid & stage[CHECK_AGE].kind = SEND & !stage[CHECK_AGE].b_admit
+  !TRANSMIT_OPS | IN_FLIGHT < 2 | MAX_COUNT < 2 | (stage[CHECK_AGE].valid & stage[CHECK_AGE].kind = SEND & !stage[CHECK_AGE].b_admit
   & stage[CHECK_AGE].status = SEND_LIMIT
   & exists a : age_t do
       a >= S2_AGE & stage[a].valid & stage[a].kind = SEND & stage[a].status = SEND_WINDOW
@@ -892,7 +1214,8 @@ cover "limit refusal with a completion in flight"
   !TRANSMIT_OPS | (stage[CHECK_AGE].valid & stage[CHECK_AGE].kind = SEND & !stage[CHECK_AGE].b_admit
   & stage[CHECK_AGE].status = SEND_LIMIT
   & exists a : age_t do
-      a >= S2_AGE & stage[a].valid & stage[a].kind = ACK & stage[a].status = ACK_COMPLETE
+      a >= S2_AGE & ((stage[a].valid & stage[a].kind = ACK & stage[a].status = ACK_COMPLETE)
+                     | (MAX_EXTRA > 0 & stage[a].retire & stage[a].report = REPORT_COMPLETE))
     endexists);
 
 cover "stale total refused by the first sequence rule"
@@ -900,11 +1223,11 @@ cover "stale total refused by the first sequence rule"
   & (stage[S2_AGE].status = ACK_OK | stage[S2_AGE].status = ACK_COMPLETE) & stage[S2_AGE].refused_total);
 
 cover "completion on a total taken from the history"
-  !TRANSMIT_OPS | (stage[S2_AGE].valid & stage[S2_AGE].kind = ACK & stage[S2_AGE].status = ACK_COMPLETE
+  !TRANSMIT_OPS | IN_FLIGHT < 2 | (stage[S2_AGE].valid & stage[S2_AGE].kind = ACK & stage[S2_AGE].status = ACK_COMPLETE
   & stage[S2_AGE].from_history);
 
 cover "context forwarded from three slots back"
-  stage[S2_AGE].valid & stage[S2_AGE].hit = 3;
+  IN_FLIGHT < 2 | stage[S2_AGE].valid & stage[S2_AGE].hit = 3;
 
 cover "youngest of two matching writes"
   IN_FLIGHT < 3 | (FORWARD_DEPTH = 3 & stage[S2_AGE].valid & stage[S2_AGE].hit = 1 & forward[3].valid
@@ -912,3 +1235,61 @@ cover "youngest of two matching writes"
 
 cover "ack read forwarded"
   !RECEIVE_OPS | (stage[S2_AGE].scan & stage[S2_AGE].scan_hit != 0);
+
+-- Retirement queue scenarios
+
+cover "head entry waits on an ACK in flight"
+  MAX_EXTRA = 0 | (stall > 0 & !stage[0].retire & !stage[0].valid);
+
+cover "retirement completes a message"
+  MAX_EXTRA = 0 | (stage[S2_AGE].retire & stage[S2_AGE].report = REPORT_COMPLETE);
+
+cover "retirement completion forwarded into a retirement"
+  MAX_EXTRA = 0 | QUEUE_DEPTH < 2 | (stage[CHECK_AGE].retire & stage[CHECK_AGE].report = REPORT_STALE
+  & exists a : age_t do
+      a > CHECK_AGE & a < COMMIT_AGE & stage[a].retire & stage[a].r_entry.id = stage[CHECK_AGE].r_entry.id
+      & stage[a].report = REPORT_COMPLETE
+    endexists);
+
+cover "retirement total forwarded into a retirement"
+  MAX_EXTRA = 0 | QUEUE_DEPTH < 2 | MAX_COUNT < 2 | (stage[CHECK_AGE].retire & stage[CHECK_AGE].report = REPORT_COMPLETE
+  & exists a : age_t do
+      a > CHECK_AGE & a < COMMIT_AGE & stage[a].retire & stage[a].r_entry.id = stage[CHECK_AGE].r_entry.id
+      & stage[a].report = REPORT_OK
+    endexists);
+
+cover "retirement completion forwarded into an ACK"
+  MAX_EXTRA = 0 | (stage[CHECK_AGE].valid & stage[CHECK_AGE].kind = ACK
+  & exists a : age_t do
+      a > CHECK_AGE & a < COMMIT_AGE & stage[a].retire & stage[a].r_entry.id = stage[CHECK_AGE].id
+      & stage[a].report = REPORT_COMPLETE
+    endexists);
+
+cover "retirement total forwarded into an ACK"
+  MAX_EXTRA = 0 | MAX_COUNT < 2 | (stage[CHECK_AGE].valid & stage[CHECK_AGE].kind = ACK
+  & exists a : age_t do
+      a > CHECK_AGE & a < COMMIT_AGE & stage[a].retire & stage[a].r_entry.id = stage[CHECK_AGE].id
+      & stage[a].report = REPORT_OK
+    endexists);
+
+cover "ACK behind a completing and a stale retirement of its message"
+  MAX_EXTRA = 0 | QUEUE_DEPTH < 2 | (stage[CHECK_AGE].valid & stage[CHECK_AGE].kind = ACK
+  & stage[CHECK_AGE + 1].retire & stage[CHECK_AGE + 1].r_entry.id = stage[CHECK_AGE].id
+  & stage[CHECK_AGE + 1].report = REPORT_STALE
+  & stage[CHECK_AGE + 2].retire & stage[CHECK_AGE + 2].r_entry.id = stage[CHECK_AGE].id
+  & stage[CHECK_AGE + 2].report = REPORT_COMPLETE);
+
+cover "entry 0 stale with a live extra entry"
+  MAX_EXTRA = 0 | (stage[S2_AGE].valid & stage[S2_AGE].kind = ACK & stage[S2_AGE].report = REPORT_STALE
+  & stage[S2_AGE].extra >= 1 & reference_table[stage[S2_AGE].extra_id[1]].valid);
+
+cover "extra entries of a refused ACK discarded"
+  MAX_EXTRA = 0 | (stage[COMMIT_AGE - 1].valid & stage[COMMIT_AGE - 1].kind = ACK
+  & stage[COMMIT_AGE - 1].status = ACK_INVALID & stage[COMMIT_AGE - 1].extra >= 1);
+
+cover "retirement finds its ID allocated again"
+  MAX_EXTRA = 0 | (stage[S2_AGE].retire & stage[S2_AGE].report = REPORT_STALE
+  & reference_table[stage[S2_AGE].r_entry.id].valid);
+
+cover "queue drain raised"
+  MAX_EXTRA = 0 | drain;
