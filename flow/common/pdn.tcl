@@ -30,14 +30,17 @@ if { [llength $partitions] == 0 } {
   define_pdn_grid -name core -voltage_domains CORE -pins M6
   add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-  add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
+  # M5 at twice the M6 density: the core's straps stop 1 um short of each
+  # register file, and at 5.4 um the logic on its pin edge was fed from one
+  # side over up to 3 um of 18 nm rails
+  add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.700 -offset 0.300
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 0.513
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
 
   # Each register file draws about 6 mA through M4 pins only 8.36 um long, so
-  # it gets M5 straps of its own every 1.08 um in place of the core's 5.4 um
+  # it gets M5 straps of its own every 1.08 um in place of the core's 2.7 um
   define_pdn_grid -name register_files -macro -cells fakeregfile_128x64 -voltage_domains CORE \
     -halo {1.0 1.0 1.0 1.0}
   add_pdn_stripe -grid register_files -layer M5 -width 0.120 -spacing 0.420 -pitch 1.080 -offset 0.300
@@ -50,18 +53,27 @@ if { [llength $partitions] == 0 } {
 # ============================================================================
 
 # M5 and M7 both run north-south, so the rails reach M7 through an M5 and M6
-# mesh in the strips and channels. M9 straps repeat every 32 um per rail, so
-# every bump site sits on its own strap; M8 and M9 are 1.6 um wide because
-# M9 is thin.
+# mesh in the strips and channels.
 if { [llength $partitions] > 0 } {
   define_pdn_grid -name core -voltage_domains CORE
   add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 0.513
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.480 -pitch 8.000 -offset 2.000
-  add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 6.400 -pitch 16.000 -offset 4.000
-  add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 14.400 -pitch 32.000 -offset 8.000
+
+  # A partition's current leaves its M6 pins only where M7 crosses them, and
+  # M8 is the one east-west layer that carries it across to the bump columns.
+  # M7 therefore repeats every 4 um, and M8 takes the kit's widest strap (2 um)
+  # every 8 um.
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.456 -pitch 4.000 -offset 1.000
+  add_pdn_stripe -grid core -layer M8 -width 2.000 -spacing 2.000 -pitch 8.000 -offset 2.000
+
+  # Bump columns every 32 um per rail, VSS 16 um from VDD. Each 16 um pad
+  # lands on two straps of its rail, 4 um either side of its centre line.
+  add_pdn_stripe -grid core -layer M9 -width 2.000 -spacing 14.000 -pitch 32.000 -offset 4.000
+  add_pdn_stripe -grid core -layer M9 -width 2.000 -spacing 14.000 -pitch 32.000 -offset 12.000
+
+  # Vias
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
