@@ -30,17 +30,16 @@ if { [llength $partitions] == 0 } {
   define_pdn_grid -name core -voltage_domains CORE -pins M6
   add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-  # M5 at twice the M6 density: the core's straps stop 1 um short of each
-  # register file, and at 5.4 um the logic on its pin edge was fed from one
-  # side over up to 3 um of 18 nm rails
-  add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 2.700 -offset 0.300
+  # M5 every 5.4 um unless the level asks for more
+  set m5_pitch [expr { [info exists ::env(CORE_M5_PITCH)] ? $::env(CORE_M5_PITCH) : 5.4 }]
+  add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch $m5_pitch -offset 0.300
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 0.513
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
 
   # Each register file draws about 6 mA through M4 pins only 8.36 um long, so
-  # it gets M5 straps of its own every 1.08 um in place of the core's 2.7 um
+  # it gets M5 straps of its own every 1.08 um in place of the core's
   define_pdn_grid -name register_files -macro -cells fakeregfile_128x64 -voltage_domains CORE \
     -halo {1.0 1.0 1.0 1.0}
   add_pdn_stripe -grid register_files -layer M5 -width 0.120 -spacing 0.420 -pitch 1.080 -offset 0.300

@@ -22,6 +22,11 @@ export DIE_AREA           = 0 0 85.02 150.12
 export CORE_AREA          = 1.08 1.08 83.94 149.04
 export FOOTPRINT_TCL      = $(FLOW_DIR)/msg_unit/floorplan.tcl
 
+# The core's M5 straps stop 1 um short of each register file. At 5.4 um the
+# logic on the pin edge of each row's east register file reached a strap on
+# one side only, over up to 3 um of 18 nm rails.
+export CORE_M5_PITCH      = 2.7
+
 # ============================================================================
 # Placement
 # ============================================================================
