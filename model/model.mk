@@ -47,7 +47,7 @@ MODEL_RUNS := transport transport_reorder transport_packets transport_single \
               pipeline_retire_nodes \
               pipeline_no_history pipeline_forward_two \
               pipeline_no_wait pipeline_wait_short pipeline_no_retire_forward \
-              pipeline_no_entry_forward pipeline_stale_match
+              pipeline_no_entry_forward pipeline_stale_match pipeline_no_drain
 
 set_constant = -e 's/^\(  $(1) *: \)[A-Za-z0-9_]*;/\1$(2);/'
 
@@ -59,7 +59,7 @@ FORWARD_MIX  := $(call set_constant,TRANSMIT_OPS,false) $(call set_constant,NODE
 RETIRE_MIX       := $(call set_constant,RECEIVE_OPS,false) $(call set_constant,NODES,1) $(call set_constant,IN_FLIGHT,1) $(call set_constant,MAX_COUNT,1)
 RETIRE_TOTAL_MIX := $(call set_constant,RECEIVE_OPS,false) $(call set_constant,NODES,1) $(call set_constant,IN_FLIGHT,1) $(call set_constant,MAX_EXTRA,1) $(call set_constant,QUEUE_DEPTH,1)
 RETIRE_PAIR_MIX  := $(call set_constant,RECEIVE_OPS,false) $(call set_constant,NODES,1) $(call set_constant,MAX_COUNT,1) $(call set_constant,MAX_EXTRA,1) $(call set_constant,QUEUE_DEPTH,1) $(call set_constant,DRAIN_LIMIT,1) $(call set_constant,IN_FLIGHT,2)
-RETIRE_NODES_MIX := $(call set_constant,RECEIVE_OPS,false) $(call set_constant,IN_FLIGHT,1) $(call set_constant,MAX_COUNT,1) $(call set_constant,MAX_EXTRA,1) $(call set_constant,QUEUE_DEPTH,1)
+RETIRE_NODES_MIX := $(call set_constant,RECEIVE_OPS,false) $(call set_constant,IN_FLIGHT,1) $(call set_constant,MAX_COUNT,1) $(call set_constant,SEND_NODES,1)
 RETIREMENT_FAULT := retirement outcome differs from the reference|completion of a free message|ID freed twice
 ENTRY_FAULT      := ACK outcome differs from the reference|completion of a free message|ID freed twice
 
@@ -90,6 +90,7 @@ $(eval $(call model_run,pipeline_wait_short,pipeline,$(RETIRE_MIX) $(call set_co
 $(eval $(call model_run,pipeline_no_retire_forward,pipeline,$(RETIRE_MIX) $(call set_constant,RETIRE_FORWARD_RULE,false),off,$(RETIREMENT_FAULT)))
 $(eval $(call model_run,pipeline_no_entry_forward,pipeline,$(RETIRE_MIX) $(call set_constant,ENTRY_FORWARD_RULE,false),off,$(ENTRY_FAULT)))
 $(eval $(call model_run,pipeline_stale_match,pipeline,$(RETIRE_MIX) $(call set_constant,STALE_SKIP_RULE,false),off,$(ENTRY_FAULT)))
+$(eval $(call model_run,pipeline_no_drain,pipeline,$(RETIRE_PAIR_MIX) $(call set_constant,DRAIN_RULE,false),off,queued entry starved past the drain bound))
 
 .PHONY: model
 model: $(addprefix $(MODEL_OUT)/,$(addsuffix .result,$(MODEL_RUNS)))

@@ -9,6 +9,7 @@ const
   MAX_COUNT      : 2;
   IDS            : 2;
   NODES          : 2;
+  SEND_NODES     : 2;
   LIMIT          : 2;
   IN_FLIGHT      : 3;
 
@@ -39,6 +40,7 @@ const
   RETIRE_FORWARD_RULE : true;
   ENTRY_FORWARD_RULE  : true;
   STALE_SKIP_RULE     : true;
+  DRAIN_RULE          : true;
 
   -- Op mix of the run: transmit ops, receive ops and ack reads, or both.
   TRANSMIT_OPS   : true;
@@ -398,7 +400,7 @@ begin
   if waits then
     assert stall < DRAIN_LIMIT + WAIT_DEPTH "queued entry starved past the drain bound";
     stall := stall + 1;
-    if stall >= DRAIN_LIMIT then
+    if stall >= DRAIN_LIMIT & DRAIN_RULE then
       drain := true;
     endif;
     return;
@@ -1052,9 +1054,11 @@ ruleset scan_node : choice_t do
   end;
 end;
 
+-- SENDs go to the first SEND_NODES nodes. ACKs from the others name
+-- messages of another node.
 ruleset scan_node : choice_t; node : node_t; count : count_t do
   rule "SEND"
-    TRANSMIT_OPS & scan_allowed(scan_node, NODES) & op_allowed()
+    TRANSMIT_OPS & node < SEND_NODES & scan_allowed(scan_node, NODES) & op_allowed()
   ==>
   var
     op : slot_t;
@@ -1286,6 +1290,11 @@ cover "entry 0 stale with a live extra entry"
 cover "extra entries of a refused ACK discarded"
   MAX_EXTRA = 0 | (stage[COMMIT_AGE - 1].valid & stage[COMMIT_AGE - 1].kind = ACK
   & stage[COMMIT_AGE - 1].status = ACK_INVALID & stage[COMMIT_AGE - 1].extra >= 1);
+
+cover "retirement on a message of another node"
+  NODES < 2 | MAX_EXTRA = 0 | (stage[CHECK_AGE].retire & stage[CHECK_AGE].report = REPORT_STALE
+  & table[stage[CHECK_AGE].r_entry.id].valid
+  & table[stage[CHECK_AGE].r_entry.id].node != stage[CHECK_AGE].r_entry.node);
 
 cover "retirement finds its ID allocated again"
   MAX_EXTRA = 0 | (stage[S2_AGE].retire & stage[S2_AGE].report = REPORT_STALE
