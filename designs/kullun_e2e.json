@@ -7,6 +7,7 @@
     "rtl/common/sync_reset.v",
     "rtl/msg/msg_admission.v",
     "rtl/msg/msg_free_list.v",
+    "rtl/msg/msg_retire_queue.v",
     "rtl/msg/msg_unit.v",
     "rtl/slice/ack_coalescer.v",
     "rtl/slice/ack_history.v",

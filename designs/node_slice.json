@@ -33,6 +33,7 @@
     "files": [
       "rtl/msg/msg_admission.v",
       "rtl/msg/msg_free_list.v",
+      "rtl/msg/msg_retire_queue.v",
       "rtl/msg/msg_unit.v",
       "rtl/top/ack_buffer.v",
       "rtl/top/egress.v",

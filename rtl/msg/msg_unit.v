@@ -25,6 +25,9 @@ module msg_unit (
     input  wire [7:0]   op_in_index,
     input  wire [3:0]   op_in_status,
 
+    output wire [1:0]   queue_release,
+    output wire         queue_drain,
+
     output reg          op_out_valid,
     output reg          op_out_cfg,
     output reg  [127:0] op_out_data,
@@ -65,7 +68,6 @@ module msg_unit (
     localparam [3:0]  STATUS_SEND_NO_VNI      = 4'd2;
     localparam [3:0]  STATUS_SEND_LIMIT       = 4'd3;
     localparam [3:0]  STATUS_SEND_NO_MESSAGE  = 4'd4;
-    localparam [3:0]  STATUS_ACK_INVALID      = 4'd12;
     localparam [3:0]  STATUS_DATA_NO_VNI      = 4'd15;
 
     localparam [63:0] ENDPOINT_DEFAULT        = 64'h0000_0000_0400_0010;
@@ -73,6 +75,11 @@ module msg_unit (
     localparam [63:0] ENDPOINT_CONFIG_MASK    = 64'h0000_0000_07F0_03FF;
     localparam [63:0] MESSAGE_TOTAL_MASK      = 64'h0000_000F_F000_0000;
     localparam [63:0] FULL_MASK               = 64'hFFFF_FFFF_FFFF_FFFF;
+
+    localparam [1:0]  REPORT_OK               = 2'd1;
+    localparam [1:0]  REPORT_COMPLETE         = 2'd2;
+    localparam [1:0]  REPORT_STALE            = 2'd3;
+    localparam [127:0] REPORT_ONLY_DATA       = {2'b11, 126'd0};
 
     // ========================================================================
     // Reset pipeline
@@ -120,6 +127,23 @@ module msg_unit (
     reg  [9:0]  track_node     [7:17];
     reg  [7:0]  track_count    [7:17];
     reg  [23:0] track_value    [7:17];
+
+    reg         track_retire_update   [7:17];
+    reg         track_retire_complete [7:17];
+    reg  [7:0]  track_retire_total    [7:17];
+
+    reg  [1:0]  track_queued_count    [7:17];
+    reg  [23:0] track_queued_seq      [7:17];
+    reg  [9:0]  track_queued1_msg_id  [7:17];
+    reg  [7:0]  track_queued1_total   [7:17];
+    reg  [9:0]  track_queued2_msg_id  [7:17];
+    reg  [7:0]  track_queued2_total   [7:17];
+
+    // Retirements of the two slots ahead, for the forwarding compare
+    reg         op5_retire;
+    reg  [9:0]  op5_read_id;
+    reg         op6_retire;
+    reg  [9:0]  op6_read_id;
 
     // ========================================================================
     // Memories
@@ -304,19 +328,34 @@ module msg_unit (
     end
 
     // Decode
-    wire       op3_checked              = op3_valid & ~op3_cfg & (op3_status == 4'd0);
+    wire       op3_checked            = op3_valid & ~op3_cfg & (op3_status == 4'd0);
     wire       op3_is_send            = op3_checked & (op3_data[127:126] == TYPE_SEND);
     wire       op3_is_data            = op3_checked & (op3_data[127:126] == TYPE_DATA);
     wire       op3_is_ack             = op3_checked & (op3_data[127:126] == TYPE_ACK);
     wire       op3_is_endpoint_config = op3_valid & op3_cfg & (op3_data[127:126] == TARGET_ENDPOINT);
-    wire [9:0] op3_msg_id             = op3_data[92:83];
 
-    assign message_read_enable  = op3_is_ack;
-    assign message_read_address = op3_msg_id[9:3];
+    // Retirement slot: no op, a DATA, or an op that the ingress refused
+    wire        head_valid;
+    wire        head_wait;
+    wire [9:0]  head_node;
+    wire [23:0] head_seq;
+    wire [9:0]  head_msg_id;
+    wire [7:0]  head_total;
+
+    wire        op3_retire_slot = ~op3_valid | (~op3_cfg & ((op3_status != 4'd0) | (op3_data[127:126] == TYPE_DATA)));
+    wire        op3_retire      = op3_retire_slot & head_valid & ~head_wait;
+    wire        op3_active      = op3_valid | op3_retire;
+
+    // Message read: the ACK's entry 0 or the retiring head entry
+    wire [9:0]  op3_read_id     = op3_retire ? head_msg_id : op3_data[92:83];
+    wire [9:0]  op3_read_node   = op3_retire ? head_node   : op3_data[125:116];
+
+    assign message_read_enable  = op3_is_ack | op3_retire;
+    assign message_read_address = op3_read_id[9:3];
 
     // A word written at the same edge reads back undefined, so the commit
     // landing with this read is captured here and used in its place.
-    wire op3_forward_hit = commit_message_write & (commit_message_id == op3_msg_id);
+    wire op3_forward_hit = commit_message_write & (commit_message_id == op3_read_id);
 
     // ========================================================================
     // Cycle 4: message entry, endpoint read
@@ -335,6 +374,11 @@ module msg_unit (
     reg [3:0]   op4_status;
     reg         op4_forward_hit;
     reg [59:0]  op4_forward_word;
+    reg         op4_retire;
+    reg [9:0]   op4_read_id;
+    reg [9:0]   op4_read_node;
+    reg [23:0]  op4_retire_seq;
+    reg [7:0]   op4_retire_total;
 
     wire        op4_clock;
 
@@ -345,18 +389,20 @@ module msg_unit (
             op4_is_data            <= 1'b0;
             op4_is_ack             <= 1'b0;
             op4_is_endpoint_config <= 1'b0;
+            op4_retire             <= 1'b0;
         end else begin
             op4_valid              <= op3_valid;
             op4_is_send            <= op3_is_send;
             op4_is_data            <= op3_is_data;
             op4_is_ack             <= op3_is_ack;
             op4_is_endpoint_config <= op3_is_endpoint_config;
+            op4_retire             <= op3_retire;
         end
     end
 
     clock_gate u_gate_op4 (
         .clk         (clk),
-        .enable      (op3_valid),
+        .enable      (op3_active),
         .test_enable (scan_en),
         .gated_clk   (op4_clock)
     );
@@ -369,19 +415,50 @@ module msg_unit (
         op4_status       <= op3_status;
         op4_forward_hit  <= op3_forward_hit;
         op4_forward_word <= commit_message_word[59:0];
+        op4_read_id      <= op3_read_id;
+        op4_read_node    <= op3_read_node;
+        op4_retire_seq   <= head_seq;
+        op4_retire_total <= head_total;
     end
 
     // Message entry: bank select and forward
-    wire [63:0] message_bank_data = message_read_data[64*op4_data[85:83] +: 64];
+    wire [63:0] message_bank_data = message_read_data[64*op4_read_id[2:0] +: 64];
     wire [59:0] op4_message       = op4_forward_hit ? op4_forward_word : message_bank_data[59:0];
+    wire        op4_reads_message = op4_is_ack | op4_retire;
 
-    // Endpoint from the op, or from the message for an ACK
+    // Endpoint from the op, or from the message for an ACK or a retirement
     wire [8:0]  op4_op_endpoint   = op4_cfg ? op4_data[120:112] : op4_data[115:107];
-    wire [8:0]  op4_endpoint      = op4_is_ack ? op4_message[9:1] : op4_op_endpoint;
-    wire        op4_node_match    = (op4_message[19:10] == op4_data[125:116]);
+    wire [8:0]  op4_endpoint      = op4_reads_message ? op4_message[9:1] : op4_op_endpoint;
+    wire        op4_node_match    = (op4_message[19:10] == op4_read_node);
 
-    assign endpoint_read_enable  = op4_is_send | op4_is_ack | op4_is_endpoint_config;
+    assign endpoint_read_enable  = op4_is_send | op4_reads_message | op4_is_endpoint_config;
     assign endpoint_read_address = op4_endpoint[8:2];
+
+    // Retirements of slots k-1 to k-13 on the same message. The read missed
+    // their commits, so their outcomes replace the table word. Slots k-1 and
+    // k-2 are still being judged and are matched on the ID alone, and the
+    // youngest applied one of slots k-3 to k-13 is selected here.
+    wire        op4_hit_previous = op5_retire & (op5_read_id == op4_read_id);
+    wire        op4_hit_second   = op6_retire & (op6_read_id == op4_read_id);
+
+    reg         op4_older_hit;
+    reg         op4_older_complete;
+    reg  [7:0]  op4_older_total;
+    integer     older_stage;
+
+    always @(*) begin
+        op4_older_hit      = 1'b0;
+        op4_older_complete = 1'b0;
+        op4_older_total    = 8'd0;
+        for (older_stage = 17; older_stage >= 7; older_stage = older_stage - 1) begin
+            if ((track_retire_update[older_stage] | track_retire_complete[older_stage]) &&
+                (track_msg_id[older_stage] == op4_read_id)) begin
+                op4_older_hit      = 1'b1;
+                op4_older_complete = track_retire_complete[older_stage];
+                op4_older_total    = track_retire_total[older_stage];
+            end
+        end
+    end
 
     // ========================================================================
     // Cycle 5: endpoint entry with forwarding, pending SEND count
@@ -404,6 +481,14 @@ module msg_unit (
     reg [7:0]   op5_message_count;
     reg [7:0]   op5_message_total;
     reg [23:0]  op5_message_first;
+    reg [9:0]   op5_read_node;
+    reg [23:0]  op5_retire_seq;
+    reg [7:0]   op5_retire_total;
+    reg         op5_hit_previous;
+    reg         op5_hit_second;
+    reg         op5_older_hit;
+    reg         op5_older_complete;
+    reg [7:0]   op5_older_total;
 
     wire        op5_clock;
 
@@ -414,35 +499,63 @@ module msg_unit (
             op5_is_data            <= 1'b0;
             op5_is_ack             <= 1'b0;
             op5_is_endpoint_config <= 1'b0;
+            op5_retire             <= 1'b0;
         end else begin
             op5_valid              <= op4_valid;
             op5_is_send            <= op4_is_send;
             op5_is_data            <= op4_is_data;
             op5_is_ack             <= op4_is_ack;
             op5_is_endpoint_config <= op4_is_endpoint_config;
+            op5_retire             <= op4_retire;
         end
     end
 
     clock_gate u_gate_op5 (
         .clk         (clk),
-        .enable      (op4_valid),
+        .enable      (op4_valid | op4_retire),
         .test_enable (scan_en),
         .gated_clk   (op5_clock)
     );
 
     always @(posedge op5_clock) begin
-        op5_cfg           <= op4_cfg;
-        op5_data          <= op4_data;
-        op5_slice         <= op4_slice;
-        op5_index         <= op4_index;
-        op5_status        <= op4_status;
-        op5_endpoint      <= op4_endpoint;
-        op5_message_valid <= op4_message[0];
-        op5_node_match    <= op4_node_match;
-        op5_message_count <= op4_message[27:20];
-        op5_message_total <= op4_message[35:28];
-        op5_message_first <= op4_message[59:36];
+        op5_cfg            <= op4_cfg;
+        op5_data           <= op4_data;
+        op5_slice          <= op4_slice;
+        op5_index          <= op4_index;
+        op5_status         <= op4_status;
+        op5_endpoint       <= op4_endpoint;
+        op5_message_valid  <= op4_message[0];
+        op5_node_match     <= op4_node_match;
+        op5_message_count  <= op4_message[27:20];
+        op5_message_total  <= op4_message[35:28];
+        op5_message_first  <= op4_message[59:36];
+        op5_read_id        <= op4_read_id;
+        op5_read_node      <= op4_read_node;
+        op5_retire_seq     <= op4_retire_seq;
+        op5_retire_total   <= op4_retire_total;
+        op5_hit_previous   <= op4_hit_previous;
+        op5_hit_second     <= op4_hit_second;
+        op5_older_hit      <= op4_older_hit;
+        op5_older_complete <= op4_older_complete;
+        op5_older_total    <= op4_older_total;
     end
+
+    // Message state before slot k-1: slot k-2's retirement has just been
+    // judged, then the older retirements, then the table word
+    wire        op5_use_second  = op5_hit_second & (track_retire_update[7] | track_retire_complete[7]);
+    wire        op5_live_valid  = op5_use_second ? track_retire_update[7] :
+                                  op5_older_hit  ? ~op5_older_complete    :
+                                                   op5_message_valid;
+    wire [7:0]  op5_live_total  = op5_use_second ? track_retire_total[7] :
+                                  op5_older_hit  ? op5_older_total       :
+                                                   op5_message_total;
+
+    // Total rule of a retirement. A live message always has a total below
+    // its packet count, so completion depends on the entry's total alone.
+    wire [23:0] op5_seq_margin  = op5_retire_seq - op5_message_first - {16'd0, op5_retire_total};
+    wire        op5_reaches     = ~op5_seq_margin[23];
+    wire [7:0]  op5_offered     = op5_reaches ? op5_retire_total : 8'd0;
+    wire        op5_completes   = op5_reaches & (op5_retire_total >= op5_message_count);
 
     // The read at the end of cycle 4 misses the commit landing at that edge
     // (held in last_*) and the one landing at the end of this cycle.
@@ -487,13 +600,18 @@ module msg_unit (
     reg [3:0]   op6_status;
     reg [8:0]   op6_endpoint;
     reg [26:0]  op6_entry;
-    reg         op6_message_valid;
     reg         op6_node_match;
     reg [7:0]   op6_message_count;
-    reg [7:0]   op6_message_total;
     reg [23:0]  op6_message_first;
     reg [3:0]   op6_pending_partial;
     reg         op6_same_previous;
+    reg [9:0]   op6_read_node;
+    reg [7:0]   op6_retire_total;
+    reg         op6_hit_previous;
+    reg         op6_live_valid;
+    reg [7:0]   op6_live_total;
+    reg [7:0]   op6_offered;
+    reg         op6_completes;
 
     wire        op6_clock;
 
@@ -506,18 +624,20 @@ module msg_unit (
             op6_is_data            <= 1'b0;
             op6_is_ack             <= 1'b0;
             op6_is_endpoint_config <= 1'b0;
+            op6_retire             <= 1'b0;
         end else begin
             op6_valid              <= op5_valid;
             op6_is_send            <= op5_is_send;
             op6_is_data            <= op5_is_data;
             op6_is_ack             <= op5_is_ack;
             op6_is_endpoint_config <= op5_is_endpoint_config;
+            op6_retire             <= op5_retire;
         end
     end
 
     clock_gate u_gate_op6 (
         .clk         (clk),
-        .enable      (op5_valid),
+        .enable      (op5_valid | op5_retire),
         .test_enable (scan_en),
         .gated_clk   (op6_clock)
     );
@@ -530,13 +650,19 @@ module msg_unit (
         op6_status          <= op5_status;
         op6_endpoint        <= op5_endpoint;
         op6_entry           <= op5_entry;
-        op6_message_valid   <= op5_message_valid;
         op6_node_match      <= op5_node_match;
         op6_message_count   <= op5_message_count;
-        op6_message_total   <= op5_message_total;
         op6_message_first   <= op5_message_first;
         op6_pending_partial <= op5_pending_partial;
         op6_same_previous   <= op5_same_previous;
+        op6_read_id         <= op5_read_id;
+        op6_read_node       <= op5_read_node;
+        op6_retire_total    <= op5_retire_total;
+        op6_hit_previous    <= op5_hit_previous;
+        op6_live_valid      <= op5_live_valid;
+        op6_live_total      <= op5_live_total;
+        op6_offered         <= op5_offered;
+        op6_completes       <= op5_completes;
     end
 
     // Endpoint fields
@@ -599,7 +725,6 @@ module msg_unit (
     );
 
     // Status
-    wire        ack_found = op6_message_valid & op6_node_match;
     reg  [3:0]  op6_status_out;
 
     always @(*) begin
@@ -618,9 +743,6 @@ module msg_unit (
         if (op6_is_data & !data_allowed) begin
             op6_status_out = STATUS_DATA_NO_VNI;
         end
-        if (op6_is_ack & !ack_found) begin
-            op6_status_out = STATUS_ACK_INVALID;
-        end
     end
 
     // Endpoint config read returns the register image in the low word
@@ -633,10 +755,39 @@ module msg_unit (
     wire [127:0] op6_data_out       = op6_endpoint_read ? {op6_data[127:32], op6_config_image} : op6_data;
 
     // ========================================================================
-    // Cycle 7: op output register
+    // Cycle 6: retirement judgement and forwarding of slot k-1
     // ========================================================================
 
-    wire ack_fields = op6_is_ack & op6_message_valid;
+    // Closing cycle of the retirement loop. Slot k-1's outcome was registered
+    // at the last edge, and both total compares run beside its select.
+    wire        previous_applied = track_retire_update[7] | track_retire_complete[7];
+    wire        use_previous     = op6_hit_previous & previous_applied;
+    wire        live_valid       = use_previous ? track_retire_update[7] : op6_live_valid;
+    wire [7:0]  live_total       = use_previous ? track_retire_total[7]  : op6_live_total;
+    wire        message_live     = live_valid & op6_node_match;
+
+    wire        raise_previous   = op6_offered > track_retire_total[7];
+    wire        raise_live       = op6_offered > op6_live_total;
+    wire [7:0]  retire_new_total = use_previous ? (raise_previous ? op6_offered : track_retire_total[7]) :
+                                                  (raise_live     ? op6_offered : op6_live_total);
+
+    wire        retire_applied   = op6_retire & message_live;
+    wire        retire_complete  = retire_applied & op6_completes;
+    wire        retire_update    = retire_applied & ~op6_completes;
+
+    // Report of the retired entry
+    wire [1:0]  report_status    = ~retire_applied ? REPORT_STALE    :
+                                   op6_completes   ? REPORT_COMPLETE :
+                                                     REPORT_OK;
+    wire [7:0]  report_total     = retire_applied ? retire_new_total : op6_retire_total;
+    wire [8:0]  report_endpoint  = retire_applied ? op6_endpoint     : 9'd0;
+
+    // An ACK's message entry, sent as free (count 0) when stale
+    wire        ack_fields       = op6_is_ack & message_live;
+
+    // ========================================================================
+    // Cycle 7: op output register
+    // ========================================================================
 
     always @(posedge clk) begin
         if (reset) begin
@@ -652,17 +803,27 @@ module msg_unit (
             op_out_total    <= 8'd0;
             op_out_first    <= 24'd0;
         end else begin
-            op_out_valid    <= op6_valid;
+            op_out_valid    <= op6_valid | op6_retire;
             op_out_cfg      <= op6_valid & op6_cfg;
-            op_out_data     <= op6_valid ? op6_data_out : 128'd0;
+            op_out_data     <= op6_valid  ? op6_data_out     :
+                               op6_retire ? REPORT_ONLY_DATA :
+                                            128'd0;
             op_out_slice    <= op6_valid ? op6_slice : 2'd0;
             op_out_index    <= op6_valid ? op6_index : 8'd0;
             op_out_status   <= op6_valid ? op6_status_out : 4'd0;
-            op_out_msg_id   <= send_admit ? id_head : 10'd0;
-            op_out_endpoint <= ack_fields ? op6_endpoint : 9'd0;
+            op_out_msg_id   <= send_admit ? id_head     :
+                               op6_retire ? op6_read_id :
+                                            10'd0;
+            op_out_endpoint <= ack_fields ? op6_endpoint    :
+                               op6_retire ? report_endpoint :
+                                            9'd0;
             op_out_count    <= ack_fields ? op6_message_count : 8'd0;
-            op_out_total    <= ack_fields ? op6_message_total : 8'd0;
-            op_out_first    <= ack_fields ? op6_message_first : 24'd0;
+            op_out_total    <= ack_fields ? live_total   :
+                               op6_retire ? report_total :
+                                            8'd0;
+            op_out_first    <= ack_fields ? op6_message_first      :
+                               op6_retire ? {22'd0, report_status} :
+                                            24'd0;
         end
     end
 
@@ -675,18 +836,24 @@ module msg_unit (
     always @(posedge clk) begin
         if (reset) begin
             for (stage = 7; stage <= 17; stage = stage + 1) begin
-                track_send[stage]   <= 1'b0;
-                track_ack[stage]    <= 1'b0;
-                track_config[stage] <= 1'b0;
+                track_send[stage]            <= 1'b0;
+                track_ack[stage]             <= 1'b0;
+                track_config[stage]          <= 1'b0;
+                track_retire_update[stage]   <= 1'b0;
+                track_retire_complete[stage] <= 1'b0;
             end
         end else begin
-            track_send[7]   <= send_admit;
-            track_ack[7]    <= op6_is_ack & ack_found;
-            track_config[7] <= op6_endpoint_write;
+            track_send[7]            <= send_admit;
+            track_ack[7]             <= op6_is_ack;
+            track_config[7]          <= op6_endpoint_write;
+            track_retire_update[7]   <= retire_update;
+            track_retire_complete[7] <= retire_complete;
             for (stage = 8; stage <= 17; stage = stage + 1) begin
-                track_send[stage]   <= track_send[stage - 1];
-                track_ack[stage]    <= track_ack[stage - 1];
-                track_config[stage] <= track_config[stage - 1];
+                track_send[stage]            <= track_send[stage - 1];
+                track_ack[stage]             <= track_ack[stage - 1];
+                track_config[stage]          <= track_config[stage - 1];
+                track_retire_update[stage]   <= track_retire_update[stage - 1];
+                track_retire_complete[stage] <= track_retire_complete[stage - 1];
             end
         end
     end
@@ -696,9 +863,9 @@ module msg_unit (
     always @(posedge clk) begin
         track_south[7]    <= op6_slice[1];
         track_endpoint[7] <= op6_endpoint;
-        track_msg_id[7]   <= op6_is_ack ? op6_data[92:83] : id_head;
-        track_node[7]     <= op6_data[125:116];
-        track_count[7]    <= op6_is_ack ? op6_message_count : op6_data[100:93];
+        track_msg_id[7]   <= (op6_is_ack | op6_retire) ? op6_read_id : id_head;
+        track_node[7]     <= op6_retire ? op6_read_node : op6_data[125:116];
+        track_count[7]    <= (op6_is_ack | op6_retire) ? op6_message_count : op6_data[100:93];
         track_value[7]    <= op6_cfg ? {7'd0, op6_data[26:20], op6_data[9:0]} : op6_message_first;
         if (commit_endpoint_write & (commit_endpoint == op6_endpoint)) begin
             track_entry[7] <= commit_entry;
@@ -718,6 +885,29 @@ module msg_unit (
             end else begin
                 track_entry[stage] <= track_entry[stage - 1];
             end
+        end
+    end
+
+    // Outcome of each retirement, and entries 1 and 2 of each checked ACK
+    integer queued_stage;
+
+    always @(posedge clk) begin
+        track_retire_total[7]   <= retire_new_total;
+        track_queued_count[7]   <= op6_is_ack ? op6_data[115:114] : 2'd0;
+        track_queued_seq[7]     <= op6_data[82:59];
+        track_queued1_msg_id[7] <= op6_data[113:104];
+        track_queued1_total[7]  <= op6_data[58:51];
+        track_queued2_msg_id[7] <= op6_data[50:41];
+        track_queued2_total[7]  <= op6_data[40:33];
+
+        for (queued_stage = 8; queued_stage <= 17; queued_stage = queued_stage + 1) begin
+            track_retire_total[queued_stage]   <= track_retire_total[queued_stage - 1];
+            track_queued_count[queued_stage]   <= track_queued_count[queued_stage - 1];
+            track_queued_seq[queued_stage]     <= track_queued_seq[queued_stage - 1];
+            track_queued1_msg_id[queued_stage] <= track_queued1_msg_id[queued_stage - 1];
+            track_queued1_total[queued_stage]  <= track_queued1_total[queued_stage - 1];
+            track_queued2_msg_id[queued_stage] <= track_queued2_msg_id[queued_stage - 1];
+            track_queued2_total[queued_stage]  <= track_queued2_total[queued_stage - 1];
         end
     end
 
@@ -763,38 +953,52 @@ module msg_unit (
     wire [7:0]  verdict_total    = track_south[17] ? south_total : north_total;
     wire [23:0] verdict_first    = track_south[17] ? south_first : north_first;
 
-    wire        send_accepted  = track_send[17] & verdict_accept;
-    wire        send_refused   = track_send[17] & ~verdict_accept;
-    wire        ack_accepted   = track_ack[17] & verdict_accept;
-    wire        ack_complete   = ack_accepted & verdict_complete;
-    wire        ack_update     = ack_accepted & ~verdict_complete;
-    wire        config_write   = track_config[17];
+    // An ACK's first[0] tells whether entry 0 was applied
+    wire        send_accepted    = track_send[17] & verdict_accept;
+    wire        send_refused     = track_send[17] & ~verdict_accept;
+    wire        ack_accepted     = track_ack[17] & verdict_accept;
+    wire        ack_refused      = track_ack[17] & ~verdict_accept;
+    wire        ack_applied      = ack_accepted & verdict_first[0];
+    wire        ack_complete     = ack_applied & verdict_complete;
+    wire        ack_update       = ack_applied & ~verdict_complete;
+    wire        config_write     = track_config[17];
+
+    // Entry 0 of an ACK or a retired entry, never both in one slot
+    wire        message_complete = ack_complete | track_retire_complete[17];
+    wire        message_update   = ack_update | track_retire_update[17];
+    wire [7:0]  update_total     = track_ack[17] ? verdict_total : track_retire_total[17];
 
     // Endpoint count and config
     wire [26:0] current_entry  = track_entry[17];
     wire [9:0]  count_up       = current_entry[19:10] + 10'd1;
     wire [9:0]  count_down     = current_entry[19:10] - 10'd1;
-    wire [9:0]  count_next     = send_accepted ? count_up :
-                                 ack_complete  ? count_down :
-                                                 current_entry[19:10];
+    wire [9:0]  count_next     = send_accepted    ? count_up :
+                                 message_complete ? count_down :
+                                                    current_entry[19:10];
 
     assign commit_endpoint       = track_endpoint[17];
-    assign commit_endpoint_write = send_accepted | ack_complete | config_write;
+    assign commit_endpoint_write = send_accepted | message_complete | config_write;
     assign commit_entry          = config_write ? {track_value[17][16:10], current_entry[19:10], track_value[17][9:0]} :
                                                   {current_entry[26:20], count_next, current_entry[9:0]};
 
     // Message entry
     wire [63:0] send_word      = {4'd0, verdict_first, 8'd0, track_count[17], track_node[17], track_endpoint[17], 1'b1};
-    wire [63:0] ack_word       = {4'd0, track_value[17], verdict_total, track_count[17], track_node[17], track_endpoint[17], 1'b1};
+    wire [63:0] update_word    = {4'd0, track_value[17], update_total, track_count[17], track_node[17], track_endpoint[17], 1'b1};
 
+    // The whole word is built for an update, though only the total is
+    // written, because the read forward of cycle 3 takes the whole word.
     assign commit_message_id    = track_msg_id[17];
-    assign commit_message_write = send_accepted | ack_accepted;
-    assign commit_message_word  = send_accepted ? send_word :
-                                  ack_update    ? ack_word  :
-                                                  64'd0;
+    assign commit_message_write = send_accepted | message_complete | message_update;
+    assign commit_message_word  = send_accepted  ? send_word   :
+                                  message_update ? update_word :
+                                                   64'd0;
 
     // Free list return
-    assign commit_return_valid  = send_refused | ack_complete;
+    assign commit_return_valid  = send_refused | message_complete;
+
+    // Entries 1 and 2 into the retirement queue, or dropped with the op
+    wire [1:0]  push_count     = ack_accepted ? track_queued_count[17] : 2'd0;
+    wire [1:0]  discard_count  = ack_refused  ? track_queued_count[17] : 2'd0;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -846,9 +1050,9 @@ module msg_unit (
     assign message_write_enable   = sweep_write ? 8'hFF : message_commit_bank;
     assign message_write_address  = sweep_write ? sweep_row : commit_message_id[9:3];
     assign message_write_data     = sweep_write ? 64'd0 : commit_message_word;
-    assign message_write_mask     = sweep_write ? FULL_MASK :
-                                    ack_update  ? MESSAGE_TOTAL_MASK :
-                                                  FULL_MASK;
+    assign message_write_mask     = sweep_write    ? FULL_MASK          :
+                                    message_update ? MESSAGE_TOTAL_MASK :
+                                                     FULL_MASK;
 
     // ========================================================================
     // Messages in use
@@ -861,10 +1065,49 @@ module msg_unit (
             messages_in_use <= 11'd0;
         end else if (send_accepted) begin
             messages_in_use <= messages_in_use + 11'd1;
-        end else if (ack_complete) begin
+        end else if (message_complete) begin
             messages_in_use <= messages_in_use - 11'd1;
         end
     end
+
+    // ========================================================================
+    // Retirement queue
+    // ========================================================================
+
+    // Checked ACKs of cycles 3 to 15, for the head's wait in the next cycle
+    wire [12:0]  recent_ack_valid = {track_ack[15], track_ack[14], track_ack[13], track_ack[12],
+                                     track_ack[11], track_ack[10], track_ack[9],  track_ack[8],
+                                     track_ack[7],  op6_is_ack,    op5_is_ack,    op4_is_ack,
+                                     op3_is_ack};
+    wire [129:0] recent_ack_id    = {track_msg_id[15], track_msg_id[14], track_msg_id[13], track_msg_id[12],
+                                     track_msg_id[11], track_msg_id[10], track_msg_id[9],  track_msg_id[8],
+                                     track_msg_id[7],  op6_data[92:83],  op5_data[92:83],  op4_data[92:83],
+                                     op3_data[92:83]};
+
+    msg_retire_queue u_retire_queue (
+        .clk                (clk),
+        .reset              (reset),
+        .scan_en            (scan_en),
+        .pop                (op3_retire),
+        .push_count         (push_count),
+        .push_node          (track_node[17]),
+        .push_seq           (track_queued_seq[17]),
+        .push_first_msg_id  (track_queued1_msg_id[17]),
+        .push_first_total   (track_queued1_total[17]),
+        .push_second_msg_id (track_queued2_msg_id[17]),
+        .push_second_total  (track_queued2_total[17]),
+        .discard_count      (discard_count),
+        .ack_valid          (recent_ack_valid),
+        .ack_msg_id         (recent_ack_id),
+        .head_valid         (head_valid),
+        .head_wait          (head_wait),
+        .head_node          (head_node),
+        .head_seq           (head_seq),
+        .head_msg_id        (head_msg_id),
+        .head_total         (head_total),
+        .queue_release      (queue_release),
+        .queue_drain        (queue_drain)
+    );
 
     // ========================================================================
     // Register port
@@ -905,6 +1148,6 @@ module msg_unit (
 
     wire unused_inputs = &{1'b0, scan_in, test_mode, cfg_wdata_q[31:2],
                            message_bank_data[63:60], endpoint_bank_data[63:27],
-                           track_value[17][23:17]};
+                           track_value[17][23:17], op5_seq_margin[22:0]};
 
 endmodule
