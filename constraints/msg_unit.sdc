@@ -104,6 +104,11 @@ set_input_delay  {*}$outside -min 0                  $cfg_inputs
 set_output_delay {*}$outside -max $partition_out_max $cfg_outputs
 set_output_delay {*}$outside -min 0                  $cfg_outputs
 
+# Retirement queue places and drain request back to the ingress
+set queue_outputs [get_ports {queue_release* queue_drain}]
+set_output_delay {*}$outside -max $partition_out_max $queue_outputs
+set_output_delay {*}$outside -min 0                  $queue_outputs
+
 # Reset from the top's pipeline
 set_input_delay  {*}$outside -max $partition_in_max  [get_ports rst_n]
 set_input_delay  {*}$outside -min 0                  [get_ports rst_n]
@@ -114,3 +119,15 @@ set_input_delay  {*}$outside -max $test_in_max  $test_inputs
 set_input_delay  {*}$outside -min 0             $test_inputs
 set_output_delay {*}$outside -max $test_out_max [get_ports scan_out*]
 set_output_delay {*}$outside -min 0             [get_ports scan_out*]
+
+# scan_en is static in both sign-off modes: held at 0 in func, and at 1 in
+# shift, where it is timed at the 10 ns shift period. The flow runs with no
+# mode set and leaves it free, so that shift paths get hold repair. Its setup
+# is therefore taken over nine core periods with the shift budget of 5 ns,
+# which is tighter than the shift mode's own check, so that the repair spends
+# nothing on paths that no mode times at the functional period.
+if {$mode eq "flow"} {
+    set_input_delay {*}$outside -max 5000.0 [get_ports scan_en]
+    set_multicycle_path -setup 9 -from [get_ports scan_en]
+    set_multicycle_path -hold  8 -from [get_ports scan_en]
+}

@@ -61,6 +61,10 @@ set middle    [expr { ($core_ly + $core_uy) / 2.0 }]
 place_edge_pins west [bus_ports {op_in_valid op_in_cfg op_in_data op_in_slice op_in_index op_in_status}] \
   {M4 2} [expr { $middle - 30.0 }] [expr { $middle + 30.0 }]
 
+# Queue places and drain request go back to the ingress in the west strip
+place_edge_pins west [bus_ports {queue_release queue_drain}] \
+  {M4 2} [expr { $middle + 31.0 }] [expr { $middle + 33.0 }]
+
 # Pins on M4 alone keep M6 free for the top's supply straps in the channel.
 # East edge: the slot leaves level with the middle channel, with the clock and
 # controls at its centre and each verdict chain on the side of its row
