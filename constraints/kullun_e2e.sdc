@@ -130,13 +130,12 @@ set_output_delay {*}$ring_outside -min 0                                       [
 # scan_en is static in both sign-off modes: held at 0 in func, and at 1 in
 # shift, where it is timed at the 10 ns shift period. The flow runs with no
 # mode set and leaves it free, so that shift paths get hold repair. Its setup
-# is therefore taken over nine core periods with the shift budget of 5 ns,
-# which is tighter than the shift mode's own check, so that the repair spends
-# nothing on paths that no mode times at the functional period.
+# to core registers is therefore taken over nine core periods, so that repair
+# spends nothing on paths that no mode times at the functional period. Paths
+# to ring_clk registers keep the crossing bound of one core period.
 if {$mode eq "flow"} {
-    set_input_delay {*}$outside -max 5000.0 [get_ports scan_en]
-    set_multicycle_path -setup 9 -from [get_ports scan_en]
-    set_multicycle_path -hold  8 -from [get_ports scan_en]
+    set_multicycle_path -setup 9 -from [get_ports scan_en] -to [get_clocks clk]
+    set_multicycle_path -hold  8 -from [get_ports scan_en] -to [get_clocks clk]
 }
 
 # ----------------------------------------------------------------------------
