@@ -46,3 +46,6 @@ route-slice-9,node_slice,synth 04:19 b53141e38b,route,44.7,0.0,3.3,0,0,2897.5,20
 route-msg-9,msg_unit,synth 04:19 3a7611d2c1,route,88.0,0.0,10.6,0,0,2290.5,14983,46.8,0.0,0.48,from place-msg-6; 952 hold cells; final run of the routing stage
 place-top-11,kullun_e2e,synth 06:18 90aa81d94d,place,74.9,0.0,5.0,1,not run,1067.0,6943,,3.3,,views of route-slice-9 and route-msg-9; functional slack (flow SDC 7.3)
 route-top-4,kullun_e2e,synth 06:18 90aa81d94d,route,77.2,0.0,10.0,0,0,1257.9,8874,79.8,2.8,1.31,from place-top-11; 1789 hold cells; flat register means within 9.7 ps at SS; functional slack (flow SDC -97.4); final run of the routing stage
+route-slice-10,node_slice,synth 11:41 82b3cef6a5,route,27.6,0.0,7.8,0,0,2847.1,20448,53.9,2.5,,RTL with entry reports in the results (commit 0d74262); 855 hold cells; slack as the flow reads it at SS (setup) and FF (hold)
+route-msg-10,msg_unit,synth 13:33 51602e39d9,route,125.2,0.0,7.0,0,0,3691.3,21649,58.2,0.2,,RTL with the retirement queue (commit 51fa7d2) and M5 every 2.7 um; 1591 hold cells; utilization over the target of 52%
+route-top-5,kullun_e2e,synth 15:09 bf2bdb3a11,route,132.0,0.0,6.8,0,0,1211.6,8249,79.7,1.5,,views of route-slice-10 and route-msg-10; new M7 to M9 grid; flow SDC with scan_en at nine periods (+27.3); 1132 hold cells
