@@ -888,9 +888,11 @@ is sized for B0's power, because it is frozen with A0.
 
 The static IR-drop limit of 3% per rail is shared between the levels, because
 a cell in a partition sees the drop of the top's grid at the partition's
-supply pins plus the drop inside the partition. The top's grid gets 2.2% and
-each partition 0.8%. At the 0.63 V of the slow corner these are 13.9 mV and
-5.0 mV.
+supply pins plus the drop inside the partition. The top's grid gets 2.5% and
+each partition 0.5%, after the partitions measured 0.27% (node_slice) and
+0.53% (msg_unit) on their first grids. At the 0.63 V of the slow corner these
+are 15.8 mV and 3.2 mV. Each register file counts with its own Liberty power
+at the workload (about 5.2 mW), above the 4 mW of the estimate.
 
 9.3 Bump pitch
 --------------
