@@ -19,6 +19,18 @@ package e2e_bench_pkg;
     localparam int VNIS           = 64;
     localparam int SWEEP_CYCLES   = 128;
 
+    // Retirement queue of the extra ACK entries
+    localparam int QUEUE_DEPTH    = 32;
+    localparam int ELIGIBLE_LAG   = 15;
+    localparam int WAIT_SLOTS     = 13;
+    localparam int DRAIN_COUNT    = 32;
+
+    // Report delay for any stream, and for a burst into an empty queue
+    // followed by empty slots
+    localparam int REPORT_DELAY_BOUND = 1253;
+    localparam int BURST_DELAY        = 48;
+    localparam int BURST_OPS          = 16;
+
     // The model accepts SEND_NO_MESSAGE only with this many IDs held or reserved,
     // and after QUIET_SLOTS slots with no SEND and no completion only with every ID held
     localparam int EXHAUSTION_EDGE = MESSAGES - 8 - 11 - 13;
@@ -49,6 +61,11 @@ package e2e_bench_pkg;
     localparam logic [3:0] NODE_RANGE        = 4'd13;
     localparam logic [3:0] BAD_OP            = 4'd14;
     localparam logic [3:0] DATA_NO_VNI       = 4'd15;
+
+    localparam logic [1:0] REPORT_NONE       = 2'd0;
+    localparam logic [1:0] REPORT_OK         = 2'd1;
+    localparam logic [1:0] REPORT_COMPLETE   = 2'd2;
+    localparam logic [1:0] REPORT_STALE      = 2'd3;
 
     // ========================================================================
     // Ring
@@ -98,6 +115,9 @@ package e2e_bench_pkg;
     // Op and result records
     // ========================================================================
 
+    typedef logic [30:0] tag_t;
+
+    // count and msg_id are entry 0 of an ACK; extra counts entries 1 and 2
     typedef struct {
         logic [1:0]   kind;
         logic [9:0]   node;
@@ -106,8 +126,13 @@ package e2e_bench_pkg;
         logic [7:0]   count;
         logic [9:0]   msg_id;
         logic [23:0]  seq;
-        logic [10:0]  reserved;
-        logic [47:0]  tag;
+        logic [1:0]   extra;
+        logic [9:0]   msg_id1;
+        logic [7:0]   total1;
+        logic [9:0]   msg_id2;
+        logic [7:0]   total2;
+        logic [27:0]  reserved;
+        tag_t         tag;
     } op_t;
 
     typedef struct {
@@ -117,46 +142,58 @@ package e2e_bench_pkg;
         logic [9:0]   msg_id;
         logic [7:0]   count;
         logic [23:0]  seq;
-        logic [12:0]  reserved;
         logic [8:0]   endpoint;
-        logic [47:0]  tag;
+        logic [1:0]   report;
+        logic [9:0]   report_msg_id;
+        logic [8:0]   report_endpoint;
+        logic [7:0]   report_total;
+        logic         report_only;
+        tag_t         tag;
     } result_t;
 
+    // ACK entries sit where SEND and DATA keep endpoint, vni and reserved bits
     function automatic logic [127:0] encode_op(op_t op);
+        if (op.kind == TYPE_ACK)
+            return {op.kind, op.node, op.extra, op.msg_id1, op.reserved[2:0], op.count, op.msg_id, op.seq,
+                    op.total1, op.msg_id2, op.total2, op.reserved[4:3], op.tag};
         return {op.kind, op.node, op.endpoint, op.vni, op.count, op.msg_id, op.seq, op.reserved, op.tag};
-    endfunction
-
-    function automatic op_t decode_op(logic [127:0] data);
-        op_t op;
-        op.kind     = data[127:126];
-        op.node     = data[125:116];
-        op.endpoint = data[115:107];
-        op.vni      = data[106:101];
-        op.count    = data[100:93];
-        op.msg_id   = data[92:83];
-        op.seq      = data[82:59];
-        op.reserved = data[58:48];
-        op.tag      = data[47:0];
-        return op;
     endfunction
 
     function automatic result_t decode_result(logic [127:0] data);
         result_t result;
-        result.kind     = data[127:126];
-        result.node     = data[125:116];
-        result.status   = data[115:112];
-        result.msg_id   = data[111:102];
-        result.count    = data[101:94];
-        result.seq      = data[93:70];
-        result.reserved = data[69:57];
-        result.endpoint = data[56:48];
-        result.tag      = data[47:0];
+        result.kind            = data[127:126];
+        result.node            = data[125:116];
+        result.status          = data[115:112];
+        result.msg_id          = data[111:102];
+        result.count           = data[101:94];
+        result.seq             = data[93:70];
+        result.endpoint        = data[69:61];
+        result.report          = data[60:59];
+        result.report_msg_id   = data[58:49];
+        result.report_endpoint = data[48:40];
+        result.report_total    = data[39:32];
+        result.report_only     = data[31];
+        result.tag             = data[30:0];
         return result;
     endfunction
 
     function automatic logic [127:0] encode_result(result_t result);
         return {result.kind, result.node, result.status, result.msg_id, result.count, result.seq,
-                result.reserved, result.endpoint, result.tag};
+                result.endpoint, result.report, result.report_msg_id, result.report_endpoint,
+                result.report_total, result.report_only, result.tag};
+    endfunction
+
+    function automatic result_t report_only_result(logic [1:0] report, logic [9:0] msg_id, logic [8:0] endpoint,
+                                                   logic [7:0] total);
+        result_t result;
+        result                 = '{default: 0};
+        result.kind            = TYPE_BAD;
+        result.report          = report;
+        result.report_msg_id   = msg_id;
+        result.report_endpoint = endpoint;
+        result.report_total    = total;
+        result.report_only     = 1'b1;
+        return result;
     endfunction
 
     function automatic string status_name(logic [3:0] status);
@@ -190,15 +227,34 @@ package e2e_bench_pkg;
         endcase
     endfunction
 
+    function automatic string report_name(logic [1:0] report);
+        case (report)
+            REPORT_OK:       return "OK";
+            REPORT_COMPLETE: return "COMPLETE";
+            REPORT_STALE:    return "STALE";
+            default:         return "none";
+        endcase
+    endfunction
+
     function automatic string op_text(op_t op);
-        return $sformatf("%s node=%0d ep=%0d vni=%0d count=%0d msg=%0d seq=0x%06h tag=0x%012h",
+        if (op.kind == TYPE_ACK)
+            return $sformatf("ACK node=%0d S=0x%06h E=%0d [%0d/%0d] [%0d/%0d] [%0d/%0d] tag=0x%08h", op.node, op.seq,
+                             op.extra, op.msg_id, op.count, op.msg_id1, op.total1, op.msg_id2, op.total2, op.tag);
+        return $sformatf("%s node=%0d ep=%0d vni=%0d count=%0d msg=%0d seq=0x%06h tag=0x%08h",
                          type_name(op.kind), op.node, op.endpoint, op.vni, op.count, op.msg_id, op.seq, op.tag);
     endfunction
 
     function automatic string result_text(result_t result);
-        return $sformatf("%s node=%0d %s msg=%0d count=%0d seq=0x%06h ep=%0d rsv=0x%0h tag=0x%012h",
+        string text;
+        text = $sformatf("%s node=%0d %s msg=%0d count=%0d seq=0x%06h ep=%0d tag=0x%08h",
                          type_name(result.kind), result.node, status_name(result.status), result.msg_id,
-                         result.count, result.seq, result.endpoint, result.reserved, result.tag);
+                         result.count, result.seq, result.endpoint, result.tag);
+        if (result.report != REPORT_NONE || result.report_only || result.report_msg_id != 0
+            || result.report_endpoint != 0 || result.report_total != 0)
+            text = {text, $sformatf(" | report %s msg=%0d ep=%0d total=%0d only=%0d", report_name(result.report),
+                                    result.report_msg_id, result.report_endpoint, result.report_total,
+                                    result.report_only)};
+        return text;
     endfunction
 
     // ========================================================================

@@ -31,6 +31,27 @@ package e2e_model_pkg;
         logic [31:0] value;
     } watch_entry_t;
 
+    typedef struct {
+        longint      slot;
+        logic [9:0]  node;
+        logic [23:0] seq;
+        logic [9:0]  msg_id;
+        logic [7:0]  total;
+        tag_t        tag;
+    } queue_entry_t;
+
+    typedef struct {
+        longint      slot;
+        logic [9:0]  msg_id;
+    } recent_ack_t;
+
+    typedef struct {
+        logic [1:0]  report;
+        logic [9:0]  msg_id;
+        logic [8:0]  endpoint;
+        logic [7:0]  total;
+    } report_t;
+
     typedef enum int {
         CHANGE_NONE,
         CHANGE_WINDOW,
@@ -72,6 +93,19 @@ package e2e_model_pkg;
         longint      last_send_slot;
         longint      last_completion_slot;
 
+        // Retirement queue and the ACKs whose entry 0 holds its head back
+        queue_entry_t     queue         [$];
+        recent_ack_t      recent_acks   [$];
+        int               drain_count;
+        bit               drain;
+        longint           retirements;
+        longint           reports_stale;
+        longint           completions_total;
+        int               max_report_delay;
+        int               longest_report_delay;
+        int               max_queue;
+        int               queue_waits;
+
         count_change_t    count_changes [$];
         admission_entry_t admitted      [$];
         longint           completions   [$];
@@ -107,6 +141,17 @@ package e2e_model_pkg;
 
         function new();
             reset();
+            clear_statistics();
+            retirements          = 0;
+            reports_stale        = 0;
+            completions_total    = 0;
+            queue_waits          = 0;
+            longest_report_delay = 0;
+        endfunction
+
+        function void clear_statistics();
+            max_report_delay  = 0;
+            max_queue         = 0;
         endfunction
 
         // ====================================================================
@@ -146,6 +191,10 @@ package e2e_model_pkg;
             messages_live        = 0;
             last_send_slot       = -1000;
             last_completion_slot = -1000;
+            queue.delete();
+            recent_acks.delete();
+            drain_count       = 0;
+            drain             = 1'b0;
             count_changes.delete();
             admitted.delete();
             completions.delete();
@@ -325,24 +374,161 @@ package e2e_model_pkg;
             return allowed;
         endfunction
 
-        // Judges one op in slot order. actual is the result seen at the port; it only
-        // settles where the specification leaves a choice (landing slot of a
-        // configuration write, the free ID, the edge of ID exhaustion).
-        function result_t evaluate(op_t op, longint slot, result_t actual, output bit full_compare, output string note);
+        // Ingress refusals retire queued entries like an empty slot
+        function bit ingress_refused(op_t op);
+            if (op.kind == TYPE_BAD)
+                return 1'b1;
+            if (op.kind == TYPE_SEND && op.count == 0)
+                return 1'b1;
+            return op.kind == TYPE_ACK && op.extra == 2'd3;
+        endfunction
+
+        function bit head_waits(longint slot);
+            foreach (recent_acks[i])
+                if (recent_acks[i].slot >= slot - WAIT_SLOTS && recent_acks[i].slot < slot
+                    && recent_acks[i].msg_id == queue[0].msg_id)
+                    return 1'b1;
+            return 1'b0;
+        endfunction
+
+        // The retirement that slot would make, if any
+        function bit retirement_due(bit has_op, op_t op, longint slot);
+            bit retiring_slot;
+            retiring_slot = !has_op || (op.kind == TYPE_DATA) || ingress_refused(op);
+            if (!retiring_slot || queue.size() == 0)
+                return 1'b0;
+            if (queue[0].slot + ELIGIBLE_LAG > slot)
+                return 1'b0;
+            if (head_waits(slot)) begin
+                queue_waits++;
+                return 1'b0;
+            end
+            return 1'b1;
+        endfunction
+
+        // Message rules for one ACK entry, in the slot that judges it. A SEND
+        // of the 13 slots before is not seen, so its ID still looks free.
+        function report_t apply_entry(logic [9:0] node, logic [23:0] seq, logic [9:0] id, logic [7:0] total,
+                                      longint slot);
+            report_t     report;
+            bit          visible;
+            logic [23:0] reach;
+            logic [7:0]  new_total;
+
+            report.msg_id = id;
+            visible = message_valid[id] && (slot >= message_slot[id] + VISIBLE_SLOTS) && message_node[id] == node;
+            if (!visible) begin
+                report.report   = REPORT_STALE;
+                report.endpoint = 9'd0;
+                report.total    = total;
+                return report;
+            end
+
+            reach     = seq - message_first[id] - 24'(total);
+            new_total = message_total[id];
+            if (reach < 24'h80_0000 && total > new_total)
+                new_total = total;
+            report.total    = new_total;
+            report.endpoint = message_endpoint[id];
+            if (new_total >= message_count[id]) begin
+                report.report        = REPORT_COMPLETE;
+                message_valid[id]    = 1'b0;
+                message_freed[id]    = slot;
+                messages_live--;
+                last_completion_slot = slot;
+                completions_total++;
+                count[message_endpoint[id]]--;
+                count_changes.push_back('{slot: slot, endpoint: int'(message_endpoint[id]), delta: -1});
+                completions.push_back(slot);
+            end else begin
+                report.report     = REPORT_OK;
+                message_total[id] = new_total;
+            end
+            return report;
+        endfunction
+
+        function report_t retire(longint slot);
+            queue_entry_t entry;
+            report_t      report;
+            int           delay;
+            entry  = queue.pop_front();
+            report = apply_entry(entry.node, entry.seq, entry.msg_id, entry.total, slot);
+            delay  = int'(slot + LATENCY - entry.slot);
+            if (delay > max_report_delay)
+                max_report_delay = delay;
+            if (delay > longest_report_delay)
+                longest_report_delay = delay;
+            if (report.report == REPORT_STALE)
+                reports_stale++;
+            retirements++;
+            return report;
+        endfunction
+
+        // Judges one slot in slot order, with or without an op. actual is what
+        // the port showed; it only settles where the specification leaves a
+        // choice (landing slot of a configuration write, the free ID, the edge
+        // of ID exhaustion, the empty slot that a configuration op took).
+        function bit evaluate_slot(bit has_op, op_t op, longint slot, bit actual_valid, result_t actual,
+                                   bit config_possible, output result_t expect_result, output bit took_config,
+                                   output string note);
+            bit      due;
+            report_t report;
+
+            note        = "";
+            took_config = 1'b0;
+            advance(slot);
+            while (recent_acks.size() > 0 && recent_acks[0].slot < slot - WAIT_SLOTS)
+                void'(recent_acks.pop_front());
+
+            due = retirement_due(has_op, op, slot);
+            if (due && !has_op && !actual_valid && config_possible) begin
+                due         = 1'b0;
+                took_config = 1'b1;
+            end
+            report = '{report: REPORT_NONE, msg_id: 0, endpoint: 0, total: 0};
+            if (due)
+                report = retire(slot);
+
+            // Drain rule, for the credit checks
+            if (queue.size() > 0 && queue[0].slot + ELIGIBLE_LAG <= slot && !due)
+                drain_count++;
+            else
+                drain_count = 0;
+            if (drain_count >= DRAIN_COUNT)
+                drain = 1'b1;
+            if (queue.size() == 0 || queue[0].slot + ELIGIBLE_LAG > slot)
+                drain = 1'b0;
+
+            if (!has_op) begin
+                expect_result = report_only_result(report.report, report.msg_id, report.endpoint, report.total);
+                return due;
+            end
+
+            expect_result = evaluate(op, slot, actual, note);
+            if (op.kind != TYPE_ACK || expect_result.status != ACK_OK && expect_result.status != ACK_COMPLETE) begin
+                expect_result.report          = report.report;
+                expect_result.report_msg_id   = report.msg_id;
+                expect_result.report_endpoint = report.endpoint;
+                expect_result.report_total    = report.total;
+            end
+            if (queue.size() > max_queue)
+                max_queue = queue.size();
+            if (queue.size() > QUEUE_DEPTH)
+                note = $sformatf("%0d ACK entries are queued, more than the %0d places", queue.size(), QUEUE_DEPTH);
+            return 1'b1;
+        endfunction
+
+        function result_t evaluate(op_t op, longint slot, result_t actual, ref string note);
             result_t expect_result;
 
-            note         = "";
-            full_compare = 1'b1;
-            advance(slot);
-
-            expect_result.kind     = op.kind;
-            expect_result.node     = op.node;
-            expect_result.reserved = 0;
-            expect_result.tag      = op.tag;
-            expect_result.msg_id   = op.msg_id;
-            expect_result.count    = op.count;
-            expect_result.seq      = op.seq;
-            expect_result.endpoint = op.endpoint;
+            expect_result                 = '{default: 0};
+            expect_result.kind            = op.kind;
+            expect_result.node            = op.node;
+            expect_result.tag             = op.tag;
+            expect_result.msg_id          = op.msg_id;
+            expect_result.count           = op.count;
+            expect_result.seq             = op.seq;
+            expect_result.endpoint        = op.endpoint;
 
             case (op.kind)
                 TYPE_SEND: evaluate_send(op, slot, actual, expect_result, note);
@@ -471,45 +657,35 @@ package e2e_model_pkg;
         endfunction
 
         function void evaluate_ack(op_t op, longint slot, ref result_t expect_result);
-            logic [9:0]  id;
-            bit          visible;
-            logic [23:0] reach;
-            bit          applied;
-            logic [7:0]  new_total;
+            report_t report;
 
-            id      = op.msg_id;
-            visible = message_valid[id] && (slot >= message_slot[id] + VISIBLE_SLOTS);
             expect_result.endpoint = 9'd0;
-
-            if (!visible || message_node[id] != op.node || seq_after(op.seq, send_seq[op.node])) begin
+            if (op.extra == 2'd3) begin
+                expect_result.status = BAD_OP;
+                return;
+            end
+            recent_acks.push_back('{slot: slot, msg_id: op.msg_id});
+            if (seq_after(op.seq, send_seq[op.node])) begin
                 expect_result.status = ACK_INVALID;
                 return;
             end
 
             if (seq_after(op.seq, acked_seq[op.node]))
                 acked_seq[op.node] = op.seq;
-            reach     = op.seq - message_first[id] - 24'(op.count);
-            applied   = reach < 24'h80_0000;
-            new_total = message_total[id];
-            if (applied && op.count > new_total)
-                new_total = op.count;
+            report = apply_entry(op.node, op.seq, op.msg_id, op.count, slot);
+            expect_result.status          = (report.report == REPORT_COMPLETE) ? ACK_COMPLETE : ACK_OK;
+            expect_result.count           = report.total;
+            expect_result.seq             = acked_seq[op.node];
+            expect_result.endpoint        = report.endpoint;
+            expect_result.report          = report.report;
+            expect_result.report_msg_id   = op.msg_id;
+            expect_result.report_endpoint = report.endpoint;
+            expect_result.report_total    = report.total;
 
-            expect_result.count    = new_total;
-            expect_result.seq      = acked_seq[op.node];
-            expect_result.endpoint = message_endpoint[id];
-            if (new_total >= message_count[id]) begin
-                expect_result.status = ACK_COMPLETE;
-                message_valid[id]    = 1'b0;
-                message_freed[id]    = slot;
-                messages_live--;
-                last_completion_slot = slot;
-                count[message_endpoint[id]]--;
-                count_changes.push_back('{slot: slot, endpoint: int'(message_endpoint[id]), delta: -1});
-                completions.push_back(slot);
-            end else begin
-                expect_result.status = ACK_OK;
-                message_total[id]    = new_total;
-            end
+            if (op.extra >= 2'd1)
+                queue.push_back('{slot: slot, node: op.node, seq: op.seq, msg_id: op.msg_id1, total: op.total1, tag: op.tag});
+            if (op.extra == 2'd2)
+                queue.push_back('{slot: slot, node: op.node, seq: op.seq, msg_id: op.msg_id2, total: op.total2, tag: op.tag});
         endfunction
 
         function string message_text(int id);
