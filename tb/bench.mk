@@ -7,7 +7,8 @@ BENCH_TOP     := kullun_e2e_tb
 BENCH_RTL     := $(sort $(wildcard rtl/common/*.v rtl/msg/*.v rtl/slice/*.v rtl/top/*.v))
 BENCH_MODELS  := tb/models/fakeregfile_128x64.v tb/models/ICGx1_ASAP7_75t_R.v
 BENCH_FILES   := tb/e2e_bench_pkg.sv tb/e2e_reference_model.sv tb/kullun_e2e_tb.sv
-BENCH_RUNS    := one_node workload refusals hazards acks ring core_reset ring_reset both_resets
+BENCH_RUNS    := one_node workload refusals hazards acks ring core_reset ring_reset both_resets \
+                 line_rate queue_fill queue_hazards
 BENCH_PERIOD  ?= 1.0666
 BENCH_SEED    ?= 1
 BENCH_BINARY  := $(BENCH_DIR)/obj/V$(BENCH_TOP)
@@ -48,7 +49,7 @@ bench: $(BENCH_BINARY)
 	    else \
 	        verdict=FAIL; failed=$$((failed + 1)); \
 	    fi; \
-	    printf "%-12s %-4s %6.2f s  %s\n" $$run $$verdict $$seconds \
+	    printf "%-14s %-4s %6.2f s  %s\n" $$run $$verdict $$seconds \
 	        "$$(grep -E '^FIGURE' $$log | tr '\n' ' ')"; \
 	done; \
 	echo "bench: $$failed of $(words $(BENCH_RUNS)) runs failed, logs in $(BENCH_DIR)"; \

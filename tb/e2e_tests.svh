@@ -17,6 +17,7 @@
         send_percent        = 30;
         data_percent        = 35;
         bogus_percent       = 5;
+        multi_percent       = 40;
         max_send_count      = 3;
         data_vni_percent    = 0;
         refused_vni_percent = 0;
@@ -50,6 +51,7 @@
         send_percent        = 30;
         data_percent        = 42;
         bogus_percent       = 5;
+        multi_percent       = 40;
         max_send_count      = 4;
         data_vni_percent    = 0;
         refused_vni_percent = 0;
@@ -139,8 +141,8 @@
 
     task automatic free_list_round(int first, int last, int round);
         int          ids [$];
-        logic [47:0] burst [$];
-        logic [47:0] retakes [$];
+        tag_t burst [$];
+        tag_t retakes [$];
         op_t         op;
         bit          exact;
 
@@ -189,7 +191,7 @@
     // QUIET_SLOTS empty slots, so each must be accepted while any ID is free.
     task automatic fill_message_ids(int held, int alone);
         op_t         op;
-        logic [47:0] tags [$];
+        tag_t tags [$];
         int          burst;
         burst = held - alone - model.messages_live;
         for (int i = 0; i < burst; i++)
@@ -243,8 +245,8 @@
 
     task automatic test_refusals();
         op_t         op;
-        logic [47:0] tags [$];
-        logic [47:0] ack_tag;
+        tag_t tags [$];
+        tag_t ack_tag;
         longint      ops_base;
         longint      refused_base;
         int          node;
@@ -424,7 +426,7 @@
         wait_quiet();
         expect_outcome(tags[3], ACK_INVALID, "ACK beyond send_seq after the wrap");
         expect_outcome(tags[4], ACK_COMPLETE, "ACK across the wrap");
-        expect_outcome(tags[5], ACK_INVALID, "ACK of a completed message");
+        expect_stale(tags[5], "ACK of a completed message");
         expect_register(node_field_address(node, FIELD_ACKED_SEQ), 32'(model.acked_seq[node]), "ACKED_SEQ after the wrap");
         expect_register(node_field_address(node, FIELD_SEND_SEQ), 32'(model.send_seq[node]), "SEND_SEQ after the wrap");
         tags.delete();
@@ -439,6 +441,7 @@
             free_id = (free_id + 1) % MESSAGES;
         op = make_ack(node, free_id, sent.seq + 24'd3, 3);              tags.push_back(op.tag); push_op(op);
         op = make_ack(node + 1, sent.msg_id, sent.seq + 24'd3, 3);      tags.push_back(op.tag); push_op(op);
+        op = make_ack(node + 1, sent.msg_id, model.send_seq[node + 1], 3); tags.push_back(op.tag); push_op(op);
         op = make_ack(node, sent.msg_id, sent.seq + 24'd4, 3);          tags.push_back(op.tag); push_op(op);
         op = make_ack(node, sent.msg_id, sent.seq + 24'd1, 2);          tags.push_back(op.tag); push_op(op);
         op = make_ack(node, sent.msg_id, sent.seq + 24'd1, 1);          tags.push_back(op.tag); push_op(op);
@@ -446,14 +449,15 @@
         op = make_ack(node, sent.msg_id, sent.seq + 24'd3, 3);          tags.push_back(op.tag); push_op(op);
         op = make_ack(node, sent.msg_id, sent.seq + 24'd3, 3);          tags.push_back(op.tag); push_op(op);
         wait_quiet();
-        expect_outcome(tags[1], ACK_INVALID, "ACK of a free message");
-        expect_outcome(tags[2], ACK_INVALID, "ACK from another node");
-        expect_outcome(tags[3], ACK_INVALID, "ACK beyond send_seq");
-        expect_outcome(tags[4], ACK_OK, "ACK whose total is not reached");
-        expect_outcome(tags[5], ACK_OK, "partial ACK");
-        expect_outcome(tags[6], ACK_OK, "older total kept");
-        expect_outcome(tags[7], ACK_COMPLETE, "completing ACK");
-        expect_outcome(tags[8], ACK_INVALID, "ACK after completion");
+        expect_stale(tags[1], "ACK of a free message");
+        expect_outcome(tags[2], ACK_INVALID, "ACK from another node beyond that node's send_seq");
+        expect_stale(tags[3], "ACK from another node within its send_seq");
+        expect_outcome(tags[4], ACK_INVALID, "ACK beyond send_seq");
+        expect_outcome(tags[5], ACK_OK, "ACK whose total is not reached");
+        expect_outcome(tags[6], ACK_OK, "partial ACK");
+        expect_outcome(tags[7], ACK_OK, "older total kept");
+        expect_outcome(tags[8], ACK_COMPLETE, "completing ACK");
+        expect_stale(tags[9], "ACK after completion");
         tags.delete();
 
         // Totals held back or applied by one sequence, with alternate bits in first_seq
@@ -542,13 +546,13 @@
         op_t         op;
         op_t         second;
         op_t         third;
-        logic [47:0] tags [$];
-        logic [47:0] ack_tag;
+        tag_t tags [$];
+        tag_t ack_tag;
         result_t     sent;
         result_t     sent_other;
         int          node;
         int          blocked_node;
-        logic [47:0] live_tag;
+        tag_t live_tag;
         logic [23:0] first_seq;
         int          reused_id;
         int          reused_pair;
@@ -716,7 +720,7 @@
             wait_quiet();
             expect_spacing(op.tag, second.tag, spacing, "duplicate ACK");
             expect_outcome(op.tag, ACK_COMPLETE, "first of two equal ACKs");
-            expect_outcome(second.tag, ACK_INVALID, "second of two equal ACKs");
+            expect_stale(second.tag, "second of two equal ACKs");
             if (spacing > COMMIT_LAG) begin
                 expect_outcome(third.tag, SEND_OK, "SEND between two equal ACKs");
                 wait_cycles(VISIBLE_SLOTS);
@@ -796,7 +800,7 @@
             push_op(third, spacing - 1);
             wait_quiet();
             expect_outcome(op.tag, ACK_COMPLETE, "ACK ahead of a SEND on its node");
-            expect_outcome(third.tag, ACK_INVALID, "ACK behind a SEND, message already complete");
+            expect_stale(third.tag, "ACK behind a SEND, message already complete");
             sent = result_by_tag[second.tag];
             wait_credits_full();
             for (int i = 0; i < 4; i++) begin
@@ -834,7 +838,7 @@
         rounds      = 0;
         tags.delete();
         while (!(found && found_pair) && rounds < 80) begin
-            logic [47:0] batch [$];
+            tag_t batch [$];
             for (int i = 0; i < 16; i++) begin
                 op = make_send(node, 16 + (i % 8), 1 + (i % 2));
                 batch.push_back(op.tag);
@@ -919,7 +923,7 @@
     localparam int WALK_SEND_NODE = 1023;
     localparam int WALK_ENDPOINT  = 448;
 
-    logic [47:0] walk_tags  [$];
+    tag_t walk_tags  [$];
     logic [3:0]  walk_meant [$];
     string       walk_what  [$];
 
@@ -1103,8 +1107,8 @@
 
     task automatic acks_traffic();
         op_t         op;
-        logic [47:0] sends [$];
-        logic [47:0] tags  [$];
+        tag_t sends [$];
+        tag_t tags  [$];
         result_t     sent  [6];
         logic [23:0] packet_end;
         int          node;
@@ -1142,13 +1146,41 @@
         wait_quiet();
         for (int i = 0; i < 3; i++) begin
             expect_outcome(tags[i], ACK_COMPLETE, "ACK op of a packet that covers three messages");
-            expect_outcome(tags[i + 3], ACK_INVALID, "duplicate of that ack packet");
+            expect_stale(tags[i + 3], "duplicate of that ack packet");
         end
         expect_outcome(tags[6], ACK_COMPLETE, "later message acknowledged first");
         expect_outcome(tags[7], ACK_COMPLETE, "earlier message acknowledged behind acked_seq");
         expect_outcome(tags[8], ACK_OK, "partial ACK before a lost ack packet");
         expect_outcome(tags[9], ACK_COMPLETE, "ACK after a lost ack packet");
-        expect_outcome(tags[10], ACK_INVALID, "stale ACK after completion");
+        expect_stale(tags[10], "stale ACK after completion");
+        tags.delete();
+
+        // The same ack packet as one op of three entries, then repeated
+        sends.delete();
+        node = 302;
+        for (int i = 0; i < 3; i++) begin
+            op = make_send(node, 30, counts[i]);
+            sends.push_back(op.tag);
+            push_op(op);
+        end
+        wait_quiet();
+        wait_cycles(VISIBLE_SLOTS);
+        for (int i = 0; i < 3; i++)
+            sent[i] = result_by_tag[sends[i]];
+        packet_end = sent[2].seq + 24'(counts[2]);
+        for (int repeat_count = 0; repeat_count < 2; repeat_count++) begin
+            op = make_multi_ack(node, packet_end, '{int'(sent[0].msg_id), int'(sent[1].msg_id), int'(sent[2].msg_id)},
+                                '{counts[0], counts[1], counts[2]});
+            tags.push_back(op.tag);
+            push_op(op);
+        end
+        wait_quiet();
+        expect_outcome(tags[0], ACK_COMPLETE, "ACK op of three entries for one ack packet");
+        expect_entry_report(tags[0], 1, REPORT_COMPLETE, "ACK op of three entries for one ack packet");
+        expect_entry_report(tags[0], 2, REPORT_COMPLETE, "ACK op of three entries for one ack packet");
+        expect_stale(tags[1], "repeated ACK op of three entries");
+        expect_entry_report(tags[1], 1, REPORT_STALE, "repeated ACK op of three entries");
+        expect_entry_report(tags[1], 2, REPORT_STALE, "repeated ACK op of three entries");
         tags.delete();
 
         // A duplicate DATA after its node's ack request was taken asks for another request
@@ -1473,6 +1505,51 @@
         value = response.data;
     endtask
 
+    task automatic reset_with_entries_queued();
+        message_info_t messages [$];
+        message_info_t node_messages [$];
+        op_t           first_op;
+        longint        lost_before;
+
+        config_window(FILL_NODE, 0);
+        for (int node = 560; node < 564; node++) begin
+            new_messages(node, 3, 1, 33, node_messages);
+            foreach (node_messages[i])
+                messages.push_back(node_messages[i]);
+        end
+        wait_credits_full();
+        lost_before = entries_lost_to_reset;
+        for (int i = 0; i < 4; i++)
+            push_op(ack_of(messages, 3 * i, 3));
+        fill_slots(28);
+        wait_cycles(40);
+        first_op = make_multi_ack(messages[0].node, 24'd0, '{messages[0].id, messages[1].id, messages[2].id}, '{1, 1, 1});
+        fork
+            pulse_core_reset(8);
+            begin
+                wait (core_in_reset);
+                requests.delete();
+                push_op(first_op);
+            end
+        join
+        wait_initial_credits();
+        wait_quiet();
+        if (entries_lost_to_reset - lost_before < 6)
+            report_error($sformatf("core reset with entries queued: only %0d entries were queued at the reset",
+                                   entries_lost_to_reset - lost_before));
+        if (!slot_by_tag.exists(first_op.tag) || slot_by_tag[first_op.tag] != last_initial_credit - CREDITS + 2)
+            report_error("ACK op after the reset was not taken in the slot after the first credit");
+        expect_stale(first_op.tag, "ACK op on a message freed by the core reset");
+        expect_entry_report(first_op.tag, 1, REPORT_STALE, "queued entry on a message freed by the core reset");
+        expect_entry_report(first_op.tag, 2, REPORT_STALE, "queued entry on a message freed by the core reset");
+        first_op = make_multi_ack(messages[0].node, messages[0].first + 24'd1,
+                                  '{messages[0].id, messages[1].id, messages[2].id}, '{1, 1, 1});
+        push_op(first_op);
+        wait_quiet();
+        expect_outcome(first_op.tag, ACK_INVALID, "ACK op after a core reset, cum_seq beyond the cleared send_seq");
+        expect_register(REG_MESSAGES_IN_USE, 32'd0, "MESSAGES_IN_USE after a reset with entries queued");
+    endtask
+
     task automatic test_core_reset();
         bit          got;
         ring_frame_t response;
@@ -1506,6 +1583,10 @@
         expect_register(REG_ADMISSION + 32'd148, 32'd0, "ADMISSION[37] after a core reset");
         run_stream(400);
         wait_quiet();
+
+        // Reset with ACK entries queued, then an ACK op of three entries in
+        // the first slot after the sweep, on messages that the reset freed
+        reset_with_entries_queued();
 
         // Ops while in reset are discarded, ops in the sweep are counted
         fork
@@ -1833,4 +1914,634 @@
         run_stream(500);
         drain_acks(600);
         check_ack_coverage("both_resets");
+    endtask
+
+    // ========================================================================
+    // Queue traffic helpers
+    // ========================================================================
+
+    // SENDs on this node are refused by a window of 0, so they change
+    // nothing and never retire a queued entry
+    localparam int FILL_NODE = 990;
+
+    task automatic fill_slots(int slots);
+        for (int i = 0; i < slots; i++)
+            push_op(make_send(FILL_NODE, 300 + (i % 4), 1));
+    endtask
+
+    // Messages of one node, visible to ACKs when the task returns
+    task automatic new_messages(int node, int number, int packets, int endpoint, output message_info_t messages [$]);
+        tag_t tags [$];
+        op_t  op;
+        messages.delete();
+        for (int i = 0; i < number; i++) begin
+            op = make_send(node, endpoint, packets);
+            tags.push_back(op.tag);
+            push_op(op);
+        end
+        wait_quiet();
+        wait_cycles(VISIBLE_SLOTS);
+        foreach (tags[i]) begin
+            result_t sent;
+            expect_outcome(tags[i], SEND_OK, "SEND of a message for the queue runs");
+            sent = result_by_tag[tags[i]];
+            messages.push_back('{id: int'(sent.msg_id), node: node, first: sent.seq, count: packets, endpoint: endpoint});
+            foreach (ackable[k])
+                if (ackable[k].id == int'(sent.msg_id)) begin
+                    ackable.delete(k);
+                    break;
+                end
+        end
+    endtask
+
+    // ACK of up to three messages of one node, all acknowledged in full
+    function automatic op_t ack_of(message_info_t messages [$], int first, int number);
+        int ids [$];
+        int totals [$];
+        for (int i = first; i < first + number; i++) begin
+            ids.push_back(messages[i].id);
+            totals.push_back(messages[i].count);
+        end
+        return make_multi_ack(messages[first].node, peer_send_end[messages[first].node], ids, totals);
+    endfunction
+
+    // ========================================================================
+    // line_rate: one-packet messages at line rate over 64 nodes
+    // ========================================================================
+
+    localparam int LINE_NODES     = 64;
+    localparam int LINE_ENDPOINTS = 8;
+    localparam int LINE_WARM_UP   = 4 * LINE_NODES;
+
+    int line_nodes [$];
+    int line_sends  = 0;
+    int line_data   = 0;
+    int line_acks   = 0;
+    int line_short  = 0;
+
+    // Three SENDs, three DATA and one ACK op of three entries in every 7 slots.
+    // SENDs and DATA go round the nodes, and so do the ACK ops, which take the
+    // three oldest messages of their node.
+    function automatic op_t line_op(int position, bit with_acks);
+        int            node;
+        int            ids [$];
+        int            totals [$];
+        op_t           op;
+        if (position == 6 && with_acks) begin
+            node = line_nodes[line_acks % LINE_NODES];
+            line_acks++;
+            for (int i = 0; i < ackable.size() && ids.size() < 3; ) begin
+                if (ackable[i].node == node) begin
+                    ids.push_back(ackable[i].id);
+                    totals.push_back(ackable[i].count);
+                    ackable.delete(i);
+                end else begin
+                    i++;
+                end
+            end
+            if (ids.size() < 3)
+                line_short++;
+            if (ids.size() > 0)
+                return make_multi_ack(node, peer_send_end[node], ids, totals);
+        end
+        if (position % 2 == 1) begin
+            node = line_nodes[line_data % LINE_NODES];
+            line_data++;
+            op = make_data(node, rx_base[node], 0);
+            rx_base[node] = rx_base[node] + 24'd1;
+            return op;
+        end
+        node = line_nodes[line_sends % LINE_NODES];
+        op   = make_send(node, line_sends % LINE_ENDPOINTS, 1);
+        line_sends++;
+        return op;
+    endfunction
+
+    task automatic line_stream(int slots, bit with_acks);
+        int position;
+        int pushed;
+        position = 0;
+        pushed   = 0;
+        while (pushed < slots) begin
+            while (requests.size() < 4 && pushed < slots) begin
+                push_op(line_op(position, with_acks));
+                position = (position + 1) % (with_acks ? 7 : 6);
+                pushed++;
+            end
+            @(posedge clk);
+        end
+    endtask
+
+    task automatic test_line_rate();
+        longint completions;
+        longint slots;
+        int     per_kcycle;
+
+        bring_up();
+        config_window(FILL_NODE, 0);
+        for (int i = 0; i < LINE_NODES / 4; i++)
+            for (int slice = 0; slice < 4; slice++)
+                line_nodes.push_back(node_of(slice, 7 + 11 * i));
+        for (int e = 0; e < LINE_ENDPOINTS; e++)
+            config_endpoint(e, 1'b1, 0, 200);
+        config_every_coalesce(3, 6, 6);
+        wait_model_settled();
+        wait_quiet();
+
+        // Four messages on every node before the first ACK op
+        line_stream(2 * LINE_WARM_UP, 1'b0);
+        line_stream(7 * 60, 1'b1);
+        measure_begin();
+        window_first_slot = cycle + 1;
+        line_stream(7 * 850, 1'b1);
+        measure_end();
+        window_end_slot = cycle + 1;
+        drain_acks(900);
+        check_ack_coverage("line_rate");
+
+        slots       = window_end_slot - window_first_slot;
+        completions = window_completions;
+        per_kcycle  = int'((completions * 1000) / slots);
+        $display("FIGURE messages_completed_per_kcycle %0d", per_kcycle);
+        $display("FIGURE ack_requests_per_data %0.3f", window_data > 0 ? real'(window_ack_requests) / real'(window_data) : 0.0);
+        $display("INFO line_rate: %0d messages completed, %0d DATA and %0d ack requests in %0d slots, %0d ACK ops short of three messages, report delay at most %0d cycles",
+                 completions, window_data, window_ack_requests, slots, line_short, model.max_report_delay);
+        if (per_kcycle < 416)
+            report_error($sformatf("line_rate: %0d messages completed per 1000 cycles, below 416", per_kcycle));
+        if (measure_cycles == 0 || (measure_ops * 1000) / measure_cycles < 1000)
+            report_error($sformatf("line_rate: %0d ops in %0d cycles is below one op per cycle", measure_ops, measure_cycles));
+        if (window_data == 0 || window_ack_requests * 10 > window_data * 4)
+            report_error($sformatf("line_rate: %0d ack requests for %0d DATA is above 0.4 per DATA", window_ack_requests, window_data));
+        if (line_short > 0)
+            report_error($sformatf("line_rate: %0d ACK ops found fewer than three messages of their node", line_short));
+        if (model.reports_stale != 0)
+            report_error($sformatf("line_rate: %0d queued entries found their message stale", model.reports_stale));
+    endtask
+
+    // ========================================================================
+    // queue_fill: bursts that fill the retirement queue
+    // ========================================================================
+
+    // Sixteen three-entry ACK ops back to back into an empty queue, then
+    // empty slots: entry e of op i retires 16 + 2i + e - 1 slots after op 0
+    task automatic pure_burst(message_info_t messages [$]);
+        tag_t   tags [$];
+        op_t    op;
+        longint first;
+        longint meant;
+
+        wait_credits_full();
+        model.clear_statistics();
+        for (int i = 0; i < BURST_OPS; i++) begin
+            op = ack_of(messages, 3 * i, 3);
+            tags.push_back(op.tag);
+            push_op(op);
+        end
+        wait_quiet();
+        first = slot_by_tag[tags[0]];
+        foreach (tags[i]) begin
+            expect_outcome(tags[i], ACK_COMPLETE, "ACK op of a burst into an empty queue");
+            if (slot_by_tag[tags[i]] != first + i)
+                report_error($sformatf("burst op %0d entered in slot %0d, not back to back", i, slot_by_tag[tags[i]] - first));
+            for (int entry = 1; entry <= 2; entry++) begin
+                meant = first + 16 + 2 * i + entry - 1;
+                expect_entry_report(tags[i], entry, REPORT_COMPLETE, "entry of a burst into an empty queue");
+                if (entry_report_slot(tags[i], entry) != meant)
+                    report_error($sformatf("burst op %0d entry %0d retired %0d slots after op 0, meant %0d", i, entry,
+                                           entry_report_slot(tags[i], entry) - first, meant - first));
+            end
+        end
+        $display("FIGURE burst_report_delay_cycles %0d", model.max_report_delay);
+        if (model.max_report_delay != BURST_DELAY)
+            report_error($sformatf("queue_fill: a burst of %0d ACK ops into an empty queue gave a report delay of %0d, meant %0d",
+                                   BURST_OPS, model.max_report_delay, BURST_DELAY));
+    endtask
+
+    // The burst starts this many cycles after the ring request, so that the
+    // access reaches the core while the drain empties the queue and its
+    // configuration op takes a slot in which an entry was due
+    localparam int CONFIG_LEAD = 10;
+    localparam int SETTLED_OP  = 32;
+
+    task automatic test_queue_fill();
+        message_info_t messages [$];
+        message_info_t node_messages [$];
+        tag_t          tags [$];
+        op_t           op;
+        longint        first_slot;
+        longint        last_slot;
+        int            burst_delay;
+        int            per_kcycle;
+        longint        retired_before;
+
+        bring_up();
+        config_window(FILL_NODE, 0);
+        for (int e = 0; e < 24; e++)
+            config_endpoint(e, 1'b1, 0, 64);
+        wait_model_settled();
+
+        // Burst into an empty queue, with only empty slots behind it
+        for (int node = 600; node < 616; node++) begin
+            new_messages(node, 3, 1, node % 24, node_messages);
+            foreach (node_messages[i])
+                messages.push_back(node_messages[i]);
+        end
+        pure_burst(messages);
+        messages.delete();
+
+        // Burst of three-entry ACK ops with a table write waiting, then SENDs
+        // that retire nothing until the drain empties the queue
+        for (int node = 600; node < 620; node++) begin
+            new_messages(node, 3, 1, node % 24, node_messages);
+            foreach (node_messages[i])
+                messages.push_back(node_messages[i]);
+        end
+        wait_credits_full();
+        model.clear_statistics();
+        fork
+            config_endpoint(40, 1'b1, 0, 40);
+            begin
+                wait (ring_busy);
+                wait_cycles(CONFIG_LEAD);
+                for (int i = 0; i < 20; i++) begin
+                    op = ack_of(messages, 3 * i, 3);
+                    tags.push_back(op.tag);
+                    push_op(op);
+                end
+                fill_slots(120);
+            end
+        join
+        wait_quiet();
+        burst_delay = model.max_report_delay;
+        foreach (tags[i]) begin
+            expect_outcome(tags[i], ACK_COMPLETE, "ACK op of a queue-filling burst");
+            expect_entry_report(tags[i], 1, REPORT_COMPLETE, "entry 1 of a queue-filling burst");
+            expect_entry_report(tags[i], 2, REPORT_COMPLETE, "entry 2 of a queue-filling burst");
+        end
+        expect_register(endpoint_config_address(40), endpoint_config_word(1'b1, 6'd0, 10'd40),
+                        "ENDPOINT[40] written beside a queue-filling burst");
+        if (config_slots_taken == 0)
+            report_error("queue_fill: the configuration op took no empty slot in which an entry was due");
+        else
+            $display("INFO queue_fill: the configuration op took slot %0d, %0d cycles after its ring request",
+                     config_slot, config_lead);
+        $display("INFO queue_fill burst: at most %0d entries queued, %0d slots where the head waited", model.max_queue, model.queue_waits);
+        $display("INFO queue_fill: report delay at most %0d cycles on a burst behind which SENDs wait for the drain",
+                 burst_delay);
+
+        // ACK ops alone, throttled by credits: one slot for the op and one for
+        // each queued entry
+        messages.delete();
+        for (int node = 640; node < 670; node++) begin
+            new_messages(node, 9, 1, node % 24, node_messages);
+            foreach (node_messages[i])
+                messages.push_back(node_messages[i]);
+        end
+        tags.delete();
+        wait_credits_full();
+        retired_before = model.retirements;
+        for (int i = 0; i < messages.size() / 3; i++) begin
+            op = ack_of(messages, 3 * i, 3);
+            tags.push_back(op.tag);
+            push_op(op);
+        end
+        wait_quiet();
+        foreach (tags[i])
+            expect_outcome(tags[i], ACK_COMPLETE, "ACK op of a stream of ACK ops alone");
+        // Rate once the first ops, which enter on credits already held, are past
+        first_slot = slot_by_tag[tags[SETTLED_OP]];
+        last_slot  = slot_by_tag[tags[tags.size() - 1]];
+        per_kcycle = int'((longint'(tags.size() - 1 - SETTLED_OP) * 1000) / (last_slot - first_slot));
+        $display("FIGURE ack_only_ops_per_kcycle %0d", per_kcycle);
+        if (per_kcycle < 333 - 10 || per_kcycle > 333 + 10)
+            report_error($sformatf("queue_fill: three-entry ACK ops alone settle at %0d per 1000 cycles, not one every three cycles",
+                                   per_kcycle));
+        $display("INFO queue_fill stream: %0d ACK ops of three entries in slots %0d to %0d, %0d entries retired, report delay at most %0d cycles",
+                 tags.size(), first_slot, last_slot, model.retirements - retired_before, model.max_report_delay);
+        if (model.retirements - retired_before != 2 * tags.size())
+            report_error($sformatf("queue_fill: %0d entries retired for %0d ACK ops of three entries",
+                                   model.retirements - retired_before, tags.size()));
+        check_entries_reported("queue_fill");
+
+        // A retirement every 32 slots keeps the drain count from reaching its limit
+        sparse_retirement();
+        $display("FIGURE max_report_delay_cycles %0d", model.longest_report_delay);
+        expect_register(REG_MESSAGES_IN_USE, 32'(model.messages_live), "MESSAGES_IN_USE after the bursts");
+    endtask
+
+    // Entries of seven ACK ops, then 31 SENDs and one DATA over and over, so
+    // that one slot in every 32 retires
+    task automatic sparse_retirement();
+        message_info_t messages [$];
+        message_info_t node_messages [$];
+        int            rounds;
+
+        for (int node = 680; node < 687; node++) begin
+            new_messages(node, 3, 1, node % 24, node_messages);
+            foreach (node_messages[i])
+                messages.push_back(node_messages[i]);
+        end
+        wait_credits_full();
+        model.clear_statistics();
+        for (int i = 0; i < 7; i++)
+            push_op(ack_of(messages, 3 * i, 3));
+        rounds = 0;
+        while ((model.queue.size() > 0 || rounds < 2) && rounds < 40) begin
+            fill_slots(31);
+            push_op(make_data(FILL_NODE, model.expected[FILL_NODE] + 24'h1000, 0));
+            while (requests.size() > 4)
+                @(posedge clk);
+            rounds++;
+        end
+        wait_quiet();
+        $display("FIGURE sparse_report_delay_cycles %0d", model.max_report_delay);
+        if (model.max_report_delay > 30 + 32 * 32)
+            report_error($sformatf("queue_fill: report delay of %0d cycles with a retirement slot in every 32, above %0d",
+                                   model.max_report_delay, 30 + 32 * 32));
+        $display("INFO queue_fill sparse: 14 entries retired with one DATA every 32 slots over %0d rounds, at most %0d queued",
+                 rounds, model.max_queue);
+    endtask
+
+    // ========================================================================
+    // queue_hazards: one message in entry 0 and in a queued entry
+    // ========================================================================
+
+    localparam int HAZARD_NODE = 620;
+
+    // Entry 0 of op Y and entry 1 of op X name one message of three packets.
+    // X goes 15 slots before Y, so that its entry is due in Y's slot, and only
+    // SENDs that retire nothing come between. With entry0_first the first
+    // empty slot is spacing slots after Y and the entry waits for Y until 14
+    // slots after it. Otherwise the entry retires in the empty slot 15 slots
+    // after X, and Y follows it by spacing slots. With complete the first
+    // action completes the message and the second finds it stale; else the
+    // first leaves a total of 2 and the second, with a total of 1, must keep it.
+    task automatic entry_pair(bit entry0_first, bit complete, int spacing, bit invalid_y = 1'b0);
+        message_info_t messages [$];
+        op_t           x;
+        op_t           y;
+        int            first_total;
+        int            second_total;
+        int            x_total;
+        int            y_total;
+        longint        due;
+        string         what;
+
+        what = $sformatf("%s, %s, spacing %0d%s", entry0_first ? "entry 0 first" : "queued entry first",
+                         complete ? "completion" : "total", spacing, invalid_y ? ", entry 0 refused" : "");
+        new_messages(HAZARD_NODE, 2, 3, 50, messages);
+        first_total  = complete ? 3 : 2;
+        second_total = complete ? 3 : 1;
+        x_total = entry0_first ? second_total : first_total;
+        y_total = entry0_first ? first_total : second_total;
+        x = make_multi_ack(HAZARD_NODE, peer_send_end[HAZARD_NODE], '{messages[1].id, messages[0].id}, '{1, x_total});
+        y = make_ack(HAZARD_NODE, messages[0].id, invalid_y ? peer_send_end[HAZARD_NODE] + 24'd5 : peer_send_end[HAZARD_NODE],
+                     y_total);
+        wait_credits_full();
+        push_op(x);
+        if (entry0_first) begin
+            fill_slots(14);
+            push_op(y);
+            fill_slots(spacing - 1);
+        end else begin
+            fill_slots(14);
+            fill_slots(spacing - 1);
+            if (spacing > 1)
+                requests[requests.size() - spacing + 1].gap = 1;
+            push_op(y, spacing == 1 ? 1 : 0);
+        end
+        wait_quiet();
+
+        if (entry0_first) begin
+            expect_spacing(x.tag, y.tag, ELIGIBLE_LAG, what);
+            due = slot_by_tag[y.tag] + ((spacing <= WAIT_SLOTS) ? WAIT_SLOTS + 1 : spacing);
+            if (invalid_y) begin
+                expect_outcome(y.tag, ACK_INVALID, what);
+                expect_entry_report(x.tag, 1, complete ? REPORT_COMPLETE : REPORT_OK, what);
+            end else begin
+                expect_outcome(y.tag, complete ? ACK_COMPLETE : ACK_OK, what);
+                expect_entry_report(x.tag, 1, complete ? REPORT_STALE : REPORT_OK, what);
+            end
+        end else begin
+            expect_spacing(x.tag, y.tag, ELIGIBLE_LAG + spacing, what);
+            due = slot_by_tag[x.tag] + ELIGIBLE_LAG;
+            expect_entry_report(x.tag, 1, complete ? REPORT_COMPLETE : REPORT_OK, what);
+            if (complete)
+                expect_stale(y.tag, what);
+            else
+                expect_report(y.tag, REPORT_OK, what);
+        end
+        if (entry_report_slot(x.tag, 1) != due)
+            report_error($sformatf("%s: entry retired in slot %0d, meant %0d", what, entry_report_slot(x.tag, 1), due));
+        if (!complete && !invalid_y && reports_by_tag.exists(x.tag) && reports_by_tag[x.tag].size() > 0
+            && (entry0_first ? reports_by_tag[x.tag][0].report_total : result_by_tag[y.tag].count) != 8'd2)
+            report_error($sformatf("%s: the second action left a total of %0d, not 2", what,
+                                   entry0_first ? reports_by_tag[x.tag][0].report_total : result_by_tag[y.tag].count));
+
+        // Both messages completed before the next pair
+        push_op(make_ack(HAZARD_NODE, messages[0].id, peer_send_end[HAZARD_NODE], 3));
+        push_op(make_ack(HAZARD_NODE, messages[1].id, peer_send_end[HAZARD_NODE], 3));
+        wait_quiet();
+    endtask
+
+    // Entry 1 of op Z names message m with the sequence and total of an older
+    // message that m held. That older message was completed by a retirement,
+    // and the only free ID went to a new message m of the same node in slot s.
+    // Z's entry retires in slot s + spacing: before slot s + 14 the new message
+    // is not seen and the entry is stale, from then on the entry is judged
+    // against it and its sequence does not reach the new first_seq.
+    task automatic reused_by_retirement(int spacing, ref message_info_t current, input int stale_id);
+        op_t         x;
+        op_t         z;
+        op_t         b;
+        longint      x_slot;
+        result_t     sent;
+        string       what;
+
+        what = $sformatf("late entry %0d slots after its message ID was allocated again", spacing);
+        x = make_multi_ack(current.node, current.first + 24'(current.count), '{stale_id, current.id}, '{1, current.count});
+        z = make_multi_ack(current.node, current.first + 24'(current.count), '{stale_id, current.id}, '{1, current.count});
+        b = make_send(current.node, 60, 1);
+
+        // X in slot x, its entry completes the message in slot x + 15, and B
+        // in slot x + 34 follows 16 slots with no SEND and no completion
+        wait_credits_full();
+        push_op(x);
+        if (spacing < ELIGIBLE_LAG) begin
+            push_op(z, 18 + spacing);
+            push_op(b, 14 - spacing);
+        end else begin
+            push_op(z, 32);
+            push_op(b);
+            fill_slots(spacing - 14);
+            requests[requests.size() - (spacing - 14)].gap = 13;
+        end
+        wait_quiet();
+
+        x_slot = slot_by_tag[x.tag];
+        expect_entry_report(x.tag, 1, REPORT_COMPLETE, "retirement that frees the ID");
+        if (entry_report_slot(x.tag, 1) != x_slot + ELIGIBLE_LAG)
+            report_error($sformatf("%s: the freeing entry retired in slot %0d, meant %0d", what,
+                                   entry_report_slot(x.tag, 1), x_slot + ELIGIBLE_LAG));
+        expect_outcome(b.tag, SEND_OK, "SEND that takes the ID freed by a retirement");
+        sent = result_by_tag[b.tag];
+        if (sent.msg_id != 10'(current.id))
+            report_error($sformatf("%s: the SEND took ID %0d, not the only free ID %0d", what, sent.msg_id, current.id));
+        if (entry_report_slot(z.tag, 1) != slot_by_tag[b.tag] + spacing)
+            report_error($sformatf("%s: the late entry retired %0d slots after the SEND", what,
+                                   entry_report_slot(z.tag, 1) - slot_by_tag[b.tag]));
+        expect_entry_report(z.tag, 1, spacing < VISIBLE_SLOTS ? REPORT_STALE : REPORT_OK, what);
+        current = '{id: int'(sent.msg_id), node: current.node, first: sent.seq, count: 1, endpoint: 60};
+        foreach (ackable[k])
+            if (ackable[k].id == current.id) begin
+                ackable.delete(k);
+                break;
+            end
+        wait_cycles(VISIBLE_SLOTS);
+    endtask
+
+    task automatic test_queue_hazards();
+        message_info_t messages [$];
+        message_info_t others [$];
+        message_info_t current;
+        op_t           op;
+        op_t           second;
+        tag_t          tags [$];
+        int            free_id;
+        int            spacings [6] = '{1, 7, 13, 14, 15, 20};
+        result_t       sent;
+
+        bring_up();
+        config_window(FILL_NODE, 0);
+        config_endpoint(50, 1'b1, 0, 64);
+        wait_model_settled();
+
+        // One message in entry 0 and in a queued entry, spacings 1 to 15, both orders
+        for (int spacing = 1; spacing <= ELIGIBLE_LAG; spacing++)
+            for (int order = 0; order < 2; order++)
+                for (int complete = 0; complete < 2; complete++)
+                    entry_pair(order == 0, complete == 1, spacing);
+        entry_pair(1'b1, 1'b1, 1, 1'b1);
+        entry_pair(1'b1, 1'b0, 7, 1'b1);
+
+        // Entry 0 free with entries 1 and 2 live: acked_seq still advances,
+        // so a SEND right behind it fits the window
+        config_node_field(630, FIELD_SEND_SEQ, 32'd100);
+        config_node_field(630, FIELD_ACKED_SEQ, 32'd100);
+        new_messages(630, 2, 32, 51, messages);
+        free_id = 5;
+        while (model.message_valid[free_id])
+            free_id++;
+        wait_credits_full();
+        op     = make_multi_ack(630, 24'd164, '{free_id, messages[0].id, messages[1].id}, '{1, 32, 32});
+        second = make_send(630, 51, 10);
+        push_op(op);
+        push_op(second);
+        wait_quiet();
+        expect_stale(op.tag, "entry 0 free, entries 1 and 2 live");
+        if (result_by_tag[op.tag].seq != 24'd164)
+            report_error($sformatf("entry 0 free: acked_seq %0h after the op, meant 164", result_by_tag[op.tag].seq));
+        expect_outcome(second.tag, SEND_OK, "SEND behind an ACK op whose entry 0 is free");
+        expect_entry_report(op.tag, 1, REPORT_COMPLETE, "entry 1 behind a free entry 0");
+        expect_entry_report(op.tag, 2, REPORT_COMPLETE, "entry 2 behind a free entry 0");
+        push_op(make_ack(630, int'(result_by_tag[second.tag].msg_id), 24'd174, 10));
+        wait_quiet();
+
+        // Entry 0 of another node, and entry 0 completed by the op just before
+        new_messages(631, 1, 1, 51, others);
+        new_messages(632, 3, 1, 51, messages);
+        wait_credits_full();
+        tags.delete();
+        op = make_ack(632, messages[0].id, peer_send_end[632], 1);                                 tags.push_back(op.tag); push_op(op);
+        op = make_multi_ack(632, peer_send_end[632], '{messages[0].id, messages[1].id}, '{1, 1});   tags.push_back(op.tag); push_op(op);
+        op = make_multi_ack(632, peer_send_end[632], '{others[0].id, messages[2].id}, '{1, 1});     tags.push_back(op.tag); push_op(op);
+        wait_quiet();
+        expect_outcome(tags[0], ACK_COMPLETE, "ACK that completes entry 0 of the next op");
+        expect_stale(tags[1], "entry 0 completed by the op one slot before");
+        expect_entry_report(tags[1], 1, REPORT_COMPLETE, "entry 1 behind an entry 0 completed just before");
+        expect_stale(tags[2], "entry 0 of another node");
+        expect_entry_report(tags[2], 1, REPORT_COMPLETE, "entry 1 behind an entry 0 of another node");
+
+        // Queued entries of another node, of a free message, and twice one message
+        new_messages(633, 3, 2, 51, messages);
+        tags.delete();
+        op = make_multi_ack(632, peer_send_end[632], '{others[0].id, others[0].id}, '{1, 1});           tags.push_back(op.tag); push_op(op);
+        op = make_multi_ack(633, peer_send_end[633], '{messages[0].id, messages[0].id, messages[1].id}, '{1, 2, 1});
+        tags.push_back(op.tag); push_op(op);
+        op = make_multi_ack(633, peer_send_end[633], '{messages[2].id, messages[1].id, messages[1].id}, '{1, 1, 2});
+        tags.push_back(op.tag); push_op(op);
+        op = make_multi_ack(633, peer_send_end[633], '{messages[2].id, free_id}, '{2, 1});              tags.push_back(op.tag); push_op(op);
+        wait_quiet();
+        expect_stale(tags[0], "entry 0 of another node");
+        expect_entry_report(tags[0], 1, REPORT_STALE, "queued entry of another node");
+        expect_report(tags[1], REPORT_OK, "entry 0 that a queued entry of its op completes");
+        expect_entry_report(tags[1], 1, REPORT_COMPLETE, "queued entry on the message of entry 0");
+        expect_entry_report(tags[1], 2, REPORT_OK, "entry 2 with a total below the count");
+        expect_entry_report(tags[2], 1, REPORT_OK, "entry 1 that repeats a total");
+        expect_entry_report(tags[2], 2, REPORT_COMPLETE, "entry 2 on the message of entry 1");
+        expect_outcome(tags[3], ACK_COMPLETE, "completion after a partial entry 0");
+        expect_entry_report(tags[3], 1, REPORT_STALE, "queued entry of a free message");
+        op = make_ack(631, others[0].id, peer_send_end[631], 1);
+        push_op(op);
+        wait_quiet();
+        expect_outcome(op.tag, ACK_COMPLETE, "message untouched by entries of another node");
+
+        // E = 3 is a bad op, whose slot retires a due entry like an empty one
+        new_messages(634, 3, 1, 51, messages);
+        tags.delete();
+        wait_credits_full();
+        op = make_multi_ack(634, peer_send_end[634], '{messages[0].id, messages[1].id}, '{1, 1});   tags.push_back(op.tag); push_op(op);
+        fill_slots(14);
+        op = make_ack(634, messages[2].id, peer_send_end[634], 1);
+        op.extra = 2'd3;                                                                           tags.push_back(op.tag); push_op(op);
+        op = make_ack(634, messages[2].id, peer_send_end[634] + 24'd9, 1);
+        op.extra = 2'd3;                                                                           tags.push_back(op.tag); push_op(op);
+        fill_slots(3);
+        op = make_bad(634);                                                                        tags.push_back(op.tag); push_op(op);
+        op = make_send(634, 51, 0);                                                                tags.push_back(op.tag); push_op(op);
+        wait_quiet();
+        expect_outcome(tags[1], BAD_OP, "ACK op with E = 3");
+        expect_outcome(tags[2], BAD_OP, "ACK op with E = 3 and S beyond send_seq");
+        expect_outcome(tags[3], BAD_OP, "type 3");
+        expect_outcome(tags[4], BAD_OP, "SEND with count 0");
+        if (entry_report_slot(tags[0], 1) != slot_by_tag[tags[1]])
+            report_error($sformatf("entry due in the slot of an ACK op with E = 3 retired in slot %0d, not %0d",
+                                   entry_report_slot(tags[0], 1), slot_by_tag[tags[1]]));
+        push_op(make_ack(634, messages[2].id, peer_send_end[634], 1));
+        wait_quiet();
+
+        // A message completed by a retirement, its ID taken again, and a late
+        // entry for the old message, with every other ID held
+        config_endpoint(200, 1'b1, 0, 1023);
+        config_endpoint(201, 1'b1, 0, 1023);
+        config_endpoint(60, 1'b1, 0, 64);
+        wait_model_settled();
+        fill_message_ids(MESSAGES - 1, 4);
+        op = make_send(640, 60, 1);
+        push_op(op, QUIET_SLOTS);
+        wait_quiet();
+        expect_outcome(op.tag, SEND_OK, "SEND that takes the last free ID");
+        sent    = result_by_tag[op.tag];
+        current = '{id: int'(sent.msg_id), node: 640, first: sent.seq, count: 1, endpoint: 60};
+        foreach (ackable[k])
+            if (ackable[k].id == current.id) begin
+                ackable.delete(k);
+                break;
+            end
+        wait_cycles(VISIBLE_SLOTS);
+        foreach (spacings[i])
+            reused_by_retirement(spacings[i], current, ackable[0].id);
+        push_op(make_ack(640, current.id, current.first + 24'd1, 1));
+        complete_every_message();
+        wait_cycles(20);
+        expect_register(REG_MESSAGES_IN_USE, 32'(model.messages_live), "MESSAGES_IN_USE after the queue hazards");
+        expect_register(endpoint_count_address(60), 32'(model.committed[60]), "ENDPOINT[60].COUNT after the queue hazards");
+
+        // Mixed traffic on one node with most ACK ops of several entries
+        profile_one_node(10'h2A9);
+        multi_percent = 80;
+        bogus_percent = 10;
+        run_stream(1500);
+        drain_acks(600);
+        check_ack_coverage("queue_hazards");
     endtask

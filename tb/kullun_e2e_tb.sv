@@ -114,18 +114,39 @@ module kullun_e2e_tb;
     } request_t;
 
     typedef struct {
+        bit     has_op;
         op_t    op;
         longint slot;
     } inflight_t;
+
+    typedef struct {
+        tag_t        tag;
+        logic [9:0]  msg_id;
+        longint      slot;
+    } entry_owed_t;
 
     typedef struct {
         longint      cycle;
         logic [47:0] data;
     } ack_taken_t;
 
+    typedef struct {
+        longint slot;
+        int     extra;
+    } extra_taken_t;
+
+    // ACK entries of the last slots: with the model's queue an upper bound
+    // on the places that the ingress holds reserved
+    localparam int RESERVE_SLOTS = 24;
+    extra_taken_t recent_extra [$];
+
     request_t     requests [$];
     inflight_t    inflight [$];
+    int           ops_in_flight     = 0;
     ack_taken_t   acks_to_check [$];
+    entry_owed_t  entries_owed [$];
+    longint       reports_seen      = 0;
+    longint       entries_lost_to_reset = 0;
 
     int           credits           = 0;
     bit           driven_valid      = 1'b0;
@@ -168,9 +189,29 @@ module kullun_e2e_tb;
     bit           sustained_run       = 1'b0;
 
     // Results by tag, for directed tests
-    result_t      result_by_tag   [logic [47:0]];
-    logic [3:0]   expected_by_tag [logic [47:0]];
-    longint       slot_by_tag     [logic [47:0]];
+    result_t      result_by_tag   [tag_t];
+    result_t      expected_result_by_tag [tag_t];
+    logic [3:0]   expected_by_tag [tag_t];
+    longint       slot_by_tag     [tag_t];
+
+    // Reports of queued entries, by the tag of their ACK op
+    result_t      reports_by_tag  [tag_t][$];
+    longint       report_slots_by_tag [tag_t][$];
+
+    // Empty slot that a configuration op may take: one per table access
+    longint       table_access_start = -1;
+    longint       table_access_end   = -1;
+    bit           table_slot_taken   = 1'b1;
+    longint       config_slots_taken = 0;
+    longint       config_slot        = -1;
+    longint       config_lead        = -1;
+
+    // Rate window over slots
+    longint       window_first_slot   = -1;
+    longint       window_end_slot     = -1;
+    longint       window_completions  = 0;
+    longint       window_data         = 0;
+    longint       window_ack_requests = 0;
 
     // ========================================================================
     // Peer knowledge for traffic generation
@@ -206,6 +247,7 @@ module kullun_e2e_tb;
     int            refused_vni_percent = 0;
     int            stream_vni       = 1;
     int            bogus_percent    = 5;
+    int            multi_percent    = 0;
     int            max_send_count   = 3;
 
     function automatic void forget_traffic();
@@ -247,25 +289,121 @@ module kullun_e2e_tb;
     // Result judgement
     // ========================================================================
 
-    function automatic void judge_result(inflight_t item, logic [127:0] data);
+    function automatic int places_reserved();
+        int total;
+        total = model.queue.size();
+        foreach (recent_extra[i])
+            total += recent_extra[i].extra;
+        return total;
+    endfunction
+
+    // The ingress must return a credit after each op while the queue leaves
+    // room for every credit and no drain can have started. The model's drain
+    // count is 16 slots old, so it must be far below the drain point.
+    function automatic bit queue_quiet();
+        return places_reserved() <= QUEUE_DEPTH - 2 * (CREDITS + 1) - 2 && !model.drain
+               && model.drain_count <= DRAIN_COUNT - LATENCY - 8;
+    endfunction
+
+    function automatic bit config_slot_possible(longint slot);
+        return !table_slot_taken && table_access_start >= 0 && slot > table_access_start
+               && (table_access_end < 0 || slot <= table_access_end);
+    endfunction
+
+    // Reports at the port, matched against the entries that accepted ACK ops
+    // queued, in queue order and whatever the model expects
+    function automatic void take_report(result_t actual, longint slot);
+        entry_owed_t owed;
+        reports_seen++;
+        if (entries_owed.size() == 0) begin
+            report_error($sformatf("slot %0d gives a report of message %0d with no ACK entry queued",
+                                   slot, actual.report_msg_id));
+            return;
+        end
+        owed = entries_owed.pop_front();
+        if (owed.msg_id != actual.report_msg_id)
+            report_error($sformatf("slot %0d reports message %0d where the oldest queued entry is message %0d of the ACK in slot %0d",
+                                   slot, actual.report_msg_id, owed.msg_id, owed.slot));
+        if (slot < owed.slot + ELIGIBLE_LAG)
+            report_error($sformatf("slot %0d reports an entry of the ACK in slot %0d before it is eligible", slot, owed.slot));
+        reports_by_tag[owed.tag].push_back(actual);
+        report_slots_by_tag[owed.tag].push_back(slot);
+    endfunction
+
+    function automatic void note_window(longint slot, result_t expected, bit has_op, op_t op);
+        if (window_first_slot < 0 || slot < window_first_slot || (window_end_slot >= 0 && slot >= window_end_slot))
+            return;
+        if (has_op && op.kind == TYPE_ACK && expected.status == ACK_COMPLETE)
+            window_completions++;
+        if (!(has_op && op.kind == TYPE_ACK && op.extra <= 2'd2) && expected.report == REPORT_COMPLETE)
+            window_completions++;
+        if (has_op && op.kind == TYPE_DATA && expected.status inside {DATA_IN_ORDER, DATA_OUT_OF_ORDER, DATA_DUPLICATE})
+            window_data++;
+    endfunction
+
+    // An ACK that the ingress passes reports its own entry 0, every other
+    // result the retirement of its slot
+    function automatic bit own_report(inflight_t item);
+        return item.has_op && item.op.kind == TYPE_ACK && item.op.extra <= 2'd2;
+    endfunction
+
+    function automatic void judge_slot(inflight_t item, bit valid, logic [127:0] data);
         result_t actual;
         result_t expected;
-        bit      full;
+        bit      expect_valid;
+        bit      took_config;
         string   note;
 
-        if ($isunknown(data))
-            report_error($sformatf("res_data has unknown bits: %h (op %s)", data, op_text(item.op)));
-        actual   = decode_result(data);
-        expected = model.evaluate(item.op, item.slot, actual, full, note);
+        if (valid && $isunknown(data))
+            report_error($sformatf("res_data has unknown bits: %h (slot %0d %s)", data, item.slot,
+                                   item.has_op ? op_text(item.op) : "empty"));
+        actual = valid ? decode_result(data) : '{default: 0};
+        expect_valid = model.evaluate_slot(item.has_op, item.op, item.slot, valid, actual,
+                                           config_slot_possible(item.slot), expected, took_config, note);
+        if (took_config) begin
+            table_slot_taken = 1'b1;
+            config_slot      = item.slot;
+            config_lead      = item.slot - table_access_start;
+            config_slots_taken++;
+        end
         if (note != "")
-            report_error($sformatf("slot %0d %s: %s", item.slot, op_text(item.op), note));
-        if (encode_result(actual) !== encode_result(expected))
-            report_error($sformatf("slot %0d op %s\n    expected %s\n    seen     %s%s",
-                                   item.slot, op_text(item.op), result_text(expected), result_text(actual),
-                                   item.op.kind == TYPE_ACK ? {"\n    ", model.message_text(item.op.msg_id)} : ""));
-        result_by_tag[item.op.tag]   = actual;
-        expected_by_tag[item.op.tag] = expected.status;
-        slot_by_tag[item.op.tag]     = item.slot;
+            report_error($sformatf("slot %0d %s: %s", item.slot, item.has_op ? op_text(item.op) : "empty", note));
+        if (expect_valid && !valid) begin
+            report_error($sformatf("no result in cycle %0d for slot %0d %s, expected %s", item.slot + LATENCY, item.slot,
+                                   item.has_op ? op_text(item.op) : "(empty)", result_text(expected)));
+        end else if (!expect_valid && valid) begin
+            report_error($sformatf("result in cycle %0d for empty slot %0d that retires nothing: %s",
+                                   item.slot + LATENCY, item.slot, result_text(actual)));
+        end else if (valid && encode_result(actual) !== encode_result(expected)) begin
+            report_error($sformatf("slot %0d %s\n    expected %s\n    seen     %s%s",
+                                   item.slot, item.has_op ? op_text(item.op) : "(empty)",
+                                   result_text(expected), result_text(actual),
+                                   item.has_op && item.op.kind == TYPE_ACK ? {"\n    ", model.message_text(item.op.msg_id)} :
+                                   expected.report != REPORT_NONE || actual.report != REPORT_NONE ?
+                                   {"\n    ", model.message_text(actual.report_msg_id)} : ""));
+        end
+        if (valid) begin
+            max_latency = LATENCY;
+            min_latency = LATENCY;
+            if (!own_report(item) && actual.report != REPORT_NONE)
+                take_report(actual, item.slot);
+        end
+        note_window(item.slot, expected, item.has_op, item.op);
+        if (!item.has_op)
+            return;
+
+        // Entries of an ACK that the port accepted
+        if (valid && item.op.kind == TYPE_ACK && item.op.extra <= 2'd2
+            && (actual.status == ACK_OK || actual.status == ACK_COMPLETE)) begin
+            if (item.op.extra >= 2'd1)
+                entries_owed.push_back('{tag: item.op.tag, msg_id: item.op.msg_id1, slot: item.slot});
+            if (item.op.extra == 2'd2)
+                entries_owed.push_back('{tag: item.op.tag, msg_id: item.op.msg_id2, slot: item.slot});
+        end
+        result_by_tag[item.op.tag]          = actual;
+        expected_result_by_tag[item.op.tag] = expected;
+        expected_by_tag[item.op.tag]        = expected.status;
+        slot_by_tag[item.op.tag]            = item.slot;
         note_result(item.op, expected);
     endfunction
 
@@ -305,42 +443,49 @@ module kullun_e2e_tb;
             report_error($sformatf("control output unknown: res_valid=%b ack_valid=%b op_credit=%b",
                                    res_valid, ack_valid, op_credit));
 
-        // Op taken at this edge
+        // Op taken at this edge, and the slot it fills
         taken_now = driven_valid && driven_counted;
         if (driven_valid) begin
-            if (driven_counted) begin
-                inflight.push_back('{op: driven_op, slot: cycle});
+            if (driven_counted)
                 ops_taken++;
-            end else begin
+            else
                 ops_dropped_sent++;
+        end
+        if (!core_in_reset) begin
+            inflight.push_back('{has_op: taken_now, op: driven_op, slot: cycle});
+            if (taken_now) begin
+                ops_in_flight++;
+                if (driven_op.kind == TYPE_ACK && driven_op.extra <= 2'd2)
+                    recent_extra.push_back('{slot: cycle, extra: int'(driven_op.extra)});
             end
         end
+        while (recent_extra.size() > 0 && recent_extra[0].slot < cycle - RESERVE_SLOTS)
+            void'(recent_extra.pop_front());
 
-        // Results
+        // Results, one judgement for every slot
         // Outputs are not judged before the reset has acted on them
         if (res_valid === 1'b1) begin
             if (core_in_reset) begin
                 if (cycle > reset_assert_cycle)
                     report_error("res_valid during core reset");
-            end else if (init_phase && initial_credits == 0) begin
+            end else if (init_phase && initial_credits == 0 && (inflight.size() == 0 || !inflight[0].has_op)) begin
                 report_error("res_valid before the clearing sweep ended");
-            end else if (inflight.size() == 0) begin
-                report_error($sformatf("result with no op in flight: %s", result_text(decode_result(res_data))));
-            end else begin
-                inflight_t item;
-                int        latency;
-                item    = inflight.pop_front();
-                latency = int'(cycle - item.slot);
-                if (latency != LATENCY)
-                    report_error($sformatf("latency %0d cycles for slot %0d %s", latency, item.slot, op_text(item.op)));
-                if (latency > max_latency) max_latency = latency;
-                if (latency < min_latency) min_latency = latency;
-                judge_result(item, res_data);
+            end else if (inflight.size() == 0 || inflight[0].slot + LATENCY != cycle) begin
+                report_error($sformatf("result with no slot behind it: %s", result_text(decode_result(res_data))));
             end
         end
-        while (inflight.size() > 0 && inflight[0].slot + LATENCY <= cycle) begin
-            report_error($sformatf("no result in cycle %0d for slot %0d %s",
-                                   inflight[0].slot + LATENCY, inflight[0].slot, op_text(inflight[0].op)));
+        if (inflight.size() > 0 && inflight[0].slot + LATENCY == cycle && !core_in_reset) begin
+            inflight_t item;
+            item = inflight.pop_front();
+            if (item.has_op)
+                ops_in_flight--;
+            judge_slot(item, res_valid === 1'b1, res_data);
+        end
+        while (inflight.size() > 0 && inflight[0].slot + LATENCY < cycle) begin
+            if (inflight[0].has_op) begin
+                ops_in_flight--;
+                report_error($sformatf("slot %0d %s was never judged", inflight[0].slot, op_text(inflight[0].op)));
+            end
             void'(inflight.pop_front());
         end
 
@@ -375,8 +520,9 @@ module kullun_e2e_tb;
         if (credit_strict && !grant_ended && !core_in_reset && !init_phase) begin
             if (credit_seen && !taken_previous && backlog <= 0)
                 report_error("op_credit in a cycle that follows no op, with no withheld credit owed");
-            if (!credit_seen && taken_previous && ring_quiet)
-                report_error("no op_credit in the cycle after an accepted op");
+            if (!credit_seen && taken_previous && ring_quiet && queue_quiet())
+                report_error($sformatf("no op_credit in the cycle after an accepted op (at most %0d queue places reserved)",
+                                       places_reserved()));
         end
         taken_previous = taken_now;
 
@@ -397,6 +543,9 @@ module kullun_e2e_tb;
                 report_error($sformatf("ack_data has unknown bits: %h", ack_data));
             if (driven_ready) begin
                 acks_taken++;
+                if (window_first_slot >= 0 && cycle >= window_first_slot
+                    && (window_end_slot < 0 || cycle < window_end_slot))
+                    window_ack_requests++;
                 acks_to_check.push_back('{cycle: cycle, data: ack_data});
             end else begin
                 ack_holding   = 1'b1;
@@ -412,6 +561,12 @@ module kullun_e2e_tb;
             reset_assert_cycle = cycle;
             check_deferred_acks(1'b1);
             inflight.delete();
+            ops_in_flight = 0;
+            recent_extra.delete();
+            entries_lost_to_reset += entries_owed.size();
+            entries_owed.delete();
+            if (table_access_start >= 0 && table_access_end < 0)
+                table_slot_taken = 1'b0;
             model.reset();
             forget_traffic();
             credits        = 0;
@@ -535,6 +690,8 @@ module kullun_e2e_tb;
             if (frame_fill == 3) begin
                 ring_frames.push_back('{header: frame_words[0], address: frame_words[1],
                                         data: frame_words[2], cycle: frame_first_cycle});
+                if (table_access_start >= 0 && table_access_end < 0)
+                    table_access_end = cycle;
                 frame_fill = 0;
             end
         end else if (frame_fill != 0) begin
@@ -562,6 +719,11 @@ module kullun_e2e_tb;
     endfunction
 
     task automatic ring_queue_frame(logic [31:0] header, logic [31:0] address, logic [31:0] data);
+        if (header[31:30] < RING_RESPONSE && header[7:0] == 8'd0 && address >= REG_ENDPOINT) begin
+            table_access_start = cycle;
+            table_access_end   = -1;
+            table_slot_taken   = 1'b0;
+        end
         ring_words.push_back('{valid: 1'b1, data: header,  header: 1'b1});
         ring_words.push_back('{valid: 1'b1, data: address, header: 1'b0});
         ring_words.push_back('{valid: 1'b1, data: data,    header: 1'b0});
@@ -697,58 +859,82 @@ module kullun_e2e_tb;
     // Op builders
     // ========================================================================
 
-    function automatic logic [47:0] next_tag();
+    function automatic tag_t next_tag();
         tag_counter++;
-        return {16'hE2E0 ^ 16'(seed), 32'(tag_counter)};
+        return {7'h2E ^ 7'(seed), 24'(tag_counter)};
+    endfunction
+
+    // Fields that an op of that type ignores carry random bits
+    function automatic op_t random_fields();
+        op_t op;
+        op.endpoint = 9'(rng.next());
+        op.vni      = 6'(rng.next());
+        op.count    = 8'(rng.next());
+        op.msg_id   = 10'(rng.next());
+        op.seq      = 24'(rng.next());
+        op.extra    = 2'(rng.next());
+        op.msg_id1  = 10'(rng.next());
+        op.total1   = 8'(rng.next());
+        op.msg_id2  = 10'(rng.next());
+        op.total2   = 8'(rng.next());
+        op.reserved = 28'(rng.next());
+        op.tag      = next_tag();
+        return op;
     endfunction
 
     function automatic op_t make_send(int node, int endpoint, int count);
         op_t op;
+        op          = random_fields();
         op.kind     = TYPE_SEND;
         op.node     = 10'(node);
         op.endpoint = 9'(endpoint);
-        op.vni      = 6'(rng.next());
         op.count    = 8'(count);
-        op.msg_id   = 10'(rng.next());
-        op.seq      = 24'(rng.next());
-        op.reserved = 11'(rng.next());
-        op.tag      = next_tag();
         return op;
     endfunction
 
     function automatic op_t make_data(int node, logic [23:0] seq, int vni);
         op_t op;
+        op          = random_fields();
         op.kind     = TYPE_DATA;
         op.node     = 10'(node);
-        op.endpoint = 9'(rng.next());
         op.vni      = 6'(vni);
-        op.count    = 8'(rng.next());
-        op.msg_id   = 10'(rng.next());
         op.seq      = seq;
-        op.reserved = 11'(rng.next());
-        op.tag      = next_tag();
         return op;
     endfunction
 
+    // ACK of one message: entries 1 and 2 are absent and hold random bits
     function automatic op_t make_ack(int node, int id, logic [23:0] seq, int total);
         op_t op;
+        op          = random_fields();
         op.kind     = TYPE_ACK;
         op.node     = 10'(node);
-        op.endpoint = 9'(rng.next());
-        op.vni      = 6'(rng.next());
         op.count    = 8'(total);
         op.msg_id   = 10'(id);
         op.seq      = seq;
-        op.reserved = 11'(rng.next());
-        op.tag      = next_tag();
+        op.extra    = 2'd0;
+        return op;
+    endfunction
+
+    function automatic op_t make_multi_ack(int node, logic [23:0] seq, int ids [$], int totals [$]);
+        op_t op;
+        op = make_ack(node, ids[0], seq, totals[0]);
+        op.extra = 2'(ids.size() - 1);
+        if (ids.size() > 1) begin
+            op.msg_id1 = 10'(ids[1]);
+            op.total1  = 8'(totals[1]);
+        end
+        if (ids.size() > 2) begin
+            op.msg_id2 = 10'(ids[2]);
+            op.total2  = 8'(totals[2]);
+        end
         return op;
     endfunction
 
     function automatic op_t make_bad(int node);
         op_t op;
-        op          = make_ack(node, int'(rng.below(MESSAGES)), 24'(rng.next()), int'(rng.below(256)));
-        op.kind     = TYPE_BAD;
-        op.endpoint = 9'(rng.next());
+        op      = random_fields();
+        op.kind = TYPE_BAD;
+        op.node = 10'(node);
         return op;
     endfunction
 
@@ -796,7 +982,74 @@ module kullun_e2e_tb;
         return make_data(node, seq, vni);
     endfunction
 
+    // Entries 1 and 2: mostly other messages of the node, some stale
+    function automatic void add_entries(ref op_t op);
+        int            wanted;
+        int            pick;
+        int            index;
+        int            id;
+        int            total;
+        logic [23:0]   reach;
+        bit            certain;
+        message_info_t message;
+
+        wanted   = rng.range(1, 2);
+        op.extra = 2'd0;
+        for (int entry = 1; entry <= wanted; entry++) begin
+            pick  = rng.below(100);
+            id    = rng.below(MESSAGES);
+            total = rng.range(1, 4);
+            if (pick < 75) begin
+                index = -1;
+                foreach (ackable[i])
+                    if (ackable[i].node == int'(op.node) && ackable[i].id != int'(op.msg_id)
+                        && (entry == 1 || ackable[i].id != int'(op.msg_id1))) begin
+                        index = i;
+                        if (rng.chance(60))
+                            break;
+                    end
+                if (index >= 0) begin
+                    message = ackable[index];
+                    id      = message.id;
+                    total   = message.count;
+                    if (rng.chance(10) && message.count > 1)
+                        total = rng.range(1, message.count - 1);
+                    reach   = op.seq - message.first - 24'(total);
+                    certain = !seq_after(op.seq, peer_send_end[message.node]) && reach < 24'h80_0000
+                              && total == message.count;
+                    if (certain) begin
+                        ackable.delete(index);
+                        stale_acks.push_back('{id: id, node: message.node, seq: op.seq, total: total});
+                        if (stale_acks.size() > 64)
+                            void'(stale_acks.pop_front());
+                    end
+                end
+            end else if (pick < 90 && stale_acks.size() > 0) begin
+                stale_ack_t stale;
+                stale = stale_acks[rng.below(stale_acks.size())];
+                id    = stale.id;
+                total = stale.total;
+            end
+            if (entry == 1) begin
+                op.msg_id1 = 10'(id);
+                op.total1  = 8'(total);
+            end else begin
+                op.msg_id2 = 10'(id);
+                op.total2  = 8'(total);
+            end
+            op.extra = 2'(entry);
+        end
+    endfunction
+
     function automatic op_t stream_ack();
+        op_t op;
+        op = stream_ack_entry0();
+        if (rng.chance(multi_percent))
+            add_entries(op);
+        return op;
+    endfunction
+
+    function automatic op_t stream_ack_entry0();
         int            pick;
         int            index;
         message_info_t message;
@@ -873,7 +1126,7 @@ module kullun_e2e_tb;
     task automatic wait_quiet();
         int guard;
         guard = 0;
-        while ((requests.size() > 0 || inflight.size() > 0 || driven_valid) && guard < 20000) begin
+        while ((requests.size() > 0 || ops_in_flight > 0 || driven_valid || model.queue.size() > 0) && guard < 20000) begin
             @(posedge clk);
             guard++;
         end
@@ -941,7 +1194,7 @@ module kullun_e2e_tb;
         return {i, 2'(slice) ^ i[1:0] ^ i[3:2] ^ i[5:4] ^ i[7:6]};
     endfunction
 
-    function automatic void expect_outcome(logic [47:0] tag, logic [3:0] status, string what);
+    function automatic void expect_outcome(tag_t tag, logic [3:0] status, string what);
         if (!expected_by_tag.exists(tag))
             report_error($sformatf("%s: no result recorded", what));
         else if (expected_by_tag[tag] != status)
@@ -949,7 +1202,38 @@ module kullun_e2e_tb;
                                    what, status_name(expected_by_tag[tag]), status_name(status)));
     endfunction
 
-    function automatic void expect_spacing(logic [47:0] first, logic [47:0] second, int spacing, string what);
+    // Accepted ACK whose entry 0 found its message free or of another node
+    function automatic void expect_stale(tag_t tag, string what);
+        expect_outcome(tag, ACK_OK, what);
+        if (expected_result_by_tag.exists(tag) && expected_result_by_tag[tag].report != REPORT_STALE)
+            report_error($sformatf("%s: entry 0 is %s where the test meant STALE", what,
+                                   report_name(expected_result_by_tag[tag].report)));
+    endfunction
+
+    function automatic void expect_report(tag_t tag, logic [1:0] report, string what);
+        if (!expected_result_by_tag.exists(tag))
+            report_error($sformatf("%s: no result recorded", what));
+        else if (expected_result_by_tag[tag].report != report)
+            report_error($sformatf("%s: entry 0 is %s where the test meant %s", what,
+                                   report_name(expected_result_by_tag[tag].report), report_name(report)));
+    endfunction
+
+    // Reports of entries 1 and 2 as the port gave them
+    function automatic void expect_entry_report(tag_t tag, int entry, logic [1:0] report, string what);
+        if (!reports_by_tag.exists(tag) || reports_by_tag[tag].size() < entry)
+            report_error($sformatf("%s: entry %0d has no report", what, entry));
+        else if (reports_by_tag[tag][entry - 1].report != report)
+            report_error($sformatf("%s: entry %0d is %s where the test meant %s", what, entry,
+                                   report_name(reports_by_tag[tag][entry - 1].report), report_name(report)));
+    endfunction
+
+    function automatic longint entry_report_slot(tag_t tag, int entry);
+        if (!report_slots_by_tag.exists(tag) || report_slots_by_tag[tag].size() < entry)
+            return -1;
+        return report_slots_by_tag[tag][entry - 1];
+    endfunction
+
+    function automatic void expect_spacing(tag_t first, tag_t second, int spacing, string what);
         if (!slot_by_tag.exists(first) || !slot_by_tag.exists(second))
             report_error($sformatf("%s: slots not recorded", what));
         else if (slot_by_tag[second] - slot_by_tag[first] != spacing)
@@ -957,7 +1241,7 @@ module kullun_e2e_tb;
     endfunction
 
     // Completes a message that a SEND result gave, and waits for the result
-    task automatic complete_message(logic [47:0] send_tag, output logic [47:0] ack_tag);
+    task automatic complete_message(tag_t send_tag, output tag_t ack_tag);
         op_t     ack;
         result_t sent;
         sent = result_by_tag[send_tag];
@@ -999,6 +1283,19 @@ module kullun_e2e_tb;
     // Run selection and end of run
     // ========================================================================
 
+    // Every accepted ACK entry has had its report
+    task automatic check_entries_reported(string phase);
+        if (entries_owed.size() != 0)
+            report_error($sformatf("%s: %0d ACK entries never reported, the first message %0d of the ACK in slot %0d",
+                                   phase, entries_owed.size(), entries_owed[0].msg_id, entries_owed[0].slot));
+        if (model.queue.size() != 0)
+            report_error($sformatf("%s: the model still holds %0d queued entries", phase, model.queue.size()));
+    endtask
+
+    localparam string RUN_NAMES [12] = '{"one_node", "workload", "refusals", "hazards", "acks", "ring", "core_reset", "ring_reset", "both_resets", "line_rate", "queue_fill", "queue_hazards"};
+    bit run_ready = 1'b0;
+    bit run_known;
+
     task automatic finish_run();
         wait_quiet();
         check_deferred_acks(1'b1);
@@ -1007,6 +1304,10 @@ module kullun_e2e_tb;
                                    ring_frames.size(), ring_frames[0].header));
         if (!core_in_reset && !init_phase && credits != CREDITS)
             report_error($sformatf("parser holds %0d credits at the end", credits));
+        check_entries_reported("end of run");
+        if (model.longest_report_delay > REPORT_DELAY_BOUND)
+            report_error($sformatf("a report came %0d cycles after its ACK op, above the bound of %0d",
+                                   model.longest_report_delay, REPORT_DELAY_BOUND));
         if (sustained_run)
             $display("FIGURE ops_per_kcycle %0d", measure_cycles > 0 ? (measure_ops * 1000) / measure_cycles : 0);
         if (max_latency > 0)
@@ -1015,6 +1316,9 @@ module kullun_e2e_tb;
             report_error("no result was seen, so latency was not measured");
         $display("INFO run %s seed %0d: %0d ops, %0d ack requests, %0d cycles, statuses:%s",
                  test_name, seed, ops_taken, acks_taken, cycle, status_summary());
+        $display("INFO run %s: %0d queued entries retired (%0d stale), %0d reports seen, %0d entries lost to core resets, at most %0d queued, %0d slots where the head waited, %0d empty slots taken by configuration ops",
+                 test_name, model.retirements, model.reports_stale, reports_seen, entries_lost_to_reset,
+                 model.max_queue, model.queue_waits, config_slots_taken);
         if (error_count == 0)
             $display("BENCH PASS");
         else
@@ -1039,19 +1343,113 @@ module kullun_e2e_tb;
         ring_rng = new(longint'(seed) + 2000);
         model    = new();
         forget_traffic();
-        case (test_name)
-            "one_node":    test_one_node();
-            "workload":    test_workload();
-            "refusals":    test_refusals();
-            "hazards":     test_hazards();
-            "acks":        test_acks();
-            "ring":        test_ring();
-            "core_reset":  test_core_reset();
-            "ring_reset":  test_ring_reset();
-            "both_resets": test_both_resets();
-            default:       report_error($sformatf("unknown run %s", test_name));
-        endcase
-        finish_run();
+        run_known = 1'b0;
+        foreach (RUN_NAMES[i])
+            if (test_name == RUN_NAMES[i])
+                run_known = 1'b1;
+        if (!run_known) begin
+            report_error($sformatf("unknown run %s", test_name));
+            finish_run();
+        end
+        run_ready = 1'b1;
+    end
+
+    // One process for each run keeps each run's code apart in the compiled
+    // simulator, which builds far faster than one process holding all runs
+    initial begin
+        wait (run_ready);
+        if (test_name == "one_node") begin
+            test_one_node();
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (run_ready);
+        if (test_name == "workload") begin
+            test_workload();
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (run_ready);
+        if (test_name == "refusals") begin
+            test_refusals();
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (run_ready);
+        if (test_name == "hazards") begin
+            test_hazards();
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (run_ready);
+        if (test_name == "acks") begin
+            test_acks();
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (run_ready);
+        if (test_name == "ring") begin
+            test_ring();
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (run_ready);
+        if (test_name == "core_reset") begin
+            test_core_reset();
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (run_ready);
+        if (test_name == "ring_reset") begin
+            test_ring_reset();
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (run_ready);
+        if (test_name == "both_resets") begin
+            test_both_resets();
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (run_ready);
+        if (test_name == "line_rate") begin
+            test_line_rate();
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (run_ready);
+        if (test_name == "queue_fill") begin
+            test_queue_fill();
+            finish_run();
+        end
+    end
+
+    initial begin
+        wait (run_ready);
+        if (test_name == "queue_hazards") begin
+            test_queue_hazards();
+            finish_run();
+        end
     end
 
     initial begin
@@ -1059,6 +1457,9 @@ module kullun_e2e_tb;
         void'($value$plusargs("test=%s", test_name));
         case (test_name)
             "workload":    watchdog_us = 60.0;
+            "line_rate":   watchdog_us = 60.0;
+            "queue_fill":  watchdog_us = 60.0;
+            "queue_hazards": watchdog_us = 80.0;
             "hazards":     watchdog_us = 60.0;
             "acks":        watchdog_us = 70.0;
             "core_reset":  watchdog_us = 80.0;
