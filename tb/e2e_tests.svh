@@ -2400,6 +2400,116 @@
         wait_cycles(VISIBLE_SLOTS);
     endtask
 
+    // Traces of the pipeline model at full size, on a node with send_seq 0.
+    // The first ACK op stands in slot 14 of the trace, and every slot not
+    // named is empty. A is the node's one-packet message and C a free ID.
+    localparam int TRACE_NO_WAIT            = 0;
+    localparam int TRACE_NO_RETIRE_FORWARD  = 1;
+    localparam int TRACE_NO_ENTRY_FORWARD   = 2;
+    localparam int TRACE_STALE_MATCH        = 3;
+
+    task automatic pipeline_trace(int trace, int node);
+        message_info_t messages [$];
+        op_t           x;
+        op_t           y;
+        int            a;
+        int            c;
+        longint        start;
+        string         what;
+
+        what = $sformatf("pipeline trace %0d", trace);
+        new_messages(node, 1, 1, 52, messages);
+        a = messages[0].id;
+        c = (a + 100) % MESSAGES;
+        while (model.message_valid[c] || c == a)
+            c = (c + 1) % MESSAGES;
+        case (trace)
+            TRACE_NO_WAIT: begin
+                x = make_multi_ack(node, 24'd0, '{a, a}, '{1, 1});
+                y = make_ack(node, a, 24'd1, 1);
+            end
+            TRACE_NO_ENTRY_FORWARD: begin
+                x = make_multi_ack(node, 24'd1, '{c, a}, '{1, 1});
+                y = make_ack(node, a, 24'd0, 1);
+            end
+            default: begin
+                x = make_multi_ack(node, 24'd1, '{c, a, a}, '{1, 1, 1});
+                y = make_ack(node, a, 24'd0, 1);
+            end
+        endcase
+        wait_credits_full();
+        push_op(x);
+        case (trace)
+            TRACE_NO_WAIT:          push_op(y, 14);
+            TRACE_NO_ENTRY_FORWARD: push_op(y, 15);
+            TRACE_STALE_MATCH:      push_op(y, 16);
+            default: ;
+        endcase
+        wait_quiet();
+
+        start = slot_by_tag[x.tag];
+        case (trace)
+            TRACE_NO_WAIT: begin
+                expect_report(x.tag, REPORT_OK, what);
+                if (result_by_tag[x.tag].count != 0)
+                    report_error($sformatf("%s: entry 0 left a total of %0d, not 0", what, result_by_tag[x.tag].count));
+                expect_spacing(x.tag, y.tag, 15, what);
+                expect_outcome(y.tag, ACK_COMPLETE, what);
+                expect_entry_report(x.tag, 1, REPORT_STALE, what);
+                if (entry_report_slot(x.tag, 1) != start + 29)
+                    report_error($sformatf("%s: entry retired in slot %0d of the trace, not 43", what,
+                                           entry_report_slot(x.tag, 1) - start + 14));
+            end
+            default: begin
+                expect_stale(x.tag, what);
+                expect_entry_report(x.tag, 1, REPORT_COMPLETE, what);
+                if (entry_report_slot(x.tag, 1) != start + 15)
+                    report_error($sformatf("%s: entry 1 retired in slot %0d of the trace, not 29", what,
+                                           entry_report_slot(x.tag, 1) - start + 14));
+                if (trace != TRACE_NO_ENTRY_FORWARD) begin
+                    expect_entry_report(x.tag, 2, REPORT_STALE, what);
+                    if (entry_report_slot(x.tag, 2) != start + 16)
+                        report_error($sformatf("%s: entry 2 retired in slot %0d of the trace, not 30", what,
+                                               entry_report_slot(x.tag, 2) - start + 14));
+                end
+                if (trace != TRACE_NO_RETIRE_FORWARD) begin
+                    expect_spacing(x.tag, y.tag, trace == TRACE_STALE_MATCH ? 17 : 16, what);
+                    expect_stale(y.tag, what);
+                    if (result_by_tag[y.tag].seq != 24'd1)
+                        report_error($sformatf("%s: acked_seq %0d after the late ACK, not 1", what, result_by_tag[y.tag].seq));
+                end
+            end
+        endcase
+    endtask
+
+    // transport_no_stale_advance at full size: a stale entry 0 still moves
+    // acked_seq, so a SEND of a full window fits behind it
+    task automatic stale_advance_trace(int node);
+        message_info_t messages [$];
+        op_t           first;
+        op_t           second;
+        op_t           send;
+
+        new_messages(node, 2, 1, 52, messages);
+        first  = make_ack(node, messages[0].id, 24'd1, 1);
+        second = make_multi_ack(node, 24'd2, '{messages[0].id, messages[1].id, messages[1].id}, '{1, 1, 1});
+        send   = make_send(node, 52, 64);
+        push_op(first);
+        push_op(second);
+        push_op(send);
+        wait_quiet();
+        expect_outcome(first.tag, ACK_COMPLETE, "stale advance trace, first ACK");
+        expect_stale(second.tag, "stale advance trace, entry 0 completed just before");
+        if (result_by_tag[second.tag].seq != 24'd2)
+            report_error($sformatf("stale advance trace: acked_seq %0d after the second ACK, not 2", result_by_tag[second.tag].seq));
+        expect_entry_report(second.tag, 1, REPORT_COMPLETE, "stale advance trace, entry 1");
+        expect_entry_report(second.tag, 2, REPORT_STALE, "stale advance trace, entry 2");
+        expect_outcome(send.tag, SEND_OK, "stale advance trace, SEND of a full window");
+        expect_register(node_field_address(node, FIELD_ACKED_SEQ), 32'd2, "ACKED_SEQ after the stale advance trace");
+        push_op(make_ack(node, int'(result_by_tag[send.tag].msg_id), 24'd66, 64));
+        wait_quiet();
+    endtask
+
     task automatic test_queue_hazards();
         message_info_t messages [$];
         message_info_t others [$];
@@ -2423,6 +2533,11 @@
                     entry_pair(order == 0, complete == 1, spacing);
         entry_pair(1'b1, 1'b1, 1, 1'b1);
         entry_pair(1'b1, 1'b0, 7, 1'b1);
+
+        // Counterexamples of the protocol models at full size
+        for (int trace = 0; trace < 4; trace++)
+            pipeline_trace(trace, 710 + trace);
+        stale_advance_trace(714);
 
         // Entry 0 free with entries 1 and 2 live: acked_seq still advances,
         // so a SEND right behind it fits the window
