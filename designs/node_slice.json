@@ -62,7 +62,10 @@
       "+test=ring",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=both_resets"
+      "+test=both_resets",
+      "+test=line_rate",
+      "+test=queue_fill",
+      "+test=queue_hazards"
     ],
     "instance": "dut.u_slice0"
   },
