@@ -19,6 +19,7 @@ help:
 	@echo "make layout      every level to GDS and partition views"
 	@echo "make check       lock, design, bench and early sign-off of every level"
 	@echo "make signoff     every level to GDS and the whole sign-off (outside CI)"
+	@echo "make handoff-a0  integration views of every level (handoff-b0 for B0)"
 
 # ============================================================================
 # Stage rules by area
@@ -28,5 +29,6 @@ help:
 -include model/model.mk
 -include $(wildcard tools/*.mk)
 -include flow/flow.mk
+-include flow/handoff.mk
 -include scripts/checks.mk
 -include scripts/netlist_checks.mk
