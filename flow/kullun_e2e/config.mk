@@ -22,11 +22,11 @@ export TYP_LIB_FILES      = $(TC_NLDM_LIB_FILES) $(foreach dir,$(VIEW_DIRS),$(wi
 # Floorplan
 # ============================================================================
 
-# West strip 12 um, u_msg 85.02 um, a 12 um spine channel, two slice columns
+# West strip 12 um, u_msg 94.92 um, a 12 um spine channel, two slice columns
 # of 111.24 um 10 um apart, east strip 12 um; u_msg's 150.12 um plus a 12 um
 # north strip and 2.1 um to the south edge give the height
-export DIE_AREA           = 0 0 353.52 164.232
-export CORE_AREA          = 1.08 1.08 352.44 163.08
+export DIE_AREA           = 0 0 363.42 164.232
+export CORE_AREA          = 1.08 1.08 362.34 163.08
 export FOOTPRINT_TCL      = $(FLOW_DIR)/kullun_e2e/floorplan.tcl
 export MACRO_ROWS_HALO_X  = 0.5
 export MACRO_ROWS_HALO_Y  = 0.5

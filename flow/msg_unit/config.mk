@@ -17,9 +17,11 @@ export ADDITIONAL_LIBS    = $(SRAM_LIB)
 # Floorplan
 # ============================================================================
 
-# Outline from the plan, 85 x 150 um, which the trial synthesis confirms
-export DIE_AREA           = 0 0 85.02 150.12
-export CORE_AREA          = 1.08 1.08 83.94 149.04
+# Height from the plan, 150.12 um, since u_msg spans both slice rows. The width
+# gives 52% utilization on the routed cell and register-file area with the
+# retirement queue: 7,137 um2 over a core of 92.76 x 147.96 um (13,725 um2)
+export DIE_AREA           = 0 0 94.92 150.12
+export CORE_AREA          = 1.08 1.08 93.84 149.04
 export FOOTPRINT_TCL      = $(FLOW_DIR)/msg_unit/floorplan.tcl
 
 # The core's M5 straps stop 1 um short of each register file. At 5.4 um the
