@@ -19,6 +19,7 @@ help:
 	@echo "make layout      every level to GDS and partition views"
 	@echo "make check       lock, design, bench and early sign-off of every level"
 	@echo "make signoff     every level to GDS and the whole sign-off (outside CI)"
+	@echo "make eco-LEVEL   B0 timing ECO of a level from its frozen A0 layout (freeze-a0-LEVEL first)"
 	@echo "make handoff-a0  integration views of every level (handoff-b0 for B0)"
 
 # ============================================================================
@@ -32,3 +33,4 @@ help:
 -include flow/handoff.mk
 -include scripts/checks.mk
 -include scripts/netlist_checks.mk
+include eco/eco.mk
