@@ -205,7 +205,7 @@ module reset_x_tb;
 
     function automatic logic [127:0] operation(logic [1:0] kind, logic [9:0] node, logic [8:0] endpoint,
                                                logic [7:0] count, logic [9:0] message, logic [23:0] sequence_number,
-                                               logic [47:0] tag);
+                                               logic [30:0] tag);
         logic [127:0] word = '0;
         word[127:126] = kind;
         word[125:116] = node;
@@ -213,7 +213,7 @@ module reset_x_tb;
         word[100:93]  = count;
         word[92:83]   = message;
         word[82:59]   = sequence_number;
-        word[47:0]    = tag;
+        word[30:0]    = tag;
         return word;
     endfunction
 
@@ -226,7 +226,7 @@ module reset_x_tb;
         op_data  = '0;
     endtask
 
-    task automatic expect_result(logic [47:0] tag, logic [3:0] status, output logic [127:0] result);
+    task automatic expect_result(logic [30:0] tag, logic [3:0] status, output logic [127:0] result);
         int waited = 0;
         while (results.size() == 0 && waited < 4 * LATENCY) begin
             @(negedge clk);
@@ -238,9 +238,9 @@ module reset_x_tb;
             return;
         end
         result = results.pop_front();
-        if (result[47:0] !== tag || result[115:112] !== status) begin
+        if (result[30:0] !== tag || result[115:112] !== status) begin
             miss($sformatf("tag %0d gave status %0d tag %0d, expected status %0d", tag, result[115:112],
-                           result[47:0], status));
+                           result[30:0], status));
         end
     endtask
 
@@ -275,15 +275,15 @@ module reset_x_tb;
         $display("credits: %0d in cycle %0d after release", credit_pulses, core_cycle - core_release);
 
         // One op of each kind
-        send_op(operation(2'd0, 10'd5, 9'd0, 8'd1, 10'd0, 24'd0, 48'd1));
-        expect_result(48'd1, SEND_OK, result);
+        send_op(operation(2'd0, 10'd5, 9'd0, 8'd1, 10'd0, 24'd0, 31'd1));
+        expect_result(31'd1, SEND_OK, result);
         message = result[111:102];
-        send_op(operation(2'd1, 10'd5, 9'd0, 8'd0, 10'd0, 24'd0, 48'd2));
-        expect_result(48'd2, DATA_IN_ORDER, result);
-        send_op(operation(2'd3, 10'd5, 9'd0, 8'd0, 10'd0, 24'd0, 48'd3));
-        expect_result(48'd3, BAD_OP, result);
-        send_op(operation(2'd2, 10'd5, 9'd0, 8'd1, message, 24'd1, 48'd4));
-        expect_result(48'd4, ACK_COMPLETE, result);
+        send_op(operation(2'd1, 10'd5, 9'd0, 8'd0, 10'd0, 24'd0, 31'd2));
+        expect_result(31'd2, DATA_IN_ORDER, result);
+        send_op(operation(2'd3, 10'd5, 9'd0, 8'd0, 10'd0, 24'd0, 31'd3));
+        expect_result(31'd3, BAD_OP, result);
+        send_op(operation(2'd2, 10'd5, 9'd0, 8'd1, message, 24'd1, 31'd4));
+        expect_result(31'd4, ACK_COMPLETE, result);
 
         // The DATA's pending ack leaves once its age reaches the limit
         waited = 0;
