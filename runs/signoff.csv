@@ -42,3 +42,23 @@ node_slice,setup_slack_ns,0.059639
 node_slice,synth_cells,17237
 node_slice,timed_endpoints,16102
 node_slice,wire_length_um,140071
+node_slice_b0,bench_ack_only_ops_per_kcycle,333
+node_slice_b0,bench_ack_requests_per_data,0.326
+node_slice_b0,bench_burst_report_delay_cycles,48
+node_slice_b0,bench_latency_cycles,16
+node_slice_b0,bench_max_report_delay_cycles,464
+node_slice_b0,bench_messages_completed_per_kcycle,428
+node_slice_b0,bench_ops_per_kcycle,1000
+node_slice_b0,bench_sparse_report_delay_cycles,464
+node_slice_b0,cell_area_um2,2847.36
+node_slice_b0,core_area_um2,7421.8
+node_slice_b0,die_area_um2,7809.05
+node_slice_b0,excepted_endpoints,0
+node_slice_b0,exceptions,4
+node_slice_b0,hold_slack_ns,0.008138
+node_slice_b0,period_ns,1.0239
+node_slice_b0,power_mw,24.2265
+node_slice_b0,setup_slack_ns,0.02639
+node_slice_b0,synth_cells,17632
+node_slice_b0,timed_endpoints,16008
+node_slice_b0,wire_length_um,141493
