@@ -86,6 +86,8 @@ $(call eco_stamp_dir,$(1))/eco.sha: $(call frozen_dir,$(1))/$(1).odb $(ECO_SCRIP
 $(call eco_final,$(1))/$(1).odb: $(call eco_stamp_dir,$(1))/eco.sha
 	$$(MAKE) --no-print-directory do-eco-$(1)
 
+$(call eco_final,$(1))/$(1).gds $(call eco_final,$(1))/$(1).summary.rpt: $(call eco_final,$(1))/$(1).odb
+
 eco-$(1): $(call eco_final,$(1))/$(1).odb
 endef
 
