@@ -14,34 +14,46 @@ kullun_e2e,setup_slack_ns,0.070914
 kullun_e2e,synth_cells,4694
 kullun_e2e,timed_endpoints,11310
 kullun_e2e,wire_length_um,123638
+msg_unit,bench_ack_only_ops_per_kcycle,333
+msg_unit,bench_ack_requests_per_data,0.326
+msg_unit,bench_burst_report_delay_cycles,48
 msg_unit,bench_latency_cycles,16
+msg_unit,bench_max_report_delay_cycles,464
+msg_unit,bench_messages_completed_per_kcycle,428
 msg_unit,bench_ops_per_kcycle,1000
-msg_unit,cell_area_um2,2290.47
-msg_unit,core_area_um2,12256.4
-msg_unit,die_area_um2,12763.2
+msg_unit,bench_sparse_report_delay_cycles,464
+msg_unit,cell_area_um2,3697.78
+msg_unit,core_area_um2,13718.6
+msg_unit,die_area_um2,14249.4
 msg_unit,excepted_endpoints,0
 msg_unit,exceptions,4
-msg_unit,hold_slack_ns,0.010365
+msg_unit,hold_slack_ns,0.006044
 msg_unit,period_ns,1.0666
-msg_unit,power_mw,115.278
-msg_unit,setup_slack_ns,0.10126
-msg_unit,synth_cells,12820
-msg_unit,timed_endpoints,17150
-msg_unit,wire_length_um,142711
+msg_unit,power_mw,69.776
+msg_unit,setup_slack_ns,0.121881
+msg_unit,synth_cells,18915
+msg_unit,timed_endpoints,27986
+msg_unit,wire_length_um,187854
+node_slice,bench_ack_only_ops_per_kcycle,333
+node_slice,bench_ack_requests_per_data,0.326
+node_slice,bench_burst_report_delay_cycles,48
 node_slice,bench_latency_cycles,16
+node_slice,bench_max_report_delay_cycles,464
+node_slice,bench_messages_completed_per_kcycle,428
 node_slice,bench_ops_per_kcycle,1000
-node_slice,cell_area_um2,2897.47
+node_slice,bench_sparse_report_delay_cycles,464
+node_slice,cell_area_um2,2847.11
 node_slice,core_area_um2,7421.8
 node_slice,die_area_um2,7809.05
 node_slice,excepted_endpoints,0
 node_slice,exceptions,4
-node_slice,hold_slack_ns,0.005725
+node_slice,hold_slack_ns,0.008151
 node_slice,period_ns,1.0666
-node_slice,power_mw,39.3798
-node_slice,setup_slack_ns,0.059639
-node_slice,synth_cells,17237
-node_slice,timed_endpoints,16102
-node_slice,wire_length_um,140071
+node_slice,power_mw,23.3036
+node_slice,setup_slack_ns,0.05243
+node_slice,synth_cells,17632
+node_slice,timed_endpoints,16008
+node_slice,wire_length_um,141494
 node_slice_b0,bench_ack_only_ops_per_kcycle,333
 node_slice_b0,bench_ack_requests_per_data,0.326
 node_slice_b0,bench_burst_report_delay_cycles,48

@@ -2,7 +2,63 @@
 Sign-off of msg_unit
 =======================
 
-1 Run signoff-msg-1
+1 Run signoff-msg-3
+===================
+
+Run signoff-msg-3 is ``signoff run signoff/msg_unit.toml --record``
+(signoff 1.6d, 6 cores), started at 16:52 on the frozen RTL of commit 51fa7d2,
+on the routed msg_unit of route-msg-11 (die 94.92 x 150.12 um) and the
+synthesized netlist of the same build. The verdict is the following.
+
+::
+
+   SIGNOFF OPEN msg_unit (not signed off): 27 passed; open: goals;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The open item is the die area, 14,249 um2 against the goal of 12,800 um2,
+which stands in signoff/pending: the unit was widened from 85.02 to
+94.92 um to hold its utilization at 52% with the retirement queue. The run
+before it (started 16:33, the same layout, without ``--record``) failed
+``record`` as well, since the queue moved every figure. The whole report is
+kept in build/signoff/msg_unit.whole/report.json, and the recorded figures
+are the msg_unit rows of runs/signoff.csv.
+
+1.1 Figures by class
+--------------------
+
+The main figures of the run are given in the following table.
+
+=====================  ==========================================================
+Check                  Figure
+=====================  ==========================================================
+size                   18,909 cells (42,000 planned), 6,108 registers
+placement              die 94.92 x 150.12 um, core 13,719 um2, utilisation 52.1%
+routing                187,854 um of wire, 0 router violations
+slack                  setup +121.9 ps (func, SS), hold +6.0 ps (func, FF),
+                       +34.5 ps (func, SS)
+clocks                 port skew 8.6 ps (SS), clock slew 30.6 ps (TT)
+power                  69.8 mW at TT on test=workload
+ir                     VDD 0.328%, VSS 0.360% (limit 0.5%)
+drc                    0 violations (markers of stock rules not judged)
+lvs, equiv, rtl        clean, 6,108 of 6,108 registers proved
+coverage               lines 99.4%, branches 99.6%
+mutants                29 of 30 caught (bar 85%), 19 of 20 in control (bar 70%)
+gatesim                24 of 24 items on both netlists
+goals                  die_area_um2 14,249 (at most 12,800), pending
+=====================  ==========================================================
+
+1.2 Surviving mutants
+---------------------
+
+Two mutants survive. The bars are met, and the survivors are kept here until
+the testbench kills them or they are shown to be equivalent.
+
+::
+
+   survivor 9 (all): bit 0 of a constant inverted in 'memwr_v2', in the logic of track_ack
+   survivor 91 (control): rtl/msg/msg_unit.v:929: south_valid stuck at 1
+
+2 Run signoff-msg-1
 ===================
 
 Run signoff-msg-1 is ``make signoff-msg_unit`` with ``--record`` (signoff
@@ -18,7 +74,7 @@ build. It took 893 s. The verdict is the following.
 The whole report is kept in build/signoff/msg_unit.whole/report.json, and the
 recorded figures are the msg_unit rows of runs/signoff.csv.
 
-1.1 Open item
+2.1 Open item
 -------------
 
 The testbench catches 22 of the 30 mutants drawn over all modules, against a
@@ -40,7 +96,7 @@ listed below as the run prints them.
 
 Their causes are given in Mutation testing, section 3.2.
 
-1.2 Figures by class
+2.2 Figures by class
 --------------------
 
 The main figures of the run are given in the following table.
@@ -76,7 +132,7 @@ The SRAMs are taken at 4 mW each, as the limits state, so power and drop are
 estimates for them. The utilisation of 46.8% is below the floorplan's target
 of 52%, which the project's own measures judge (Project measures, section 2).
 
-2 Run signoff-msg-2
+3 Run signoff-msg-2
 ===================
 
 Run signoff-msg-2 is ``signoff run signoff/msg_unit.toml -j 4 --out
