@@ -2,7 +2,7 @@
 # checks.mk : sign-off checks and the integration run
 # ============================================================================
 
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 SIGNOFF_OUT     := $(BUILD)/signoff
 
 # Early sign-off reads the placed slice and the other levels' netlists
