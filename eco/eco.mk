@@ -10,12 +10,15 @@ ECO_SETUP_MARGIN_PS ?= 15
 ECO_HOLD_MARGIN_PS  ?= 0
 ECO_ROUNDS          ?= size_vt1 size_vt2 buffers1 hold1
 
+# Trials of other settings go into a folder of their own (ECO_RUN=NAME)
+ECO_RUN             ?= b0
+
 frozen_dir        = $(BUILD)/$(1)/a0_frozen
-eco_dir           = $(BUILD)/$(1)/b0
-eco_results       = $(BUILD)/$(1)/b0/results/asap7/$(1)/b0
-eco_reports       = $(BUILD)/$(1)/b0/reports/asap7/$(1)/b0
-eco_final         = $(BUILD)/$(1)/b0/final
-eco_stamp_dir     = $(BUILD)/$(1)/b0/inputs
+eco_dir           = $(BUILD)/$(1)/$(ECO_RUN)
+eco_results       = $(BUILD)/$(1)/$(ECO_RUN)/results/asap7/$(1)/$(ECO_RUN)
+eco_reports       = $(BUILD)/$(1)/$(ECO_RUN)/reports/asap7/$(1)/$(ECO_RUN)
+eco_final         = $(BUILD)/$(1)/$(ECO_RUN)/final
+eco_stamp_dir     = $(BUILD)/$(1)/$(ECO_RUN)/inputs
 
 # The top reads the partitions' B0 views, layouts and clock reports in place
 # of their A0 ones
@@ -26,7 +29,7 @@ ECO_PARTITION_VARS_kullun_e2e = \
 
 eco_make          = CORE_PERIOD_PS=$(B0_PERIOD_PS) $(MAKE) --no-print-directory -C $(call eco_dir,$(1)) \
                     -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
-                    WORK_HOME=$(abspath $(call eco_dir,$(1))) FLOW_VARIANT=b0 \
+                    WORK_HOME=$(abspath $(call eco_dir,$(1))) FLOW_VARIANT=$(ECO_RUN) \
                     BUILD_DIR=$(abspath $(BUILD)) NUM_CORES=$(THREADS) \
                     SYNTH_NETLIST_FILES=$(abspath $(call frozen_dir,$(1)))/$(1).synth.v \
                     SDC_FILE=$(abspath $(SDC_$(1))) FLOW_SDC=$(abspath $(SDC_$(1))) \
@@ -104,7 +107,7 @@ do-eco-%:
 	  ECO_START_SPEF=$(abspath $(call frozen_dir,$*))/$*.spef ECO_ROUNDS="$(ECO_ROUNDS)" \
 	  ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
 	  ECO_DISTURBANCE_PCT=$(ECO_DISTURBANCE_PCT)
-	! grep -E "^\[ERROR" $(BUILD)/$*/b0/logs/asap7/$*/b0/eco_timing.log
+	! grep -E "^\[ERROR" $(call eco_dir,$*)/logs/asap7/$*/$(ECO_RUN)/eco_timing.log
 	test -s $(call eco_results,$*)/5_route.odb && test -s $(call eco_results,$*)/5_route.sdc
 	$(call eco_make,$*) do-finish do-gds
 	test $(call eco_reports,$*)/final_summary.rpt -nt $(call eco_results,$*)/5_route.odb

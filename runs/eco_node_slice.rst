@@ -60,6 +60,20 @@ A second ``make eco-node_slice`` after a change of the make include gave a
 bit-identical DEF and netlist. Its GDS differs from the first in its bytes
 only, since the stream carries its date.
 
+Trials in folders of their own (``ECO_RUN=NAME``) took the rounds that the
+slice did not need. With a budget of 0.05% (10 instances) the first round
+stopped the run::
+
+   [ERROR ECO-0007] Round size_vt1 leaves 33 changed instances, over the budget of 10.
+
+At a period of 980 ps (WNS -59.0 ps, 85 failing ends) the first round alone
+closed setup with 165 changes (0.81%), and the routed slack was 10.5 ps. At
+950 ps, with only the buffer and hold rounds and a hold margin of 12 ps, the
+buffer round closed setup with 345 changes (1.69%), and the hold round added
+351 hold buffers, which took the total to 746 (3.65%) and stopped the run with
+ECO-0007. Each routed round ended with 0 router violations. These trials were
+not signed off, and their folders were deleted.
+
 3. Disturbance and supply grid
 ==============================
 
