@@ -110,6 +110,12 @@ two other sign-off runs shared the machine), and its rows are committed::
 
    SIGNOFF PASS node_slice_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+Run signoff-slice-b0-3, the plain command again on the same layout after the
+ECO had been made once more (1,013 s), compared its figures with those rows::
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS node_slice_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 The main figures of the two revisions are compared in the next table. The A0
 figures are those of the whole A0 run of the same layout that finished in
 ``build/signoff/node_slice.whole`` during this work.
@@ -142,8 +148,6 @@ workload ran the clock at 1.0239 ns, which the power check confirmed.
 * The check lock passes with the note that node_slice_b0.toml includes no
   locked limits file. The B0 limits are the project's copy of the locked A0
   limits at the B0 period until a B0 limits file is locked.
-* A run without ``--record`` that compares the figures with the new rows has
-  not been made.
 * The flow's setup slack (17.5 ps) and sign-off's (26.4 ps) differ by 9 ps, so
   the 15 ps margin of the repair leaves more than it needs on this block.
 * msg_unit and the top were not taken through the ECO, since their A0 layouts
