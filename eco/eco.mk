@@ -6,6 +6,9 @@ ECO_LEVELS          := node_slice msg_unit kullun_e2e
 ECO_PARTITIONS      := node_slice msg_unit
 B0_PERIOD_PS        := 1023.9
 ECO_DISTURBANCE_PCT := 3
+
+# Setup is repaired 15 ps past zero, so that flat timing with the top keeps
+# some room; hold is repaired only where it misses
 ECO_SETUP_MARGIN_PS ?= 15
 ECO_HOLD_MARGIN_PS  ?= 0
 ECO_ROUNDS          ?= size_vt1 size_vt2 buffers1 hold1
