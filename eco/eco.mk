@@ -28,7 +28,7 @@ eco_stamp_dir     = $(BUILD)/$(1)/$(ECO_RUN)/inputs
 ECO_PARTITION_VARS_kullun_e2e = \
   VIEW_DIRS="$(foreach level,$(ECO_PARTITIONS),$(abspath $(call eco_dir,$(level)))/views)" \
   ADDITIONAL_GDS="$(foreach level,$(ECO_PARTITIONS),$(abspath $(call eco_final,$(level)))/$(level).gds)" \
-  PARTITION_CLOCK_REPORTS="$(foreach level,$(ECO_PARTITIONS),$(level) $(abspath $(call eco_final,$(level)))/$(level).summary.rpt)"
+  PARTITION_CLOCK_REPORTS="$(foreach level,$(ECO_PARTITIONS),$(level) $(abspath $(call eco_dir,$(level)))/views/$(level).clock.rpt)"
 
 eco_make          = CORE_PERIOD_PS=$(B0_PERIOD_PS) $(MAKE) --no-print-directory -C $(call eco_dir,$(1)) \
                     -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \

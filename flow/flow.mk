@@ -56,7 +56,7 @@ PARTITION_FILES   = $(foreach level,node_slice msg_unit,$(BUILD)/$(level)/views/
                       $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(level)/views/$(level)_$(corner).lib) \
                       $(call layout_dir,$(level))/reports/asap7/$(level)/base/scan_chains.rpt)
 partition_inputs  = $(if $(filter kullun_e2e,$(1)),$(PARTITION_FILES))
-partition_reports = $(if $(filter kullun_e2e,$(1)),$(foreach level,node_slice msg_unit,$(BUILD)/$(level)/final/$(level).summary.rpt))
+partition_reports = $(if $(filter kullun_e2e,$(1)),$(foreach level,node_slice msg_unit,$(BUILD)/$(level)/views/$(level).clock.rpt))
 partition_layouts = $(if $(filter kullun_e2e,$(1)),$(foreach level,node_slice msg_unit,$(BUILD)/$(level)/final/$(level).gds))
 
 define layout_stages
@@ -190,7 +190,7 @@ $(call stamp_dir,$(1))/views.sha: $(call results_dir,$(1))/$(VIEW_STAGE).odb flo
 $(BUILD)/$(1)/views/$(1).lef: $(call stamp_dir,$(1))/views.sha
 	$$(MAKE) --no-print-directory do-views-$(1)
 
-$(filter %.lib,$(call views_of,$(1))): $(BUILD)/$(1)/views/$(1).lef
+$(filter %.lib,$(call views_of,$(1))) $(BUILD)/$(1)/views/$(1).clock.rpt: $(BUILD)/$(1)/views/$(1).lef
 
 views-$(1): $(BUILD)/$(1)/views/$(1).lef
 endef
@@ -200,6 +200,7 @@ $(foreach level,node_slice msg_unit,$(eval $(call view_rules,$(level))))
 # One session a corner, so no view takes another corner's clock-to-output
 do-views-node_slice do-views-msg_unit: do-views-%:
 	mkdir -p $(BUILD)/$*/views
+	rm -f $(BUILD)/$*/views/$*.clock.rpt
 	for corner in $(VIEW_CORNERS); do \
 	  $(call layout_make,$*) run RUN_SCRIPT=$(abspath flow/common/write_views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
 	    VIEW_CORNER=$$corner VIEW_STAGE=$(VIEW_STAGE) VIEW_SDC=$(abspath $(SDC_$*)) \
@@ -207,6 +208,7 @@ do-views-node_slice do-views-msg_unit: do-views-%:
 	  test -s $(BUILD)/$*/views/$*_$$corner.lib || exit 1; \
 	done
 	test -s $(BUILD)/$*/views/$*.lef
+	test $$(grep -c insertion_mean_ps $(BUILD)/$*/views/$*.clock.rpt) -eq $(words $(VIEW_CORNERS))
 	touch $(BUILD)/$*/views/$*.lef
 
 # ============================================================================

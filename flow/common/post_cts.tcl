@@ -90,35 +90,70 @@ if { [info exists ::register_file_clock_pins] } {
 # The tree builder balances the top's registers against the latest clock pin
 # of each partition's view, register files included, which leaves the
 # partitions' registers up to 45 ps ahead of the top's at SS. Buffers go ahead
-# of each partition's clock pin until its register mean, timed flat at SS, is
-# less than 8 ps ahead of the top's.
+# of each partition's clock pin, and the last one takes the size that brings
+# the partition's register mean nearest to its aim, 12 ps ahead of the top's
+# at SS in this estimate, or goes if the partition is nearer without it. Routed and timed flat, the partitions then came
+# 6 to 15 ps later than here, which keeps every register of all levels
+# within 30 ps.
+proc ::partition_ahead { block pin inside } {
+  estimate_parasitics -placement
+  return [expr { [mean_of [register_arrivals $block slow clk]] - [pin_arrival $pin slow] - $inside }]
+}
+
 if { [info exists ::env(PARTITION_CLOCK_REPORTS)] } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set aim 12.0
+  set sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
+             BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
   set index 0
   foreach inst [partition_instances $block] {
-    set master [$inst getMaster]
     set name [$inst getName]
     set pin [get_pins $name/clk]
-    set inside [partition_insertion [$master getName] slow]
+    set inside [partition_insertion [[$inst getMaster] getName] slow]
     set box [[$inst findITerm clk] getBBox]
     set location [list [expr { double([$box xMin]) / $dbu }] [expr { double([$box yMin]) / $dbu }]]
-    set added 0
-    while { 1 } {
-      set behind [expr { [mean_of [register_arrivals $block slow clk]] - [pin_arrival $pin slow] - $inside }]
-      if { $behind < 8.0 || $added == 8 } {
-        break
-      }
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location $location \
-        -buffer_name partition_clock_$index -net_name partition_clock_$index
+
+    # Whole buffers while the partition stays ahead of its aim
+    set added {}
+    set ahead [partition_ahead $block $pin $inside]
+    set before $ahead
+    while { $ahead > $aim && [llength $added] < 8 } {
+      set before $ahead
+      set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location $location \
+        -buffer_name partition_clock_$index -net_name partition_clock_$index]
+      lappend added [get_full_name $buffer]
       incr index
-      incr added
-      estimate_parasitics -placement
+      set ahead [partition_ahead $block $pin $inside]
     }
-    utl::info FLW 946 [format "%s: %d clock buffers, registers %.1f ps from the top's mean at SS." \
-      $name $added [expr { -$behind }]]
+
+    # Size of the last buffer
+    if { [llength $added] > 0 } {
+      set last [lindex $added end]
+      set best_size BUFx4_ASAP7_75t_L
+      set best_ahead $ahead
+      foreach size $sizes {
+        replace_cell $last $size
+        set trial [partition_ahead $block $pin $inside]
+        if { abs($trial - $aim) < abs($best_ahead - $aim) } {
+          set best_size $size
+          set best_ahead $trial
+        }
+      }
+      replace_cell $last $best_size
+      set ahead [partition_ahead $block $pin $inside]
+
+      # Without the last buffer, if that comes nearer
+      if { abs($before - $aim) < abs($ahead - $aim) } {
+        remove_buffers [list $last]
+        set added [lrange $added 0 end-1]
+        set best_size BUFx4_ASAP7_75t_L
+        set ahead [partition_ahead $block $pin $inside]
+      }
+    }
+    utl::info FLW 946 [format "%s: %d clock buffers, the last %s, registers %.1f ps ahead of the top's mean at SS." \
+      $name [llength $added] [expr { [llength $added] ? $best_size : "none" }] $ahead]
   }
   detailed_placement
 }

@@ -44,10 +44,11 @@ export SCAN_PARTITION_CHAINS = \
 # Clock tree
 # ============================================================================
 
-# Register latency inside each partition, which post_cts.tcl matches
+# Register latency inside each partition from its clock pin, written with
+# its views, which post_cts.tcl matches
 export PARTITION_CLOCK_REPORTS = \
-  node_slice $(BUILD_DIR)/node_slice/final/node_slice.summary.rpt \
-  msg_unit $(BUILD_DIR)/msg_unit/final/msg_unit.summary.rpt
+  node_slice $(BUILD_DIR)/node_slice/views/node_slice.clock.rpt \
+  msg_unit $(BUILD_DIR)/msg_unit/views/msg_unit.clock.rpt
 
 # ============================================================================
 # Routing
