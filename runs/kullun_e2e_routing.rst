@@ -128,3 +128,67 @@ both sign-off modes hold constant.
 Not checked here: sign-off timing, DRC and LVS of the top, flat timing of the
 levels with the constraints (only the clock latency was timed flat), and the
 typical corner, which the flow does not time.
+
+5. Latency balance on the frozen RTL
+====================================
+
+With ``msg_unit`` at its new outline, the routed top of route-top-6 had its
+level means within 29.3 ps and every register of all levels within 44.2 ps
+at SS in ``make flat-clock``, against the 30 ps of the specification
+(Kullun-E2E block specification, section 10.1). The measures run gave::
+
+   FAIL   clock_register_spread_ps      44.20  (at most 30; flat_clock_slow.rpt: min 307.6 max 351.8;
+          top mean 325.0, u_msg mean 342.8, u_slice0 mean 313.5, u_slice1 mean 323.2, ...)
+
+The cause was the partitions' insertion delay as the top read it. Each
+partition's final report times its registers behind the BUFx2 driving cell
+that its constraints put on every input, clk included. With the slice's and
+msg_unit's routed databases timed alone at SS, the mean register latency
+was the following.
+
+============  ====================  =================  ==================
+Partition     BUFx2 on clk (ps)     Pin undriven (ps)  Flat, less the pin
+============  ====================  =================  ==================
+node_slice    191.2                 163.0              168.8
+msg_unit      202.0                 192.6              196.4
+============  ====================  =================  ==================
+
+The driving cell added 28 ps in the slice and 9 ps in msg_unit, so the top
+balanced the slices about 19 ps too early against msg_unit. Each whole BUFx4
+ahead of a partition's pin also moved it by about 20 ps, which left up to
+17 ps of error after the rounding.
+
+The views of each partition now write its register latency from an undriven
+pin (``views/LEVEL.clock.rpt``, one line a corner), which the top balances to
+and which its final report adds to the pin arrival. The last buffer ahead of
+each partition's clock pin takes the size among BUFx2 to BUFx12 that brings
+the partition nearest to 12 ps ahead of the top's register mean in the placed
+estimate, or is removed if the partition is nearer without it. The placed
+estimate came 6 to 15 ps early against flat timing in route-top-6, which
+the 12 ps aim allows for.
+
+::
+
+  [INFO FLW-0946] u_msg: 2 clock buffers, the last BUFx6f_ASAP7_75t_L, registers 5.4 ps ahead of the top's mean at SS.
+  [INFO FLW-0946] u_slice1: 1 clock buffers, the last BUFx2_ASAP7_75t_L, registers 11.5 ps ahead of the top's mean at SS.
+  [INFO FLW-0946] u_slice3: 1 clock buffers, the last BUFx4_ASAP7_75t_L, registers 15.2 ps ahead of the top's mean at SS.
+
+The following table compares ``make flat-clock`` before and after, at SS.
+
+===========  ============================  ============================
+Level        route-top-6 mean (range)      route-top-7 mean (range)
+===========  ============================  ============================
+top          325.0 (319.0-331.2)           325.2 (319.2-331.5)
+u_msg        342.8 (337.9-351.8)           333.6 (328.7-342.6)
+u_slice0     313.5 (307.8-328.2)           325.4 (319.7-340.1)
+u_slice1     323.2 (317.5-337.8)           325.3 (319.7-340.0)
+u_slice2     313.3 (307.6-328.0)           327.8 (322.1-342.5)
+u_slice3     323.1 (317.4-337.8)           323.0 (317.3-337.7)
+Every reg.   44.2                          25.3
+===========  ============================  ============================
+
+Route-top-7 reads functional setup at SS of +72.4 ps (+122.1 in route-top-6)
+and hold at FF of +10.3 ps in the flow's final report, with 0 router markers
+and 0 antenna violations, 8,461 cells and 1,283 hold cells. The partitions'
+views were rewritten with the latency files and are byte-identical to those
+of route-top-6.
