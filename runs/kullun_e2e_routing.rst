@@ -133,7 +133,7 @@ typical corner, which the flow does not time.
 ====================================
 
 With ``msg_unit`` at its new outline, the routed top of route-top-6 had its
-level means within 29.3 ps and every register of all levels within 44.2 ps
+level means within 29.5 ps and every register of all levels within 44.2 ps
 at SS in ``make flat-clock``, against the 30 ps of the specification
 (Kullun-E2E block specification, section 10.1). The measures run gave::
 
