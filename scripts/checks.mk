@@ -65,6 +65,11 @@ IR_SOURCES     := $(BUILD)/kullun_e2e/place/reports/asap7/kullun_e2e/base/ir_sou
 $(addprefix signoff-,$(LEVELS)): signoff-%:
 	signoff run signoff/$*.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$*.whole
 
+# Revision B0, from the frozen A0 layouts
+.PHONY: $(addprefix signoff-b0-,$(LEVELS))
+$(addprefix signoff-b0-,$(LEVELS)): signoff-b0-%:
+	signoff run signoff/$*_b0.toml -j $(THREADS) --out $(SIGNOFF_OUT)/$*_b0.whole
+
 power-sources:
 	python3 scripts/power_sources.py $(IR_SOURCES)_VDD.csv $(IR_SOURCES)_VSS.csv signoff/kullun_e2e.sources.toml
 
@@ -104,7 +109,10 @@ measures-fault:
 # From a clean checkout to GDS, then every level's sign-off and the project's
 # own checks. Every step runs after a failure, and the run lists them all.
 SIGNOFF_STEPS := layout ir-estimate-node_slice ir-estimate-msg_unit ir-estimate-kullun_e2e power-sources \
-                 $(addprefix signoff-,$(LEVELS)) netlist-checks flat-timing-routed flat-clock measures measures-fault
+                 $(addprefix signoff-,$(LEVELS)) netlist-checks flat-timing-routed flat-clock measures measures-fault \
+                 $(addprefix freeze-a0-,$(LEVELS)) eco-kullun_e2e $(addprefix signoff-b0-,$(LEVELS)) \
+                 $(addprefix disturbance-,$(LEVELS)) disturbance-fault $(addprefix supply-b0-,$(LEVELS)) supply-b0-fault \
+                 flat-timing-b0 handoff-a0 handoff-b0 check-handoff-fault
 
 signoff:
 	@failed=""; \
