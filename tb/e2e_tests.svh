@@ -1006,11 +1006,11 @@
     endtask
 
     // One in-order DATA to every context of every slice, index by index
-    task automatic data_to_every_context(int gap);
+    task automatic data_to_every_context(int gap, bit falling = 1'b0);
         int node;
         for (int i = 0; i < 256; i++)
             for (int slice = 0; slice < 4; slice++) begin
-                node = node_of(slice, i);
+                node = node_of(slice, falling ? 255 - i : i);
                 push_op(make_data(node, model.expected[node], 0), slice == 0 ? gap : 0);
             end
         wait_quiet();
@@ -1042,6 +1042,67 @@
             report_error($sformatf("%s: %0d nodes gave other than %0d ack requests:%s", phase, wrong, wanted, nodes));
     endtask
 
+    // Round robin within one receive bank of slice 0. Row 0 of the bank
+    // waits while rows 16 and 17 get DATA again and again behind a slow ack
+    // port. Once the scanner has passed row 17 it must wrap to row 0, so at
+    // most the held candidate and one more request of rows 16 and 17 may
+    // come before the request of row 0.
+    task automatic scanner_turns(int bank);
+        int first;
+        int second;
+        int waiting;
+        int fillers [$];
+        int ahead;
+
+        waiting = node_of(0, bank);
+        first   = node_of(0, 32 + bank);
+        second  = node_of(0, 34 + bank);
+
+        // Pointer just past row 0
+        push_op(make_data(waiting, model.expected[waiting], 0));
+        drain_acks(40);
+
+        // Fill the ack path from the other bank, then hold row 16 as the candidate
+        ready_mode = 2;
+        for (int i = 0; i < 24; i++) begin
+            fillers.push_back(node_of(0, 80 + 2 * i + 1 - bank));
+            push_op(make_data(fillers[i], model.expected[fillers[i]], 0), 2);
+        end
+        wait_quiet();
+        wait_cycles(20);
+        push_op(make_data(first, model.expected[first], 0));
+        wait_quiet();
+        push_op(make_data(waiting, model.expected[waiting], 0));
+        push_op(make_data(second, model.expected[second], 0));
+        wait_quiet();
+        wait_cycles(20);
+
+        ack_log.delete();
+        ack_log_on = 1'b1;
+        for (int i = 0; i < 120; i++) begin
+            push_op(make_data(first, model.expected[first], 0), 2);
+            push_op(make_data(second, model.expected[second], 0));
+        end
+        wait_cycles(40);
+        ready_mode    = 1;
+        ready_percent = 15;
+        drain_acks(200);
+        ack_log_on = 1'b0;
+
+        ahead = 0;
+        foreach (ack_log[i]) begin
+            if (ack_log[i] == waiting)
+                break;
+            if (ack_log[i] == first || ack_log[i] == second)
+                ahead++;
+        end
+        if (ahead > 2)
+            report_error($sformatf("scanner, bank %0d: %0d requests of rows 16 and 17 came before the request of row 0",
+                                   bank, ahead));
+        else
+            $display("INFO scanner, bank %0d: %0d requests of rows 16 and 17 before the request of row 0", bank, ahead);
+    endtask
+
     task automatic config_every_coalesce(int threshold, int age_limit, int tick_shift);
         claim_ring(RING_RUN);
         for (int slice = 0; slice < 4; slice++)
@@ -1062,6 +1123,14 @@
         data_to_every_context(2);
         wait_cycles(60);
         expect_context_acks(counts, 1, "one DATA at threshold 1, one context of a slice at a time");
+
+        // Falling order, so that each pick wraps around the scanner's pointer
+        note_ack_counts(counts);
+        data_to_every_context(2, 1'b1);
+        wait_cycles(60);
+        expect_context_acks(counts, 1, "one DATA at threshold 1, contexts in falling order");
+        scanner_turns(0);
+        scanner_turns(1);
 
         // Below threshold 3 and below age limit 1
         config_every_coalesce(3, 1, 15);

@@ -213,6 +213,10 @@ module kullun_e2e_tb;
     longint       window_data         = 0;
     longint       window_ack_requests = 0;
 
+    // Nodes of the ack requests taken while the log is on
+    bit           ack_log_on = 1'b0;
+    int           ack_log    [$];
+
     // ========================================================================
     // Peer knowledge for traffic generation
     // ========================================================================
@@ -547,6 +551,8 @@ module kullun_e2e_tb;
                     && (window_end_slot < 0 || cycle < window_end_slot))
                     window_ack_requests++;
                 acks_to_check.push_back('{cycle: cycle, data: ack_data});
+                if (ack_log_on)
+                    ack_log.push_back(int'(ack_data[47:38]));
             end else begin
                 ack_holding   = 1'b1;
                 ack_hold_data = ack_data;
