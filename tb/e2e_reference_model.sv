@@ -123,6 +123,7 @@ package e2e_model_pkg;
         int          rx_next_index   [NODES];
         int          last_flag_index [NODES];
         int          last_ack_index  [NODES];
+        int          ack_point       [NODES];
         int          flag_count      [NODES];
         int          ack_count       [NODES];
         int          total_flag_data;
@@ -169,6 +170,7 @@ package e2e_model_pkg;
                 rx_next_index[n]   = 0;
                 last_flag_index[n] = -1;
                 last_ack_index[n]  = -1;
+                ack_point[n]       = -1;
                 flag_count[n]      = 0;
                 ack_count[n]       = 0;
             end
@@ -712,17 +714,24 @@ package e2e_model_pkg;
                 flag_count[node]++;
                 total_flag_data++;
             end
-            while (rx_history[node].size() > 512 && rx_history[node][0].index < last_ack_index[node])
+            while (rx_history[node].size() > 512 && rx_history[node][0].index < ack_point[node])
                 void'(rx_history[node].pop_front());
         endfunction
 
         // An ack request must show a state of its node that a DATA left at least
-        // 14 cycles before the request, and never an older one than the last request
+        // 14 cycles before the request, and never an older one than the last
+        // request. It clears a pending state, so a DATA that set the flag lies
+        // between the two requests. Equal states make the point that a request
+        // shows ambiguous, so each request takes the earliest point that can
+        // follow the previous one, and a later request is never judged too
+        // strictly.
         function string check_ack(logic [47:0] data, longint cycle);
             int          node;
             logic [23:0] ack_expected;
             logic [13:0] ack_bitmap;
             int          found;
+            bit          flagged;
+            bit          matched;
 
             node         = data[47:38];
             ack_expected = data[37:14];
@@ -743,6 +752,23 @@ package e2e_model_pkg;
             if (found < 0)
                 return $sformatf("ack request node=%0d E=0x%06h bitmap=0x%04h matches no receive state of the node since its last request (model now E=0x%06h bitmap=0x%08h, %0d DATA set its flag)",
                                  node, ack_expected, ack_bitmap, expected[node], bitmap[node], flag_count[node]);
+            flagged = 1'b0;
+            matched = 1'b0;
+            foreach (rx_history[node][i]) begin
+                if (rx_history[node][i].index <= ack_point[node] || rx_history[node][i].slot > cycle - VISIBLE_SLOTS)
+                    continue;
+                if (rx_history[node][i].flag)
+                    flagged = 1'b1;
+                if (flagged && rx_history[node][i].expected == ack_expected
+                    && rx_history[node][i].bitmap[13:0] == ack_bitmap) begin
+                    ack_point[node] = rx_history[node][i].index;
+                    matched         = 1'b1;
+                    break;
+                end
+            end
+            if (!matched)
+                return $sformatf("ack request node=%0d E=0x%06h bitmap=0x%04h follows no flag-setting DATA since the node's last request",
+                                 node, ack_expected, ack_bitmap);
             last_ack_index[node] = found;
             if (ack_count[node] > flag_count[node])
                 return $sformatf("node %0d has %0d ack requests for %0d flag-setting DATA", node, ack_count[node], flag_count[node]);
