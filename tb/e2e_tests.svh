@@ -1042,27 +1042,27 @@
             report_error($sformatf("%s: %0d nodes gave other than %0d ack requests:%s", phase, wrong, wanted, nodes));
     endtask
 
-    // Round robin within one receive bank of slice 0. Row 0 of the bank
-    // waits while rows 16 and 17 get DATA again and again behind a slow ack
-    // port. Once the scanner has passed row 17 it must wrap to row 0, so at
-    // most the held candidate and one more request of rows 16 and 17 may
-    // come before the request of row 0.
-    task automatic scanner_turns(int bank);
+    // Round robin within one receive bank of slice 0. One row waits while two
+    // others of the bank get DATA again and again behind a slow ack port.
+    // The rows are taken in turn from the pointer, which starts just past
+    // the waiting row, so at most the held candidate and one more request of
+    // the other two may come before the request of the waiting row.
+    task automatic scanner_turns(int bank, int waiting_row, int first_row, int second_row);
         int first;
         int second;
         int waiting;
         int fillers [$];
         int ahead;
 
-        waiting = node_of(0, bank);
-        first   = node_of(0, 32 + bank);
-        second  = node_of(0, 34 + bank);
+        waiting = node_of(0, 2 * waiting_row + bank);
+        first   = node_of(0, 2 * first_row + bank);
+        second  = node_of(0, 2 * second_row + bank);
 
-        // Pointer just past row 0
+        // Pointer just past the waiting row
         push_op(make_data(waiting, model.expected[waiting], 0));
         drain_acks(40);
 
-        // Fill the ack path from the other bank, then hold row 16 as the candidate
+        // Fill the ack path from the other bank, then hold the first row as the candidate
         ready_mode = 2;
         for (int i = 0; i < 24; i++) begin
             fillers.push_back(node_of(0, 80 + 2 * i + 1 - bank));
@@ -1097,10 +1097,11 @@
                 ahead++;
         end
         if (ahead > 2)
-            report_error($sformatf("scanner, bank %0d: %0d requests of rows 16 and 17 came before the request of row 0",
-                                   bank, ahead));
+            report_error($sformatf("scanner, bank %0d: %0d requests of rows %0d and %0d came before the request of row %0d",
+                                   bank, ahead, first_row, second_row, waiting_row));
         else
-            $display("INFO scanner, bank %0d: %0d requests of rows 16 and 17 before the request of row 0", bank, ahead);
+            $display("INFO scanner, bank %0d: %0d requests of rows %0d and %0d before the request of row %0d",
+                     bank, ahead, first_row, second_row, waiting_row);
     endtask
 
     task automatic config_every_coalesce(int threshold, int age_limit, int tick_shift);
@@ -1129,8 +1130,9 @@
         data_to_every_context(2, 1'b1);
         wait_cycles(60);
         expect_context_acks(counts, 1, "one DATA at threshold 1, contexts in falling order");
-        scanner_turns(0);
-        scanner_turns(1);
+        scanner_turns(0, 0, 16, 17);
+        scanner_turns(1, 0, 16, 17);
+        scanner_turns(1, 85, 74, 80);
 
         // Below threshold 3 and below age limit 1
         config_every_coalesce(3, 1, 15);
