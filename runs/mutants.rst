@@ -9,14 +9,50 @@ Mutants are drawn and judged by the sign-off command with
 ``signoff run signoff/<level>.toml --only mutants`` (signoff 1.6d). Each level
 draws 30 mutants over all its modules and 20 more in control logic, and the bars
 are 26 of 30 and 14 of 20 caught. The testbench is built once with every mutant
-selectable by a plusarg, and each mutant repeats the nine runs until one fails.
-A survivor is therefore a mutant under which all nine runs pass.
+selectable by a plusarg, and each mutant repeats the testbench runs until one
+fails. A survivor is therefore a mutant under which every run passes. The
+earlier RTL had nine runs and the RTL with the retirement queue has twelve.
+The draw depends only on the RTL, so every run on one RTL judges the same
+mutants.
 
 2 Results
 =========
 
+2.1 RTL with the retirement queue
+---------------------------------
+
+The RTL of commit 4dcc0f5 adds the retirement queue of ACK entries 1 and 2.
+Each row of the table below names the testbench that was run, and a commit
+stands for the testbench of that commit. The rows marked "whole" were read
+from the mutation table of the whole-level sign-off run on commit 4dcc0f5,
+whose time is not counted here. The other rows are runs of
+``signoff run signoff/<level>.toml --only lock,design,bench,mutants`` with
+the cores given, and the time is that of the mutants check alone.
+
+============  ================  ==========  =========  ===========  ======
+Level         Testbench         All         Control    Time         Cores
+============  ================  ==========  =========  ===========  ======
+node_slice    4dcc0f5 (whole)   28 of 30    20 of 20   not counted  \-
+node_slice    5af9dd6           29 of 30    20 of 20   853 s        3
+node_slice    04bc1d0           30 of 30    20 of 20   847 s        3
+msg_unit      4dcc0f5 (whole)   29 of 30    19 of 20   not counted  \-
+msg_unit      5af9dd6           29 of 30    19 of 20   532 s        3
+msg_unit      04bc1d0           29 of 30    19 of 20   435 s        4
+kullun_e2e    4dcc0f5           28 of 30    18 of 20   867 s        4
+kullun_e2e    04bc1d0           28 of 30    18 of 20   1221 s       3
+============  ================  ==========  =========  ===========  ======
+
+All three levels meet both bars with the testbench of commit 04bc1d0. The
+runs were made in a working tree whose testbench equals that of each commit
+given, and are kept under its ``build/signoff/`` as ``<level>.mutants2`` for
+commit 04bc1d0 and ``<level>.mutants`` for the earlier commit. Two runs shared the machine at 3 cores each, except the
+msg_unit run of commit 04bc1d0 and the top-level run of commit 4dcc0f5.
+
+2.2 Earlier RTL
+---------------
+
 Each row of the table below names the testbench that was run. "before" is
-the testbench before the tests of section 3, and a commit stands for the
+the testbench before the tests of section 4, and a commit stands for the
 testbench of that commit. Times are wall time with the cores given.
 
 ============  ==========  ==========  =========  ===========  ======
@@ -35,10 +71,160 @@ kullun_e2e    d278171     27 of 30    18 of 20   866 s        3
 
 All three levels meet both bars with the testbench of commit d278171.
 
-3 Survivors and their tests
-===========================
+3 Survivors on the RTL with the retirement queue
+================================================
 
-3.1 node_slice
+3.1 Survivors before and after
+------------------------------
+
+The survivors of the draw on commit 4dcc0f5 are given in the following table
+with the testbench that kills each, or the reason why no test written from
+the specification can. The equivalences were reasoned from the RTL and the
+specification, and no proof tool settled them.
+
+==========  ======  ==========================================  =============================================
+Level       Mutant  Change                                      Killed by, or cause
+==========  ======  ==========================================  =============================================
+node_slice  1       Bit 4 of the bank 1 pointer inverted in     Killed by commit 04bc1d0, the round robin of
+                    the compare of row 74 alone                 rows 85, 74 and 80 (section 3.2).
+node_slice  25      Left-valid condition of one node of the     Killed by commit 5af9dd6, the falling pass
+                    bank 0 picker's wrap-around search stuck    (section 3.2).
+                    at 1
+msg_unit    9       Reset value of stage 8 of track_ack set     Equivalent in the block (section 3.3).
+                    to 1
+msg_unit    91      south_valid stuck at 1                      Equivalent in the block (section 3.3).
+kullun_e2e  10      Free bit 31 of group 8 stuck at 0 in one    Not observable under the interface's rules
+                    term of the two-free summary                (section 3.4).
+kullun_e2e  27      Bit 11 of s1_reach stuck at 1               Equivalent. Only bit 23 of the reach is read.
+kullun_e2e  90      abandoned never set                         Not reachable at the specified clocks and
+                                                                ring reset length (section 3.4).
+kullun_e2e  106     partition_wait never counts                 Not reachable. Every partition answers
+                                                                within 4 cycles (section 3.4).
+==========  ======  ==========================================  =============================================
+
+After the testbench of commit 04bc1d0, node_slice has no survivor, and the
+survivors of msg_unit and of the top are the six that the table gives as
+equivalent or not observable.
+
+3.2 Ack scanner
+---------------
+
+The Kullun-E2E block specification (section 5.2) makes the scanner a round
+robin over the context indices that picks only eligible contexts. The
+Kullun-E2E interface specification (section 8.2) leaves the order of ack
+requests between nodes free, so the testbench had checked neither the order
+nor a request for a node that is not pending.
+
+Mutant 25 sits at level 2 of the tree and makes the search below the
+pointer return row 91 of bank 0 (context 182) when the lowest eligible row
+is one of rows 92 to 95. The acks run gave every
+context one DATA in rising order only, so every pick was found above the
+pointer. Commit 5af9dd6 adds a pass in falling order at threshold 1, so each
+pick wraps around the pointer, and every node must get exactly one request.
+In the sign-off run the mutant gives nodes 728 to 731 (context 182 of each
+slice) a second request. Commit
+4343dd3 also makes the reference model refuse a request that follows no
+flag-setting DATA of its node since its previous request, in every run, and
+that check fails in the cycle of the extra request. Where equal receive
+states leave open which state a request shows, the model takes the earliest
+that can follow the previous request, so that it never judges a later
+request too strictly.
+
+Mutant 1 changes the compare of row 74 of bank 1 alone. With the pointer
+at 80 to 90 it counts row 74 as being at or above the pointer, and with the
+pointer at 64 to 74 as below it. Commit 5af9dd6 adds a directed sequence to
+the acks run, in slice 0. A waiting row gets one DATA, the ack port is
+filled and held, and two other rows of the same bank get DATA every few
+cycles while the port is ready in 15% of cycles at random. From a pointer just past the waiting row, a round
+robin serves the held candidate, one more of the two busy rows and then the
+waiting row, so at most two requests of the busy rows may come before it.
+Rows 0, 16 and 17 are run in each bank. Commit 04bc1d0 adds rows 85, 74 and
+80 of bank 1, where mutant 1 serves rows 74 and 80 in turn until both happen
+to be idle at a pick.
+
+Each check was seen to fail on a copy of the RTL with the mutant planted by
+hand in slice 0, and to pass on the real RTL. The results of the acks run are
+given in the following table.
+
+===========================================  ===============================================
+RTL                                          Acks run
+===========================================  ===============================================
+Real                                         pass, 2 requests ahead in all three sequences
+Pointer bit 4 inverted at row 74 (mutant 1)  fail, 7 requests of rows 74 and 80 ahead of 85
+Pointer bit 4 inverted at every row          fail, 7 ahead in both bank 1 sequences
+Node 11 of level 2 stuck (mutant 25)         fail, node 730 has a request with no DATA
+Node 11 of level 0 or of level 1 stuck       fail, a second request for node 177 or 360
+===========================================  ===============================================
+
+3.3 msg_unit
+------------
+
+Mutant 9 writes 1 into stage 8 of track_ack in every cycle of reset. After
+the reset, the false ACK reaches the commit 9 cycles later, while the
+clearing sweep still owns both memory write ports and no slice gives a
+verdict, so ack_accepted is 0 and no message, count or queue entry changes.
+Its ack_refused is 1, but the entry count that it would discard is that of
+stage 17, which holds the zero entered at stage 7 while op6_is_ack was held
+in reset, for any reset of 3 cycles or more (the specified minimum is 8).
+While it passes stages 8 to 15 it can hold the queue's head back, but the
+reset has emptied the queue, and nothing is pushed before ops are accepted
+after the sweep. No output changes.
+
+Mutant 91 holds south_valid at 1, so the verdict of a south-owned slot is
+taken from south_accept alone. Every SEND and ACK that u_msg tracks to its
+commit gives a verdict from its owning slice in the matching cycle, and the
+slices send a verdict word of zeros in every slot that they do not own, so
+south_accept is 0 whenever south_valid would be 0. No output changes.
+
+3.4 Top level
+-------------
+
+Mutant 10 makes group 8 of the free list look as if it held fewer than two
+free IDs when exactly IDs 285 and 287 are free in its top nibble. The finder
+then skips group 8 for one cycle after it claims 285. If another group holds
+a free ID the finder takes that one, and the order of IDs is free. If none
+does, the prefetch refills one cycle later, but then at most six IDs are
+free or in the prefetch, fewer than the 8 below which the Kullun-E2E
+interface specification (section 4.1) allows SEND_NO_MESSAGE. After 16
+quiet slots both IDs are in the prefetch in either case. No outcome that the interface fixes
+changes.
+
+Mutant 27 sets bit 11 of the reach of an ACK's total. The total is judged by
+``s1_reach < 24'h80_0000``, which reads bit 23 alone.
+
+Mutant 90 keeps abandoned at 0, which matters only when a ring request drops
+during a table or partition access and a new request arrives before that
+access ends. A request drops only at a ring reset, which lasts at least 4
+ring_clk cycles (about 75 core cycles), and a new request then needs a whole
+frame. The access after its configuration op is injected ends within the
+op's fixed latency and a partition access within 15 cycles, and the states
+before them return to idle on the drop. The ring_reset run resets the ring
+during accesses and reads ID first afterwards, and passes under the mutant.
+
+Mutant 106 removes the 15-cycle time-out of a partition access. Every
+address that the top decodes as a partition register is owned by u_msg or
+one slice, which answers within 4 cycles, and the top issues such an access
+only after init_done, so the time-out is never reached.
+
+3.5 Open points
+---------------
+
+The new checks leave the following open.
+
+* The order check covers slice 0 alone, the two sets of rows above and a
+  ready pattern drawn from the run's seed. A compare fault at another single
+  row is caught only where the run's traffic happens to meet it. The check
+  rests on the block specification's round robin, which the interface does
+  not state.
+* Under mutant 1 the waiting row was served after 7 requests of the busy
+  rows, against the bound of 2. Other seeds were not run.
+* The equivalences of section 3.3 and 3.4 were not proved by a tool. The
+  sign-off command's own proofs did not settle them within their time.
+
+4 Survivors on the earlier RTL
+==============================
+
+4.1 node_slice
 --------------
 
 Every context of a slice has its own pending flag, count and age, and the
@@ -63,7 +249,7 @@ tests and survives the new one. It can pick a context that is not eligible,
 which should give an ack request that the model refuses, and why the new runs
 miss it was not looked into. It is open.
 
-3.2 msg_unit
+4.2 msg_unit
 ------------
 
 The refusals run checks data admission of every VNI after reset and after
@@ -150,7 +336,7 @@ The new tests leave the following gaps, which are open.
   depend on that order, but with another order a round would start from
   other free IDs and reach other positions.
 
-3.3 kullun_e2e
+4.3 kullun_e2e
 --------------
 
 The first top-level draw found 19 survivors, most in single coalescer contexts
@@ -181,8 +367,21 @@ Mutant   Change                                 Cause or test
                                                 the 15-cycle time-out is never reached.
 =======  =====================================  ============================================
 
-4 Time in CI
+5 Time in CI
 ============
+
+On the RTL with the retirement queue the twelve runs took 44.8 s with the
+testbench of commit 4dcc0f5 and 45.0 s with that of commit 04bc1d0, one after
+another in the open simulator at a load average of 3 to 4. The acks run keeps
+its 44,630 cycles, because its new sequences run beside the admission walk,
+which sets its length. The sign-off command reported 40 s for the earlier
+testbench and 51 to 53 s for the new ones, in runs made under other loads.
+Both are over the 40 s that keeps gate simulation and mutants quick, which
+was already the case before these tests. The top level took 867 s and
+1221 s for its mutants, node_slice about 850 s and msg_unit 435 to 532 s.
+
+The text below is that of the earlier RTL.
+
 
 A partition level takes 7 to 12 minutes at 3 cores and the top level 13 to
 18 minutes. The runs of commit d278171 took 444 s for msg_unit, 685 s for
