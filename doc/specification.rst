@@ -854,21 +854,28 @@ The outlines were corrected from the trial netlists (section 14) and the
 first placements, and are those of the routed levels at RTL freeze. The
 slice height is set by ``msg_unit``, which spans both slice rows: 150.12 um
 less a 9.72 um middle channel leaves 70.2 um a row, and the slice grows in
-width to hold its trial netlist at 54%. The following table gives the
-outlines and the core areas that the whole sign-off runs measured (rows of
-the core snap to the site grid).
+width to hold its netlist at 54%. ``msg_unit`` keeps that height and takes
+the width that holds its routed cells and register files at 52%. The
+following table gives the outlines and the core areas that the whole
+sign-off runs measured (rows of the core snap to the site grid).
 
 ============  =====================  ======================  ===============
 Level         Die (um)               Core (um)               Core (um2)
 ============  =====================  ======================  ===============
-kullun_e2e    353.52 x 164.232       351.32 x 162.0          56,914
-msg_unit      85.02 x 150.12         82.84 x 147.96          12,256
+kullun_e2e    363.42 x 164.232       361.26 x 162.0          58,524
+msg_unit      94.92 x 150.12         92.72 x 147.96          13,719
 node_slice    111.24 x 70.2          109.08 x 68.04          7,422
 ============  =====================  ======================  ===============
 
-The die is 18.5 um wider than the first outline because the slices are. The
-channel east of ``u_msg`` is 11.99 um wide, as its trial global route
-overflowed at 10 um, and the middle channel is 9.72 um.
+The retirement queue (section 4.5) added about 6,100 cells and 2,700 flops
+to ``msg_unit``, against the 4,500 cells that the plan allowed for it. At
+the earlier width of 85.02 um the routed unit read 58.2%, and at 94.92 um
+it reads 52.1%. The die is 28.4 um wider than the first outline, because
+the slices grew from 100 to 111.24 um and ``msg_unit`` from 85 to 94.92 um.
+Both die areas exceed the goals set for them (12,800 um\ :sup:`2` for
+``msg_unit`` and 58,100 um\ :sup:`2` for the top), which assumed the
+queue's estimate. The channel east of ``u_msg`` is 11.99 um wide, as its
+trial global route overflowed at 10 um, and the middle channel is 9.72 um.
 
 9 Power
 =======
@@ -974,8 +981,15 @@ the levels decides the final split.
 B0's period is 42.7 ps shorter than A0's. A0 is repaired to a setup margin of
 20 ps below its period, so the B0 ECO must find about 23 ps by resizing and by
 swapping to SLVT, within 3% of each level's instances. SLVT cells are at most
-32% of every level's cells, and A0 keeps them near 20%, which leaves 12% of
-the cells for the ECO to swap.
+32% of every level's cells. The routed A0 levels use 2.5% (node_slice), 0.0%
+(``msg_unit``) and 1.6% (top), which leaves most of the cells free to swap.
+
+Timed flat at the B0 period, the routed A0 levels give a setup slack of
+-15.1 ps at SS in the functional mode (``make flat-timing-b0`` on
+route-slice-10, route-msg-11 and route-top-7). The worst path runs inside the
+slice's ack coalescer, from a candidate row register through the round-robin
+picker into a bank pointer. Timed alone at the B0 period, ``msg_unit`` and
+the top meet setup in the functional mode, so only the slice needs changes.
 
 11 Resets
 =========
@@ -1072,33 +1086,41 @@ nor cut. The op rate does not depend on it.
 14 Trial synthesis
 ==================
 
-The following table sets the estimates beside the cell counts of the trial
+The following table sets the estimates beside the cell counts of the
 synthesis at ``DESTINATIONS`` = 256 (``make synth``, timed at the B0 clock,
-before scan) and of the placed design after scan swap, repair and buffering
-(runs place-slice-6, place-msg-4 and place-top-8 of the run table).
+before scan) and of the routed levels at RTL freeze (section 16). The first
+figures are those of the RTL of section 16 before the retirement queue
+(runs place-slice-6, place-msg-4 and place-top-8 of the run table), the
+second those of the frozen RTL (the whole sign-off's synthesis count, and
+runs route-slice-10, route-msg-11 and route-top-7).
 
-============  ===========  ===========  ======  ===========  ==========
-Level         Estimate     Synthesized  Flops   Placed       Difference
-============  ===========  ===========  ======  ===========  ==========
-node_slice    18,000       17,241       3,520   18,938       +5%
-msg_unit      21,000       12,832       3,417   14,264       -32%
-kullun_e2e    13,000 own   4,710        1,910   8,058        -38%
-============  ===========  ===========  ======  ===========  ==========
+============  ===========  ===================  ==============  ===================  ==========
+Level         Estimate     Synthesized          Flops           Placed, routed       Difference
+============  ===========  ===================  ==============  ===================  ==========
+node_slice    18,000       17,241 / 17,632      3,520 / 3,490   18,938 / 20,448      +14%
+msg_unit      21,000       12,832 / 18,915      3,417 / 6,108   14,264 / 21,854      +4%
+kullun_e2e    13,000 own   4,710 / 4,569        1,910 / 1,919   8,058 / 8,461        -35%
+============  ===========  ===================  ==============  ===================  ==========
 
-The slice at 256 destinations comes within 5% of its estimate, so
-``DESTINATIONS`` stays at 256, the top of the usable range. A slice at 192
-destinations synthesized to 14,693 cells and would have moved further from
-the estimate.
+The difference compares the routed count of the frozen RTL with the
+estimate. The slice at 256 destinations came within 5% of its estimate
+before routing, so ``DESTINATIONS`` stays at 256, the top of the usable
+range. A slice at 192 destinations synthesized to 14,693 cells and would
+have moved further from the estimate. The routed slice carries about 850
+hold buffers on its register-file inputs and the repeaters of its
+feedthrough buses.
 
-``msg_unit`` is a third below its estimate. Its endpoint and message state
-lies in the twelve SRAMs, and the logic around them (the admission table,
-the 1,024-bit free map with its finder, the limit check and the commit
-forwarding) needs fewer cells than planned. The top's own logic is a third
-below its estimate because each spine stage is a single register bank and
-the ring, bridge and counters are small. Placement adds about 3,300
-repeaters on the top's long spine wires. The block as placed holds 98,074
-cells against the 106,000 of the plan. No function was added or removed to
-move these counts, and the floorplan is sized from the measured areas.
+Before the queue, ``msg_unit`` was a third below its estimate, because its
+endpoint and message state lies in the twelve SRAMs and the logic around
+them needs fewer cells than planned. The queue's 32 entries of carried
+state are flops, so the unit gained about 2,700 flops and 6,100 cells, and
+the routed unit comes within 4% of its estimate. The top's own logic is a
+third below its estimate, because each spine stage is a single register
+bank and the ring, bridge and counters are small, and about 1,280 of its
+routed cells are hold buffers. The block as routed holds 112,107 cells
+(4 x 20,448 + 21,854 + 8,461) against the 106,000 of the plan. No function
+was added or removed to move these counts, and the floorplan is sized from
+the measured areas.
 
 15 Known limitations
 ====================
@@ -1131,13 +1153,13 @@ The following weaknesses are known and are not removed by this design.
 16 RTL freeze
 =============
 
-The RTL was frozen at commit fe6bbc6. Every level was routed and timed flat
-on that RTL, and every whole sign-off run in the run records was made on it.
+The RTL was first frozen at commit fe6bbc6. That freeze was lifted for the
+second review's case 3 (Kullun-E2E design review, section 2), which ACK ops
+of up to three messages address.
 
-The freeze was lifted for the second review's case 3 (Kullun-E2E design
-review, section 2), which ACK ops of up to three messages address. The run
-records and the cell counts of section 14 still describe the RTL of
-fe6bbc6. A new freeze will be declared at a named commit once the change has
-passed the testbench and every level has been routed again. That commit is
-to be declared. From the new freeze an RTL change needs a reason from a
-report, a review or a failing test, named in its commit message.
+The RTL is frozen again at commit 51fa7d2, the last commit that changes
+``rtl/``. On that RTL all 12 testbench runs pass, every level is routed
+(route-slice-10, route-msg-11, route-top-7), and the whole sign-off runs
+recorded in ``runs/`` were made. From this freeze an RTL change needs a
+reason from a report, a review or a failing test, named in its commit
+message.
