@@ -2,7 +2,7 @@
 # equiv_job.tcl : eqcheck job file for one netlist
 # ============================================================================
 
-lassign $argv job_file top clocks libraries hints threads wall_seconds
+lassign $argv job_file top clocks libraries hints threads wall_seconds golden
 
 proc yaml_list {items} {
     return "\[[join [lmap item $items { string cat ' $item ' }] {, }]\]"
@@ -10,23 +10,36 @@ proc yaml_list {items} {
 
 set lines {}
 lappend lines "input_paths:"
-lappend lines "  - \['in/ref.v', 'in/ref.v.boxes'\]"
-lappend lines "  - \['in/net.v', 'in/ref.v.boxes'\]"
+if {$golden eq "netlist"} {
+    lappend lines "  - \['in/golden.v', 'in/boxes.v'\]"
+    lappend lines "  - \['in/net.v', 'in/boxes.v'\]"
+} else {
+    lappend lines "  - \['in/ref.v', 'in/ref.v.boxes'\]"
+    lappend lines "  - \['in/net.v', 'in/ref.v.boxes'\]"
+}
 lappend lines "verilog_design1_top: '$top'"
 lappend lines "verilog_design2_top: '$top'"
 lappend lines "liberty_files: [yaml_list [lmap library $libraries { file normalize $library }]]"
-lappend lines "mode: replace"
-lappend lines "golden_x: free"
-lappend lines "coarse_cells: true"
 lappend lines "clock: [yaml_list $clocks]"
 
-# Scan is inserted by the layout and is compared in functional mode only
-lappend lines "constants: {scan_en: 0}"
+# A timing ECO keeps every register and the scan chains, so against the
+# frozen netlist registers are paired by name from the first cycle, scan_en
+# stays free and the pulse rule stays on.
+if {$golden eq "netlist"} {
+    lappend lines "mode: strict"
+} else {
+    lappend lines "mode: replace"
+    lappend lines "golden_x: free"
+    lappend lines "coarse_cells: true"
 
-# With two asynchronous clocks the pulse rule can't hold across the bridge,
-# so glitches and crossings are left to the crossing check and the bench.
-if {[llength $clocks] > 1} {
-    lappend lines "control_rule: off"
+    # Scan is inserted by the layout and is compared in functional mode only
+    lappend lines "constants: {scan_en: 0}"
+
+    # With two asynchronous clocks the pulse rule can't hold across the bridge,
+    # so glitches and crossings are left to the crossing check and the bench.
+    if {[llength $clocks] > 1} {
+        lappend lines "control_rule: off"
+    }
 }
 
 if {$hints ne ""} {
