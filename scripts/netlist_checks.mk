@@ -27,6 +27,7 @@ FLAT_CLOCKS        ?= ideal
 FLAT_CORNERS       := slow fast
 FLAT_MODES         := func shift
 FLAT_PATHS         ?= 100000
+FLAT_ENV           ?=
 FLAT_FAULT_PERIOD  := 800
 FLAT_LEVELS        := kullun_e2e node_slice msg_unit
 FLAT_INSTANCES     := u_msg:msg_unit u_slice0:node_slice u_slice1:node_slice u_slice2:node_slice u_slice3:node_slice
@@ -56,7 +57,7 @@ env $(4) FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_REPORT=$(3) FLAT_LIBS="$$libraries
     FLAT_NETLISTS="$(foreach level,$(FLAT_LEVELS),$(call netlist_of,$(level),$(FLAT_STAGE)))" \
     FLAT_SDC=constraints/kullun_e2e.sdc FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_PATHS=$(FLAT_PATHS) \
     FLAT_SPEF="- $(FLAT_DIR)/kullun_e2e_$(1).spef $(foreach pair,$(FLAT_INSTANCES),$(word 1,$(subst :, ,$(pair))) $(FLAT_DIR)/$(word 2,$(subst :, ,$(pair)))_$(1).spef)" \
-    $(PNR_EXE) -exit -no_splash scripts/flat_timing.tcl > $(3:.rpt=.log) 2>&1
+    $(PNR_EXE) -exit -no_splash scripts/flat_timing.tcl > $$(dirname $(3))/$$(basename $(3) .rpt).log 2>&1
 endef
 
 # Arguments: report; prints the session's verdict and fails on a miss
@@ -66,7 +67,7 @@ setup=$$(echo "$$line" | awk '{print $$2}'); \
 hold=$$(echo "$$line" | awk '{print $$6}'); \
 name=$$(basename $(1) .rpt | tr _ ' '); \
 if ! echo "$$setup $$hold" | grep -qE '^-?[0-9.]+ -?[0-9.]+$$' || ! grep -q '^hold: worst paths that cross' $(1); then \
-    echo "flat-timing $$name FAIL  report incomplete, see $(1:.rpt=.log)"; false; \
+    echo "flat-timing $$name FAIL  report incomplete, see $$(dirname $(1))/$$(basename $(1) .rpt).log"; false; \
 elif awk -v setup=$$setup -v hold=$$hold 'BEGIN { exit !(setup >= 0 && hold >= 0) }'; then \
     echo "flat-timing $$name PASS  setup_wns_ps $$setup  hold_wns_ps $$hold  ($(FLAT_STAGE), $(FLAT_CLOCKS) clocks)"; \
 else \
@@ -80,7 +81,7 @@ flat-timing: flat-parasitics
 	    for mode in $(FLAT_MODES); do \
 	        report=$(FLAT_DIR)/$${corner}_$$mode.rpt; \
 	        rm -f $$report; \
-	        $(call flat_session,$$corner,$$mode,$$report,); \
+	        $(call flat_session,$$corner,$$mode,$$report,$(FLAT_ENV)); \
 	        $(call flat_verdict,$$report) || failed=$$((failed + 1)); \
 	    done; \
 	done; \
@@ -130,6 +131,25 @@ flat-timing-b0-session:
 	setup=$$(echo "$$line" | awk '{print $$2}'); \
 	echo "$$setup" | grep -qE '^-?[0-9.]+$$' || { echo "flat-timing-b0 FAIL  report incomplete, see $${report%.rpt}.log"; exit 1; }; \
 	echo "flat-timing-b0 setup_wns_ps $$setup at $(FLAT_B0_PERIOD) ps (slow, func, routed A0)"
+
+# Routed B0 levels: the ECO's netlists and extraction timed flat at the B0
+# period, both corners and modes, with the same limits as A0
+FLAT_B0_ROUTED_DIR := $(NETLIST_CHECKS_DIR)/flat_b0_routed
+
+.PHONY: flat-b0-routed-parasitics flat-timing-b0-routed
+flat-b0-routed-parasitics:
+	@mkdir -p $(FLAT_B0_ROUTED_DIR)
+	@for level in $(FLAT_LEVELS); do \
+	    test -s $(BUILD)/$$level/b0/final/$$level.v || { echo "flat-timing FAIL: no B0 netlist of $$level"; exit 1; }; \
+	    test -s $(BUILD)/$$level/b0/final/$$level.spef || { echo "flat-timing FAIL: no B0 extracted parasitics of $$level"; exit 1; }; \
+	    for corner in $(FLAT_CORNERS); do \
+	        ln -sfn $(abspath $(BUILD))/$$level/b0/final/$$level.spef $(FLAT_B0_ROUTED_DIR)/$${level}_$$corner.spef; \
+	    done; \
+	done
+
+flat-timing-b0-routed: flat-b0-routed-parasitics
+	@$(MAKE) --no-print-directory -o flat-parasitics flat-timing FLAT_STAGE=b0/final FLAT_CLOCKS=propagated \
+	    FLAT_DIR=$(FLAT_B0_ROUTED_DIR) FLAT_ENV=CORE_PERIOD_PS=$(FLAT_B0_PERIOD)
 
 # ============================================================================
 # All netlist checks
