@@ -112,7 +112,7 @@ SIGNOFF_STEPS := layout ir-estimate-node_slice ir-estimate-msg_unit ir-estimate-
                  $(addprefix signoff-,$(LEVELS)) netlist-checks flat-timing-routed flat-clock measures measures-fault \
                  $(addprefix freeze-a0-,$(LEVELS)) eco-kullun_e2e $(addprefix signoff-b0-,$(LEVELS)) \
                  $(addprefix disturbance-,$(LEVELS)) disturbance-fault $(addprefix supply-b0-,$(LEVELS)) supply-b0-fault \
-                 flat-timing-b0 handoff-a0 handoff-b0 check-handoff-fault
+                 equiv-b0 equiv-b0-fault flat-timing-b0 flat-timing-b0-routed handoff-a0 handoff-b0 check-handoff-fault
 
 signoff:
 	@failed=""; \
