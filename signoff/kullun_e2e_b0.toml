@@ -61,9 +61,11 @@ name = "func"
 sdc  = ["constraints/kullun_e2e.sdc"]
 vars = { CORE_PERIOD_PS = "1023.9" }
 
+# The shift mode bounds the crossings by one core period too
 [[mode]]
 name = "shift"
 sdc  = ["constraints/kullun_e2e.sdc"]
+vars = { CORE_PERIOD_PS = "1023.9" }
 
 # ----------------------------------------------------------------------------
 # Power at the B0 period
