@@ -35,7 +35,34 @@ bench figures               the top's bench_min_ops_per_kcycle and      judged b
 The drop sum adds the worst net of each level, so it can only overstate the
 drop that a cell in a partition sees.
 
-2 Run measures-1
+2 Run measures-2
+================
+
+Run measures-2 is ``make measures measures-fault`` at 19:30 on the whole
+sign-off runs of the frozen RTL (signoff-slice-4, signoff-msg-3,
+signoff-top-4), the final netlists of route-slice-10, route-msg-11 and
+route-top-7, and ``make flat-clock`` on the same layouts. Every measure
+passes, and the faulty inputs fail every measure::
+
+   PASS   utilization_node_slice_pct    53.95  (54 +- 2; sign-off of node_slice, PASS)
+   PASS   utilization_msg_unit_pct      52.07  (52 +- 2; sign-off of msg_unit, OPEN)
+   PASS   slvt_node_slice_pct            2.50  (at most 32; node_slice.mix.txt)
+   PASS   slvt_msg_unit_pct              0.00  (at most 32; msg_unit.mix.txt)
+   PASS   slvt_kullun_e2e_pct            1.60  (at most 32; kullun_e2e.mix.txt)
+   PASS   channel_widest_um             11.98  (at most 12; kullun_e2e.floorplan.log)
+   PASS   clock_register_spread_ps      25.30  (at most 30; flat_clock_slow.rpt: min 317.3 max 342.6)
+   PASS   ir_drop_sum_pct                1.77  (at most 3; top 1.41 + msg_unit 0.36)
+
+The run before it, on route-top-6 and its sign-off (signoff-top-3), failed
+``clock_register_spread_ps`` at 44.20 ps. The top's tree had balanced the
+partitions to latencies measured behind a driving cell on their clock pins
+(records of the top's routing, section 5), and route-top-7 balances them
+to the undriven pin.
+
+The utilization of ``msg_unit`` passes at its new outline of 94.92 x 150.12
+um. At the earlier 85.02 um it read 58.2% with the retirement queue.
+
+3 Run measures-1
 ================
 
 Run measures-1 is ``make measures`` at 08:17 on the whole runs

@@ -2,7 +2,70 @@
 Sign-off of kullun_e2e
 =========================
 
-1 Run signoff-top-2
+1 Run signoff-top-4
+===================
+
+Run signoff-top-4 is ``signoff run signoff/kullun_e2e.toml --record``
+(signoff 1.6d, 8 cores), started at 18:41 on the frozen RTL of commit
+51fa7d2 and the testbench of commit 04bc1d0, on the routed top of
+route-top-7 (die 363.42 x 164.232 um) with the partitions of route-slice-10
+and route-msg-11. The verdict is the following.
+
+::
+
+   SIGNOFF OPEN kullun_e2e (not signed off): 27 passed; open: levels, goals;
+   not applicable: frozen, antenna, rebuilt, faults, record
+
+Both open items stand in signoff/pending. The die area is 59,685 um2 against
+the goal of 58,100 um2, since the die grew with msg_unit by 9.9 um, and the
+``levels`` check reads msg_unit's run signoff-msg-3 as OPEN on its own die
+area::
+
+   fail msg_unit: build/signoff/msg_unit.whole/report.json says OPEN
+   fail die_area_um2: 59685 (at most 58100)
+
+1.1 Figures by class
+--------------------
+
+The main figures of the run are given in the following table.
+
+=====================  ==========================================================
+Check                  Figure
+=====================  ==========================================================
+size                   4,559 own cells (26,000 planned), 1,919 registers
+placement              die 363.42 x 164.232 um, core 58,524 um2, 8,461 cells,
+                       utilisation 80.1%
+routing                128,916 um of wire (M2 to M7), 80,596 vias,
+                       0 router violations
+slack                  setup +83.5 ps (func, SS), hold +10.3 ps (func, FF),
+                       +23.3 ps (func, SS)
+clocks                 latency 332.8 ps (SS), port skew 5.1 ps (SS),
+                       clock slew 29.0 ps (TT)
+power                  166.7 mW at TT on test=workload (163.0 mW in the
+                       partitions as their own runs give it)
+ir                     VDD 0.901%, VSS 1.409% (limit 2.5%), at the 814 and 920
+                       bump feed points of signoff/kullun_e2e.sources.toml
+drc                    0 violations (214,446 markers of stock rules, not
+                       judged; 126 of 629 windows)
+lvs, equiv, rtl        clean, 1,919 of 1,919 registers proved
+coverage               lines 99.0%, branches 99.0%
+mutants                28 of 30 caught (bar 85%), 18 of 20 in control (bar 70%)
+gatesim                every item passed on both netlists
+=====================  ==========================================================
+
+The four surviving mutants are discussed in Mutation testing, section 2.
+
+1.2 Run signoff-top-3
+---------------------
+
+Run signoff-top-3 (started 17:21, with ``--record``) was made on route-top-6,
+the first top at the new die, with the testbench of commit 4dcc0f5. It gave
+the same verdict (OPEN on levels and goals), with setup +132.9 ps at SS,
+hold +10.2 ps at FF and a drop of 0.90% (VDD) and 1.41% (VSS). Its layout
+was replaced because ``make flat-clock`` found the registers of all levels
+44.2 ps apart at SS against 30 ps (records of the top's routing, section 5).
+
+2 Run signoff-top-2
 ===================
 
 Run signoff-top-2 is ``make signoff-kullun_e2e`` with ``--record`` (signoff
@@ -21,7 +84,7 @@ recorded figures are the kullun_e2e rows of runs/signoff.csv. The drop was
 added to signoff/pending after this run, so the verdict of the same run with
 the present list would be OPEN.
 
-1.1 Misses
+2.1 Misses
 ----------
 
 The static drop of the top's grid fails on both nets, as the run prints it.
@@ -47,7 +110,7 @@ difference between the two solvers was not looked into.
 The check ``levels`` is open because msg_unit's own run is OPEN on its
 mutants. node_slice's run says PASS on the same GDS and RTL.
 
-1.2 Figures by class
+2.2 Figures by class
 --------------------
 
 The main figures of the run are given in the following table.
@@ -88,7 +151,7 @@ The top's clock figures count its own registers only. Flat timing across
 the levels is given in Netlist checks, section 4, and the spread of the clock
 over every level's registers in Project measures, section 2.
 
-1.3 Configuration
+2.3 Configuration
 -----------------
 
 The top holds the partitions' scan inputs at 0 for equivalence, as the RTL
