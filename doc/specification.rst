@@ -1163,3 +1163,20 @@ The RTL is frozen again at commit 51fa7d2, the last commit that changes
 recorded in ``runs/`` were made. From this freeze an RTL change needs a
 reason from a report, a review or a failing test, named in its commit
 message.
+
+17 Netlist freeze
+=================
+
+The A0 netlist is frozen at the commit that adds this section: RTL, logic
+function, outline, pins, macros, power grid and clock tree. ``make layout``
+from that commit rebuilds the routed A0 databases of route-slice-10,
+route-msg-11 and route-top-7 of the run table, and ``make freeze-a0-LEVEL``
+copies them as the start of revision B0. On these databases every check of
+the whole sign-off passes at every level (signoff-slice-4, signoff-msg-3,
+signoff-top-4), and the project's own scan flush, four-state reset
+simulation, flat timing and measures pass. Two goals are not met and stand
+open: the die areas of ``msg_unit`` and of the top (section 8.6).
+
+Revision B0 is made from the frozen databases by the timing ECO alone
+(section 10.4). It changes 33 instances of each slice (0.16%) by size and
+threshold flavour, and nothing in ``msg_unit`` or the top.
