@@ -146,11 +146,13 @@ check-handoff-fault:
 # The tables of doc/integration.rst follow the final layouts. When a layout
 # or the sign-off power changes, name the run that made it here.
 INTEGRATION_RUN_node_slice ?= route-slice-10
-INTEGRATION_RUN_msg_unit   ?= 94.92 um outline of commit 473a7ba
-INTEGRATION_RUN_kullun_e2e ?= route-top-5
-INTEGRATION_POWER_MW       ?= 164.39
+INTEGRATION_RUN_msg_unit   ?= route-msg-11
+INTEGRATION_RUN_kullun_e2e ?= route-top-7
 INTEGRATION_VOLTS          ?= 0.70
-INTEGRATION_POWER_RUN      ?= sign-off power of run ir-3 on the earlier RTL
+INTEGRATION_POWER_A0_MW    ?= 166.68
+INTEGRATION_POWER_A0_RUN   ?= sign-off run signoff-top-4
+INTEGRATION_POWER_B0_MW    ?=
+INTEGRATION_POWER_B0_RUN   ?= B0 sign-off of the top
 
 .PHONY: integration-pins
 
@@ -158,5 +160,7 @@ integration-pins:
 	$(PYTHON_EXE) scripts/pin_table.py --top-def $(BUILD)/kullun_e2e/final/kullun_e2e.def \
 	  $(foreach level,$(HANDOFF_PARTITIONS),--partition-def $(level)=$(BUILD)/$(level)/final/$(level).def) \
 	  --summary $(BUILD)/kullun_e2e/final/kullun_e2e.summary.rpt --sources signoff/kullun_e2e.sources.toml \
-	  --power-mw $(INTEGRATION_POWER_MW) --power-volts $(INTEGRATION_VOLTS) --power-run "$(INTEGRATION_POWER_RUN)" \
+	  --power "A0=$(INTEGRATION_POWER_A0_MW)=$(INTEGRATION_POWER_A0_RUN)" \
+	  $(if $(INTEGRATION_POWER_B0_MW),--power "B0=$(INTEGRATION_POWER_B0_MW)=$(INTEGRATION_POWER_B0_RUN)") \
+	  --power-volts $(INTEGRATION_VOLTS) \
 	  $(foreach level,$(HANDOFF_LEVELS),--run "$(level)=$(INTEGRATION_RUN_$(level))") --output doc/integration_pins.rst

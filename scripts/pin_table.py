@@ -133,11 +133,12 @@ def outline_part(top, partitions, runs):
     rows = []
     for name, layout in [("kullun_e2e", top)] + sorted(partitions.items()):
         (x0, y0, x1, y1), (c0, d0, c1, d1) = outline(layout)
-        rows.append((name, f"{x1 - x0:.3f} x {y1 - y0:.3f}", f"({c0:.2f}, {d0:.2f}) to ({c1:.2f}, {d1:.2f})",
+        rows.append((name, f"{x1 - x0:.3f} x {y1 - y0:.3f}", f"{c1 - c0:.2f} x {d1 - d0:.2f}", f"({c0:.2f}, {d0:.2f})",
                      f"{(c1 - c0) * (d1 - d0):,.0f}", runs[name]))
     lines = ["The following table gives the outline and core of each level, with the layout run that gave",
-             "them. The origin is the lower left corner of each die.", ""]
-    lines += table(("Level", "Die (um)", "Core (um)", "Core (um2)", "Run"), rows)
+             "them. The core is the extent of the placement rows, and its origin is given from the lower",
+             "left corner of the die.", ""]
+    lines += table(("Level", "Die (um)", "Core (um)", "Core origin (um)", "Core (um2)", "Run"), rows)
     placed = [(name, master, f"({microns(top, x):.3f}, {microns(top, y):.3f})", orient)
               for name, master, x, y, orient in sorted(top["blocks"])]
     lines += [f"The partitions are placed in the top of {runs['kullun_e2e']} as the following table gives.", ""]
@@ -186,7 +187,7 @@ def pin_part(top, partitions):
     return lines
 
 
-def supply_part(top, partitions, sources, power_mw, volts, power_run):
+def supply_part(top, partitions, sources, volts, powers):
     rows = []
     for name, layout in sorted(partitions.items()):
         for net in ("VDD", "VSS"):
@@ -203,7 +204,6 @@ def supply_part(top, partitions, sources, power_mw, volts, power_run):
     lines = ["The following table gives the supply pins of each level.", ""]
     lines += table(("Level", "Rail", "Layer", "Shapes"), rows)
 
-    current = power_mw / volts
     sites_rows = []
     for net in ("VDD", "VSS"):
         points = sources.get(net)
@@ -213,14 +213,21 @@ def supply_part(top, partitions, sources, power_mw, volts, power_run):
         spans = clusters(sorted({y for _, y in points}), 2.5)
         sites = {(column, span) for x, y in points for column in range(len(columns)) for span in range(len(spans))
                  if columns[column][0] <= x <= columns[column][-1] and spans[span][0] <= y <= spans[span][-1]}
-        centres = ", ".join(f"{(group[0] + group[-1]) / 2:.2f}" for group in columns)
+        centres = ", ".join(f"{(group[0] + group[-1]) / 2:.2f}" if len(group) > 1 else f"{group[0]:.2f} (one strap)"
+                            for group in columns)
         heights = ", ".join(f"{group[0]:.2f}-{group[-1]:.2f}" for group in spans)
-        sites_rows.append((net, len(points), len(sites), centres, heights, f"{current / len(sites):.2f}"))
-    lines += [f"The grid is fed at bump sites on the M9 straps. The following table gives each rail's sites as",
-              f"columns (pad centre, midway between the two straps under it) and rows (the span of the feed",
-              f"points under each pad), and the mean current a site at {power_mw:.2f} mW and {volts:.2f} V",
-              f"({power_run}), which is {current:.1f} mA a rail.", ""]
-    lines += table(("Rail", "Feed points", "Sites", "Columns x (um)", "Rows y (um)", "mA a site"), sites_rows)
+        sites_rows.append((net, len(points), len(sites), centres, heights,
+                           *(f"{power_mw / volts / len(sites):.2f}" for _, power_mw, _ in powers)))
+    lines += ["The grid is fed at bump sites on the M9 straps. The following table gives each rail's sites as",
+              "columns (pad centre, midway between the two straps under it) and rows (the span of the feed",
+              f"points under each pad), and the mean current a site at {volts:.2f} V for the power of each",
+              "revision given below.", ""]
+    lines += table(("Rail", "Feed points", "Sites", "Columns x (um)", "Rows y (um)",
+                    *(f"mA a site {revision}" for revision, _, _ in powers)), sites_rows)
+    lines += ["The following table gives the top's sign-off power of each revision at the typical corner",
+              "on the sustained workload, with the current of each rail.", ""]
+    lines += table(("Revision", "Power (mW)", "mA a rail", "Run"),
+                   [(revision, f"{power_mw:.2f}", f"{power_mw / volts:.1f}", run) for revision, power_mw, run in powers])
     return lines
 
 
@@ -248,8 +255,9 @@ def clock_part(summary, run):
              f"report of {run}, with clocks propagated over the extracted wires.", ""]
     lines += table(("Clock", "Corner", "Registers", "Mean (ps)", "Min (ps)", "Max (ps)"), clocks)
     lines += ["The following table gives the arrival at each partition's clock pin and the mean at its",
-              "registers (the pin plus the partition's own mean insertion delay), and the distance of that",
-              "mean from the top's register mean.", ""]
+              "registers, which is the pin arrival plus the partition's own register latency from an undriven",
+              "clock pin. The last column is that mean less the top's register mean, negative where the",
+              "partition's registers are clocked earlier.", ""]
     lines += table(("Instance", "Corner", "Pin (ps)", "Registers (ps)", "From top mean (ps)"), partitions)
     return lines
 
@@ -271,14 +279,24 @@ def main():
     parser.add_argument("--partition-def", action="append", default=[], help="LEVEL=PATH")
     parser.add_argument("--summary", required=True)
     parser.add_argument("--sources", required=True)
-    parser.add_argument("--power-mw", type=float, required=True)
+    parser.add_argument("--power", action="append", default=[], help="REVISION=MW=RUN")
     parser.add_argument("--power-volts", type=float, required=True)
-    parser.add_argument("--power-run", required=True)
     parser.add_argument("--run", action="append", default=[], help="LEVEL=RUN")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
     runs = dict(pair.split("=", 1) for pair in arguments.run if "=" in pair)
+    powers = []
+    for entry in arguments.power:
+        fields = entry.split("=", 2)
+        if len(fields) != 3 or not fields[2]:
+            fail(f"--power takes REVISION=MW=RUN, not {entry}")
+        try:
+            powers.append((fields[0], float(fields[1]), fields[2]))
+        except ValueError:
+            fail(f"--power takes a number of mW, not {fields[1]}")
+    if not powers:
+        fail("--power REVISION=MW=RUN is needed at least once")
     if set(runs) != set(PARTITIONS) | {"kullun_e2e"}:
         fail("--run LEVEL=RUN is needed for every level")
 
@@ -314,8 +332,7 @@ def main():
     lines += [".. part: pins", ""]
     lines += pin_part(top, partitions)
     lines += [".. part: supply", ""]
-    lines += supply_part(top, partitions, read_sources(arguments.sources), arguments.power_mw,
-                         arguments.power_volts, arguments.power_run)
+    lines += supply_part(top, partitions, read_sources(arguments.sources), arguments.power_volts, powers)
     lines += [".. part: clock", ""]
     lines += clock_part(summary, runs["kullun_e2e"])
     lines += [".. part: end", ""]
