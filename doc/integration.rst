@@ -91,28 +91,64 @@ slow, and reads the clock periods and the ``scan_en`` case of each SDC.
 one, whose abstract lost a pin and whose shift clock runs at the core period,
 and must see it fail on all three.
 
-2.3 Views built so far
-----------------------
+2.3 Views of the final layouts
+------------------------------
 
-``make handoff-a0-node_slice`` was run on the slice of route-slice-10 and
-passed its check. The following table gives what the check read.
+``make handoff-a0 handoff-b0 THREADS=4`` wrote the views of all three levels
+of both revisions from the layouts of route-slice-10, route-msg-11 and
+route-top-7 (A0) and from their B0 ECO databases (eco-slice-1, eco-msg-1 and
+eco-top-1). Every one of the six checks passed. The following table gives
+what the check read, which is the same for A0 and B0 except the core period.
 
-=========================  ==================================================
-Item                       node_slice, A0
-=========================  ==================================================
-Port bits, LEF pins        934 and 934, supply pins VDD and VSS
-Pins in each model         934 at slow, typical and fast
-Arcs in each model         912 clock-to-output, 453 setup, 453 hold,
-                           8 from scan_en to the 4 scan_out pins
-Clock-to-output (ps)       368.8 slow, 259.4 typical, 198.1 fast (0.54),
-                           worst output at the smallest slew and load
-func SDC                   clk 1,066.6 ps, scan_en 0, 1,866 port delays
-shift SDC                  clk 10,000 ps, scan_en 1, 1,866 port delays
-=========================  ==================================================
+=========================  ================  ================  ================
+Item                       node_slice        msg_unit          kullun_e2e
+=========================  ================  ================  ================
+Port bits, LEF pins        934, 934          516, 516          397, 397
+Supply pins                VDD, VSS          VDD, VSS          VDD, VSS
+Pins in each model         934               516               397
+Clock-to-output arcs       912               488               440
+Setup arcs                 453               240               175
+Hold arcs                  453               240               173
+Arcs from scan_en          8                 8                 16
+Clock-to-output,           368.8, 259.4,     451.5, 315.8,     668.6, 479.3,
+slow, typical, fast (ps)   198.1             238.2             374.4
+Fast over slow             0.54              0.53              0.56
+Port delays in each SDC    1,866             1,030             786
+=========================  ================  ================  ================
 
-The slice's abstract and models are the same, byte for byte, as the views
-that the top of route-top-5 was built with. The A0 views of ``msg_unit`` and
-``kullun_e2e`` and every B0 view are not yet built (section 13).
+The clock-to-output figure is the worst output at the smallest slew and load.
+The arcs from ``scan_en`` lead to the ``scan_out`` pins through the chain end
+gates. The top's resets ``rst_n`` and ``ring_rst_n`` have setup arcs and no
+hold arcs, because both are bounded without a hold check (section 7.1). The
+functional SDC sets ``clk`` to 1,066.6 ps in A0 and 1,023.9 ps in B0 with
+``scan_en`` at 0, and the top's sets ``ring_clk`` to 20 ns. The shift SDC
+sets every clock to 10 ns with ``scan_en`` at 1.
+
+``make check-handoff-fault`` was run after them. Its altered slice views
+failed the check on the three faults and on nothing else::
+
+   FAIL  lef_pins               933 signal pins for 934 port bits; missing ack_in_credit
+   FAIL  corner_order           clock-to-output slow 368.8, typ 259.4, fast 368.8 ps (fast/slow 1.00, at most 0.8)
+   FAIL  sdc_shift              clk 1066.6 ps, scan_en 1, 1866 port delays; wrong period: clk 1066.6 for 10000
+
+The views of the two revisions were compared by their checksums. The
+abstract of every level is the same file in A0 and B0. The following table
+gives which other views differ and why.
+
+============  ==========================  ============================================
+Level         Differs in B0               Cause
+============  ==========================  ============================================
+node_slice    every view but the LEF      33 instances resized or swapped by the ECO
+msg_unit      func SDC, slow and fast     the period, and the model's minimum period
+              models                      (933.069 ps at SS) in its last digits
+kullun_e2e    GDS, SPEF, models, SDCs     the slices' views, and 20 of the top's 10,727
+                                          signal nets routed again by the ECO's route
+                                          steps with no instance changed
+============  ==========================  ============================================
+
+The GDS of ``msg_unit`` differs from A0 in its structure dates alone, and its
+netlist, SPEF, typical model and shift SDC are the same files. The top's
+netlist is the same file in both revisions.
 
 3 Outline and placement
 =======================
@@ -126,7 +162,9 @@ flow from the west edge through ``u_msg`` and the two rows of slices to the
 east edge. The south row of slices is mirrored about the x axis, so both rows
 bring their clock, reset and register pins to the middle channel. The top's
 own cells stand in a west strip, an east strip, a north strip and the
-channels between the partitions, each 12 um wide or less.
+channels between the partitions, each 12 um wide or less. The outlines, the
+placement of the partitions and the pins are frozen with A0 and hold for B0
+unchanged.
 
 The following table gives the layers that each level uses and obstructs.
 Each abstract obstructs every layer that its level uses over its whole
@@ -164,26 +202,33 @@ The block has one supply, VDD and VSS, at 0.63 V at the slow corner and
 0.70 V at the typical one. The top's mesh runs on M7, M8 and M9 and carries
 the partitions' current from their M6 pins. Bump pads are 16 um wide, 32 um
 apart on each rail, with the VSS columns and rows 16 um from those of VDD,
-and each pad lands on the two M9 straps 4 um either side of its centre.
+and each pad lands on the two M9 straps 4 um either side of its centre. The
+east column of VSS feed points (x = 357.08 um) lies on one strap, because
+the second strap of a pad there would fall outside the die. Sign-off fed it
+as it fed the others.
 
 The static drop limit of 3% a rail is shared between the levels, 2.5% for
 the top's grid and 0.5% inside each partition, because a partition's cells
-see both. The following table gives the sign-off drop of run ir-3 (the run
-record Power grid drop, section 4.4), on layouts of the earlier RTL, at the
-power the table names.
+see both. The following table gives the drop of every level from the ir
+check of its whole sign-off run, as a share of the 0.70 V supply, with the
+power of the same run at the typical corner on the sustained workload. A
+partition's drop is measured from its own supply pins, and the top counts
+each partition at the power of that partition's own run.
 
-============  ==========  ==========  ==========  ======
-Level         VDD         VSS         Power       Run
-============  ==========  ==========  ==========  ======
-kullun_e2e    0.931%      1.112%      164.39 mW   ir-3
-msg_unit      0.192%      0.163%      67.29 mW    ir-3
-node_slice    0.265%      0.235%      23.38 mW    ir-1
-============  ==========  ==========  ==========  ======
+============  ========  ==========  ==========  ==========  ==================
+Level         Revision  VDD         VSS         Power       Run
+============  ========  ==========  ==========  ==========  ==================
+kullun_e2e    A0        0.901%      1.409%      166.68 mW   signoff-top-4
+msg_unit      A0        0.328%      0.360%      69.78 mW    signoff-msg-3
+node_slice    A0        0.265%      0.236%      23.30 mW    signoff-slice-4
+kullun_e2e    B0        pending     pending     pending     not finished
+msg_unit      B0        pending     pending     pending     not finished
+node_slice    B0        0.276%      0.246%      24.23 mW    signoff-slice-b0-3
+============  ========  ==========  ==========  ==========  ==================
 
-The top's drop plus the worst partition's is 1.38%. The whole power scales
-at most with the clock, so at B0 the drop and the current are at most 1.042
-times these (245 mA a rail), which is scaled and was not run. The grid was
-sized for B0's power, since it is frozen with A0.
+At A0 the top's drop plus the worst partition's is 1.23% on VDD and 1.77% on
+VSS. The B0 runs of the top and of ``msg_unit`` have not finished, so the
+B0 drop of the block is not yet known. The grid was sized for B0's power, since it is frozen with A0.
 
 6 Clocks
 ========
@@ -202,12 +247,15 @@ mean in the following table, from the clock pin to the registers.
    :start-after: .. part: clock
    :end-before: .. part: end
 
-Timed flat across all levels with their extraction (make flat-clock on
-route-top-4, the earlier RTL), the level means lay within 9.7 ps at SS and
-every register within 25.9 ps, against a target of 30 ps. The partitions'
-own insertion delays in the table above include their clock port's driving
-cell, so the table places the partitions 10 to 23 ps later than flat timing
-does (the run record kullun_e2e clock tree and routing, section 3).
+Timed flat across all levels with their extraction (``make flat-clock`` on
+route-slice-10, route-msg-11 and route-top-7, run measures-2), the level
+means lie within 10.6 ps at SS, from 323.0 to 333.6 ps, and every register
+within 25.3 ps, from 317.3 to 342.6 ps, against the 30 ps of the
+specification. The partitions' register means in the table above are the
+top's own estimate, which lies 2 to 8 ps earlier than flat timing. The final
+report of the B0 top gives the same clock figures within 0.1 ps. The
+sign-off of the top (signoff-top-4) measured 5.1 ps of skew between the
+registers on the ``clk`` ports at SS and 29.0 ps of clock slew at TT.
 
 7 Timing
 ========
@@ -251,9 +299,21 @@ channel and an input pin, to a register. The register on each side keeps 35%
 of the period for its clock-to-output or setup and the wire to its pin, and
 the channel has the remaining 30%. Each partition is therefore constrained
 with external delays of 65% of the period on its functional ports, which is
-693.3 ps at A0 and 665.5 ps at B0, and 50% on its test ports. Flat timing of
-the routed levels (flat-routed-1, earlier RTL) gave +49.2 ps of setup at SS
-and +10.0 ps of hold at FF across the levels.
+693.3 ps at A0 and 665.5 ps at B0, and 50% on its test ports.
+
+The final levels were timed flat with their extraction and the top's
+constraints in run b0-checks-1. The following table gives the worst slack
+across all levels in the functional mode.
+
+=========  ===========  ============  ===========
+Revision   Period (ps)  Setup at SS   Hold at FF
+=========  ===========  ============  ===========
+A0         1,066.6      +27.6 ps      +9.5 ps
+B0         1,023.9      +17.5 ps      +9.5 ps
+=========  ===========  ============  ===========
+
+In B0 the worst path that crosses a partition edge has 160.7 ps of setup
+slack at SS.
 
 7.3 Using the models
 --------------------
@@ -315,17 +375,28 @@ which holds the ring's flops, on ``ring_clk``, so no chain changes clock.
 Each chain ends on an AND gate with ``scan_en``, so ``scan_out`` is 0 in the
 functional mode from reset on, and the tester strobes it in shift cycles
 only. In shift the clock gates are held open, and ``test_mode`` holds both
-synchronized resets released. The following table gives the chain lengths
-of the scan flush on the placed levels of route-top-4 (earlier RTL, the run
-record Scan chain end gates, section 3).
+synchronized resets released.
 
-=======  ==========  ==============
-Chain    Clock       Flops
-=======  ==========  ==============
-0 to 5   clk         2,755 each
-6        clk         2,754
-7        ring_clk    116
-=======  ==========  ==============
+The following table gives the chain lengths that ``make netlist-checks``
+traced and shifted through the placed netlists of the final layouts, with
+0 mismatches at every level. The stitch report of the frozen top gives the
+same lengths. The B0 netlists were proved equal to A0 with ``scan_en``
+free, so they keep the chains.
+
+============  ======  ========  ===================
+Level         Chain   Clock     Flops
+============  ======  ========  ===================
+kullun_e2e    0 to 4  clk       3,123 each
+kullun_e2e    5       clk       2,759
+kullun_e2e    6       clk       3,490
+kullun_e2e    7       ring_clk  116
+msg_unit      0 to 3  clk       1,527 each
+node_slice    0, 2    clk       872 each
+node_slice    1, 3    clk       873 each
+============  ======  ========  ===================
+
+The longest chain of the top sets the shift length at 3,490 cycles, which is
+34.9 us at 10 ns.
 
 10 Register ring
 ================
@@ -347,7 +418,10 @@ specification, sections 6 and 7.
 
 B0 is made from the frozen A0 database by a timing ECO, which may resize,
 swap, add or move cells in at most 3% of each partition's instances and of
-the top's own. The following table gives what differs.
+the top's own. The ECO of the slice (eco-slice-1) resized 10 instances and
+swapped 23 to another threshold flavour, 33 of 20,452 (0.16%). The ECO of
+``msg_unit`` (eco-msg-1) and of the top (eco-top-1) changed no instance.
+The following table gives what differs between the revisions.
 
 ===========================  ==========================  ==========================
 Item                         A0                          B0
@@ -359,15 +433,16 @@ Views                        ``build/handoff/A0``        ``build/handoff/B0``
 Port budgets                 fractions of section 7.1    the same fractions
 Messages per ACK op at       2.5                         2.0
 line rate
-Gate netlist, GDS, SPEF      as routed                   with the ECO's cells
+Slice netlist, GDS, SPEF     as routed                   with the 33 changed cells
 and models
 ===========================  ==========================  ==========================
 
 The RTL, the logic function, the outline, the pins, the SRAMs, the power grid
 and the clock tree are the same in both, so the abstracts, the pin tables
 and the bump sites of these notes hold for both. The ring clock and the shift
-mode do not change. Every ECO round must be proved equivalent to the frozen
-netlist and signed off at 976.6 MHz.
+mode do not change. Each level's B0 netlist was proved equal to its frozen
+A0 netlist register by register (b0-checks-1). Section 2.3 lists which views
+differ.
 
 12 Estimates
 ============
@@ -379,30 +454,42 @@ every figure that rests on it is an estimate. The following rest on it:
 * every slack and model arc of a path through a register file (read data
   in ``u_msg`` and the slices, and the hold of their inputs)
 * the clock balance of the register files' clock pins
-* the power of the register files (their Liberty power at the workload,
-  about 5.2 mW each) and so the block's power, the rail current and the drop
-  of section 5
+* the power of the register files and so the block's power, the rail current
+  and the drop of section 5. They take 145 mW of the 166.7 mW of A0 (their
+  Liberty power at the workload, about 5.2 mW each).
 
-13 Open items
-=============
+The power comes from the activity of a simulation without cell delays, so
+glitch power is not included.
 
-The following are not yet filled in.
+13 Sign-off state and open items
+================================
 
-* The tables of sections 3 to 6 come from route-top-5 (die 353.52 um wide)
-  and from ``msg_unit`` at its widened outline of 94.92 um, which no routed
-  top holds yet. The top is being rebuilt at 363.42 x 164.232 um. Its pin
-  positions, bump sites, placement and clock latency will then move, and
-  ``make integration-pins``, with the new runs named in ``flow/handoff.mk``,
-  regenerates them.
-* The A0 views of ``msg_unit`` and ``kullun_e2e`` are built only after
-  their layouts at the new outlines (``make handoff-a0``).
-* The B0 databases do not exist yet, and ``make handoff-b0`` fails on their
-  absence. No B0 figure in these notes was measured.
-* The power, current and drop of section 5 were measured on the earlier RTL
-  (one message per ACK op). The new RTL adds about 6,700 cells to
-  ``msg_unit``, and its power has not been measured.
-* The chain lengths and the flat timing figures are those of the earlier RTL.
+The following table gives the verdict of the whole sign-off run of each
+level and revision on the final layouts.
+
+============  =====================================  =====================================
+Level         A0                                     B0
+============  =====================================  =====================================
+kullun_e2e    OPEN, signoff-top-4                    not finished
+msg_unit      OPEN, signoff-msg-3                    not finished
+node_slice    PASS, signoff-slice-4                  PASS, signoff-slice-b0-3
+============  =====================================  =====================================
+
+The A0 runs passed every check that applies but the following. ``msg_unit``
+is open on its die
+area of 14,249 um2 against a goal of 12,800 um2, and the top on its die area
+of 59,685 um2 against 58,100 um2 and on the open verdict of ``msg_unit``.
+Both goals were set before the retirement queue widened ``msg_unit`` and
+stand as pending in the sign-off configuration. The block is therefore not
+signed off.
+
+The following are open or not checked.
+
 * Whether the models' arcs match the levels timed flat has not been checked,
-  and sign-off does not judge it.
-* The block is not signed off. No whole sign-off run has been made on the new
-  RTL.
+  and sign-off does not judge it. The view check reads the arcs' presence and
+  the order of the corners, not their values.
+* Both SPEF files of a level hold the one extraction of the kit's rules.
+* The drop is static with ideal supplies at the bump feed points. The
+  package, the bumps and the chip's own grid are not included.
+* Every figure that rests on the register file's typical model is an
+  estimate (section 12).
