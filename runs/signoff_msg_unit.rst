@@ -2,7 +2,29 @@
 Sign-off of msg_unit
 =======================
 
-1 Run signoff-msg-3
+1 Run signoff-msg-b0-2
+======================
+
+Run signoff-msg-b0-2 is ``signoff run signoff/msg_unit_b0.toml --record``
+(signoff 1.6d, 4 cores), started at 19:19 on the B0 layout of run eco-msg-1,
+which equals the frozen A0 layout of route-msg-11, and the testbench of
+commit 04bc1d0. The verdict is the following.
+
+::
+
+   SIGNOFF OPEN msg_unit_b0 (not signed off): 27 passed; open: frozen, goals;
+   not applicable: antenna, rebuilt, levels, faults, record
+
+The die area stands open as in A0. The frozen check stops with
+``frozen.start is the final layout itself``, because the ECO changed
+nothing; the project's disturbance count (0.00%), supply comparison and
+equivalence proof stand in, as the pending list says. Run signoff-msg-b0-1
+(started 18:42) gave ``SIGNOFF FAIL`` on the same two checks before they
+were listed. At 1.0239 ns the run reads setup +98.2 ps at SS and hold
++6.0 ps at FF, 72.5 mW at TT on the workload at the B0 period, and a drop of
+0.342% (VDD) and 0.375% (VSS) against 0.5%. Mutants are 29 of 30 and 19 of 20.
+
+2 Run signoff-msg-3
 ===================
 
 Run signoff-msg-3 is ``signoff run signoff/msg_unit.toml --record``
@@ -23,7 +45,7 @@ before it (started 16:33, the same layout, without ``--record``) failed
 kept in build/signoff/msg_unit.whole/report.json, and the recorded figures
 are the msg_unit rows of runs/signoff.csv.
 
-1.1 Figures by class
+2.1 Figures by class
 --------------------
 
 The main figures of the run are given in the following table.
@@ -47,7 +69,7 @@ gatesim                24 of 24 items on both netlists
 goals                  die_area_um2 14,249 (at most 12,800), pending
 =====================  ==========================================================
 
-1.2 Surviving mutants
+2.2 Surviving mutants
 ---------------------
 
 Two mutants survive. The bars are met, and the survivors are kept here until
@@ -58,7 +80,7 @@ the testbench kills them or they are shown to be equivalent.
    survivor 9 (all): bit 0 of a constant inverted in 'memwr_v2', in the logic of track_ack
    survivor 91 (control): rtl/msg/msg_unit.v:929: south_valid stuck at 1
 
-2 Run signoff-msg-1
+3 Run signoff-msg-1
 ===================
 
 Run signoff-msg-1 is ``make signoff-msg_unit`` with ``--record`` (signoff
@@ -74,7 +96,7 @@ build. It took 893 s. The verdict is the following.
 The whole report is kept in build/signoff/msg_unit.whole/report.json, and the
 recorded figures are the msg_unit rows of runs/signoff.csv.
 
-2.1 Open item
+3.1 Open item
 -------------
 
 The testbench catches 22 of the 30 mutants drawn over all modules, against a
@@ -96,7 +118,7 @@ listed below as the run prints them.
 
 Their causes are given in Mutation testing, section 3.2.
 
-2.2 Figures by class
+3.2 Figures by class
 --------------------
 
 The main figures of the run are given in the following table.
@@ -132,7 +154,7 @@ The SRAMs are taken at 4 mW each, as the limits state, so power and drop are
 estimates for them. The utilisation of 46.8% is below the floorplan's target
 of 52%, which the project's own measures judge (Project measures, section 2).
 
-3 Run signoff-msg-2
+4 Run signoff-msg-2
 ===================
 
 Run signoff-msg-2 is ``signoff run signoff/msg_unit.toml -j 4 --out
