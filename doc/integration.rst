@@ -222,13 +222,15 @@ kullun_e2e    A0        0.901%      1.409%      166.68 mW   signoff-top-4
 msg_unit      A0        0.328%      0.360%      69.78 mW    signoff-msg-3
 node_slice    A0        0.265%      0.236%      23.30 mW    signoff-slice-4
 kullun_e2e    B0        pending     pending     pending     not finished
-msg_unit      B0        pending     pending     pending     not finished
+msg_unit      B0        0.342%      0.375%      72.53 mW    signoff-msg-b0-2
 node_slice    B0        0.276%      0.246%      24.23 mW    signoff-slice-b0-3
 ============  ========  ==========  ==========  ==========  ==================
 
 At A0 the top's drop plus the worst partition's is 1.23% on VDD and 1.77% on
-VSS. The B0 runs of the top and of ``msg_unit`` have not finished, so the
-B0 drop of the block is not yet known. The grid was sized for B0's power, since it is frozen with A0.
+VSS. In B0 the partitions' drop rose with their power by 4% (``msg_unit``
+0.375% on VSS). The B0 sign-off of the top has not given a verdict, so the
+top's B0 drop and power are not measured. The grid was sized for B0's power,
+since it is frozen with A0.
 
 6 Clocks
 ========
@@ -471,7 +473,7 @@ level and revision on the final layouts.
 Level         A0                                     B0
 ============  =====================================  =====================================
 kullun_e2e    OPEN, signoff-top-4                    not finished
-msg_unit      OPEN, signoff-msg-3                    not finished
+msg_unit      OPEN, signoff-msg-3                    OPEN, signoff-msg-b0-2
 node_slice    PASS, signoff-slice-4                  PASS, signoff-slice-b0-3
 ============  =====================================  =====================================
 
@@ -480,8 +482,12 @@ is open on its die
 area of 14,249 um2 against a goal of 12,800 um2, and the top on its die area
 of 59,685 um2 against 58,100 um2 and on the open verdict of ``msg_unit``.
 Both goals were set before the retirement queue widened ``msg_unit`` and
-stand as pending in the sign-off configuration. The block is therefore not
-signed off.
+stand as pending in the sign-off configuration. The B0 run of ``msg_unit``
+is open on the same die area and on the check of the frozen layout, which
+the sign-off command does not finish when the ECO changed nothing. The
+disturbance count of 0 instances, the comparison of the supply wires and the
+equivalence proof of the B0 netlist stand in for it. The block is therefore
+not signed off.
 
 The following are open or not checked.
 
