@@ -20,6 +20,27 @@ kullun_e2e,setup_slack_ns,0.083478
 kullun_e2e,synth_cells,4569
 kullun_e2e,timed_endpoints,11346
 kullun_e2e,wire_length_um,128916
+kullun_e2e_b0,bench_ack_only_ops_per_kcycle,333
+kullun_e2e_b0,bench_ack_requests_per_data,0.326
+kullun_e2e_b0,bench_burst_report_delay_cycles,48
+kullun_e2e_b0,bench_latency_cycles,16
+kullun_e2e_b0,bench_max_report_delay_cycles,464
+kullun_e2e_b0,bench_messages_completed_per_kcycle,428
+kullun_e2e_b0,bench_ops_per_kcycle,1000
+kullun_e2e_b0,bench_sparse_report_delay_cycles,464
+kullun_e2e_b0,cell_area_um2,1220.87
+kullun_e2e_b0,core_area_um2,58524.1
+kullun_e2e_b0,die_area_um2,59685.2
+kullun_e2e_b0,excepted_endpoints,420
+kullun_e2e_b0,exceptions,12
+kullun_e2e_b0,hold_slack_ns,0.010314
+kullun_e2e_b0,max_delays_ns,1.0239
+kullun_e2e_b0,period_ns,1.0239
+kullun_e2e_b0,power_mw,76.3634
+kullun_e2e_b0,setup_slack_ns,0.037337
+kullun_e2e_b0,synth_cells,4569
+kullun_e2e_b0,timed_endpoints,11346
+kullun_e2e_b0,wire_length_um,128916
 msg_unit,bench_ack_only_ops_per_kcycle,333
 msg_unit,bench_ack_requests_per_data,0.326
 msg_unit,bench_burst_report_delay_cycles,48

@@ -2,7 +2,38 @@
 Sign-off of kullun_e2e
 =========================
 
-1 Run signoff-top-4
+1 Run signoff-top-b0-4
+======================
+
+Run signoff-top-b0-4 is ``signoff run signoff/kullun_e2e_b0.toml --record``
+(signoff 1.6d, 5 cores), started at 20:16 on the B0 top of run eco-top-1
+with the partitions' B0 layouts, views and runs. The verdict is the
+following.
+
+::
+
+   SIGNOFF FAIL kullun_e2e_b0 (not signed off): 28 passed; failed: levels;
+   open: goals; not applicable: antenna, rebuilt, faults, record
+
+   fail node_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   fail msg_unit: build/signoff/msg_unit_b0.whole/report.json says OPEN
+
+The slice's B0 GDS was written again at 18:44 by the ECO's final stage when
+the top's ECO ran, after the slice's B0 run of 18:04 (signoff-slice-b0-3)
+had judged the earlier bytes, so the top finds no run that judged the slice
+it contains. For the same reason the slices count in the top's power with
+no power of their own, so the power (76.4 mW at TT on the workload at the
+B0 period) and the drop (VDD 0.742%, VSS 1.464%) of this run leave the
+slices out. At 1.0239 ns the run reads setup +37.3 ps at SS and hold
++10.3 ps at FF, and 28 of 30 mutants (18 of 20 in control). A new B0 run of
+the slice and then of the top was started at 21:20.
+
+Runs signoff-top-b0-1 to -3 were stopped or failed on their setup: the
+first read a crossing bound of one A0 period in the shift mode, the second
+read msg_unit's B0 report while that run emptied its folder, and the third
+waited on a start condition that never came true.
+
+2 Run signoff-top-4
 ===================
 
 Run signoff-top-4 is ``signoff run signoff/kullun_e2e.toml --record``
@@ -24,7 +55,7 @@ area::
    fail msg_unit: build/signoff/msg_unit.whole/report.json says OPEN
    fail die_area_um2: 59685 (at most 58100)
 
-1.1 Figures by class
+2.1 Figures by class
 --------------------
 
 The main figures of the run are given in the following table.
@@ -55,7 +86,7 @@ gatesim                every item passed on both netlists
 
 The four surviving mutants are discussed in Mutation testing, section 2.
 
-1.2 Run signoff-top-3
+2.2 Run signoff-top-3
 ---------------------
 
 Run signoff-top-3 (started 17:21, with ``--record``) was made on route-top-6,
@@ -65,7 +96,7 @@ hold +10.2 ps at FF and a drop of 0.90% (VDD) and 1.41% (VSS). Its layout
 was replaced because ``make flat-clock`` found the registers of all levels
 44.2 ps apart at SS against 30 ps (records of the top's routing, section 5).
 
-2 Run signoff-top-2
+3 Run signoff-top-2
 ===================
 
 Run signoff-top-2 is ``make signoff-kullun_e2e`` with ``--record`` (signoff
@@ -84,7 +115,7 @@ recorded figures are the kullun_e2e rows of runs/signoff.csv. The drop was
 added to signoff/pending after this run, so the verdict of the same run with
 the present list would be OPEN.
 
-2.1 Misses
+3.1 Misses
 ----------
 
 The static drop of the top's grid fails on both nets, as the run prints it.
@@ -110,7 +141,7 @@ difference between the two solvers was not looked into.
 The check ``levels`` is open because msg_unit's own run is OPEN on its
 mutants. node_slice's run says PASS on the same GDS and RTL.
 
-2.2 Figures by class
+3.2 Figures by class
 --------------------
 
 The main figures of the run are given in the following table.
@@ -151,7 +182,7 @@ The top's clock figures count its own registers only. Flat timing across
 the levels is given in Netlist checks, section 4, and the spread of the clock
 over every level's registers in Project measures, section 2.
 
-2.3 Configuration
+3.3 Configuration
 -----------------
 
 The top holds the partitions' scan inputs at 0 for equivalence, as the RTL
