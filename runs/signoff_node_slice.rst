@@ -2,7 +2,27 @@
 Sign-off of node_slice
 =========================
 
-1 Run signoff-slice-4
+1 Run signoff-slice-b0-4
+========================
+
+Run signoff-slice-b0-4 is ``signoff run signoff/node_slice_b0.toml
+--record`` (signoff 1.6d, 10 cores), started at 21:20 on the B0 slice of run
+eco-slice-1 as its GDS stands since 18:44, with the testbench of commit
+04bc1d0. It repeats signoff-slice-b0-3 because the ECO's final stage wrote
+the slice's GDS again after that run, and the top's ``levels`` check matches
+a partition's GDS by its bytes. The verdict is the following.
+
+::
+
+   SIGNOFF PASS node_slice_b0: 29 passed; not applicable: antenna, rebuilt,
+   levels, faults, record
+
+At 1.0239 ns the run reads setup +26.4 ps at SS and hold +8.1 ps at FF,
+24.2 mW at TT on the workload at the B0 period, a drop of 0.276% (VDD) and 0.246% (VSS) against 0.5%, and 30 of
+30 mutants (20 of 20 in control). Its frozen figures are 33 cells resized,
+1 moved, none added or removed, and 71 nets rerouted.
+
+2 Run signoff-slice-4
 =====================
 
 Run signoff-slice-4 is ``signoff run signoff/node_slice.toml --record``
@@ -23,7 +43,7 @@ the same. The whole report is kept in
 build/signoff/node_slice.whole/report.json, and the recorded figures are the
 node_slice rows of runs/signoff.csv.
 
-1.1 Figures by class
+2.1 Figures by class
 --------------------
 
 The main figures of the run are given in the following table.
@@ -47,7 +67,7 @@ mutants                28 of 30 caught (bar 85%), 20 of 20 in control (bar 70%)
 gatesim                24 of 24 items on both netlists
 =====================  ==========================================================
 
-1.2 Surviving mutants
+2.2 Surviving mutants
 ---------------------
 
 Two mutants survive, both in the coalescer's pickers. The bars are met, and
@@ -61,7 +81,7 @@ to be equivalent.
    survivor 25 (all): rtl/slice/first_set_encoder.v:36:
    u_coalescer.u_bank0_picker.u_lower.tree_valid[22] stuck at 1
 
-2 Run signoff-slice-3
+3 Run signoff-slice-3
 =====================
 
 Run signoff-slice-3 is ``make signoff-node_slice`` with ``--record`` (signoff
@@ -79,7 +99,7 @@ The whole report is kept in build/signoff/node_slice.whole/report.json, and the
 recorded figures are the node_slice rows of runs/signoff.csv. Nothing of the
 slice is on the pending list.
 
-2.1 Figures by class
+3.1 Figures by class
 --------------------
 
 The main figures of the run are given in the following table.
@@ -116,7 +136,7 @@ A few report lines of the run follow.
 The three uncovered lines are the reset branch of sync_bit, whose two
 instances in the top have ``rst_n`` tied high.
 
-3 Earlier runs
+4 Earlier runs
 ==============
 
 Two earlier whole runs were made on the same build directory. Their reports
