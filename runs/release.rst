@@ -8,7 +8,7 @@ Release 1.0
 Release 1.0 is the commit that adds this record, tagged ``release-1.0``.
 Its design content (RTL of commit 51fa7d2, testbench of commit 04bc1d0,
 constraints, layout and ECO scripts, sign-off configurations) is that of
-the runs below, which ran from 19:19 to 21:18 in the working tree at
+the runs below, which ran from 19:19 to 22:06 in the working tree at
 commits dbe2996 to 9c46777, on the layouts route-slice-10, route-msg-11 and
 route-top-7 and their B0 ECO (eco-slice-1, eco-msg-1, eco-top-1). The
 commits in between change records, documents and the integration tables
@@ -33,15 +33,16 @@ msg_unit        signoff-msg-3               OPEN: goals (die area)              
 kullun_e2e      signoff-top-4               OPEN: levels, goals (die area)       FAIL: levels, goals (19:31)
 node_slice_b0   signoff-slice-b0-3          PASS                                 PASS (19:55)
 msg_unit_b0     signoff-msg-b0-2            OPEN: frozen (tool), goals           FAIL: frozen, goals (19:55)
-kullun_e2e_b0   signoff-top-b0-4            FAIL: levels; open: goals            FAIL: levels, goals (19:55)
+kullun_e2e_b0   signoff-top-b0-5            OPEN: levels, goals (die area)       FAIL: levels, goals (19:55)
 ==============  ==========================  ===================================  ===================================
 
-The B0 top fails its ``levels`` check on the slice: the slice's B0 GDS was
-written again by the ECO's final stage at 18:44, after the slice's B0 run of
-18:04 had judged the earlier bytes, so the check finds no run of the slice
-that judged this GDS, and the slices count in the top's power with none of
-their own. A new B0 run of the slice and then of the top was started at
-21:20. Every other failing or open item of these runs stands in
+The first whole B0 run of the top (signoff-top-b0-4) failed its ``levels``
+check on the slice, because the ECO's final stage wrote the slice's B0 GDS
+again at 18:44, after the slice's B0 run of 18:04 had judged the earlier
+bytes. The slice's B0 run was repeated (signoff-slice-b0-4, PASS), and then
+the top's (signoff-top-b0-5, OPEN). The ``--release`` run of the B0 top
+(19:55) read the slice's earlier run and failed ``levels`` on both
+partitions. Every failing or open item of the final runs stands in
 signoff/pending with its figure: the die areas of ``msg_unit`` (14,249 um2 against 12,800) and the
 top (59,685 um2 against 58,100), the top's ``levels`` check that reads
 ``msg_unit``'s OPEN verdict, and the frozen check of the unchanged B0

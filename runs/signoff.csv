@@ -36,7 +36,7 @@ kullun_e2e_b0,exceptions,12
 kullun_e2e_b0,hold_slack_ns,0.010314
 kullun_e2e_b0,max_delays_ns,1.0239
 kullun_e2e_b0,period_ns,1.0239
-kullun_e2e_b0,power_mw,76.3634
+kullun_e2e_b0,power_mw,173.269
 kullun_e2e_b0,setup_slack_ns,0.037337
 kullun_e2e_b0,synth_cells,4569
 kullun_e2e_b0,timed_endpoints,11346

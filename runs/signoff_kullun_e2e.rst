@@ -2,7 +2,27 @@
 Sign-off of kullun_e2e
 =========================
 
-1 Run signoff-top-b0-4
+1 Run signoff-top-b0-5
+======================
+
+Run signoff-top-b0-5 is ``signoff run signoff/kullun_e2e_b0.toml --record``
+(signoff 1.6d, 10 cores), started at 21:35 after signoff-slice-b0-4, on the
+same B0 top as signoff-top-b0-4. The verdict is the following.
+
+::
+
+   SIGNOFF OPEN kullun_e2e_b0 (not signed off): 28 passed; open: levels, goals;
+   not applicable: antenna, rebuilt, faults, record
+
+Both open items stand in signoff/pending: the die area (59,685 um2 against
+58,100) and the ``levels`` check, which now passes on the slice and reads
+msg_unit's B0 run as OPEN. At 1.0239 ns the run reads setup +37.3 ps at SS
+and hold +10.3 ps at FF, 173.3 mW at TT on the workload at the B0 period
+with the partitions' own B0 power, a drop of 0.937% (VDD) and 1.464% (VSS)
+against 2.5%, and 28 of 30 mutants (18 of 20 in control). Its frozen
+figures are no cell added, removed, resized or moved, and 9 nets rerouted.
+
+2 Run signoff-top-b0-4
 ======================
 
 Run signoff-top-b0-4 is ``signoff run signoff/kullun_e2e_b0.toml --record``
@@ -33,7 +53,7 @@ first read a crossing bound of one A0 period in the shift mode, the second
 read msg_unit's B0 report while that run emptied its folder, and the third
 waited on a start condition that never came true.
 
-2 Run signoff-top-4
+3 Run signoff-top-4
 ===================
 
 Run signoff-top-4 is ``signoff run signoff/kullun_e2e.toml --record``
@@ -55,7 +75,7 @@ area::
    fail msg_unit: build/signoff/msg_unit.whole/report.json says OPEN
    fail die_area_um2: 59685 (at most 58100)
 
-2.1 Figures by class
+3.1 Figures by class
 --------------------
 
 The main figures of the run are given in the following table.
@@ -86,7 +106,7 @@ gatesim                every item passed on both netlists
 
 The four surviving mutants are discussed in Mutation testing, section 2.
 
-2.2 Run signoff-top-3
+3.2 Run signoff-top-3
 ---------------------
 
 Run signoff-top-3 (started 17:21, with ``--record``) was made on route-top-6,
@@ -96,7 +116,7 @@ hold +10.2 ps at FF and a drop of 0.90% (VDD) and 1.41% (VSS). Its layout
 was replaced because ``make flat-clock`` found the registers of all levels
 44.2 ps apart at SS against 30 ps (records of the top's routing, section 5).
 
-3 Run signoff-top-2
+4 Run signoff-top-2
 ===================
 
 Run signoff-top-2 is ``make signoff-kullun_e2e`` with ``--record`` (signoff
@@ -115,7 +135,7 @@ recorded figures are the kullun_e2e rows of runs/signoff.csv. The drop was
 added to signoff/pending after this run, so the verdict of the same run with
 the present list would be OPEN.
 
-3.1 Misses
+4.1 Misses
 ----------
 
 The static drop of the top's grid fails on both nets, as the run prints it.
@@ -141,7 +161,7 @@ difference between the two solvers was not looked into.
 The check ``levels`` is open because msg_unit's own run is OPEN on its
 mutants. node_slice's run says PASS on the same GDS and RTL.
 
-3.2 Figures by class
+4.2 Figures by class
 --------------------
 
 The main figures of the run are given in the following table.
@@ -182,7 +202,7 @@ The top's clock figures count its own registers only. Flat timing across
 the levels is given in Netlist checks, section 4, and the spread of the clock
 over every level's registers in Project measures, section 2.
 
-3.3 Configuration
+4.3 Configuration
 -----------------
 
 The top holds the partitions' scan inputs at 0 for equivalence, as the RTL
