@@ -221,17 +221,15 @@ Level         Revision  VDD         VSS         Power       Run
 kullun_e2e    A0        0.901%      1.409%      166.68 mW   signoff-top-4
 msg_unit      A0        0.328%      0.360%      69.78 mW    signoff-msg-3
 node_slice    A0        0.265%      0.236%      23.30 mW    signoff-slice-4
-kullun_e2e    B0        none        none        none        no verdict
+kullun_e2e    B0        0.937%      1.464%      173.27 mW   signoff-top-b0-5
 msg_unit      B0        0.342%      0.375%      72.53 mW    signoff-msg-b0-2
-node_slice    B0        0.276%      0.246%      24.23 mW    signoff-slice-b0-3
+node_slice    B0        0.276%      0.246%      24.23 mW    signoff-slice-b0-4
 ============  ========  ==========  ==========  ==========  ==================
 
 At A0 the top's drop plus the worst partition's is 1.23% on VDD and 1.77% on
 VSS. In B0 the partitions' drop rose with their power by 4% (``msg_unit``
-0.375% on VSS). No whole B0 sign-off run of the top has given a verdict, so
-the top's B0 drop and power are not measured. Scaled by the same 4%, the top
-would take about 173 mW, 248 mA a rail, with 1.47% of VSS drop in its own
-grid. These are estimates and not measurements. The grid was sized for
+0.375% on VSS), and the top's B0 sign-off (signoff-top-b0-5) reads
+173.27 mW and 1.464% on VSS in its own grid, 1.84% with ``msg_unit``'s. The grid was sized for
 B0's power, since it is frozen with A0.
 
 6 Clocks
@@ -474,9 +472,9 @@ level and revision on the final layouts.
 ============  =====================================  =====================================
 Level         A0                                     B0
 ============  =====================================  =====================================
-kullun_e2e    OPEN, signoff-top-4                    no verdict yet
+kullun_e2e    OPEN, signoff-top-4                    OPEN, signoff-top-b0-5
 msg_unit      OPEN, signoff-msg-3                    OPEN, signoff-msg-b0-2
-node_slice    PASS, signoff-slice-4                  PASS, signoff-slice-b0-3
+node_slice    PASS, signoff-slice-4                  PASS, signoff-slice-b0-4
 ============  =====================================  =====================================
 
 The A0 runs passed every check that applies but the following. ``msg_unit``
@@ -484,7 +482,7 @@ is open on its die area of 14,249 um2 against a goal of 12,800 um2, and the
 top on its die area of 59,685 um2 against 58,100 um2 and on the open verdict
 of ``msg_unit``.
 Both goals were set before the retirement queue widened ``msg_unit`` and
-stand as pending in the sign-off configuration. The B0 run of ``msg_unit``
+stand as pending in the sign-off configuration. The B0 top is open on the same items. The B0 run of ``msg_unit``
 is open on the same die area and on the check of the frozen layout, which
 the sign-off command does not finish when the ECO changed nothing. The
 disturbance count of 0 instances, the comparison of the supply wires and the
@@ -493,9 +491,6 @@ not signed off.
 
 The following are open or not checked.
 
-* The B0 sign-off of the top has given no verdict. Its drop, power, bump
-  current and verdict are therefore missing from sections 5 and 13, and the
-  B0 column of the bump table is not generated.
 * Whether the models' arcs match the levels timed flat has not been checked,
   and sign-off does not judge it. The view check reads the arcs' presence and
   the order of the corners, not their values.

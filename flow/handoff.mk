@@ -151,8 +151,8 @@ INTEGRATION_RUN_kullun_e2e ?= route-top-7
 INTEGRATION_VOLTS          ?= 0.70
 INTEGRATION_POWER_A0_MW    ?= 166.68
 INTEGRATION_POWER_A0_RUN   ?= sign-off run signoff-top-4
-INTEGRATION_POWER_B0_MW    ?=
-INTEGRATION_POWER_B0_RUN   ?= B0 sign-off of the top
+INTEGRATION_POWER_B0_MW    ?= 173.27
+INTEGRATION_POWER_B0_RUN   ?= signoff-top-b0-5
 
 .PHONY: integration-pins
 
