@@ -5,7 +5,8 @@ Release 1.0
 1 Release commit
 ================
 
-Release 1.0 is the commit that adds this record, tagged ``release-1.0``.
+Release 1.0 is the commit tagged ``release-1.0``, which brings this record
+and the README to the final runs.
 Its design content (RTL of commit 51fa7d2, testbench of commit 04bc1d0,
 constraints, layout and ECO scripts, sign-off configurations) is that of
 the runs below, which ran from 19:19 to 22:06 in the working tree at
