@@ -10,7 +10,7 @@ and the README to the final runs.
 Its design content (RTL of commit 51fa7d2, testbench of commit 04bc1d0,
 constraints, layout and ECO scripts, sign-off configurations) is that of
 the runs below, which ran from 19:19 to 22:06 in the working tree at
-commits dbe2996 to 9c46777, on the layouts route-slice-10, route-msg-11 and
+commits dbe2996 to 5fd55e9, on the layouts route-slice-10, route-msg-11 and
 route-top-7 and their B0 ECO (eco-slice-1, eco-msg-1, eco-top-1). The
 commits in between change records, documents and the integration tables
 only.
