@@ -192,3 +192,19 @@ supply-b0-fault: $(DISTURBANCE_CASES)/frozen.def
 	  echo "supply-b0-fault: $$bad refused: $$(tail -1 $(BUILD)/eco_work/supply_fault.log)"; \
 	done
 	@echo "supply-b0-fault PASS"
+
+# ============================================================================
+# Pictures of the B0 layouts
+# ============================================================================
+
+# The slice's picture marks the instances that its ECO changed; msg_unit's B0
+# layout is its A0 one
+.PHONY: pictures-b0
+
+pictures-b0:
+	test -s $(call eco_final,node_slice)/node_slice.eco_changes.rpt
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=720 $(PYTHON_EXE) flow/common/picture_gds.py \
+	  $(call eco_final,node_slice)/node_slice.gds runs/node_slice.b0.route.png \
+	  $(call eco_final,node_slice)/node_slice.def $(call eco_final,node_slice)/node_slice.eco_changes.rpt
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=720 $(PYTHON_EXE) flow/common/picture_gds.py \
+	  $(call eco_final,kullun_e2e)/kullun_e2e.gds runs/kullun_e2e.b0.route.png
