@@ -23,7 +23,7 @@ bench-build: $(BENCH_BINARY)
 
 $(BENCH_BINARY): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) tb/e2e_tests.svh
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing --top-module $(BENCH_TOP) -Itb -j $(THREADS) \
+	verilator --binary --timing --top-module $(BENCH_TOP) -Itb -j $(THREADS) -DE2E_DESIGN_CHECKS \
 	    -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
 	    --Mdir $(BENCH_DIR)/obj $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) \
 	    > $(BENCH_DIR)/build.log 2>&1 || { tail -30 $(BENCH_DIR)/build.log; exit 1; }

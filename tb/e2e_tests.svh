@@ -517,6 +517,29 @@
         wait_quiet();
         expect_outcome(op.tag, SEND_NO_MESSAGE, "SEND after a quiet stretch with every ID held");
 
+        // IDs 285 and 287 alone free, returned in consecutive slots, so the
+        // finder claims 285 while 287 is the only other free ID
+`ifdef E2E_DESIGN_CHECKS
+        pair_claimed = 1'b0;
+        pair_watch   = 1'b1;
+`endif
+        complete_ids('{287, 285});
+        wait_quiet();
+`ifdef E2E_DESIGN_CHECKS
+        pair_watch = 1'b0;
+        if (!pair_claimed)
+            report_error("refusals: ID 285 was never claimed with ID 287 the only other free ID");
+`endif
+        for (int i = 0; i < 2; i++) begin
+            op = make_send(302 + i, 200 + i, 1);
+            tags.push_back(op.tag);
+            push_op(op, QUIET_SLOTS);
+        end
+        wait_quiet();
+        expect_outcome(tags[0], SEND_OK, "SEND that takes ID 285 or 287 back");
+        expect_outcome(tags[1], SEND_OK, "SEND that takes the last free ID back");
+        tags.delete();
+
         // Free-list rounds over three bands of groups
         config_window(340, 0);
         config_endpoint(202, 1'b1, 0, 1023);

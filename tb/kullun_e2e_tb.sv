@@ -811,6 +811,164 @@ module kullun_e2e_tb;
     endtask
 
     // ========================================================================
+    // Design state checks
+    // ========================================================================
+
+    // These read registers inside the design, which a gate netlist or a
+    // flattened copy does not keep, so they are built only for runs on the
+    // RTL (E2E_DESIGN_CHECKS). They sample at the falling edge, where the
+    // registers behind the gated clocks have settled.
+
+`ifdef E2E_DESIGN_CHECKS
+    localparam logic [2:0] ACCESS_IDLE       = 3'd0;
+    localparam logic [2:0] ACCESS_PARTITION  = 3'd2;
+    localparam int         PARTITION_ANSWER  = 4;
+    localparam logic [3:0] PARTITION_TIMEOUT = 4'd15;
+    localparam int         PARTITION_SETTLE  = 8;
+    localparam int         PREFETCH_ROOM     = 2;
+
+    longint verdicts_checked   = 0;
+    longint partition_requests = 0;
+    longint request_rises      = 0;
+    longint refill_cycles      = 0;
+
+    // Owner verdict at each commit
+    always @(negedge clk) begin : verdict_check
+        bit    tracked;
+        bit    south;
+        bit    owner_valid;
+        string kind;
+        string chain;
+        if (dut.u_msg.reset_stage2 === 1'b1) begin
+            tracked     = dut.u_msg.track_send[17] | dut.u_msg.track_ack[17] | dut.u_msg.track_config[17];
+            south       = dut.u_msg.track_south[17];
+            owner_valid = south ? dut.u_msg.south_valid : dut.u_msg.north_valid;
+            if (tracked) begin
+                verdicts_checked++;
+                if (owner_valid !== 1'b1) begin
+                    kind  = "configuration op";
+                    chain = "north";
+                    if (dut.u_msg.track_send[17])
+                        kind = "SEND";
+                    else if (dut.u_msg.track_ack[17])
+                        kind = "ACK";
+                    if (south)
+                        chain = "south";
+                    report_error($sformatf("commit of a tracked %s without a verdict of its %s chain", kind, chain));
+                end
+            end
+        end
+    end
+
+    // Partition answers. The partitions leave a core reset after the top,
+    // so answers are judged only once the top has run a few cycles.
+    bit          partition_pending = 1'b0;
+    int          partition_owner   = 0;
+    int          partition_age     = 0;
+    logic [15:0] partition_address = 16'd0;
+    int          top_active_cycles = 0;
+
+    function automatic int partition_of(logic [15:0] address);
+        if (address[15:12] == 4'h1)
+            return 0;
+        if (address[15:12] >= 4'h2 && address[15:12] <= 4'h5)
+            return int'(address[15:12]) - 1;
+        return -1;
+    endfunction
+
+    always @(negedge clk) begin : partition_check
+        logic [4:0] answers;
+        answers = {dut.slice3_rsp_valid, dut.slice2_rsp_valid, dut.slice1_rsp_valid,
+                   dut.slice0_rsp_valid, dut.msg_rsp_valid};
+        if (dut.u_register_block.rst_n !== 1'b1) begin
+            partition_pending = 1'b0;
+            top_active_cycles = 0;
+        end else begin
+            if (top_active_cycles < PARTITION_SETTLE)
+                top_active_cycles++;
+            if (partition_pending) begin
+                partition_age++;
+                if (answers != 5'd0) begin
+                    if (answers != 5'(1 << partition_owner))
+                        report_error($sformatf("cfg request to %h answered by partitions %b", partition_address, answers));
+                    partition_pending = 1'b0;
+                end else if (partition_age >= PARTITION_ANSWER) begin
+                    report_error($sformatf("cfg request to %h not answered within %0d cycles",
+                                           partition_address, PARTITION_ANSWER));
+                    partition_pending = 1'b0;
+                end
+            end else if (answers != 5'd0 && top_active_cycles >= PARTITION_SETTLE) begin
+                report_error($sformatf("cfg answer from partitions %b with no request", answers));
+            end
+            if (dut.u_register_block.state == ACCESS_PARTITION && dut.u_register_block.partition_wait >= PARTITION_TIMEOUT)
+                report_error($sformatf("partition time-out reached for %h", dut.cfg_req_addr));
+            if (dut.cfg_req_valid === 1'b1) begin
+                partition_requests++;
+                partition_address = dut.cfg_req_addr;
+                partition_owner   = partition_of(dut.cfg_req_addr);
+                partition_age     = 0;
+                partition_pending = 1'b1;
+                if (partition_owner < 0) begin
+                    report_error($sformatf("cfg request to %h, which no partition owns", dut.cfg_req_addr));
+                    partition_pending = 1'b0;
+                end
+            end
+        end
+    end
+
+    // Ring request only into an idle register block
+    bit request_seen_before = 1'b0;
+
+    always @(negedge clk) begin : request_check
+        bit seen;
+        seen = (dut.u_register_block.request_seen === 1'b1);
+        if (seen && !request_seen_before) begin
+            request_rises++;
+            if (dut.u_register_block.state !== ACCESS_IDLE)
+                report_error($sformatf("ring request rose while the register block was in state %0d",
+                                       dut.u_register_block.state));
+        end
+        request_seen_before = seen;
+    end
+
+    // Free-ID prefetch refill, judged one cycle late from registers. An ID
+    // that is free and not being claimed in one cycle must be written in the
+    // next, while the prefetch holds at most two IDs and so keeps a place
+    // for the finder's second stage.
+    logic [1023:0] free_before;
+    logic [1:0]    write_pointer_before = 2'd0;
+    logic [2:0]    queue_count_before   = 3'd0;
+    bit            reset_before         = 1'b1;
+    bit            refill_owed          = 1'b0;
+    bit            pair_watch           = 1'b0;
+    bit            pair_claimed         = 1'b0;
+
+    always @(negedge clk) begin : refill_check
+        logic [1:0] write_pointer;
+        bit         written;
+        write_pointer = dut.u_msg.u_free_list.write_pointer;
+        written       = (write_pointer != write_pointer_before);
+        if (!reset_before && refill_owed && queue_count_before <= 3'(PREFETCH_ROOM)) begin
+            refill_cycles++;
+            if (!written)
+                report_error($sformatf("free-ID prefetch held %0d IDs and an ID was free in the cycle before, but none was written",
+                                       queue_count_before));
+        end
+        refill_owed = !reset_before && (free_before != '0) && !(written && $onehot(free_before));
+
+        // IDs 285 and 287 alone free, 285 claimed
+        if (pair_watch && written && dut.u_msg.u_free_list.queue_id[write_pointer_before] == 10'd285
+            && free_before == ((1024'd1 << 285) | (1024'd1 << 287)))
+            pair_claimed = 1'b1;
+
+        free_before          = dut.u_msg.u_free_list.free_bits;
+        write_pointer_before = write_pointer;
+        queue_count_before   = dut.u_msg.u_free_list.queue_count;
+        reset_before         = (dut.u_msg.reset_stage2 !== 1'b1);
+    end
+`endif
+
+    // ========================================================================
     // Configuration through the ring, mirrored in the model
     // ========================================================================
 
@@ -1325,6 +1483,10 @@ module kullun_e2e_tb;
         $display("INFO run %s: %0d queued entries retired (%0d stale), %0d reports seen, %0d entries lost to core resets, at most %0d queued, %0d slots where the head waited, %0d empty slots taken by configuration ops",
                  test_name, model.retirements, model.reports_stale, reports_seen, entries_lost_to_reset,
                  model.max_queue, model.queue_waits, config_slots_taken);
+`ifdef E2E_DESIGN_CHECKS
+        $display("INFO run %s design checks: %0d commits with an owner verdict, %0d partition accesses, %0d ring requests, %0d cycles of prefetch refill judged",
+                 test_name, verdicts_checked, partition_requests, request_rises, refill_cycles);
+`endif
         if (error_count == 0)
             $display("BENCH PASS");
         else
