@@ -32,7 +32,7 @@ bench-poppy: $(POPPY_DIR)/files.f tb/e2e_tests.svh
 	            options=""; \
 	        fi; \
 	        begin=$$(date +%s.%N); \
-	        poppy sim -f $(POPPY_DIR)/files.f -Itb --top $(BENCH_TOP) --seed $(POPPY_SEED) --threads 1 \
+	        poppy sim -f $(POPPY_DIR)/files.f -Itb -D E2E_DESIGN_CHECKS --top $(BENCH_TOP) --seed $(POPPY_SEED) --threads 1 \
 	            $$options +test=$$run +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
 	        status=$$?; \
 	        seconds=$$(echo "$$(date +%s.%N) - $$begin" | bc); \
