@@ -34,3 +34,4 @@ help:
 -include scripts/checks.mk
 -include scripts/netlist_checks.mk
 include eco/eco.mk
+-include formal/formal.mk

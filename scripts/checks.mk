@@ -40,7 +40,7 @@ CI_STEPS := function \
             synth-node_slice floorplan-node_slice place-node_slice equiv-place-node_slice \
             synth-msg_unit synth-kullun_e2e \
             $(addprefix early-,$(LEVELS)) \
-            check-floorplan-node_slice check-floorplan-fault mutant-proofs
+            check-floorplan-node_slice check-floorplan-fault bench mutant-proofs formal
 
 ci:
 	@failed=""; \
@@ -109,7 +109,7 @@ measures-fault:
 # From a clean checkout to GDS, then every level's sign-off and the project's
 # own checks. Every step runs after a failure, and the run lists them all.
 SIGNOFF_STEPS := layout ir-estimate-node_slice ir-estimate-msg_unit ir-estimate-kullun_e2e power-sources \
-                 $(addprefix signoff-,$(LEVELS)) mutant-proofs netlist-checks flat-timing-routed flat-clock measures measures-fault \
+                 $(addprefix signoff-,$(LEVELS)) bench mutant-proofs formal netlist-checks flat-timing-routed flat-clock measures measures-fault \
                  $(addprefix freeze-a0-,$(LEVELS)) eco-kullun_e2e $(addprefix signoff-b0-,$(LEVELS)) \
                  $(addprefix disturbance-,$(LEVELS)) disturbance-fault $(addprefix supply-b0-,$(LEVELS)) supply-b0-fault \
                  equiv-b0 equiv-b0-fault flat-timing-b0 flat-timing-b0-routed handoff-a0 handoff-b0 check-handoff-fault
