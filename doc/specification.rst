@@ -280,6 +280,12 @@ a message and no retirement that completes one has been in the 16 slots
 before a SEND, that SEND is refused with SEND_NO_MESSAGE only when all 1,024
 IDs are held.
 
+The prefetch holds up to four IDs. Its finder picks a group of 32 IDs in one
+cycle and writes one ID of that group in the next, and it writes while the
+prefetch holds two IDs or fewer. A group that is being emptied is not picked
+again, so while an ID is free that the finder is not claiming, and the
+prefetch holds two IDs or fewer, one ID is written in every cycle.
+
 4.4 Message total and completion
 --------------------------------
 

@@ -40,9 +40,16 @@ msg_unit      5af9dd6           29 of 30    19 of 20   532 s        3
 msg_unit      04bc1d0           29 of 30    19 of 20   435 s        4
 kullun_e2e    4dcc0f5           28 of 30    18 of 20   867 s        4
 kullun_e2e    04bc1d0           28 of 30    18 of 20   1221 s       3
+node_slice    f6dd91a           30 of 30    20 of 20   647 s        4
+msg_unit      f6dd91a           29 of 30    19 of 20   429 s        4
+kullun_e2e    f6dd91a           28 of 30    18 of 20   919 s        4
 ============  ================  ==========  =========  ===========  ======
 
-All three levels meet both bars with the testbench of commit 04bc1d0. The
+All three levels meet both bars with the testbench of commit 04bc1d0, and
+with that of commit f6dd91a, whose three runs went side by side (``make
+function``) in a working tree whose RTL and testbench equal those of that
+commit, and left the same survivors. The sign-off
+command builds none of the design checks of section 3.6. The earlier
 runs were made in a working tree whose testbench equals that of each commit
 given, and are kept under its ``build/signoff/`` as ``<level>.mutants2`` for
 commit 04bc1d0 and ``<level>.mutants`` for the earlier commit. Two runs shared the machine at 3 cores each, except the
@@ -79,8 +86,8 @@ All three levels meet both bars with the testbench of commit d278171.
 
 The survivors of the draw on commit 4dcc0f5 are given in the following table
 with the testbench that kills each, or the reason why no test written from
-the specification can. The equivalences were reasoned from the RTL and the
-specification, and no proof tool settled them.
+the specification can. Section 3.6 gives the checks and proofs that were
+added for the six that the sign-off testbench does not kill.
 
 ==========  ======  ==========================================  =============================================
 Level       Mutant  Change                                      Killed by, or cause
@@ -90,16 +97,18 @@ node_slice  1       Bit 4 of the bank 1 pointer inverted in     Killed by commit
 node_slice  25      Left-valid condition of one node of the     Killed by commit 5af9dd6, the falling pass
                     bank 0 picker's wrap-around search stuck    (section 3.2).
                     at 1
-msg_unit    9       Reset value of stage 8 of track_ack set     Equivalent in the block (section 3.3).
-                    to 1
-msg_unit    91      south_valid stuck at 1                      Equivalent in the block (section 3.3).
-kullun_e2e  10      Free bit 31 of group 8 stuck at 0 in one    Not observable under the interface's rules
-                    term of the two-free summary                (section 3.4).
-kullun_e2e  27      Bit 11 of s1_reach stuck at 1               Equivalent. Only bit 23 of the reach is read.
-kullun_e2e  90      abandoned never set                         Not reachable at the specified clocks and
-                                                                ring reset length (section 3.4).
-kullun_e2e  106     partition_wait never counts                 Not reachable. Every partition answers
-                                                                within 4 cycles (section 3.4).
+msg_unit    9       Reset value of stage 8 of track_ack set     Equivalent in the block (section 3.3),
+                    to 1                                        argued only.
+msg_unit    91      south_valid stuck at 1                      Equivalent while the verdict check holds
+                                                                (sections 3.3 and 3.6).
+kullun_e2e  10      Free bit 31 of group 8 stuck at 0 in one    Not observable at the ports (section 3.4).
+                    term of the two-free summary                Killed by the refill check on the RTL
+                                                                (section 3.6).
+kullun_e2e  27      Bit 11 of s1_reach stuck at 1               Equivalent, proved (section 3.6).
+kullun_e2e  90      abandoned never set                         Equivalent while the request check holds,
+                                                                proved (section 3.6).
+kullun_e2e  106     partition_wait never counts                 Equivalent while the partition check
+                                                                holds, proved (section 3.6).
 ==========  ======  ==========================================  =============================================
 
 After the testbench of commit 04bc1d0, node_slice has no survivor, and the
@@ -218,8 +227,80 @@ The new checks leave the following open.
   not state.
 * Under mutant 1 the waiting row was served after 7 requests of the busy
   rows, against the bound of 2. Other seeds were not run.
-* The equivalences of section 3.3 and 3.4 were not proved by a tool. The
-  sign-off command's own proofs did not settle them within their time.
+* Mutant 9 rests on reading alone (section 3.6).
+* The design checks of section 3.6 read registers inside the design, so
+  they run only on the RTL, and the sign-off command's testbench, gate
+  simulation and mutants do not build them. Mutant 10 therefore still
+  survives the sign-off draw.
+
+3.6 Checks and proofs for the survivors
+---------------------------------------
+
+The testbench gained four checks of the design's state, which are built
+with ``E2E_DESIGN_CHECKS`` by ``make bench`` and by the four-state runs. Each
+states a rule of the Kullun-E2E block specification, and each was seen to
+fail on a copy of the RTL with a fault planted by hand, as the following
+table gives. The planted runs were made with the checks of commit f6dd91a.
+
+=========================  =====================  ==========================================  ================================
+Check                      Specification          Fault planted                               Result
+=========================  =====================  ==========================================  ================================
+Owner verdict at each      section 3.2            An east slice gives a verdict valid only    10 of 12 runs fail
+commit of a tracked SEND,                         for accepted ops
+ACK or configuration op
+Partition answer within    section 2.5            Two more stages before the answer of a      acks, ring, ring_reset and
+4 cycles, by the owner                            slice's COALESCE register                   line_rate fail
+alone
+Ring request seen only by  sections 8.3 and 11.2  The request into the synchronizer held low  11 of 12 runs fail (one_node
+an idle register block     (interface and block)  for 2 cycles during the first table access  makes no ring access)
+Prefetch refill, one ID a  section 4.3            Mutant 10                                   refusals fails
+cycle
+=========================  =====================  ==========================================  ================================
+
+The refusals run now ends the exhaustion of all IDs by completing the
+messages of IDs 287 and 285 in consecutive slots, so that the finder claims
+285 while 287 is the only other free ID, and a monitor fails the run if that
+never happens. Two SENDs after 16 quiet slots must then be accepted. This
+adds 56 cycles to the run. Mutant 10 then writes 287 one cycle late, and the
+refill check fails the run. The sign-off testbench does not build the check,
+because the mutant changes nothing at the ports that the interface fixes.
+
+The other survivors are compared with the RTL by proofs, given in the
+following table. ``make mutant-proofs`` plants a mutant by its patch in
+``tests/mutants``, synthesizes it and proves it equal to the RTL with the
+equivalence checker. ``make formal`` proves a mutant equal to the RTL
+module by a property checker on a miter of both, with the module's inputs
+restricted only by the conditions that the design checks above hold in
+every run. Each proof is run once more on a bad input that it must reject.
+
+==========  ======  ==============================  ===============================  =============================
+Level       Mutant  Proof                           Conditions                       Bad input, rejected
+==========  ======  ==============================  ===============================  =============================
+kullun_e2e  27      node_slice netlist of the       none                             caught mutant 2 of the top
+                    mutant equal to the RTL                                          (found different)
+kullun_e2e  90      register_block miter, outputs   request seen only when idle      the same proof without the
+                    equal after reset                                                condition
+kullun_e2e  106     register_block miter, outputs   partition answer within 4        the same proof without the
+                    equal after reset               cycles of its request            condition
+msg_unit    91      not proved                      owner verdict at each commit     \-
+msg_unit    9       not proved                      \-                               \-
+kullun_e2e  10      refill rule of section 4.3      none                             a finder that waits for room
+                    proved on the RTL module                                         for three IDs (fails at once)
+==========  ======  ==============================  ===============================  =============================
+
+Mutant 91 differs from the RTL only where ``track_south[17]`` is set,
+``south_valid`` is 0 and ``south_accept`` is 1, and ``verdict_accept`` is read
+only with a tracked SEND or ACK at stage 17. The verdict check fails any run
+in which such a commit has no verdict valid, so under that check the mutant
+gives the same verdict. This step was read from the RTL and not given to a
+proof tool.
+
+The checker was also run on the whole top, flattened, with both clocks and
+eight cycles of both resets, on mutants 9, 90, 91 and 106. It gave no
+answer within 2,000 to 2,400 s on each, with no relation found between the
+registers. The property proof of the refill rule on mutant 10 had not ended
+after 25 minutes, because the condition needs all but two IDs held, so the
+mutant is caught by the testbench check alone.
 
 4 Survivors on the earlier RTL
 ==============================
@@ -379,6 +460,13 @@ testbench and 51 to 53 s for the new ones, in runs made under other loads.
 Both are over the 40 s that keeps gate simulation and mutants quick, which
 was already the case before these tests. The top level took 867 s and
 1221 s for its mutants, node_slice about 850 s and msg_unit 435 to 532 s.
+
+With the testbench of commit f6dd91a, ``make bench`` ran the twelve runs
+with the design checks in 46.1 s (refusals 5.8 s) beside other runs, and
+the sign-off command reported 47 to 50 s for the runs without them, with
+the three levels side by side. The mutant proofs take about 40 s (``make mutant-proofs``) and the
+property proofs about 75 s each for the register block and 2 minutes for
+the refill rule (``make formal``), on one core each.
 
 The text below is that of the earlier RTL.
 
