@@ -30,17 +30,29 @@ function:
 
 check: function $(addprefix early-,$(LEVELS))
 
+# The RTL's own checks and proofs, run beside the sign-off runs in CI
+.PHONY: rtl-checks function-and-rtl-checks
+rtl-checks:
+	@failed=""; \
+	for step in bench mutant-proofs formal; do \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "rtl-checks failed:$$failed"; exit 1; fi
+
+function-and-rtl-checks:
+	$(MAKE) --no-print-directory -k -j 2 --output-sync=target function rtl-checks
+
 # ----------------------------------------------------------------------------
 # Integration run
 # ----------------------------------------------------------------------------
 
 # Every step runs even after a failure, so that one run lists every miss,
 # and the run fails if any step failed.
-CI_STEPS := function \
+CI_STEPS := function-and-rtl-checks \
             synth-node_slice floorplan-node_slice place-node_slice equiv-place-node_slice \
             synth-msg_unit synth-kullun_e2e \
             $(addprefix early-,$(LEVELS)) \
-            check-floorplan-node_slice check-floorplan-fault bench mutant-proofs formal
+            check-floorplan-node_slice check-floorplan-fault
 
 ci:
 	@failed=""; \
