@@ -179,7 +179,9 @@ slice's. A spine register in the top follows (visible in cycle 16), and the
 cycle. Commit writes are captured at the end of cycle 17. The owner slice
 gives a verdict for every slot that it owns and that holds an op or a
 configuration op, refused ones included. Slice 0 gives a verdict with accept
-at 0 for a report-only pseudo-op (section 4.5).
+at 0 for a report-only pseudo-op (section 4.5). A slice's own verdict word
+is 0 in every slot that it does not own, and a west slice passes the east
+slice's word in such a slot, so accept never reaches ``u_msg`` without valid.
 
 3.3 Op rate
 -----------

@@ -820,17 +820,22 @@ module kullun_e2e_tb;
     // registers behind the gated clocks have settled.
 
 `ifdef E2E_DESIGN_CHECKS
-    localparam logic [2:0] ACCESS_IDLE       = 3'd0;
-    localparam logic [2:0] ACCESS_PARTITION  = 3'd2;
-    localparam int         PARTITION_ANSWER  = 4;
-    localparam logic [3:0] PARTITION_TIMEOUT = 4'd15;
-    localparam int         PARTITION_SETTLE  = 8;
-    localparam int         PREFETCH_ROOM     = 2;
+    localparam logic [2:0] ACCESS_IDLE          = 3'd0;
+    localparam logic [2:0] ACCESS_PARTITION     = 3'd2;
+    localparam int         PARTITION_ANSWER     = 4;
+    localparam logic [3:0] PARTITION_TIMEOUT    = 4'd15;
+    localparam int         PARTITION_SETTLE     = 8;
+    localparam int         PREFETCH_ROOM        = 2;
+    localparam int         MESSAGE_RESET_CYCLES = 8;
+    localparam int         MESSAGE_RESET_SETTLE = 6;
 
-    longint verdicts_checked   = 0;
-    longint partition_requests = 0;
-    longint request_rises      = 0;
-    longint refill_cycles      = 0;
+    longint verdicts_checked       = 0;
+    longint verdict_words_checked  = 0;
+    longint message_resets_checked = 0;
+    longint sweep_cycles_checked   = 0;
+    longint partition_requests     = 0;
+    longint request_rises          = 0;
+    longint refill_cycles          = 0;
 
     // Owner verdict at each commit
     always @(negedge clk) begin : verdict_check
@@ -857,6 +862,54 @@ module kullun_e2e_tb;
                     report_error($sformatf("commit of a tracked %s without a verdict of its %s chain", kind, chain));
                 end
             end
+        end
+    end
+
+    // Message unit in reset through a core reset, and for at least 8 cycles.
+    // These checks and the two below start once the core reset input has
+    // been low for 6 cycles, because a random start state passes through
+    // the reset pipeline before then.
+    int message_reset_run   = 0;
+    int core_low_cycles     = 0;
+    bit message_reset_armed = 1'b0;
+
+    always @(negedge clk) begin : message_reset_check
+        core_low_cycles = (rst_n === 1'b0) ? core_low_cycles + 1 : 0;
+        if (core_low_cycles >= MESSAGE_RESET_SETTLE) begin
+            message_reset_armed = 1'b1;
+            if (dut.u_msg.reset_stage2 === 1'b1)
+                report_error($sformatf("message unit out of reset %0d cycles into a core reset", core_low_cycles));
+        end
+        if (message_reset_armed) begin
+            if (dut.u_msg.reset_stage2 !== 1'b1) begin
+                message_reset_run++;
+            end else if (message_reset_run > 0) begin
+                message_resets_checked++;
+                if (message_reset_run < MESSAGE_RESET_CYCLES)
+                    report_error($sformatf("message unit left reset after %0d cycles", message_reset_run));
+                message_reset_run = 0;
+            end
+        end
+    end
+
+    // Verdict accept only with its valid, at the message unit's inputs
+    always @(negedge clk) begin : pairing_check
+        if (message_reset_armed && dut.u_msg.reset_stage2 === 1'b1) begin
+            verdict_words_checked++;
+            if (dut.u_msg.vrd_in_north_accept === 1'b1 && dut.u_msg.vrd_in_north_valid !== 1'b1)
+                report_error("north verdict into the message unit accepts without its valid");
+            if (dut.u_msg.vrd_in_south_accept === 1'b1 && dut.u_msg.vrd_in_south_valid !== 1'b1)
+                report_error("south verdict into the message unit accepts without its valid");
+        end
+    end
+
+    // No verdict into the message unit while its clearing sweep runs
+    always @(negedge clk) begin : sweep_verdict_check
+        if (message_reset_armed && dut.u_msg.reset_stage2 === 1'b1 && dut.u_msg.sweep_active === 1'b1) begin
+            sweep_cycles_checked++;
+            if (dut.u_msg.vrd_in_north_valid === 1'b1 || dut.u_msg.vrd_in_south_valid === 1'b1)
+                report_error($sformatf("verdict into the message unit during its clearing sweep, row %0d",
+                                       dut.u_msg.sweep_counter));
         end
     end
 
@@ -1484,8 +1537,9 @@ module kullun_e2e_tb;
                  test_name, model.retirements, model.reports_stale, reports_seen, entries_lost_to_reset,
                  model.max_queue, model.queue_waits, config_slots_taken);
 `ifdef E2E_DESIGN_CHECKS
-        $display("INFO run %s design checks: %0d commits with an owner verdict, %0d partition accesses, %0d ring requests, %0d cycles of prefetch refill judged",
-                 test_name, verdicts_checked, partition_requests, request_rises, refill_cycles);
+        $display("INFO run %s design checks: %0d commits with an owner verdict, %0d cycles of verdict inputs, %0d message unit resets, %0d sweep cycles, %0d partition accesses, %0d ring requests, %0d cycles of prefetch refill judged",
+                 test_name, verdicts_checked, verdict_words_checked, message_resets_checked, sweep_cycles_checked,
+                 partition_requests, request_rises, refill_cycles);
 `endif
         if (error_count == 0)
             $display("BENCH PASS");
