@@ -97,10 +97,10 @@ node_slice  1       Bit 4 of the bank 1 pointer inverted in     Killed by commit
 node_slice  25      Left-valid condition of one node of the     Killed by commit 5af9dd6, the falling pass
                     bank 0 picker's wrap-around search stuck    (section 3.2).
                     at 1
-msg_unit    9       Reset value of stage 8 of track_ack set     Equivalent in the block (section 3.3),
-                    to 1                                        argued only.
-msg_unit    91      south_valid stuck at 1                      Equivalent while the verdict check holds
-                                                                (sections 3.3 and 3.6).
+msg_unit    9       Reset value of stage 8 of track_ack set     Equivalent while the reset and sweep
+                    to 1                                        checks hold, proved (section 3.6).
+msg_unit    91      south_valid stuck at 1                      Equivalent while the verdict pairing
+                                                                check holds, proved (section 3.6).
 kullun_e2e  10      Free bit 31 of group 8 stuck at 0 in one    Not observable at the ports (section 3.4).
                     term of the two-free summary                Killed by the refill check on the RTL
                                                                 (section 3.6).
@@ -227,20 +227,29 @@ The new checks leave the following open.
   not state.
 * Under mutant 1 the waiting row was served after 7 requests of the busy
   rows, against the bound of 2. Other seeds were not run.
-* Mutant 9 rests on reading alone (section 3.6).
 * The design checks of section 3.6 read registers inside the design, so
   they run only on the RTL, and the sign-off command's testbench, gate
-  simulation and mutants do not build them. Mutant 10 therefore still
-  survives the sign-off draw.
+  simulation and mutants do not build them. Mutants 9, 10 and 91 therefore
+  still survive the sign-off draw.
+* The property proofs start from a state in which both copies are equal,
+  with every register that no reset sets at 0. A random power-up state
+  that differs between the copies is not covered.
+* The pairing of accept with valid is a property of the slices' verdict
+  word (Kullun-E2E block specification, section 3.2) that the testbench
+  checks at the message unit's inputs alone.
 
 3.6 Checks and proofs for the survivors
 ---------------------------------------
 
-The testbench gained four checks of the design's state, which are built
+The testbench gained seven checks of the design's state, which are built
 with ``E2E_DESIGN_CHECKS`` by ``make bench`` and by the four-state runs. Each
 states a rule of the Kullun-E2E block specification, and each was seen to
 fail on a copy of the RTL with a fault planted by hand, as the following
-table gives. The planted runs were made with the checks of commit f6dd91a.
+table gives. The planted runs of the first four were made with the checks
+of commit f6dd91a, and those of the last three with the checks of commit
+4ce0d32, whose faults are kept in ``tests/cases``. The pairing fault was
+run once more on commit 4ce0d32, and the acks run failed on the pairing
+check.
 
 =========================  =====================  ==========================================  ================================
 Check                      Specification          Fault planted                               Result
@@ -255,6 +264,15 @@ Ring request seen only by  sections 8.3 and 11.2  The request into the synchroni
 an idle register block     (interface and block)  for 2 cycles during the first table access  makes no ring access)
 Prefetch refill, one ID a  section 4.3            Mutant 10                                   refusals fails
 cycle
+Verdict accept only with   section 3.2            An east slice keeps its accept bit in       11 of 12 runs fail (one_node
+its valid at the message                          slots that it does not own                  passes)
+unit's inputs
+Message unit in reset      sections 11.1 and      The message unit's reset made a one-cycle   12 of 12 runs fail
+through a core reset, for  11.2                   pulse
+8 cycles or more
+No verdict into the        sections 6.1 and 11.1  The south verdict valid held at 1 until     12 of 12 runs fail
+message unit during its                           init_done
+clearing sweep
 =========================  =====================  ==========================================  ================================
 
 The refusals run now ends the exhaustion of all IDs by completing the
@@ -282,18 +300,42 @@ kullun_e2e  90      register_block miter, outputs   request seen only when idle 
                     equal after reset                                                condition
 kullun_e2e  106     register_block miter, outputs   partition answer within 4        the same proof without the
                     equal after reset               cycles of its request            condition
-msg_unit    91      not proved                      owner verdict at each commit     \-
-msg_unit    9       not proved                      \-                               \-
+msg_unit    91      msg_unit copies paired wire     verdict accept only with its     the same search without the
+                    by wire, register files cut     valid                            condition (fails at step 34)
+msg_unit    9       the same, with the ACK written  reset of 8 cycles or more, no    the same search without the
+                    in reset followed to its        verdict during the sweep         reset length (fails at step
+                    commit                                                           34)
 kullun_e2e  10      refill rule of section 4.3      none                             a finder that waits for room
                     proved on the RTL module                                         for three IDs (fails at once)
 ==========  ======  ==============================  ===============================  =============================
 
-Mutant 91 differs from the RTL only where ``track_south[17]`` is set,
-``south_valid`` is 0 and ``south_accept`` is 1, and ``verdict_accept`` is read
-only with a tracked SEND or ACK at stage 17. The verdict check fails any run
-in which such a commit has no verdict valid, so under that check the mutant
-gives the same verdict. This step was read from the RTL and not given to a
-proof tool.
+Mutants 91 and 9 are compared with the RTL module of ``msg_unit`` by the
+property checker on two copies of it. Both copies are flattened, every wire
+of one is paired with the wire of the same name in the other, and each pair
+is asserted equal at every step, which holds every register, every output
+and every input of the 12 register files. The register files are cut from
+both copies: their read data are inputs that both copies share, and their
+inputs are among the compared wires. Since those inputs are proved equal in
+every cycle, copies that start with the same contents read the same data.
+Registers that no reset sets start at 0 in both copies. The proofs are by
+induction over two steps with the clock free (sby, smtbmc with yices).
+
+Mutant 91 changes ``verdict_accept`` alone, which is left unpaired, so that
+its four readers are compared. The condition is that the south verdict at
+the message unit's inputs accepts only with its valid while the unit is out
+of reset. The owner verdict check alone would not serve, because it is not
+judged in the first cycle of a core reset, where a tracked commit can still
+stand in stage 17 (read from the RTL, not given to the checker). For mutant
+9, the ACK that the mutant writes at each reset edge is followed from the
+reset to its commit and masked in ``track_ack``. The seven wires that read
+it (``recent_ack_valid``, the queue's wait compares, ``head_wait``,
+``ack_refused``, ``update_total`` and ``update_word``) are compared where
+they are used, and the checker also proves on each copy that no older op,
+queued entry, count to discard or registered verdict meets that ACK, and
+that the sweep runs in step with it. Each fault case is a search of 40 steps
+for a difference without one condition, with the clock toggled at each step
+and the inputs held at one ACK op with a queued entry for a south slice, and
+finds one at step 34. The times are given in section 5.
 
 The checker was also run on the whole top, flattened, with both clocks and
 eight cycles of both resets, on mutants 9, 90, 91 and 106. It gave no
@@ -467,6 +509,13 @@ the sign-off command reported 47 to 50 s for the runs without them, with
 the three levels side by side. The mutant proofs take about 40 s (``make mutant-proofs``) and the
 property proofs about 75 s each for the register block and 2 minutes for
 the refill rule (``make formal``), on one core each.
+
+With the proofs of mutants 91 and 9 of commit f14ee8e, ``make formal
+THREADS=4`` took 544 s beside a whole sign-off run: 514 s for mutant 91,
+466 s for mutant 9, 98 s and 103 s for their fault cases, 195 s for the
+refill rule and about 60 s for each register block proof. ``make bench``
+with the three new design checks took 39.5 s, and ``make bench-poppy`` ran
+its 24 simulations in 32 s, every one passing.
 
 The text below is that of the earlier RTL.
 
