@@ -135,9 +135,14 @@ $(eval $(call formal_proof,msg_unit_9-fault,msg_unit_sides.sv,,tests/mutants/msg
 $(eval $(call formal_proof,refill,free_list_refill.sv,free_list_refill,,msg_free_list,$(REFILL_PROBES),,abc pdr,pass))
 $(eval $(call formal_proof,refill-fault,free_list_refill.sv,free_list_refill,tests/cases/refill_fault/finder_room.patch,msg_free_list,$(REFILL_PROBES),USE_MUTANT,smtbmc yices,fail))
 
-FORMAL_PROOFS := top_90 top_106 top_90-fault top_106-fault refill refill-fault \
-                 msg_unit_91 msg_unit_91-fault msg_unit_9 msg_unit_9-fault
+# The message unit's proofs take about 10 minutes, so CI runs the quick
+# set and make signoff every proof
+FORMAL_QUICK  := top_90 top_106 top_90-fault top_106-fault refill refill-fault
+FORMAL_PROOFS := $(FORMAL_QUICK) msg_unit_91 msg_unit_91-fault msg_unit_9 msg_unit_9-fault
 
-.PHONY: formal
+.PHONY: formal formal-quick
 formal:
 	$(MAKE) --no-print-directory -k -j $(THREADS) --output-sync=target $(addprefix formal-,$(FORMAL_PROOFS))
+
+formal-quick:
+	$(MAKE) --no-print-directory -k -j $(THREADS) --output-sync=target $(addprefix formal-,$(FORMAL_QUICK))

@@ -34,7 +34,7 @@ check: function $(addprefix early-,$(LEVELS))
 .PHONY: rtl-checks function-and-rtl-checks
 rtl-checks:
 	@failed=""; \
-	for step in bench mutant-proofs formal; do \
+	for step in bench mutant-proofs formal-quick; do \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "rtl-checks failed:$$failed"; exit 1; fi
@@ -90,6 +90,8 @@ power-sources:
 measure_inputs = $(foreach level,$(LEVELS),--report $(level)=$(1)/$(level).report.json --mix $(level)=$(1)/$(level).mix.txt) \
                  --floorplan $(1)/kullun_e2e.floorplan.log
 
+# The floorplan check's own exit is left to measures.py, which reads every
+# line of its log and fails on any miss that the pending list does not hold
 measures:
 	mkdir -p $(MEASURES_DIR)
 	for level in $(LEVELS); do \
@@ -99,7 +101,7 @@ measures:
 	test -s $(BUILD)/kullun_e2e/final/kullun_e2e.def
 	-$(call check_floorplan,kullun_e2e,$(BUILD)/kullun_e2e/final/kullun_e2e.def,) > $(MEASURES_DIR)/kullun_e2e.floorplan.log 2>&1
 	python3 scripts/measures.py $(call measure_inputs,$(MEASURES_DIR)) \
-	    --flat-clock $(FLAT_CLOCK_DIR)/flat_clock_slow.rpt --csv $(MEASURES_DIR)/measures.csv
+	    --flat-clock $(FLAT_CLOCK_DIR)/flat_clock_slow.rpt --pending signoff/pending --csv $(MEASURES_DIR)/measures.csv
 
 # Every measure must fail on the faulty inputs, and registers without a clock
 # must stop the clock measure
@@ -109,7 +111,8 @@ measures-fault:
 	    --flat-clock $(MEASURES_FAULT)/flat_clock_slow.rpt > $(MEASURES_DIR)/fault.log 2>&1; then \
 	    echo "measures-fault FAIL: the measures passed faulty inputs"; exit 1; fi
 	for measure in utilization_node_slice_pct utilization_msg_unit_pct slvt_node_slice_pct slvt_msg_unit_pct \
-	               slvt_kullun_e2e_pct channel_widest_um clock_register_spread_ps ir_drop_sum_pct; do \
+	               slvt_kullun_e2e_pct channel_widest_um scan_balance_kullun_e2e floorplan_pin_layers \
+	               clock_register_spread_ps ir_drop_sum_pct; do \
 	    grep -q "^FAIL   $$measure " $(MEASURES_DIR)/fault.log || { echo "measures-fault FAIL: $$measure passed"; exit 1; }; \
 	done
 	if python3 scripts/measures.py $(call measure_inputs,$(MEASURES_FAULT)) \

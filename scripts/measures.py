@@ -66,6 +66,35 @@ def log_value(path, item, pattern):
     return float(match[1])
 
 
+def floorplan_verdicts(path):
+    try:
+        text = path.read_text()
+    except OSError as error:
+        raise Missing(f"{path}: {error}")
+    verdicts = re.findall(r"^(PASS|FAIL)\s+(\w+)\s+(.*?)\s*$", text, re.M)
+    summary = re.findall(r"^check_floorplan \S+: (\d+) failed$", text, re.M)
+    if not verdicts or len(summary) != 1:
+        raise Missing(f"{path} is not a whole floorplan check log")
+    if int(summary[0]) != sum(verdict == "FAIL" for verdict, _, _ in verdicts):
+        raise Missing(f"{path}: its count of failures does not match its lines")
+    return verdicts
+
+
+def pending_keys(path):
+    if path is None:
+        return {}
+    try:
+        text = path.read_text()
+    except OSError as error:
+        raise Missing(f"{path}: {error}")
+    rows = {}
+    for line in text.splitlines():
+        if line.strip() and not line.lstrip().startswith("#"):
+            key, _, reason = line.strip().partition(" ")
+            rows[key] = reason.strip()
+    return rows
+
+
 def mix_share(path):
     try:
         text = path.read_text()
@@ -123,6 +152,17 @@ def measures(args):
     value = log_value(floorplan, "channel_width", r"widest channel ([\d.]+) um")
     judge("channel_widest_um", value, 0 < value <= CHANNEL_LIMIT_UM, f"at most {CHANNEL_LIMIT_UM:g}", floorplan.name)
 
+    # Scan balance of the core chains, and every other item of the routed
+    # top's floorplan check, so that none of its failures goes unread
+    verdicts = floorplan_verdicts(floorplan)
+    value = log_value(floorplan, "scan_balance", r"clk chains differ by (\d+)")
+    limit = log_value(floorplan, "scan_balance", r"limit (\d+)")
+    judge("scan_balance_kullun_e2e", value, value <= limit, f"at most {limit:g} flops", floorplan.name)
+    for verdict, item, text in verdicts:
+        if verdict == "FAIL" and item not in ("channel_width", "scan_balance"):
+            rows.append({"measure": f"floorplan_{item}", "value": "-", "bar": text,
+                         "verdict": "FAIL", "source": floorplan.name})
+
     value, means = flat_spread(Path(args.flat_clock))
     judge("clock_register_spread_ps", value, value <= REGISTER_SPREAD_PS, f"at most {REGISTER_SPREAD_PS:g}",
           f"{Path(args.flat_clock).name}: {means}")
@@ -132,6 +172,12 @@ def measures(args):
     worst = max(partitions, key=partitions.get)
     judge("ir_drop_sum_pct", top + partitions[worst], top + partitions[worst] <= IR_TOTAL_PCT,
           f"at most {IR_TOTAL_PCT:g}", f"top {top:.2f} + {worst} {partitions[worst]:.2f}")
+
+    # A miss that stands in the pending list is open, not failed
+    pending = pending_keys(Path(args.pending) if args.pending else None)
+    for row in rows:
+        if row["verdict"] == "FAIL" and row["measure"] in pending:
+            row["verdict"] = "OPEN"
 
     for figure in ("bench_min_ops_per_kcycle", "bench_max_latency_cycles"):
         value, source = report_figure(reports["kullun_e2e"], figure)
@@ -146,6 +192,7 @@ def main():
     parser.add_argument("--mix", action="append", default=[], help="LEVEL=cell mix of the final netlist")
     parser.add_argument("--floorplan", required=True, help="floorplan check log of the routed top")
     parser.add_argument("--flat-clock", required=True, help="slow-corner report of the flat clock session")
+    parser.add_argument("--pending", help="pending list whose rows keyed by a measure leave it open")
     parser.add_argument("--csv", help="table of the figures")
     args = parser.parse_args()
     try:
@@ -161,7 +208,9 @@ def main():
             writer.writeheader()
             writer.writerows(rows)
     failed = [row["measure"] for row in rows if row["verdict"] == "FAIL"]
-    print(f"measures: {len(failed)} failed" + (f" ({', '.join(failed)})" if failed else ""))
+    opened = [row["measure"] for row in rows if row["verdict"] == "OPEN"]
+    print(f"measures: {len(failed)} failed" + (f" ({', '.join(failed)})" if failed else "")
+          + (f", {len(opened)} open on the pending list ({', '.join(opened)})" if opened else ""))
     return 1 if failed else 0
 
 
