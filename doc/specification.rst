@@ -1074,7 +1074,8 @@ an asynchronous reset, so both stay off the chains as well. Each partition
 has 4 chains. The top joins the partitions' chains and its own flops into 8
 chains. The ``ring_clk`` flops form a chain of their own (chain 7), so no
 chain changes clock, and chains 0 to 6 carry the core flops at near-equal
-length. Register banks with a common enable are behind the ``clock_gate``
+length, within the partitions' chains, which enter them whole (section 15
+gives the lengths). Register banks with a common enable are behind the ``clock_gate``
 wrapper, whose test enable is driven in shift.
 
 13 Sizing
@@ -1157,6 +1158,11 @@ The following weaknesses are known and are not removed by this design.
   not defined (Kullun-E2E interface specification, section 8.3).
 * The bump pitch meets the top's IR share only if the scaled reference drop
   is at most 5.2% at 50 um (section 9.3).
+* The top's core chains are 3,123 flops long (chains 0 to 4), 2,759 and
+  3,490, so the shift takes 3,490 cycles. The partitions' chains enter the
+  top's chains whole, and the stitching of the frozen netlist leaves four
+  slice chains on chain 6. With whole partition chains the longest could be
+  about 3,272 flops (section 12).
 
 16 RTL freeze
 =============

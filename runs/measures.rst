@@ -24,6 +24,9 @@ utilization_LEVEL_pct       signoff figure utilisation_pct (cells,      target 5
 slvt_LEVEL_pct              SLVT share of the standard cells of the     at most 32% (10.4)
                             final netlist (scripts/cell_mix.tcl)
 channel_widest_um           floorplan check of the routed top DEF       at most 12 um (8.2)
+scan_balance_kullun_e2e     spread of the top's core chain lengths in   near-equal (12), held to the
+                            the floorplan check of the routed top DEF   check's bar of 1% of the longest
+floorplan_ITEM              any other failed item of that check         none may fail
 clock_register_spread_ps    latest minus earliest clock arrival over    at most 30 ps at SS (10.1)
                             the registers of every level, timed flat
 ir_drop_sum_pct             signoff ir_drop_pct of the top plus that    at most 3% (9.2)
@@ -35,7 +38,40 @@ bench figures               the top's bench_min_ops_per_kcycle and      judged b
 The drop sum adds the worst net of each level, so it can only overstate the
 drop that a cell in a partition sees.
 
-2 Run measures-2
+2 Run of make signoff on commit 98c765b
+======================================
+
+The measures step of the run of ``make signoff`` on a fresh clone of
+commit 98c765b (``signoff_98c765b.rst``) passed with the figures of run
+measures-2. Its floorplan log of the routed top also held a failed item
+that the step did not read::
+
+   PASS  scan_chains            8 chains traced, lengths 3123 3123 3123 3123 3123 2759 3490 116
+   FAIL  scan_balance           clk chains differ by 731, limit 34
+   check_floorplan kullun_e2e: 1 failed
+
+The step ran the floorplan check for its channel width alone and ignored
+its exit, so this miss had stood in every earlier run of the routed top
+unreported. The top's stitching fills the core chains from west to east to
+the mean length and leaves the last four slice segments whole on chain 6.
+The partitions give segments of 872 or 873 (slice) and 1,527 flops
+(msg_unit), and no assignment of them keeps every chain under 3,124 flops,
+so about 3,272 is the best, and chains then still differ by about 220.
+The shift therefore takes 3,490 cycles against about 3,272. The stitching
+is part of the netlist frozen with A0, so the miss stays in A0 and B0.
+
+From commit 8d39bd0 the measures judge ``scan_balance_kullun_e2e`` and
+fail on any other failed item of the check, and a miss that stands in the
+pending list is printed as OPEN. The scan balance stands there with its
+figure. On the same inputs the measures give::
+
+   OPEN   scan_balance_kullun_e2e      731.00  (at most 34 flops; kullun_e2e.floorplan.log)
+   measures: 0 failed, 1 open on the pending list (scan_balance_kullun_e2e)
+
+The faulty inputs gained a scan balance of 731 flops and a failed pin
+layer item, and ``make measures-fault`` saw both fail.
+
+3 Run measures-2
 ================
 
 Run measures-2 is ``make measures measures-fault`` at 19:30 on the whole
@@ -62,7 +98,7 @@ to the undriven pin.
 The utilization of ``msg_unit`` passes at its new outline of 94.92 x 150.12
 um. At the earlier 85.02 um it read 58.2% with the retirement queue.
 
-3 Run measures-1
+4 Run measures-1
 ================
 
 Run measures-1 is ``make measures`` at 08:17 on the whole runs
