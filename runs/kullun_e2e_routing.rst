@@ -6,7 +6,7 @@ kullun_e2e clock tree and routing
 ==================================
 
 The top is placed and repaired against the partitions' views written from
-their routed and extracted databases (clock_tree.rst). With views written at
+their routed and extracted databases (Partition clock trees and routing). With views written at
 placement, the partitions' outputs appeared at the clock edge plus
 clock-to-output, before the top's registers saw the clock, and hold repair
 put 2,610 buffers into the channels, after which global routing failed
@@ -117,8 +117,9 @@ Worst drop (VDD, VSS)            0.92%, 1.31% at 174 mW
 ===============================  ===========================
 
 Signals are routed on M2 to M7, and M8 and M9 carry only the supply mesh. The
-GDS holds the partitions' GDS merged into the top (runs/kullun_e2e.route.png,
-drawn by make pictures-routed from M1 to M5 of that GDS).
+GDS holds the partitions' GDS merged into the top, and make pictures-routed
+drew M1 to M5 of it. The picture in runs/ has since been redrawn from the
+final top (route-top-7).
 
 The flow figures time scan_en at the functional period with half of it as
 input delay. All 120 endpoints that miss start at scan_en and end at scan
