@@ -92,7 +92,9 @@ that covers each. Bench runs are named as the sign-off command names them.
      - minor
      - Nodes at or above 4 x DESTINATIONS are refused with NODE_RANGE, and
        so are register accesses to them.
-     - ``test=refusals``, ``test=ring``
+     - Not reachable at DESTINATIONS = 256, where every node is below 1,024.
+       ``test=refusals`` and ``test=ring`` print this, and ``test=ring``
+       runs the ring's node and endpoint range errors.
    * - 9
      - Withholding one credit gives an empty slot only if the parser holds
        exactly the round trip in credits. With a spare credit a
@@ -106,7 +108,8 @@ that covers each. Bench runs are named as the sign-off command names them.
      - serious
      - The limit is split as 2.2% for the top and 0.8% per partition. The
        bump pitch is about 32 um per rail, fed on the M9 straps, and the
-       grid is sized for B0.
+       grid is sized for B0. The split later moved to 2.5% and 0.5%
+       (Kullun-E2E block specification, section 9.2).
      - IR check of the sign-off command at every level, the project's sum
        of the levels' drops
    * - 11

@@ -133,7 +133,8 @@ failed the check on the three faults and on nothing else::
 
 The views of the two revisions were compared by their checksums. The
 abstract of every level is the same file in A0 and B0. The following table
-gives which other views differ and why.
+gives which other views differ and why. The top's net count compares the
+frozen A0 and the final B0 DEF of the release run, net by net.
 
 ============  ==========================  ============================================
 Level         Differs in B0               Cause
@@ -141,9 +142,10 @@ Level         Differs in B0               Cause
 node_slice    every view but the LEF      33 instances resized or swapped by the ECO
 msg_unit      func SDC, slow and fast     the period, and the model's minimum period
               models                      (933.069 ps at SS) in its last digits
-kullun_e2e    GDS, SPEF, models, SDCs     the slices' views, and 20 of the top's 10,727
-                                          signal nets routed again by the ECO's route
-                                          steps with no instance changed
+kullun_e2e    GDS, SPEF, models, SDCs     the slices' views, and 23 of the top's 10,727
+                                          signal nets whose routes differ, routed again
+                                          by the ECO's route steps with no instance
+                                          changed (9 by the frozen check's count)
 ============  ==========================  ============================================
 
 The GDS of ``msg_unit`` differs from A0 in its structure dates alone, and its
@@ -398,7 +400,11 @@ node_slice    1, 3    clk       873 each
 ============  ======  ========  ===================
 
 The longest chain of the top sets the shift length at 3,490 cycles, which is
-34.9 us at 10 ns.
+34.9 us at 10 ns. The top's core chains differ by 731 flops, against the 34
+flops that the project's floorplan check allows, because the stitching fills
+them from west to east and leaves four slice chains whole on chain 6. With
+whole partition chains the longest could be about 3,272 flops. The miss
+stands in the pending list with the frozen netlist.
 
 10 Register ring
 ================
@@ -486,7 +492,10 @@ stand as pending in the sign-off configuration. The B0 top is open on the same i
 is open on the same die area and on the check of the frozen layout, which
 the sign-off command does not finish when the ECO changed nothing. The
 disturbance count of 0 instances, the comparison of the supply wires and the
-equivalence proof of the B0 netlist stand in for it. The block is therefore
+equivalence job of the B0 netlist, which is the frozen netlist itself, stand
+in for it. The project's own
+measures find one miss at the top, the balance of its core scan chains
+(section 9), which stands in the pending list. The block is therefore
 not signed off.
 
 The following are open or not checked.

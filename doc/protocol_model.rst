@@ -411,7 +411,7 @@ transport_queue_no_first_seq  first sequence rule  completion of data not receiv
 pipeline_no_history           history completion   ACK outcome differs from the reference      A message of one packet completes in slot k. A second ACK for it in slot k+1 completes it again.
 pipeline_forward_two          third forward        read collided with a write                  A write in slot k-3 meets the read of slot k on the same context.
 pipeline_no_wait              head wait            retirement outcome differs from reference   An ACK completes a message in slot k, and its queued entry retires in slot k+1 against the table before that commit.
-pipeline_wait_short           wait of 3 slots      retirement outcome differs from reference   As above, with the retirement in slot k+4, the scaled finding of the 10-slot window.
+pipeline_wait_short           wait of 3 slots      retirement outcome differs from reference   As above, with the retirement in slot k+4, the scaled finding of the window counted from the check (11 slots in the design).
 pipeline_no_retire_forward    retirement forward   retirement outcome differs from reference   Two entries of one message retire in slots j and j+1. Both complete it.
 pipeline_no_entry_forward     entry forward        ACK outcome differs from the reference      A retirement completes a message in slot j, and an ACK in slot j+1 finds it live.
 pipeline_stale_match          stale passed over    ACK outcome differs from the reference      Retirements in slots j and j+1 complete a message and find it free, and an ACK in slot j+2 takes the stale one and finds the message live.
@@ -432,9 +432,17 @@ duplicate ACK of the old message that arrives after the ID is reused. The
 second case is the lost-ack case of the design review.
 
 Every counterexample is to be a directed test at full size. The tests of
-the earlier runs are in the testbench, and those of the runs added for ACK
-ops with several entries are still to be written. The following table gives
-the op sequences on one node with
+the earlier runs are in the testbench. Of the runs added for ACK ops with
+several entries, the queue_hazards run of the testbench holds the four
+traces of the retirement queue given in the second table below (no head
+wait, no forward between retirements, no forward into an ACK, a stale
+retirement matched by a later ACK) and transport_no_stale_advance, with
+the model's slots, and it runs one message in entry 0 and in a queued entry
+at every spacing from 1 to 15 slots, which includes the retirement of
+pipeline_wait_short. The queue_fill run raises the drain of
+pipeline_no_drain. transport_queue_no_first_seq has no directed test of its
+own, and its outcome is judged against the reference model only where the
+traffic meets it. The following table gives the op sequences on one node with
 ``send_seq`` at 0, the window at 64 and one-packet messages unless stated.
 A and B are the IDs that the SENDs return. Every ACK comes at least 14 slots
 after the SENDs that it names, and a queued entry is meant to retire at least
@@ -505,8 +513,9 @@ bound in the block specification.
 
 The following scenarios were shown reachable by covers in the passing runs.
 The first nine are directed tests in the testbench, and the rest, which came
-with ACK ops of several entries, are still to be written. The second changes
-with them, from ACK_INVALID to ACK_OK with REPORT_STALE.
+with ACK ops of several entries, are directed tests of the queue_fill and
+queue_hazards runs. The second changed with them, from ACK_INVALID to ACK_OK
+with REPORT_STALE.
 
 ==========================================================  ================================================
 Scenario                                                    Outcome required

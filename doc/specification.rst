@@ -784,7 +784,7 @@ msg_unit           85 x 150                52%
 node_slice         100 x 69                54%
 =================  ======================  ==========================
 
-Utilization is cell area plus macro area over the outline. The sizes assume
+Utilization is cell area plus macro area over the core. The sizes assume
 0.14 um\ :sup:`2` a cell after scan insertion (ASAP7 blocks without scan
 measure 0.12 to 0.13) and five hold buffers (HB1xp67, 0.058 um\ :sup:`2`) on
 each of the 80 address, enable and data inputs of each SRAM. The write mask
@@ -834,7 +834,10 @@ A slice needs 418 signal pins on each of its west and east edges (op 203,
 result 130, verdict 35, ack 50). On a 69 um edge that is one pin per 0.165
 um, which every third M4 track (0.144 um) can carry. ``u_msg`` needs 144 pins
 on its west edge and 273 on its east edge, on 150 um. The die needs 130 pins
-on the west edge, 179 on the east edge and 88 on the north edge.
+on the west edge, 179 on the east edge and 88 on the north edge. These are
+the plan's counts. With the retirement queue ``u_msg`` was built with 147
+west and 369 east pins, and the pin list as built is given in the
+Kullun-E2E integration notes, section 4.
 
 8.4 Macros
 ----------
@@ -882,7 +885,8 @@ it reads 52.1%. The die is 28.4 um wider than the first outline, because
 the slices grew from 100 to 111.24 um and ``msg_unit`` from 85 to 94.92 um.
 Both die areas exceed the goals set for them (12,800 um\ :sup:`2` for
 ``msg_unit`` and 58,100 um\ :sup:`2` for the top), which assumed the
-queue's estimate. The channel east of ``u_msg`` is 11.99 um wide, as its
+queue's estimate. The channel east of ``u_msg`` is 11.98 um wide (run
+measures-2 of the Project measures), as its
 trial global route overflowed at 10 um, and the middle channel is 9.72 um.
 
 9 Power
@@ -915,15 +919,17 @@ at the workload (about 5.2 mW), above the 4 mW of the estimate.
 The drop of a mesh fed at points grows with the power and with the square of
 the distance between feed points. Scaled from the kit's measured case, the
 plan review found 3 to 6% at a 50 um bump pitch for this power, against the
-top's share of 2.2%. The pitch that meets 2.2% at B0 is
+top's share, then 2.2%. The pitch that meets 2.2% at B0 is
 
   p = 50 um x sqrt(2.2% / (d50 x 194/190))
 
 where d50 is the drop at 50 um. For d50 between 6% and 4.5% this gives 30 to
-35 um. A pitch of 32 um per rail is used, which meets the share up to
-d50 = 5.2%. It gives 10 x 5 bumps per rail on the die, 6.2 mA each at B0. The
-feed points are on the M9 straps under each pad, and the top's IR check
-decides whether the pitch holds.
+35 um. A pitch of 32 um per rail is used, which meets that share up to
+d50 = 5.2%. The feed points are on the M9 straps under each pad, and the
+top's IR check decides whether the pitch holds. On the final die the pitch
+gives 55 VDD and 60 VSS bump sites, 4.50 and 4.13 mA each at B0, and the
+top's grid read 1.41% at A0 against its share of 2.5% (run signoff-top-4,
+Kullun-E2E integration notes, section 5).
 
 10 Clocks and timing budgets
 ============================
@@ -939,7 +945,7 @@ clocks by mode.
 Clock       Functional                             Shift        Domain
 ==========  =====================================  ===========  ====================
 clk         937.5 MHz, 1.0667 ns (A0)              100 MHz      core, all partitions
-            976.6 MHz, 1.024 ns (B0)
+            976.6 MHz, 1.0239 ns (B0)
 ring_clk    50 MHz, 20 ns                          100 MHz      register ring, top
 ==========  =====================================  ===========  ====================
 
@@ -979,9 +985,11 @@ pin, a top channel and the other's input pin, to a register. Inside a
 partition such a path holds only a clock-to-output delay and a route to or
 from its edge. The top's part is one hop of at most about 110 um through a
 channel. Each of the three parts is therefore given about a third of the
-period (356 ps at A0, 341 ps at B0), and each partition is constrained with
-external delays of two thirds of the period on its ports. Flat timing across
-the levels decides the final split.
+period (356 ps at A0, 341 ps at B0). Each partition is constrained with
+external delays of 65% of the period on its functional ports (35% for the
+register and its wire on each side, 30% for the channel), which is 693.3 ps
+at A0, and 50% on its test ports. Flat timing across the levels decides the
+final split.
 
 10.4 Room for B0
 ----------------
@@ -1073,9 +1081,11 @@ synchronizer are reset asynchronously, and the library has no scan flop with
 an asynchronous reset, so both stay off the chains as well. Each partition
 has 4 chains. The top joins the partitions' chains and its own flops into 8
 chains. The ``ring_clk`` flops form a chain of their own (chain 7), so no
-chain changes clock, and chains 0 to 6 carry the core flops at near-equal
-length, within the partitions' chains, which enter them whole (section 15
-gives the lengths). Register banks with a common enable are behind the ``clock_gate``
+chain changes clock, and chains 0 to 6 carry the core flops. The
+partitions' chains enter them whole. The plan asks for chains of near-equal
+length, and the built chains differ by 731 flops, against the 34 flops (1% of
+the longest) that the project's floorplan check allows (section 15 gives the
+lengths). Register banks with a common enable are behind the ``clock_gate``
 wrapper, whose test enable is driven in shift.
 
 13 Sizing
@@ -1189,7 +1199,10 @@ copies them as the start of revision B0. On these databases every check of
 the whole sign-off passes at every level (signoff-slice-4, signoff-msg-3,
 signoff-top-4), and the project's own scan flush, four-state reset
 simulation, flat timing and measures pass. Two goals are not met and stand
-open: the die areas of ``msg_unit`` and of the top (section 8.6).
+open: the die areas of ``msg_unit`` and of the top (section 8.6). The top's
+core scan chains differ by 731 flops against the project's bar of 34
+(section 15), which the measures did not judge until after the freeze, and
+this miss stands open with the netlist.
 
 Revision B0 is made from the frozen databases by the timing ECO alone
 (section 10.4). It changes 33 instances of each slice (0.16%) by size and

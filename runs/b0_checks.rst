@@ -75,9 +75,8 @@ among them the read enable and read address of ``u_rx_bank0``, and named
    equiv-b0-fault PASS  the checker found the changed gate: suspect: _17936_ (OR2x2_ASAP7_75t_R) net _04033_
 
 A missing netlist stops the job before the checker starts, as seen with an
-empty build folder::
-
-   eqcheck b0-node_slice: FAIL, no netlist build/b0checks/empty_build/node_slice/a0_frozen/node_slice.v
+empty build folder, where the slice's job failed and named the missing
+frozen netlist (``build/b0checks/empty_build/node_slice/a0_frozen/node_slice.v``).
 
 3. Flat timing
 ==============

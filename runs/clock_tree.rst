@@ -60,7 +60,7 @@ left.
 
 The final runs (route-slice-9, route-msg-9) differ from the runs above in the
 flow's own exception on scan_en, which the chains' end gates need, and in the
-buffer that each scan_out port keeps behind its gate (scan_end.rst), so both
+buffer that each scan_out port keeps behind its gate (Scan chain end gates), so both
 partitions were placed again. The following table gives their figures from
 the final report, with the drop from the static estimate on the routed
 database.
@@ -108,7 +108,7 @@ the routed database with its extracted parasitics, in one session a corner,
 from the constraints read behind the tree and without driving cells. The
 clock pin of the slice's slow view has a max_clock_tree_path of 208.5 ps at
 the smallest slew, against a register mean of 196.7 ps, so the top's tree
-sees each partition later than its registers are (kullun_e2e_routing.rst).
+sees each partition later than its registers are (kullun_e2e clock tree and routing).
 
 Not checked here: sign-off timing and DRC of the partitions, and whether the
 views' arcs match the partitions timed flat.

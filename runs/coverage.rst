@@ -7,7 +7,11 @@ RTL coverage
 
 Coverage is measured by the sign-off command at each level with
 ``signoff run signoff/<level>.toml --only coverage`` (signoff 1.6d), on the
-testbench of commit 8f26976 and its nine runs. The bar is 90% of the RTL's
+testbench of commit 8f26976 and its nine runs, on the RTL before the
+retirement queue. The figures of the frozen RTL and the twelve runs are
+those of the whole sign-off runs (99.3% and 99.6% in the slice, 99.4% and
+99.6% in ``msg_unit``, 99.0% and 99.0% at the top, Run of make signoff on
+commit 98c765b). The bar is 90% of the RTL's
 lines and 90% of its branches at every level. A module's instances count as
 one, and code that constants switch off is not counted. No exclusion is
 configured, because every level is above the bar without one.

@@ -117,8 +117,7 @@ ECO had been made once more (1,013 s), compared its figures with those rows::
    SIGNOFF PASS node_slice_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The main figures of the two revisions are compared in the next table. The A0
-figures are those of the whole A0 run of the same layout that finished in
-``build/signoff/node_slice.whole`` during this work.
+figures are those of the whole A0 run of the same layout, signoff-slice-4.
 
 =====================  ====================  ====================
 Figure                 A0 at 1.0666 ns       B0 at 1.0239 ns
@@ -153,5 +152,8 @@ workload ran the clock at 1.0239 ns, which the power check confirmed.
 * msg_unit and the top were not taken through the ECO, since their A0 layouts
   were being rebuilt. ``make -n eco-kullun_e2e`` shows the top waiting for both
   partitions' B0 views and layouts. The B0 views of the slice were written
-  (``make views-b0-node_slice``) and not yet used.
-* Flat timing of the levels at B0 has not been run.
+  (``make views-b0-node_slice``) and not yet used. Both were later taken
+  through it in runs eco-msg-1 and eco-top-1 (B0 timing ECO of msg_unit and
+  the top).
+* Flat timing of the levels at B0 had not been run at the time of this
+  record. Run b0-checks-1 later timed them (B0 equivalence and flat timing).

@@ -39,10 +39,10 @@ The drop sum adds the worst net of each level, so it can only overstate the
 drop that a cell in a partition sees.
 
 2 Run of make signoff on commit 98c765b
-======================================
+=======================================
 
 The measures step of the run of ``make signoff`` on a fresh clone of
-commit 98c765b (``signoff_98c765b.rst``) passed with the figures of run
+commit 98c765b (Run of make signoff on commit 98c765b) passed with the figures of run
 measures-2. Its floorplan log of the routed top also held a failed item
 that the step did not read::
 
@@ -74,7 +74,7 @@ layer item, and ``make measures-fault`` saw both fail.
 3 Run measures-2
 ================
 
-Run measures-2 is ``make measures measures-fault`` at 19:30 on the whole
+Run measures-2 is ``make measures measures-fault``, run before commit 290b705 on the whole
 sign-off runs of the frozen RTL (signoff-slice-4, signoff-msg-3,
 signoff-top-4), the final netlists of route-slice-10, route-msg-11 and
 route-top-7, and ``make flat-clock`` on the same layouts. Every measure
@@ -92,7 +92,7 @@ passes, and the faulty inputs fail every measure::
 The run before it, on route-top-6 and its sign-off (signoff-top-3), failed
 ``clock_register_spread_ps`` at 44.20 ps. The top's tree had balanced the
 partitions to latencies measured behind a driving cell on their clock pins
-(records of the top's routing, section 5), and route-top-7 balances them
+(kullun_e2e clock tree and routing, section 5), and route-top-7 balances them
 to the undriven pin.
 
 The utilization of ``msg_unit`` passes at its new outline of 94.92 x 150.12
@@ -121,7 +121,7 @@ bench_min_ops_per_kcycle    1000      recorded
 bench_max_latency_cycles    16        recorded
 ==========================  ========  ======================================================
 
-msg_unit synthesized a third below its estimate (Kullun-E2E specification,
+msg_unit synthesized a third below its estimate (Kullun-E2E block specification,
 section 14), and its outline of 85 x 150 um was kept, so its cells fill less
 of the core than planned. The drop sum misses because the top alone drops
 5.36%, which the top's sign-off record explains. Both misses stand in

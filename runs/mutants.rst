@@ -21,7 +21,8 @@ mutants.
 2.1 RTL with the retirement queue
 ---------------------------------
 
-The RTL of commit 4dcc0f5 adds the retirement queue of ACK entries 1 and 2.
+The RTL frozen at commit 51fa7d2 adds the retirement queue of ACK entries 1
+and 2, and every run of this section is on that RTL.
 Each row of the table below names the testbench that was run, and a commit
 stands for the testbench of that commit. The rows marked "whole" were read
 from the mutation table of the whole-level sign-off run on commit 4dcc0f5,
@@ -229,8 +230,15 @@ The new checks leave the following open.
   rows, against the bound of 2. Other seeds were not run.
 * The design checks of section 3.6 read registers inside the design, so
   they run only on the RTL, and the sign-off command's testbench, gate
-  simulation and mutants do not build them. Mutants 9, 10 and 91 therefore
-  still survive the sign-off draw.
+  simulation and mutants do not build them. Mutant 10, which the refill
+  check catches, therefore still survives the sign-off draw, as do
+  mutants 9 and 91, which no check catches and the proofs below compare
+  with the RTL. An extra bench of the top with the
+  design checks and the refusals run was tried on 2026-12-24 in a copy of
+  the top's configuration that was not kept. The coverage check took it,
+  but the mutants check stopped with an error, because it builds the bench
+  on a flattened copy of the mutated design in which ``dut.u_msg`` does
+  not exist.
 * The property proofs start from a state in which both copies are equal,
   with every register that no reset sets at 0. A random power-up state
   that differs between the copies is not covered.
@@ -514,8 +522,9 @@ With the proofs of mutants 91 and 9 of commit f14ee8e, ``make formal
 THREADS=4`` took 544 s beside a whole sign-off run: 514 s for mutant 91,
 466 s for mutant 9, 98 s and 103 s for their fault cases, 195 s for the
 refill rule and about 60 s for each register block proof. ``make bench``
-with the three new design checks took 39.5 s, and ``make bench-poppy`` ran
-its 24 simulations in 32 s, every one passing.
+with the three new design checks took 39.5 s, and the four-state runs of
+the testbench (tools/) ran their 24 simulations in 32 s, every one
+passing.
 
 The text below is that of the earlier RTL.
 

@@ -195,7 +195,8 @@ functional session at a core period of 800 ps and fails with a setup slack of
 =============
 
 * Both reset-x misses stand, as listed in 2.2, until the RTL and the stitching
-  change. The checks are not relaxed for them.
+  change. The checks are not relaxed for them. They were later closed by the
+  gates at the chains' ends (Scan chain end gates).
 * The SS functional flat session misses by 31.9 ps inside the top (2.3).
 * The top's placed netlist (04:44) predates the partitions' placement (04:47
   and 04:48). The chain lengths and ports still agree, but the top was not

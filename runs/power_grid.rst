@@ -236,5 +236,6 @@ hold at FF, against +70.9 and +9.5 ps in its last whole run.
   density.
 * The RTL is that of commit 1d8beb8. The grid does not depend on it, but the
   powers will move with the retirement queue's cells.
-* The pending rows kullun_e2e:ir:drop/* and ir_drop_sum_pct cover no miss on
-  these layouts, and a whole run fails on a row under which nothing fails.
+* The pending rows kullun_e2e:ir:drop/* and ir_drop_sum_pct covered no miss
+  on these layouts, and a whole run fails on a row under which nothing fails.
+  Both rows were later removed from the pending list.

@@ -8,8 +8,9 @@ Release 1.0
 Release 1.0 is commit 51705f2, tagged ``release-1.0``. Its design content
 is the RTL of commit 51fa7d2, the testbench of commit 04bc1d0, and the
 constraints, layout and ECO scripts and sign-off configurations of the runs
-recorded in ``runs/``. The commits after it add this record, the B0 pictures
-and documents only.
+recorded in ``runs/``. The commits between it and this record add the B0
+pictures and documents only. Later commits are given in the README,
+section 5.
 
 2 Release run of make signoff
 =============================
@@ -51,7 +52,8 @@ cells), and each whole sign-off run passed its ``record`` check against
 The following table gives the verdict of each configuration in the release
 run and in a run of the same configuration with ``--release``, whose bars
 allow nothing open. The ``--release`` runs were started in the same clone
-after the release run, two at a time with 4 cores each.
+as the release run's configurations finished, two at a time with 4 cores
+each.
 
 ==============  ==================================  ========================  ===========================
 Configuration   make signoff                        Setup / hold / drop       ``--release`` (started)
@@ -108,7 +110,9 @@ netlist-checks                  scan flush PASS at every level, 0 mismatches (sl
 flat-timing-routed              PASS: setup +27.6 ps (SS, func), hold +9.5 ps (FF)
 flat-clock, measures            PASS: registers within 25.3 ps; utilization 53.95% and
                                 52.07%; SLVT 2.5, 0.0 and 1.6%; widest channel 11.98 um;
-                                drop sum 1.77%; measures-fault PASS
+                                drop sum 1.77%; measures-fault PASS. The step did not read
+                                the failed scan balance item of the top's floorplan check
+                                (Project measures, section 2)
 freeze-a0, eco                  slice 10 resized and 23 swapped, msg_unit and top unchanged
 disturbance, supply-b0          0.16%, 0.00%, 0.00%; supply grids equal to the frozen ones;
                                 both fault cases PASS
@@ -136,3 +140,21 @@ of clock-to-output at SS, TT and FF.
 The integration run (``.ci/run``) of the landing of commit 51705f2 passed
 in 1,187 s. It runs ``make ci`` with the testbench, coverage and mutants of
 every level.
+
+6 Later checks on the release layouts
+=====================================
+
+The sign-off command's gate simulation was run again at every level on
+the netlists of the release run, with the testbench of commit 3c18cca, as
+``signoff run signoff/<level>.toml --only gatesim`` in a clone of that
+commit whose build folder was the release run's (05:55 to 06:00 UTC on
+2026-12-24). Every level passed, as the lines of the top, ``msg_unit`` and
+the slice give::
+
+   PASS  gatesim      24 of 24 items passed, 212 s
+   PASS  gatesim      24 of 24 items passed, 263 s
+   PASS  gatesim      24 of 24 items passed, 277 s
+
+The frozen check of the B0 ``msg_unit`` was run alone on the same layouts
+at commit 3c18cca and again at 06:47 at commit 98c765b, and stopped as in
+the release run.

@@ -110,3 +110,7 @@ therefore only meaningful with views written after the partitions' trees.
 * The top's tree and hold repair need partition views written after the
   partitions' trees (make views-L with VIEW_STAGE set to a post-tree database),
   and the top's routing was not reached.
+
+The last two items were later done: msg_unit was routed behind its tree
+(Partition clock trees and routing), and the top was routed on views
+written after the partitions' trees (kullun_e2e clock tree and routing).

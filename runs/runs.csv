@@ -51,5 +51,7 @@ route-msg-10,msg_unit,synth 13:33 51602e39d9,route,125.2,0.0,7.0,0,0,3691.3,2164
 route-top-5,kullun_e2e,synth 15:09 bf2bdb3a11,route,132.0,0.0,6.8,0,0,1211.6,8249,79.7,1.5,,views of route-slice-10 and route-msg-10; new M7 to M9 grid; flow SDC with scan_en at nine periods (+27.3); 1132 hold cells
 route-msg-11,msg_unit,synth 16:26 51602e39d9,route,119.5,0.0,6.7,0,0,3697.8,21854,52.1,0.0,,die 94.92 x 150.12 for 52% with the retirement queue (commit 473a7ba); 1596 hold cells
 route-top-6,kullun_e2e,synth 16:31 8257a4e9b9,route,122.1,0.0,10.2,0,0,1238.7,8664,80.1,1.5,,die 363.42 x 164.232; views of route-slice-10 and route-msg-11; flow SDC +33.7; 1566 hold cells; flow drop estimate VDD 0.50% VSS 0.54%
-eco-slice-1,node_slice,synth 11:41 82b3cef6a5,eco,17.5,0.0,7.7,,0,2847.4,20448,54.0,2.5,,B0 at 1023.9 ps from the frozen route-slice-10 (A0 at B0 -15.1 and 6 failing ends); one round of sizing and threshold swaps: 10 resized and 23 swapped of 20452 instances (0.16%); sign-off setup 26.4 and hold 8.1 (signoff-slice-b0-2 SIGNOFF PASS)
+eco-slice-1,node_slice,synth 11:41 82b3cef6a5,eco,17.5,0.0,7.7,,0,2847.4,20448,54.0,2.5,,B0 at 1023.9 ps from the frozen route-slice-10 (A0 at B0 -15.1 and 6 failing ends); one round of sizing and threshold swaps: 10 resized and 23 swapped of 20452 instances (0.16%); sign-off setup 26.4 and hold 8.1 (signoff-slice-b0-2 SIGNOFF PASS; the standing run is signoff-slice-b0-4; PASS)
 route-top-7,kullun_e2e,synth 16:31 8257a4e9b9,route,72.4,0.0,10.3,0,0,1220.9,8461,80.1,1.6,,partitions balanced to their undriven-pin latency with the last pin buffer sized (commit adad6ed); flat register spread 25.3 ps (44.2 in route-top-6); flow SDC +21.1; 1283 hold cells
+eco-msg-1,msg_unit,synth 16:26 51602e39d9,eco,90.8,0.0,4.5,,0,3697.8,21854,52.1,0.0,,B0 at 1023.9 ps from the frozen route-msg-11; no round needed and the frozen layout written unchanged: 0 of the frozen instances (0.00%); sign-off setup 98.2 and hold 6.0 (signoff-msg-b0-2 SIGNOFF OPEN on its die area and the frozen check)
+eco-top-1,kullun_e2e,synth 16:31 8257a4e9b9,eco,-0.1,-0.1,10.3,,0,1220.9,8461,80.1,1.6,,B0 at 1023.9 ps from the frozen route-top-7 with the partitions' B0 views; flow SDC leaves scan_en free and one such end misses by 0.1 ps (functional +24.2); three rounds found no change that helped: 0 of the frozen instances (0.00%); sign-off setup 37.3 and hold 10.3 (signoff-top-b0-5 SIGNOFF OPEN on levels and die area)

@@ -6,7 +6,7 @@ Scan chain end gates
 ========
 
 Run netlist-1 found scan_out unknown after reset in the functional mode at the
-placed top (netlist_checks.rst). Each scan_out showed the last flop of its
+placed top (Netlist checks). Each scan_out showed the last flop of its
 chain, and scan flops have no reset, so the port stayed unknown until
 functional data reached that flop. The run's other cause, the ring-side
 request, was mended in the RTL.

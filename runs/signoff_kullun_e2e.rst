@@ -83,7 +83,8 @@ The main figures of the run are given in the following table.
 =====================  ==========================================================
 Check                  Figure
 =====================  ==========================================================
-size                   4,559 own cells (26,000 planned), 1,919 registers
+size                   4,559 own cells, buffers and ties aside (4,569 in all),
+                       26,000 planned, 1,919 registers
 placement              die 363.42 x 164.232 um, core 58,524 um2, 8,461 cells,
                        utilisation 80.1%
 routing                128,916 um of wire (M2 to M7), 80,596 vias,
@@ -104,7 +105,7 @@ mutants                28 of 30 caught (bar 85%), 18 of 20 in control (bar 70%)
 gatesim                every item passed on both netlists
 =====================  ==========================================================
 
-The four surviving mutants are discussed in Mutation testing, section 2.
+The four surviving mutants are discussed in Mutation testing, sections 3.1 and 3.4.
 
 3.2 Run signoff-top-3
 ---------------------
@@ -114,7 +115,7 @@ the first top at the new die, with the testbench of commit 4dcc0f5. It gave
 the same verdict (OPEN on levels and goals), with setup +132.9 ps at SS,
 hold +10.2 ps at FF and a drop of 0.90% (VDD) and 1.41% (VSS). Its layout
 was replaced because ``make flat-clock`` found the registers of all levels
-44.2 ps apart at SS against 30 ps (records of the top's routing, section 5).
+44.2 ps apart at SS against 30 ps (kullun_e2e clock tree and routing, section 5).
 
 4 Run signoff-top-2
 ===================
@@ -152,7 +153,7 @@ apart on each rail's M9 straps. Each partition counts with its own run's
 power (node_slice 39.38 mW, msg_unit 115.3 mW), and in those runs every
 register file carries its Liberty power of about 5.2 mW plus the 4 mW of the
 limits, so the top draws 276.4 mW, of which 272.8 mW are in its macros. The
-bump pitch of the Kullun-E2E specification (section 9.3) was derived for
+bump pitch of the Kullun-E2E block specification (section 9.3) was derived for
 194 mW, and the flow's own estimate on the same feed points found 1.16% and
 1.49% at 172 mW. The drop is worst at u_msg, the densest partition. The
 power alone does not account for a drop three times the estimate, and the
@@ -200,7 +201,7 @@ A few report lines of the run follow.
 
 The top's clock figures count its own registers only. Flat timing across
 the levels is given in Netlist checks, section 4, and the spread of the clock
-over every level's registers in Project measures, section 2.
+over every level's registers in Project measures, section 3.
 
 4.3 Configuration
 -----------------

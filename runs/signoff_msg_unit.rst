@@ -53,7 +53,8 @@ The main figures of the run are given in the following table.
 =====================  ==========================================================
 Check                  Figure
 =====================  ==========================================================
-size                   18,909 cells (42,000 planned), 6,108 registers
+size                   18,909 cells, buffers and ties aside (18,915 in all),
+                       42,000 planned, 6,108 registers
 placement              die 94.92 x 150.12 um, core 13,719 um2, utilisation 52.1%
 routing                187,854 um of wire, 0 router violations
 slack                  setup +121.9 ps (func, SS), hold +6.0 ps (func, FF),
@@ -73,7 +74,9 @@ goals                  die_area_um2 14,249 (at most 12,800), pending
 ---------------------
 
 Two mutants survive. The bars are met, and the survivors are kept here until
-the testbench kills them or they are shown to be equivalent.
+the testbench kills them or they are shown to be equivalent. Both were
+later proved equal to the RTL under the conditions that the testbench's
+design checks hold (Mutation testing, section 3.6).
 
 ::
 
@@ -116,7 +119,7 @@ listed below as the run prints them.
    survivor 26 (all): rtl/msg/msg_free_list.v:50: u_free_list.gen_group[1].group_bits[21] stuck at 1
    survivor 30 (all): rtl/msg/msg_admission.v:48: reset_stage2 stuck at 0
 
-Their causes are given in Mutation testing, section 3.2.
+Their causes are given in Mutation testing, section 4.2.
 
 3.2 Figures by class
 --------------------
@@ -152,7 +155,7 @@ A few report lines of the run follow.
 
 The SRAMs are taken at 4 mW each, as the limits state, so power and drop are
 estimates for them. The utilisation of 46.8% is below the floorplan's target
-of 52%, which the project's own measures judge (Project measures, section 2).
+of 52%, which the project's own measures judge (Project measures, section 4).
 
 4 Run signoff-msg-2
 ===================

@@ -51,7 +51,8 @@ The main figures of the run are given in the following table.
 =====================  ==========================================================
 Check                  Figure
 =====================  ==========================================================
-size                   17,602 cells (36,000 planned), 3,490 registers
+size                   17,602 cells, buffers and ties aside (17,632 in all),
+                       36,000 planned, 3,490 registers
 placement              die 111.24 x 70.2 um, core 7,421.8 um2
 routing                141,494 um of wire, 0 router violations
 slack                  setup +52.4 ps (func, SS), hold +8.2 ps (func, FF),
@@ -72,7 +73,8 @@ gatesim                24 of 24 items on both netlists
 
 Two mutants survive, both in the coalescer's pickers. The bars are met, and
 the survivors are kept here until the testbench kills them or they are shown
-to be equivalent.
+to be equivalent. The testbenches of commits 5af9dd6 and 04bc1d0 later
+caught both (Mutation testing, section 2.1).
 
 ::
 
@@ -150,7 +152,7 @@ were replaced by run signoff-slice-3.
   covered nothing, since the testbench of 756da99 catches 28 of 30 and 20 of
   20, and ``record`` had no row yet.
 * signoff-slice-2 (started 06:28, 1,632 s) ran on the layout of run
-  signoff-slice-3 in the shared working tree and gave ``SIGNOFF OPEN`` on gate
+  signoff-slice-3 in the working tree and gave ``SIGNOFF OPEN`` on gate
   simulation alone. Every run passed from the three random starts and failed
   from all ones (0 of 18 items), because the testbench judged results and ack
   requests while ``rst_n`` was still low::
