@@ -2011,7 +2011,7 @@
     endtask
 
     // ========================================================================
-    // Queue traffic helpers
+    // Queue traffic tasks
     // ========================================================================
 
     // SENDs on this node are refused by a window of 0, so they change
