@@ -17,7 +17,7 @@ folder. RTL, netlists, layout scripts and sign-off configurations are those
 of release 1.0, and the commits since commit ded7f2c change documents, run
 records, the top's routed picture and comments of the models and the
 testbench. The run started at 19:10 UTC on 2026-12-24. When this record
-was written, at 00:40 UTC on 2026-12-25, it had passed every step up to the
+was written, at 00:20 UTC on 2026-12-25, it had passed every step up to the
 B0 top's sign-off, which was still running. The B0 top's verdict and the
 steps after it (disturbance counts, supply comparisons, B0 equivalence,
 flat timing of B0 and the hand-off views) are not given here.
