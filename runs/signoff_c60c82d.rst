@@ -173,7 +173,10 @@ section 2 drew their samples with no seed, and their drc checks passed.
 
 ``.ci/run`` on a fresh clone of commit c60c82d, with HOME set to an empty
 folder and no other variable of the session's environment, installed its
-packages and passed every step in 1,524 s, from 19:38 to 20:03 UTC. The
-make signoff run of this record ran beside it on the same machine for the
-whole of that time, so the time is longer than the integration runs
-recorded alone (1,036 to 1,103 s).
+packages and passed every step in 1,524 s, from 19:38 to 20:03 UTC, while
+the make signoff run of this record ran beside it on the same machine.
+The same was done on a fresh clone of commit d8b3061, which completes this
+record, with nothing else running: it passed every step in 1,512 s, from
+03:07 to 03:32 UTC on 2026-12-25. The integration runs on the earlier build
+machine took 1,036 to 1,103 s, so the longer times come from the new
+machine and not from the run beside it.
