@@ -121,6 +121,31 @@ measures-fault:
 	grep -q "registers with no clock arrival" $(MEASURES_DIR)/fault_unclocked.log
 	@echo "measures-fault PASS: every measure failed on its faulty input"
 
+# ----------------------------------------------------------------------------
+# Further drc draws
+# ----------------------------------------------------------------------------
+
+# The drc check reads a sample of each die's 10 um windows. These targets run
+# it on more seeds, outside make signoff, and count the windows that the
+# whole run's draw and theirs read together.
+DRC_SEEDS       ?= 2 3 4 5
+DRC_WINDOW_CASE := tests/cases/drc_windows_fault
+
+.PHONY: drc-windows-fault
+drc-draws-%:
+	for seed in $(DRC_SEEDS); do \
+	    signoff run signoff/$*.toml --only drc --seed $$seed --out $(SIGNOFF_OUT)/$*.drc-$$seed > $(SIGNOFF_OUT)/$*.drc-$$seed.log 2>&1 || exit 1; \
+	    grep "  drc " $(SIGNOFF_OUT)/$*.drc-$$seed.log; \
+	done
+	$(PYTHON_EXE) scripts/drc_windows.py $(SIGNOFF_OUT)/$*.whole $(foreach seed,$(DRC_SEEDS),$(SIGNOFF_OUT)/$*.drc-$(seed))
+
+# A draw whose clips disagree with its note must stop the count
+drc-windows-fault:
+	if $(PYTHON_EXE) scripts/drc_windows.py $(DRC_WINDOW_CASE) > $(BUILD)/drc_windows_fault.log 2>&1; then \
+	    echo "drc-windows-fault FAIL: the count passed a faulty draw"; exit 1; fi
+	grep -q "clips against 36 in the note" $(BUILD)/drc_windows_fault.log
+	@echo "drc-windows-fault PASS: the count failed on its faulty draw"
+
 # From a clean checkout to GDS, then every level's sign-off and the project's
 # own checks. Every step runs after a failure, and the run lists them all.
 SIGNOFF_STEPS := layout ir-estimate-node_slice ir-estimate-msg_unit ir-estimate-kullun_e2e power-sources \
