@@ -66,10 +66,11 @@ def read_draw(folder):
         fail(f"{folder.name}: no note of the windows read")
         return None
     read_count, die_count = int(counts[0].group(1)), int(counts[0].group(2))
-    gds = [value for key, value in report.get("inputs", {}).items()
-           if key.endswith(".gds")]
-    if len(gds) != 1:
-        fail(f"{folder.name}: {len(gds)} GDS inputs in report.json")
+    # The top's draw also reads the partitions' GDS
+    gds = tuple(sorted(value for key, value in report.get("inputs", {}).items()
+                       if key.endswith(".gds")))
+    if not gds:
+        fail(f"{folder.name}: no GDS input in report.json")
         return None
     clips = sorted((folder / "drc").glob("window*.gds"))
     if len(clips) != read_count:
@@ -79,7 +80,7 @@ def read_draw(folder):
     if len(set(signatures)) != len(signatures):
         fail(f"{folder.name}: two clips of one draw share a signature")
         return None
-    return gds[0], die_count, set(signatures)
+    return gds, die_count, set(signatures)
 
 
 def main(folders):
@@ -98,14 +99,14 @@ def main(folders):
         if layout_hash is None:
             layout_hash = gds
         elif gds != layout_hash:
-            fail(f"{folder.name}: read another GDS ({gds[:12]})")
+            fail(f"{folder.name}: read another GDS ({gds[0][:12]})")
             continue
         new = len(signatures - union)
         union |= signatures
         print(f"{folder.name:<28} {len(signatures):>5} {new:>5} "
               f"{len(union):>5} of {die_count}")
-    if layout_hash:
-        print(f"GDS sha256 {layout_hash}")
+    for value in layout_hash or ():
+        print(f"GDS sha256 {value}")
 
 
 main(sys.argv[1:])
