@@ -21,6 +21,7 @@ help:
 	@echo "make signoff     every level to GDS and the whole sign-off (outside CI)"
 	@echo "make eco-LEVEL   B0 timing ECO of a level from its frozen A0 layout (freeze-a0-LEVEL first)"
 	@echo "make handoff-a0  integration views of every level (handoff-b0 for B0)"
+	@echo "make drc-draws-NAME  drc check on the seeds of DRC_SEEDS and the windows read (outside make signoff)"
 
 # ============================================================================
 # Stage rules by area
