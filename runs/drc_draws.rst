@@ -1,0 +1,96 @@
+..
+   ============================================================================
+   drc_draws.rst : further drc draws and the windows they read together
+   ============================================================================
+
+===============================================
+Further drc draws and the windows they read
+===============================================
+
+1 Draws
+=======
+
+On these die sizes the drc check runs the kit's deck on a sample of 10 um
+windows (36 of the slice's 96, 36 of ``msg_unit``'s 160 and 126 of the
+top's 629), and ``--seed`` draws another sample. Earlier records gave each
+draw on its own but not how much of each die the draws read together. The
+layouts are those of the run of ``make signoff`` on commit c60c82d (run
+record Run of make signoff on commit c60c82d on a new machine), whose A0
+layouts equal those of release 1.0. The draws of that record, its whole
+runs and the draws below were read again by ``scripts/drc_windows.py``
+(commit 0caa620), which ``make drc-draws-NAME`` calls after running the
+seeds of ``DRC_SEEDS``.
+
+``signoff run signoff/NAME.toml --only drc --seed N`` was run on each
+layout between 04:01 and 07:51 UTC on 2026-12-25, one partition draw at a
+time and up to three top draws side by side. Every draw passed with 0
+violations, and the markers of the rules that stock blocks break too were
+not judged, as in the whole runs.
+
+==============  ===========  ==================  ============  ==============
+Configuration   Seeds        Windows each        Time each     Stock markers
+==============  ===========  ==================  ============  ==============
+node_slice      6 to 12      36 of 96            202-264 s     14,390-15,601
+msg_unit        6 to 10      36 of 160           224-298 s     23,438-24,299
+node_slice_b0   5 to 12      36 of 96            177-640 s     14,407-15,612
+kullun_e2e      6 to 9,      126 of 629          1,629-        211,462-216,359
+                16, 17,                          3,172 s
+                21 to 23
+==============  ===========  ==================  ============  ==============
+
+2 Windows read
+==============
+
+A clip of one window is told from another by the extent of each of its
+layers, because the clip keeps every shape that touches the window whole
+(a rail that crosses the die appears at its full length). Two draws of the
+same layout read the same window exactly when their clips agree on every
+layer, and the count refuses draws of different GDS files. ``make
+drc-windows-fault`` gives it a draw whose note names 36 windows with no clip
+beside it, and the count fails with ``0 clips against 36 in the note``.
+
+The following table gives the windows that the whole run's draw and every
+seeded draw read together on each layout.
+
+==============  ==============================  ==========  ==========
+Layout          Draws                           Read        Last new
+==============  ==============================  ==========  ==========
+node_slice      whole run, seeds 2 to 12        83 of 96    seed 10
+msg_unit        whole run, seeds 2 to 10        103 of 160  seed 10
+node_slice_b0   whole run, seeds 2 to 12        83 of 96    seed 10
+kullun_e2e      whole run, seeds 2 to 9, 16,    517 of 629  seed 23
+                17 and 21 to 23
+kullun_e2e_b0   whole run, seeds 2 to 4         287 of 629  seed 4
+==============  ==============================  ==========  ==========
+
+The count printed these lines for the A0 slice::
+
+   node_slice_9                    36     3    80 of 96
+   node_slice_10                   36     3    83 of 96
+   node_slice_11                   36     0    83 of 96
+   node_slice_12                   36     0    83 of 96
+
+and these for the A0 top::
+
+   kullun_e2e_21                  126    15   493 of 629
+   kullun_e2e_22                  126    10   503 of 629
+   kullun_e2e_23                  126    14   517 of 629
+
+The sample favours some windows. Twelve draws of the A0 slice read 432
+windows, 5.2 for each window read, yet 13 of its 96 were read by none, and
+two of the last three seeds found no new one. Twelve uniform draws of 36 of
+96 windows would leave a given window unread with a chance of 0.4%. Each
+seed gave the B0 slice exactly as many new windows as the A0 slice, which
+agrees with the earlier note that a seed draws the same windows in both
+revisions. The windows that no draw read were not located on the die, so
+whether they lie over the register files, which the check takes as black
+boxes, is not known.
+
+3 Still unchecked
+=================
+
+No draw read 13 of the slice's 96 windows, 57 of ``msg_unit``'s 160 and
+112 of the top's 629, so the deck has not been run on the whole of any die.
+The partitions' last seeds added few windows, while the top's still added
+10 to 20 each, so more draws of the top would read more of it. The B0
+``msg_unit`` is its A0 layout and has no draw of its own.
