@@ -22,8 +22,8 @@ runs and the draws below were read again by ``scripts/drc_windows.py``
 seeds of ``DRC_SEEDS``.
 
 ``signoff run signoff/NAME.toml --only drc --seed N`` was run on each
-layout between 04:01 and 07:51 UTC on 2026-12-25, one partition draw at a
-time and up to three top draws side by side. Every draw passed with 0
+layout between 04:01 and 07:51 UTC on 2026-12-25, the A0 partitions' draws
+one at a time, then the B0 slice's and the top's up to three side by side. Every draw passed with 0
 violations, and the markers of the rules that stock blocks break too were
 not judged, as in the whole runs.
 
@@ -42,10 +42,11 @@ kullun_e2e      6 to 9,      126 of 629          1,629-        211,462-216,359
 ==============
 
 A clip of one window is told from another by the extent of each of its
-layers, because the clip keeps every shape that touches the window whole
-(a rail that crosses the die appears at its full length). Two draws of the
-same layout read the same window exactly when their clips agree on every
-layer, and the count refuses draws of different GDS files. ``make
+layers. The clip keeps every shape that touches the window whole (a rail
+that crosses the die appears at its full length), so two windows give equal
+extents only where the die is empty. Two draws of the same layout are
+taken to read the same window when their clips agree on every layer, and
+the count refuses draws of different GDS files. ``make
 drc-windows-fault`` gives it a draw whose note names 36 windows with no clip
 beside it, and the count fails with ``0 clips against 36 in the note``.
 

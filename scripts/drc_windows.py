@@ -28,9 +28,9 @@ def fail(text):
     print(f"FAIL  {text}")
 
 
-# Two clips of one layout come from the same window exactly when the
-# extent of every layer agrees, because the clip takes each shape that
-# touches its window whole.
+# Two clips of one layout are taken as the same window when the extent of
+# every layer agrees. The clip keeps each shape that touches its window
+# whole, so two windows give equal extents only on an empty die area.
 def signature(path):
     layout = kdb.Layout()
     layout.read(str(path))
