@@ -67,6 +67,10 @@ again with signoff 1.6d and stopped as before::
    OPEN  frozen       0 of 1 items passed, 14 s
            error run: frozen.start is the final layout itself [open: tool: ...]
 
+``signoff run signoff/msg_unit_b0.toml --only frozen`` was run again on its
+own, on the layouts of this run, at 03:58 and at 09:22 UTC on 2026-12-25,
+still with signoff 1.6d, and each time stopped after 8 s with the same line.
+
 Coverage was 99.3% of lines and 99.6% of branches in the slice, 99.4% and
 99.6% in ``msg_unit`` and 99.0% and 99.0% at the top. The lock check of
 the run found no lock to compare, as the clone had no lock folder beside
