@@ -550,10 +550,12 @@ module msg_unit (
                                   op5_older_hit  ? op5_older_total       :
                                                    op5_message_total;
 
-    // Total rule of a retirement. A live message always has a total below
-    // its packet count, so completion depends on the entry's total alone.
-    wire [23:0] op5_seq_margin  = op5_retire_seq - op5_message_first - {16'd0, op5_retire_total};
-    wire        op5_reaches     = ~op5_seq_margin[23];
+    // Total rule of a retirement, with cum_seq also not behind first_seq. A
+    // live message always has a total below its packet count, so completion
+    // depends on the entry's total alone.
+    wire [23:0] op5_seq_ahead   = op5_retire_seq - op5_message_first;
+    wire [23:0] op5_seq_margin  = op5_seq_ahead - {16'd0, op5_retire_total};
+    wire        op5_reaches     = ~op5_seq_ahead[23] & ~op5_seq_margin[23];
     wire [7:0]  op5_offered     = op5_reaches ? op5_retire_total : 8'd0;
     wire        op5_completes   = op5_reaches & (op5_retire_total >= op5_message_count);
 
@@ -1148,6 +1150,6 @@ module msg_unit (
 
     wire unused_inputs = &{1'b0, scan_in, test_mode, cfg_wdata_q[31:2],
                            message_bank_data[63:60], endpoint_bank_data[63:27],
-                           track_value[17][23:17], op5_seq_margin[22:0]};
+                           track_value[17][23:17], op5_seq_ahead[22:0], op5_seq_margin[22:0]};
 
 endmodule

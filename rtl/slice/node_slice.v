@@ -451,9 +451,11 @@ module node_slice #(
     wire [63:0] s1_rx_read   = s1_index[0] ? rx1_read_data : rx0_read_data;
     wire [63:0] s1_read_data = s1_rx ? s1_rx_read : s1_tx_read;
 
-    // The total counts only if cum_seq reaches first_seq + total
-    wire [23:0] s1_reach         = s1_seq - s1_b_first - {16'd0, s1_count};
-    wire        s1_total_reached = s1_reach < 24'h80_0000;
+    // The total counts only if cum_seq reaches first_seq + total and is not
+    // behind first_seq, since serial order does not chain across half the range
+    wire [23:0] s1_ahead         = s1_seq - s1_b_first;
+    wire [23:0] s1_reach         = s1_ahead - {16'd0, s1_count};
+    wire        s1_total_reached = !s1_ahead[23] & !s1_reach[23];
 
     // ========================================================================
     // S2: forward select and update

@@ -9,7 +9,7 @@ module ring_station (
 
     input  wire        ring_in_valid,
     input  wire [31:0] ring_in_data,
-    output reg         ring_out_valid,
+    output wire        ring_out_valid,
     output reg  [31:0] ring_out_data,
 
     output wire        access_start,
@@ -80,7 +80,14 @@ module ring_station (
     // Station state
     // ------------------------------------------------------------------------
 
-    wire response_start = (state == STATE_RESPOND) & !response_active & !ring_in_valid;
+    // The response waits for an idle word on both sides and an empty hold
+    // buffer, so that it goes out as a frame of its own
+    reg        out_valid;
+    reg  [1:0] held_count;
+    wire       holding = (held_count != 2'd0);
+
+    wire response_start = (state == STATE_RESPOND) & !response_active & !ring_in_valid &
+                          !out_valid & !holding;
     wire inserting      = response_start | response_active;
     wire response_last  = response_active & (response_word == 2'd2);
 
@@ -205,27 +212,80 @@ module ring_station (
     end
 
     // ------------------------------------------------------------------------
-    // Ring output register
+    // Hold buffer
     // ------------------------------------------------------------------------
 
-    // Words that arrive while a response is inserted are lost. The ring
-    // master keeps one request outstanding, so the ring is idle then.
     wire [31:0] forward_data = refuse   ? {KIND_RESPONSE_ERROR, ring_in_data[29:0]}    :
                                hop_down ? {ring_in_data[31:8], in_hop - 8'd1}          :
                                           ring_in_data;
 
-    wire swallow = claim | collecting | discarding;
+    wire swallow_word  = claim | collecting | discarding;
+    wire forward_valid = ring_in_valid & !swallow_word;
+
+    // Words that arrive during a response are held and follow it in order,
+    // behind the idle word of its start. While words are held, a run of idle
+    // words is cut to one, which empties the buffer.
+    reg  [2:0]  held_valid;
+    reg  [31:0] held_data0;
+    reg  [31:0] held_data1;
+    reg  [31:0] held_data2;
+
+    wire       tail_valid  = (held_count == 2'd1) ? held_valid[0] :
+                             (held_count == 2'd2) ? held_valid[1] :
+                                                    held_valid[2];
+    wire       hold_pop    = holding & !inserting;
+    wire       hold_push   = (inserting | holding) & (forward_valid | !holding | tail_valid);
+    wire [1:0] write_index = held_count - {1'b0, hold_pop};
 
     always @(posedge ring_clk) begin
         if (!ring_rst_n) begin
-            ring_out_valid <= 1'b0;
+            held_count <= 2'd0;
         end else begin
-            ring_out_valid <= inserting | (ring_in_valid & !swallow);
+            held_count <= held_count + {1'b0, hold_push} - {1'b0, hold_pop};
         end
     end
 
     always @(posedge ring_clk) begin
-        ring_out_data <= inserting ? response_data : forward_data;
+        if (hold_push & (write_index == 2'd0)) begin
+            held_valid[0] <= forward_valid;
+            held_data0    <= forward_data;
+        end else if (hold_pop) begin
+            held_valid[0] <= held_valid[1];
+            held_data0    <= held_data1;
+        end
+        if (hold_push & (write_index == 2'd1)) begin
+            held_valid[1] <= forward_valid;
+            held_data1    <= forward_data;
+        end else if (hold_pop) begin
+            held_valid[1] <= held_valid[2];
+            held_data1    <= held_data2;
+        end
+        if (hold_push & (write_index == 2'd2)) begin
+            held_valid[2] <= forward_valid;
+            held_data2    <= forward_data;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Ring output register
+    // ------------------------------------------------------------------------
+
+    // Gated by the reset itself, which is asserted asynchronously, so that
+    // no word is offered before the first edge
+    assign ring_out_valid = out_valid & ring_rst_n;
+
+    always @(posedge ring_clk) begin
+        if (!ring_rst_n) begin
+            out_valid <= 1'b0;
+        end else begin
+            out_valid <= inserting | (holding ? held_valid[0] : forward_valid);
+        end
+    end
+
+    always @(posedge ring_clk) begin
+        ring_out_data <= inserting ? response_data :
+                         holding   ? held_data0    :
+                                     forward_data;
     end
 
 endmodule
