@@ -414,7 +414,7 @@ package e2e_model_pkg;
                                       longint slot);
             report_t     report;
             bit          visible;
-            logic [23:0] reach;
+            logic [23:0] ahead;
             logic [7:0]  new_total;
 
             report.msg_id = id;
@@ -426,9 +426,10 @@ package e2e_model_pkg;
                 return report;
             end
 
-            reach     = seq - message_first[id] - 24'(total);
+            // Total applied only with cum_seq in [first_seq + total, first_seq + 2^23)
+            ahead     = seq - message_first[id];
             new_total = message_total[id];
-            if (reach < 24'h80_0000 && total > new_total)
+            if (ahead < 24'h80_0000 && ahead >= 24'(total) && total > new_total)
                 new_total = total;
             report.total    = new_total;
             report.endpoint = message_endpoint[id];

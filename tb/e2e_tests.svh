@@ -1354,6 +1354,141 @@
         check_ack_coverage("ack_ready in long stretches");
     endtask
 
+    // ========================================================================
+    // acks: total rule with cum_seq far from first_seq
+    // ========================================================================
+
+    localparam int          FAR_NODE     = 1000;
+    localparam int          FAR_OTHER    = 1001;
+    localparam int          FAR_ENDPOINT = 40;
+    localparam logic [23:0] FAR_FIRST    = 24'h10_0000;
+    localparam logic [23:0] HALF_RANGE   = 24'h80_0000;
+
+    message_info_t far_other;
+
+    // SENDs on an idle node, one after another
+    task automatic far_messages(int node, int counts [$], output message_info_t messages [$]);
+        tag_t tags [$];
+        op_t  op;
+        foreach (counts[i]) begin
+            op = make_send(node, FAR_ENDPOINT, counts[i]);
+            tags.push_back(op.tag);
+            push_op(op);
+        end
+        wait_quiet();
+        messages.delete();
+        foreach (tags[i]) begin
+            expect_outcome(tags[i], SEND_OK, "SEND of a message for the total rule");
+            messages.push_back('{id: int'(result_by_tag[tags[i]].msg_id), node: node, first: result_by_tag[tags[i]].seq,
+                                 count: counts[i], endpoint: FAR_ENDPOINT});
+        end
+    endtask
+
+    // One entry on message, in entry 0 or queued behind an entry 0 on
+    // another node's message, with cum_seq = first_seq + offset
+    task automatic far_entry(message_info_t message, logic [23:0] offset, int total, bit queued,
+                             logic [1:0] report, int new_total, string what, output tag_t tag);
+        op_t         op;
+        logic [23:0] seq;
+        string       text;
+        string       entry;
+        seq   = message.first + offset;
+        entry = queued ? "queued entry" : "entry 0";
+        if (offset <= HALF_RANGE)
+            text = $sformatf("%s, %s, cum_seq first_seq + 0x%06h, total %0d", what, entry, offset, total);
+        else
+            text = $sformatf("%s, %s, cum_seq first_seq - 0x%06h, total %0d", what, entry, -offset, total);
+        if (queued)
+            op = make_multi_ack(message.node, seq, '{far_other.id, message.id}, '{1, total});
+        else
+            op = make_ack(message.node, message.id, seq, total);
+        tag = op.tag;
+        push_op(op);
+        wait_quiet();
+        if (!queued) begin
+            expect_outcome(op.tag, report == REPORT_COMPLETE ? ACK_COMPLETE : ACK_OK, text);
+            expect_report(op.tag, report, text);
+            if (result_by_tag.exists(op.tag) && result_by_tag[op.tag].report_total != 8'(new_total))
+                report_error($sformatf("%s: total %0d after the ACK, meant %0d", text, result_by_tag[op.tag].report_total, new_total));
+        end else begin
+            expect_stale(op.tag, text);
+            expect_entry_report(op.tag, 1, report, text);
+            if (reports_by_tag.exists(op.tag) && reports_by_tag[op.tag].size() > 0
+                && reports_by_tag[op.tag][0].report_total != 8'(new_total))
+                report_error($sformatf("%s: total %0d after the entry, meant %0d", text, reports_by_tag[op.tag][0].report_total,
+                                       new_total));
+        end
+    endtask
+
+    task automatic far_behind_totals();
+        message_info_t messages [$];
+        message_info_t others   [$];
+        logic [31:0]   count_before;
+        logic [31:0]   in_use_before;
+        logic [31:0]   seen;
+        logic [23:0]   behind;
+        tag_t          tag;
+
+        claim_ring(RING_RUN);
+        config_node_field(FAR_NODE, FIELD_SEND_SEQ, 32'(FAR_FIRST));
+        config_node_field(FAR_NODE, FIELD_ACKED_SEQ, 32'(FAR_FIRST));
+        release_ring();
+        far_messages(FAR_OTHER, '{1}, others);
+        far_other = others[0];
+
+        // Messages 0 to 8 from first_seq FAR_FIRST on
+        far_messages(FAR_NODE, '{1, 1, 4, 4, 2, 2, 3, 3, 5}, messages);
+        wait_cycles(COMMIT_LAG + 4);
+        claim_ring(RING_RUN);
+        ring_read(endpoint_count_address(FAR_ENDPOINT), count_before);
+        ring_read(REG_MESSAGES_IN_USE, in_use_before);
+        release_ring();
+
+        // cum_seq half the range behind first_seq, total 200
+        behind = 24'd100 - HALF_RANGE;
+        far_entry(messages[0], behind, 200, 1'b0, REPORT_OK, 0, "far behind first_seq", tag);
+        if (result_by_tag.exists(tag) && result_by_tag[tag].seq != FAR_FIRST)
+            report_error($sformatf("far behind first_seq: acked_seq %h after the ACK, meant %h", result_by_tag[tag].seq, FAR_FIRST));
+        far_entry(messages[1], behind, 200, 1'b1, REPORT_OK, 0, "far behind first_seq", tag);
+        wait_cycles(COMMIT_LAG + 4);
+        claim_ring(RING_RUN);
+        ring_read(endpoint_count_address(FAR_ENDPOINT), seen);
+        if (seen !== count_before)
+            report_error($sformatf("ENDPOINT[%0d].COUNT %0d after entries far behind first_seq, %0d before",
+                                   FAR_ENDPOINT, seen, count_before));
+        ring_read(REG_MESSAGES_IN_USE, seen);
+        if (seen !== in_use_before)
+            report_error($sformatf("MESSAGES_IN_USE %0d after entries far behind first_seq, %0d before", seen, in_use_before));
+        release_ring();
+
+        // Boundaries below half the range
+        far_entry(messages[2], 24'd2, 2, 1'b0, REPORT_OK, 2, "exactly first_seq + total", tag);
+        far_entry(messages[3], 24'd3, 3, 1'b1, REPORT_OK, 3, "exactly first_seq + total", tag);
+        far_entry(messages[6], 24'd3, 3, 1'b0, REPORT_COMPLETE, 3, "exactly first_seq + total", tag);
+        far_entry(messages[7], 24'd3, 3, 1'b1, REPORT_COMPLETE, 3, "exactly first_seq + total", tag);
+        far_entry(messages[8], 24'd2, 3, 1'b0, REPORT_OK, 0, "first_seq + total - 1", tag);
+        far_entry(messages[4], 24'hFF_FFFF, 2, 1'b0, REPORT_OK, 0, "one behind first_seq", tag);
+        far_entry(messages[5], 24'hFF_FFFF, 2, 1'b1, REPORT_OK, 0, "one behind first_seq", tag);
+
+        // Boundaries at half the range, with send_seq moved past them
+        wait_quiet();
+        claim_ring(RING_RUN);
+        config_node_field(FAR_NODE, FIELD_SEND_SEQ, 32'(FAR_FIRST + HALF_RANGE + 24'd64));
+        release_ring();
+        far_entry(messages[0], HALF_RANGE, 200, 1'b0, REPORT_OK, 0, "half the range from first_seq", tag);
+        far_entry(messages[1], HALF_RANGE, 200, 1'b1, REPORT_OK, 0, "half the range from first_seq", tag);
+        far_entry(messages[4], HALF_RANGE - 24'd1, 1, 1'b0, REPORT_OK, 1, "last sequence before half the range", tag);
+        far_entry(messages[5], HALF_RANGE - 24'd1, 2, 1'b1, REPORT_COMPLETE, 2, "last sequence before half the range", tag);
+        far_entry(messages[8], HALF_RANGE - 24'd1, 5, 1'b0, REPORT_COMPLETE, 5, "last sequence before half the range", tag);
+
+        wait_cycles(COMMIT_LAG + 4);
+        claim_ring(RING_RUN);
+        expect_register(endpoint_count_address(FAR_ENDPOINT), 32'(model.committed[FAR_ENDPOINT]),
+                        "endpoint count after the total rule boundaries");
+        expect_register(REG_MESSAGES_IN_USE, 32'(model.messages_live), "MESSAGES_IN_USE after the total rule boundaries");
+        release_ring();
+    endtask
+
     task automatic test_acks();
         logic [1:0] value;
 
@@ -1375,6 +1510,8 @@
         wait_quiet();
         foreach (walk_tags[i])
             expect_outcome(walk_tags[i], walk_meant[i], walk_what[i]);
+
+        far_behind_totals();
     endtask
 
     // ========================================================================
@@ -1404,6 +1541,209 @@
                                    frame.header, frame.address, frame.data));
         else if (frame.cycle != header_drive_cycle + 2)
             report_error($sformatf("ring frame passed on after %0d ring cycles, not 1", frame.cycle - header_drive_cycle - 1));
+    endtask
+
+    // ========================================================================
+    // ring: frames that meet the station while it is busy
+    // ========================================================================
+
+    // Requests with hop 0 take tags below 0x80 and passing responses tags
+    // from 0x80, so that a response of the station itself is told apart
+    localparam logic [7:0] PASSING_TAGS  = 8'h80;
+    localparam int         STATION_QUIET = 16;
+    localparam int         STATION_WAIT  = 200;
+
+    ring_frame_t  sent_frames [$];
+    longint       stream_start = 0;
+
+    // Frame words straight after the last, then idle words. cycle holds the
+    // ring cycle that drives the header.
+    task automatic stream_frame(logic [31:0] header, logic [31:0] address, logic [31:0] data, int idle_words);
+        sent_frames.push_back('{header: header, address: address, data: data,
+                                cycle: stream_start + longint'(ring_words.size())});
+        ring_words.push_back('{valid: 1'b1, data: header,  header: 1'b1});
+        ring_words.push_back('{valid: 1'b1, data: address, header: 1'b0});
+        ring_words.push_back('{valid: 1'b1, data: data,    header: 1'b0});
+        repeat (idle_words)
+            ring_words.push_back('{valid: 1'b0, data: 32'd0, header: 1'b0});
+    endtask
+
+    task automatic stream_begin();
+        while (ring_words.size() > 0)
+            @(posedge ring_clk);
+        ring_busy = 1'b1;
+        @(negedge ring_clk);
+        sent_frames.delete();
+        stream_start = ring_cycle + 1;
+    endtask
+
+    function automatic logic [31:0] station_read_value(logic [31:0] address);
+        if (address == REG_ID)
+            return ID_VALUE;
+        if (address == REG_STATUS)
+            return 32'd1;
+        return 32'd0;
+    endfunction
+
+    function automatic bit station_addressed(logic [31:0] header);
+        return header[31:30] < RING_RESPONSE && header[7:0] == 8'd0;
+    endfunction
+
+    // A request with hop 0 leaves in place as an error response, or is
+    // claimed and answered by a frame of the station's own, never while an
+    // earlier response is not yet out. Whole frames and the idle words
+    // between them are the ring monitor's to judge.
+    task automatic station_stream_check(string what, bit first_claimed, int claims_meant = -1);
+        ring_frame_t received  [$];
+        ring_frame_t forwarded [$];
+        ring_frame_t own       [$];
+        ring_frame_t expected  [$];
+        ring_frame_t frame;
+        bit          claimed   [$];
+        int          index;
+        int          claims;
+        int          mismatches;
+        int          longest;
+        int          inserted;
+        longint      guard;
+
+        // Drain and collect
+        guard = 0;
+        while ((ring_words.size() > 0 || frame_fill != 0 || ring_cycle - last_out_cycle < STATION_QUIET)
+               && guard < STATION_WAIT) begin
+            @(posedge ring_clk);
+            guard++;
+        end
+        if (guard >= STATION_WAIT)
+            report_error($sformatf("%s: ring_out still busy %0d ring cycles after the stream", what, guard));
+        while (ring_frames.size() > 0)
+            received.push_back(ring_frames.pop_front());
+        foreach (sent_frames[i])
+            claimed.push_back(1'b0);
+
+        // Responses of the station itself
+        foreach (received[i]) begin
+            if (received[i].header[31:30] == RING_RESPONSE && received[i].header[23:16] < PASSING_TAGS)
+                own.push_back(received[i]);
+            else
+                forwarded.push_back(received[i]);
+        end
+        claims   = 0;
+        inserted = 0;
+        foreach (own[i]) begin
+            index = -1;
+            foreach (sent_frames[j])
+                if (station_addressed(sent_frames[j].header) && sent_frames[j].header[23:16] == own[i].header[23:16])
+                    index = j;
+            if (index < 0) begin
+                report_error($sformatf("%s: station response %h %h %h answers no request with hop 0",
+                                       what, own[i].header, own[i].address, own[i].data));
+                continue;
+            end
+            if (claimed[index])
+                report_error($sformatf("%s: request %0d answered twice", what, index));
+            claimed[index] = 1'b1;
+            claims++;
+            if (own[i].header != ring_header(RING_RESPONSE, own[i].header[23:16], 8'd0)
+                || own[i].address != sent_frames[index].address
+                || own[i].data != station_read_value(sent_frames[index].address))
+                report_error($sformatf("%s: request %0d (%h %h) answered %h %h %h", what, index,
+                                       sent_frames[index].header, sent_frames[index].address,
+                                       own[i].header, own[i].address, own[i].data));
+            if (own[i].cycle <= sent_frames[index].cycle)
+                report_error($sformatf("%s: response to request %0d leaves before the request arrives", what, index));
+            if (i > 0 && sent_frames[index].cycle <= own[i - 1].cycle)
+                report_error($sformatf("%s: request %0d (header driven in ring cycle %0d) claimed while the response of ring cycle %0d was not out, so the station was busy",
+                                       what, index, sent_frames[index].cycle, own[i - 1].cycle));
+            if (own[i].cycle < sent_frames[sent_frames.size() - 1].cycle)
+                inserted++;
+        end
+        if (first_claimed && !claimed[0])
+            report_error($sformatf("%s: the first request, on an idle ring, was not claimed", what));
+        if (claims_meant >= 0 && claims != claims_meant)
+            report_error($sformatf("%s: %0d requests claimed, meant %0d", what, claims, claims_meant));
+
+        // Every other frame once and in order
+        foreach (sent_frames[j]) begin
+            frame = sent_frames[j];
+            if (station_addressed(frame.header)) begin
+                if (claimed[j])
+                    continue;
+                frame.header[31:30] = RING_ERROR;
+            end else if (frame.header[31:30] < RING_RESPONSE) begin
+                frame.header[7:0] = frame.header[7:0] - 8'd1;
+            end
+            expected.push_back(frame);
+        end
+        mismatches = 0;
+        longest    = 0;
+        for (int i = 0; i < expected.size() || i < forwarded.size(); i++) begin
+            if (i >= forwarded.size()) begin
+                report_error($sformatf("%s: frame %h %h %h (header driven in ring cycle %0d) never left the station",
+                                       what, expected[i].header, expected[i].address, expected[i].data, expected[i].cycle));
+                mismatches++;
+            end else if (i >= expected.size()) begin
+                report_error($sformatf("%s: frame %h %h %h (ring cycle %0d) left with nothing sent for it",
+                                       what, forwarded[i].header, forwarded[i].address, forwarded[i].data, forwarded[i].cycle));
+                mismatches++;
+            end else if (forwarded[i].header != expected[i].header || forwarded[i].address != expected[i].address
+                         || forwarded[i].data != expected[i].data) begin
+                report_error($sformatf("%s: frame %0d out is %h %h %h (ring cycle %0d), meant %h %h %h (header driven in ring cycle %0d)",
+                                       what, i, forwarded[i].header, forwarded[i].address, forwarded[i].data, forwarded[i].cycle,
+                                       expected[i].header, expected[i].address, expected[i].data, expected[i].cycle));
+                mismatches++;
+            end else if (forwarded[i].cycle - expected[i].cycle - 2 > longest) begin
+                longest = int'(forwarded[i].cycle - expected[i].cycle - 2);
+            end
+            if (mismatches >= 3)
+                break;
+        end
+        ring_busy        = 1'b0;
+        ring_quiet_cycle = cycle + 40;
+        $display("INFO %s: %0d frames in, %0d forwarded, %0d claimed (%0d answered while frames still arrived), at most %0d ring cycles of extra delay",
+                 what, sent_frames.size(), forwarded.size(), claims, inserted, longest);
+    endtask
+
+    // Read of ID claimed on an idle ring, then two reads with hop 0 while
+    // the station is busy, each with one idle word before it
+    task automatic station_busy_pair();
+        stream_begin();
+        stream_frame(ring_header(RING_READ, 8'h01, 8'd0), REG_ID, 32'h5EED_0001, 1);
+        stream_frame(ring_header(RING_READ, 8'h02, 8'd0), REG_ADMISSION + 32'd20, 32'hB05E_0002, 1);
+        stream_frame(ring_header(RING_READ, 8'h03, 8'd0), REG_ADMISSION + 32'd24, 32'hB05E_0003, 1);
+        station_stream_check("busy station, two requests", 1'b1, 1);
+    endtask
+
+    // One claimed read, then frames of every kind, with one idle word
+    // between them or now and then two
+    task automatic station_busy_stream(logic [31:0] address, int frames, int two_idle_percent, string what);
+        logic [7:0]  own_tag;
+        logic [7:0]  passing_tag;
+        logic [31:0] targets [3];
+        int          pick;
+        int          idle_words;
+
+        targets     = '{REG_ID, REG_STATUS, REG_ADMISSION + 32'd20};
+        own_tag     = 8'h01;
+        passing_tag = PASSING_TAGS;
+        stream_begin();
+        stream_frame(ring_header(RING_READ, own_tag, 8'd0), address, 32'h5EED_0000, 1);
+        for (int i = 0; i < frames; i++) begin
+            idle_words = rng.chance(two_idle_percent) ? 2 : 1;
+            pick       = rng.below(100);
+            if (pick < 35) begin
+                own_tag++;
+                stream_frame(ring_header(RING_READ, own_tag, 8'd0), targets[rng.below(3)], 32'hB05E_0000 + 32'(i), idle_words);
+            end else if (pick < 70) begin
+                stream_frame(ring_header(2'(rng.below(2)), 8'(rng.next()), 8'(rng.range(1, 255))), 32'(rng.next()),
+                             32'(rng.next()), idle_words);
+            end else begin
+                passing_tag++;
+                stream_frame(ring_header(rng.chance(50) ? RING_RESPONSE : RING_ERROR, passing_tag, 8'(rng.below(256))),
+                             32'(rng.next()), 32'(rng.next()), idle_words);
+            end
+        end
+        station_stream_check(what, 1'b1);
     endtask
 
     task automatic test_ring();
@@ -1473,6 +1813,12 @@
         ring_hop_check(RING_RESPONSE, 0, 32'hDEAD_0000, 32'h0BAD_F00D);
         ring_hop_check(RING_ERROR, 7, 32'h0000_0004, 32'h1);
         expect_register(REG_ADMISSION + 32'd40, 32'd0, "ADMISSION[10] after a write meant for another station");
+
+        // Requests and passing frames while the station is busy
+        station_busy_pair();
+        station_busy_stream(REG_STATUS, 20, 0, "busy station, frames one idle word apart");
+        station_busy_stream(REG_ADMISSION + 32'd20, 20, 30, "busy station, frames one or two idle words apart");
+        expect_register(REG_ADMISSION + 32'd20, 32'd0, "ADMISSION[5] after reads refused while busy");
 
         // Writes and reads under traffic, link saturated
         profile_mixed(48, 16, 32);
@@ -1644,6 +1990,50 @@
         expect_register(REG_MESSAGES_IN_USE, 32'd0, "MESSAGES_IN_USE after a reset with entries queued");
     endtask
 
+    // A stream of DATA at one op per cycle with every pending node eligible
+    // at once, so that op_credit, res_valid and ack_valid are at 1 in most
+    // cycles. rst_n falls between two edges in a cycle with all three at 1.
+    localparam int LIVE_SEARCH = 2000;
+
+    task automatic reset_with_outputs_live();
+        bit live;
+        bit fallen;
+        int searched;
+
+        config_every_coalesce(0, 0, 6);
+        ready_mode = 0;
+        live       = 1'b0;
+        fallen     = 1'b0;
+        searched   = 0;
+        fork
+            begin
+                while (!fallen) begin
+                    while (requests.size() < 4 && !core_in_reset)
+                        push_op(stream_data(data_nodes[rng.below(data_nodes.size())]));
+                    @(posedge clk);
+                end
+            end
+            begin
+                wait_cycles(2 * LATENCY);
+                while (!live && searched < LIVE_SEARCH) begin
+                    @(posedge clk);
+                    #(period_ns * 0.37);
+                    live = (op_credit === 1'b1) && (res_valid === 1'b1) && (ack_valid === 1'b1);
+                    searched++;
+                end
+                if (!live)
+                    report_error($sformatf("op_credit, res_valid and ack_valid never all at 1 in %0d cycles of traffic", searched));
+                rst_n  = 1'b0;
+                fallen = 1'b1;
+                repeat (8) @(posedge clk);
+                #(period_ns * 0.41);
+                rst_n = 1'b1;
+            end
+        join
+        $display("INFO core_reset: rst_n fell with op_credit, res_valid and ack_valid at 1, after %0d cycles of search", searched);
+        wait_initial_credits();
+    endtask
+
     task automatic test_core_reset();
         bit          got;
         ring_frame_t response;
@@ -1677,6 +2067,9 @@
         expect_register(REG_ADMISSION + 32'd148, 32'd0, "ADMISSION[37] after a core reset");
         run_stream(400);
         wait_quiet();
+
+        // Reset with the port valids and the credit at 1
+        reset_with_outputs_live();
 
         // Reset with ACK entries queued, then an ACK op of three entries in
         // the first slot after the sweep, on messages that the reset freed
@@ -1803,6 +2196,38 @@
         check_ack_coverage("core_reset");
     endtask
 
+    task automatic response_passing_reset();
+        int          guard;
+        logic [31:0] seen;
+
+        while (ring_words.size() > 0)
+            @(posedge ring_clk);
+        @(negedge ring_clk);
+        ring_queue_frame(ring_header(RING_RESPONSE, 8'd230, 8'd0), 32'hC0DE_0040, 32'h0BAD_CAFE);
+        guard = 0;
+        do begin
+            @(posedge ring_clk);
+            #1.0;
+            guard++;
+        end while (ring_out_valid !== 1'b1 && guard < 20);
+        @(posedge ring_clk);
+        #3.7;
+        if (ring_out_valid !== 1'b1)
+            report_error("response frame not on ring_out when ring_rst_n falls");
+        ring_rst_n = 1'b0;
+        repeat (4) @(posedge ring_clk);
+        #4.1;
+        ring_rst_n = 1'b1;
+        repeat (2) @(posedge ring_clk);
+        if (ring_frames.size() > 0) begin
+            report_error($sformatf("response frame cut by the ring reset still left whole: %h", ring_frames[0].header));
+            ring_frames.delete();
+        end
+        ring_access_after_ring_reset(REG_ID, seen, "ring reset while a response passes");
+        if (seen !== ID_VALUE)
+            report_error($sformatf("ID reads %h after a ring reset that cut a passing response", seen));
+    endtask
+
     task automatic test_ring_reset();
         bit          got;
         ring_frame_t response;
@@ -1829,6 +2254,9 @@
                 ring_access_after_ring_reset(REG_ID, seen, "ring reset while idle");
                 if (seen !== ID_VALUE)
                     report_error($sformatf("ID reads %h right after the ring reset", seen));
+
+                // Ring reset between two edges while a response frame passes
+                response_passing_reset();
 
                 // A frame during the reset is ignored
                 #3.7;

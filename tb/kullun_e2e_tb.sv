@@ -164,7 +164,6 @@ module kullun_e2e_tb;
 
     // Reset and credit phases
     bit           core_in_reset       = 1'b1;
-    longint       reset_assert_cycle  = 8;
     longint       reset_release_cycle = 0;
     bit           init_phase          = 1'b0;
     int           initial_credits     = 0;
@@ -467,18 +466,18 @@ module kullun_e2e_tb;
             void'(recent_extra.pop_front());
 
         // Results, one judgement for every slot
-        // Outputs are not judged before the reset has acted on them
         if (res_valid === 1'b1) begin
-            if (core_in_reset) begin
-                if (cycle > reset_assert_cycle)
-                    report_error("res_valid during core reset");
+            if (rst_low) begin
+                report_error($sformatf("result taken while rst_n is low: %s", result_text(decode_result(res_data))));
+            end else if (core_in_reset) begin
+                report_error("res_valid during core reset");
             end else if (init_phase && initial_credits == 0 && (inflight.size() == 0 || !inflight[0].has_op)) begin
                 report_error("res_valid before the clearing sweep ended");
             end else if (inflight.size() == 0 || inflight[0].slot + LATENCY != cycle) begin
                 report_error($sformatf("result with no slot behind it: %s", result_text(decode_result(res_data))));
             end
         end
-        if (inflight.size() > 0 && inflight[0].slot + LATENCY == cycle && !core_in_reset) begin
+        if (inflight.size() > 0 && inflight[0].slot + LATENCY == cycle && !core_in_reset && !rst_low) begin
             inflight_t item;
             item = inflight.pop_front();
             if (item.has_op)
@@ -498,7 +497,7 @@ module kullun_e2e_tb;
         grant_ended = 1'b0;
         backlog     = (CREDITS - credits) - int'(taken_now) - int'(taken_previous);
         if (credit_seen) begin
-            if (core_in_reset && cycle > reset_assert_cycle)
+            if (rst_low || core_in_reset)
                 report_error("op_credit during core reset");
             credits++;
             if (credits > CREDITS)
@@ -521,7 +520,7 @@ module kullun_e2e_tb;
             credits = 0;
 
         // Withheld credits come back one per cycle, behind those of new ops
-        if (credit_strict && !grant_ended && !core_in_reset && !init_phase) begin
+        if (credit_strict && !grant_ended && !rst_low && !core_in_reset && !init_phase) begin
             if (credit_seen && !taken_previous && backlog <= 0)
                 report_error("op_credit in a cycle that follows no op, with no withheld credit owed");
             if (!credit_seen && taken_previous && ring_quiet && queue_quiet())
@@ -531,15 +530,16 @@ module kullun_e2e_tb;
         taken_previous = taken_now;
 
         // Ack port
-        if (core_x_armed && ack_holding && !(core_in_reset && cycle > reset_assert_cycle)) begin
+        if (core_x_armed && ack_holding && !rst_low && !core_in_reset) begin
             if (ack_valid !== 1'b1 || ack_data !== ack_hold_data)
                 report_error($sformatf("ack request changed before it was taken: held %h, now valid=%b data=%h",
                                        ack_hold_data, ack_valid, ack_data));
         end
         ack_holding = 1'b0;
-        if (ack_valid === 1'b1 && core_in_reset) begin
-            if (cycle > reset_assert_cycle)
-                report_error("ack_valid during core reset");
+        if (ack_valid === 1'b1 && rst_low) begin
+            report_error($sformatf("ack request offered while rst_n is low: %h", ack_data));
+        end else if (ack_valid === 1'b1 && core_in_reset) begin
+            report_error("ack_valid during core reset");
         end else if (ack_valid === 1'b1) begin
             if (init_phase && initial_credits == 0 && cycle > reset_release_cycle + 1)
                 report_error("ack_valid before the clearing sweep ended");
@@ -564,7 +564,6 @@ module kullun_e2e_tb;
         // Core reset bookkeeping
         if (rst_low && !core_in_reset) begin
             core_in_reset      = 1'b1;
-            reset_assert_cycle = cycle;
             check_deferred_acks(1'b1);
             inflight.delete();
             ops_in_flight = 0;
@@ -655,8 +654,8 @@ module kullun_e2e_tb;
     int           frame_fill          = 0;
     longint       frame_first_cycle   = 0;
     bit           previous_out_valid  = 1'b0;
+    longint       last_out_cycle      = 0;
     bit           ring_in_reset       = 1'b1;
-    longint       ring_reset_cycle    = 4;
     longint       ring_release_cycle  = 0;
     bit           ring_x_armed        = 1'b0;
     longint       header_drive_cycle  = 0;
@@ -670,8 +669,7 @@ module kullun_e2e_tb;
         ring_cycle++;
         ring_low = (ring_rst_n === 1'b0);
         if (ring_low && !ring_in_reset) begin
-            ring_in_reset    = 1'b1;
-            ring_reset_cycle = ring_cycle;
+            ring_in_reset = 1'b1;
         end else if (!ring_low && ring_in_reset) begin
             ring_in_reset      = 1'b0;
             ring_release_cycle = ring_cycle;
@@ -680,15 +678,17 @@ module kullun_e2e_tb;
         // Ring output
         if (ring_x_armed && $isunknown(ring_out_valid))
             report_error($sformatf("ring_out_valid unknown in ring cycle %0d", ring_cycle));
-        if (ring_in_reset && ring_cycle > ring_reset_cycle) begin
+        if (ring_in_reset) begin
             if (ring_out_valid === 1'b1)
-                report_error("ring_out_valid during ring reset");
+                report_error($sformatf("ring_out_valid during ring reset in ring cycle %0d", ring_cycle));
             frame_fill = 0;
         end else if (ring_out_valid === 1'b1) begin
             if (frame_fill == 0 && previous_out_valid)
-                report_error("ring frames not separated by an idle word");
+                report_error($sformatf("ring_out valid for a fourth word in a row in ring cycle %0d: a frame longer than 3 words or frames not separated by an idle word",
+                                       ring_cycle));
             if ($isunknown(ring_out_data))
                 report_error($sformatf("ring_out_data unknown: %h", ring_out_data));
+            last_out_cycle = ring_cycle;
             if (frame_fill == 0)
                 frame_first_cycle = ring_cycle;
             frame_words[frame_fill] = ring_out_data;
@@ -701,11 +701,10 @@ module kullun_e2e_tb;
                 frame_fill = 0;
             end
         end else if (frame_fill != 0) begin
-            if (!(ring_cycle <= ring_reset_cycle + 1))
-                report_error($sformatf("ring frame cut after %0d words", frame_fill));
+            report_error($sformatf("ring frame cut after %0d words in ring cycle %0d", frame_fill, ring_cycle));
             frame_fill = 0;
         end
-        previous_out_valid = (ring_out_valid === 1'b1) && !(ring_in_reset && ring_cycle > ring_reset_cycle);
+        previous_out_valid = (ring_out_valid === 1'b1) && !ring_in_reset;
 
         // Ring input
         if (ring_words.size() > 0) begin
@@ -718,6 +717,47 @@ module kullun_e2e_tb;
             ring_in_valid <= 1'b0;
             ring_in_data  <= 32'(ring_rng.next());
         end
+    end
+
+    // ========================================================================
+    // Port valids and credit from the assertion of each reset
+    // ========================================================================
+
+    // The clock edges judge every cycle in reset. These add a sample just
+    // after each fall, between edges, and one at power-up before the first
+    // edges, where a start state of ones would otherwise pass unjudged.
+    localparam real RESET_SAMPLE_NS = 0.001;
+    localparam real POWER_UP_NS     = 0.1;
+
+    function automatic void core_outputs_low(string when);
+        if (res_valid === 1'b1 || ack_valid === 1'b1 || op_credit === 1'b1)
+            report_error($sformatf("%s with rst_n low: res_valid=%b ack_valid=%b op_credit=%b",
+                                   when, res_valid, ack_valid, op_credit));
+    endfunction
+
+    function automatic void ring_output_low(string when);
+        if (ring_out_valid === 1'b1)
+            report_error($sformatf("%s with ring_rst_n low: ring_out_valid=1 after ring cycle %0d", when, ring_cycle));
+    endfunction
+
+    initial begin : power_up_outputs
+        #(POWER_UP_NS);
+        if (rst_n === 1'b0)
+            core_outputs_low("at power-up");
+        if (ring_rst_n === 1'b0)
+            ring_output_low("at power-up");
+    end
+
+    always @(negedge rst_n) begin
+        #(RESET_SAMPLE_NS);
+        if (rst_n === 1'b0)
+            core_outputs_low("right after the fall");
+    end
+
+    always @(negedge ring_rst_n) begin
+        #(RESET_SAMPLE_NS);
+        if (ring_rst_n === 1'b0)
+            ring_output_low("right after the fall");
     end
 
     function automatic logic [31:0] ring_header(logic [1:0] kind, logic [7:0] tag, logic [7:0] hop);
@@ -1206,7 +1246,7 @@ module kullun_e2e_tb;
         int            index;
         int            id;
         int            total;
-        logic [23:0]   reach;
+        logic [23:0]   ahead;
         bit            certain;
         message_info_t message;
 
@@ -1231,9 +1271,9 @@ module kullun_e2e_tb;
                     total   = message.count;
                     if (rng.chance(10) && message.count > 1)
                         total = rng.range(1, message.count - 1);
-                    reach   = op.seq - message.first - 24'(total);
-                    certain = !seq_after(op.seq, peer_send_end[message.node]) && reach < 24'h80_0000
-                              && total == message.count;
+                    ahead   = op.seq - message.first;
+                    certain = !seq_after(op.seq, peer_send_end[message.node]) && ahead < 24'h80_0000
+                              && ahead >= 24'(total) && total == message.count;
                     if (certain) begin
                         ackable.delete(index);
                         stale_acks.push_back('{id: id, node: message.node, seq: op.seq, total: total});
@@ -1684,6 +1724,7 @@ module kullun_e2e_tb;
             "queue_hazards": watchdog_us = 80.0;
             "hazards":     watchdog_us = 60.0;
             "acks":        watchdog_us = 70.0;
+            "ring":        watchdog_us = 60.0;
             "core_reset":  watchdog_us = 80.0;
             "ring_reset":  watchdog_us = 80.0;
             default:       watchdog_us = 40.0;
