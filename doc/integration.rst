@@ -354,11 +354,16 @@ partitions, behind two pipeline stages in the top and two of their own,
 128 cycles and raises ``init_done``. Only then does the ingress
 return the parser's 8 credits, one per cycle, and the egress grant the ack
 link's credits. The parser must hold no credit through the reset and send
-nothing until credits arrive. From the assertion of ``rst_n`` until the
-sweep has ended, ``op_credit``, ``res_valid`` and ``ack_valid`` are 0 and ops
-are discarded. A ring reset alone stops the ring ports and leaves the op,
-result and ack ports running. What each reset alone does is given in the
-Kullun-E2E interface specification, section 8.4.
+nothing until credits arrive. From the assertion of ``rst_n`` (and at
+power-up while it is low) until the sweep has ended, ``op_credit``,
+``res_valid`` and ``ack_valid`` are 0 and ops are discarded. A ring reset
+alone stops the ring ports, with ``ring_out_valid`` at 0 from its assertion,
+and leaves the op, result and ack ports running. After ``ring_rst_n`` rises,
+the station leaves reset at the second ``ring_clk`` edge and then needs one
+idle word, so the ring master sends the header of its first frame at the
+fourth ``ring_clk`` edge after the rise or later. An earlier frame is dropped
+without a response. What each reset alone does is given in the Kullun-E2E
+interface specification, section 8.4.
 
 9 Modes and scan
 ================
@@ -414,8 +419,9 @@ and leaves on the north edge. It runs on ``ring_clk`` at 50 MHz and its ports
 take 50% of that period on either side. A frame is three words (header,
 address, data) with ``ring_in_valid`` at 1, and frames are separated by at
 least one word with the valid at 0. The block's station forwards every word
-with one register of delay, claims a request whose hop count is 0, and sends
-its response in place. The ring master keeps at most one request outstanding
+with one register of delay, or up to 3 cycles more after its own response,
+claims a request whose hop count is 0, and sends its response in place
+between idle words. The ring master keeps at most one request outstanding
 on the whole ring. An access crosses to the core clock by a four-phase
 handshake with held data, and table accesses wait until ``init_done``. The
 frame, station and register map are given in the Kullun-E2E interface

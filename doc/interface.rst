@@ -226,7 +226,7 @@ DATA with ingress status 0                       the retirement of its slot, if 
 op refused by the ingress (NODE_RANGE, BAD_OP),  the retirement of its slot, if any
 ACKs included
 report-only result                               the retirement of its slot
-SEND                                             none
+SEND with ingress status 0                       none
 ===============================================  ================================================
 
 Entries 1 and 2 of an accepted ACK are each reported once, in the result of
@@ -303,11 +303,11 @@ T\ :sub:`i`) is judged as follows.
 3. Entry 0 is judged in the op's own slot. It is stale if *m*\ :sub:`0` is
    free, belongs to another node, or was completed by an older op or
    retirement. A stale entry changes nothing.
-4. Otherwise T\ :sub:`0` is applied only if S reaches first_seq +
-   T\ :sub:`0`, that is if (S - first_seq - T\ :sub:`0`) mod 2\ :sup:`24`
-   is below 2\ :sup:`23`. The new total is the larger of the message's total
-   and T\ :sub:`0` if T\ :sub:`0` is applied, and the message's total
-   otherwise.
+4. Otherwise T\ :sub:`0` is applied only if S is not behind first_seq and
+   reaches first_seq + T\ :sub:`0`, that is if (S - first_seq) mod
+   2\ :sup:`24` lies in [T\ :sub:`0`, 2\ :sup:`23`). The new total is the
+   larger of the message's total and T\ :sub:`0` if T\ :sub:`0` is applied,
+   and the message's total otherwise.
 5. If the new total reaches the message's packet count, the result is
    ACK_COMPLETE, the message is freed and the count of its endpoint falls by
    one. Otherwise the result is ACK_OK and the new total is stored. A stale
@@ -376,7 +376,8 @@ A late entry can name an ID that a completion has freed and a SEND in a
 later slot than its ACK op has allocated again before the entry retires. The
 entry is then judged against the new message. Its S was not beyond the
 send_seq of its node when its op was accepted, and the new message's
-first_seq is at least that send_seq, so a total of 1 or more is not applied.
+first_seq is that send_seq or beyond it, so (S - first_seq) mod 2\ :sup:`24`
+is 0 or at least 2\ :sup:`23` and a total of 1 or more is not applied.
 The entry gives REPORT_OK without a change, or REPORT_STALE when the new
 message belongs to another node, and cannot complete the new message. When
 the SEND is older than the ACK op, the first-sequence rule protects the new
@@ -439,21 +440,31 @@ Bits     Field
 6.2 Station
 -----------
 
-The station forwards every word with one ``ring_clk`` register of delay. A
-request with a hop other than 0 is forwarded with the hop decremented. A
-request with hop 0 is claimed and not forwarded. When the access is done the
+The station forwards every word with one ``ring_clk`` register of delay, and
+up to 3 cycles more after a response of its own (below). A request with a
+hop other than 0 is forwarded with the hop decremented. A request with hop 0
+is claimed and not forwarded. When the access is done the
 station sends the response, a frame with kind 2 or 3, the same tag, hop 0,
 the address and the read data (read) or the write data (write). An error
 response carries the request's address and data unchanged. Responses pass the
 station unchanged. A request with hop 0 that arrives while the station is
 busy is turned into an error response in place and forwarded.
 
+The station starts its response only when the input word is idle, the word
+on ``ring_out`` is idle and no forwarded word is held, so the response has
+an idle word before it. Words that arrive while the response is sent are
+held in a three-word buffer and forwarded after it in order, behind the idle
+input word of the response's start, so the response has an idle word after
+it and every forwarded frame stays whole. While words are held, a run of
+idle input words is shortened to one, which empties the buffer.
+
 6.3 Ring master contract
 ------------------------
 
 The ring master keeps at most one request outstanding on the whole ring, so
 the ring is idle while a station works. Traffic outside this contract is not
-defined, apart from the busy case above.
+defined, apart from the cases of section 6.2 (a request for a busy station
+and words that arrive during a response).
 
 7 Registers
 ===========
@@ -461,9 +472,9 @@ defined, apart from the busy case above.
 7.1 Register map
 ----------------
 
-Addresses are byte addresses of 32-bit registers. The following table gives
-the map and the reset values. Table registers show the value after the
-clearing sweep.
+Addresses are byte addresses of 32-bit registers. An address whose bits 1:0
+are not 0 is unmapped. The following table gives the map and the reset
+values. Table registers show the value after the clearing sweep.
 
 ========================  ====================  ======  =================  ==============
 Address                   Register              Access  Reset              Held in
@@ -531,6 +542,8 @@ Table registers (addresses from 0x1000_0000) wait until ``init_done`` is set.
 After a core reset the registers held in a partition (ADMISSION,
 MESSAGES_IN_USE, COALESCE) also wait until ``init_done`` is set, while those
 of the top respond at once. A table access is carried by a configuration op.
+An access that gets an error response is answered by the top without a
+configuration op, so it takes no slot and does not wait for ``init_done``.
 The ingress withholds credits until a slot arrives empty, places the
 configuration op in that slot, and the op rides the pipeline like an op and
 gives no result on the east port. The owner is the node's slice for node
@@ -570,8 +583,8 @@ The following rules apply where ops meet on one address or resource.
   node is sequential.
 * A SEND may reuse an ID whose completion has committed. An ACK entry for the
   earlier message then finds the new one and is judged against it, and its
-  total is not applied unless its cumulative sequence reaches the new
-  first_seq plus its total.
+  total is applied only if its cumulative sequence is not behind the new
+  first_seq and reaches the new first_seq plus its total (section 4.3).
 * The order in which message IDs are allocated is free.
 
 An ACK entry 0, a queued entry, a SEND, a configuration access and a reset
@@ -661,7 +674,9 @@ The following rules apply to configuration writes and ring accesses.
 * A node's window applies at the node's S2, in slot order with ops.
 * Sequence fields are written only for an idle node, by the software.
 * A ring access never delays an accepted op. A table access costs the op
-  stream its empty slot and the credits withheld until then.
+  stream its empty slot and the credits withheld until then. With a parser
+  that sends in the cycle after each credit pulse, a stream at one op per
+  cycle loses 4 slots to each table access.
 * Two ring requests cannot be outstanding. A request for the station while it
   is busy gets an error response.
 * An ack read and a DATA on one node are in slot order. The request reflects
@@ -729,4 +744,8 @@ reset. A later ACK for it changes nothing. It gets ACK_INVALID when its
 cumulative sequence is beyond the cleared send_seq, and REPORT_STALE
 otherwise. After a ring reset the station ignores ``ring_in`` until it has
 seen one word with the valid at 0, so a frame cut by the reset is dropped and
-no partial frame is taken as a header.
+no partial frame is taken as a header. After ``ring_rst_n`` rises, the station
+leaves reset at the second ``ring_clk`` edge and then needs one idle word, so
+the ring master sends the header of its first frame at the fourth
+``ring_clk`` edge after the rise or later. An earlier frame is dropped
+without a response.

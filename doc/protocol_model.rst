@@ -50,8 +50,9 @@ judged in a step of its own, at any later point, so SENDs, the reuse of an
 ID and the entry 0 of younger ops can come between an op and the retirement
 of its entries. Every entry is judged by the same message rules. It is stale
 when its ID is free or held by another node, and a stale entry changes
-nothing. Otherwise its total is applied only if ``cum_seq`` reaches
-``first_seq`` plus the total, the larger total is kept, and the message
+nothing. Otherwise its total is applied only if ``cum_seq`` is not behind
+``first_seq`` and reaches ``first_seq`` plus the total, the larger total is
+kept, and the message
 completes when the total reaches its packet count. An op waits in the
 network while the queue has no room for its extra entries, as the parser
 waits for credits, so no entry is lost.
@@ -351,6 +352,10 @@ model with several entries per ACK op, and the pipeline rows from a run of
 the pipeline targets on the model with the retirement queue. Each
 configuration is one set of constants of the same model file. Times include
 the liveness check.
+
+These runs were made before the total rule also required ``cum_seq`` not to
+be behind ``first_seq``. The models with that rule have not been run, because
+the model checker is not installed on the present build machine.
 
 The following table gives the passing runs.
 

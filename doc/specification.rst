@@ -113,16 +113,18 @@ simulation.
 2.5 Register ring and bridge
 ----------------------------
 
-The ring station runs on ``ring_clk`` in the top's north strip. An access to
-a core register crosses to ``clk`` by a four-phase request and acknowledge
-handshake with held data, with a two-flop synchronizer in each direction.
-The core side reaches the registers of the top directly and those of the
-partitions over the ``cfg_`` bus, which is registered at both ends. A
-partition answers only the addresses it owns (``u_msg`` 0x1000 to 0x1FFF,
-slice *s* from 0x2000 + 0x1000 *s*) within 4 cycles. Table entries are read
-and written by a configuration op, which the ingress places in a slot that
-arrived empty. Configuration writes are field-masked and merged at the write
-stage with the forwarded live fields.
+The ring station runs on ``ring_clk`` in the top's north strip. It sends a
+response only between idle words, and holds the words that arrive meanwhile in
+a three-word buffer, which it empties after the response (Kullun-E2E interface
+specification, section 6.2). An access to a core register crosses to ``clk``
+by a four-phase request and acknowledge handshake with held data, with a
+two-flop synchronizer in each direction. The core side reaches the registers
+of the top directly and those of the partitions over the ``cfg_`` bus, which
+is registered at both ends. A partition answers only the addresses it owns
+(``u_msg`` 0x1000 to 0x1FFF, slice *s* from 0x2000 + 0x1000 *s*) within 4
+cycles. Table entries are read and written by a configuration op, which the
+ingress places in a slot that arrived empty. Configuration writes are
+field-masked and merged at the write stage with the forwarded live fields.
 
 The partitions leave a core reset several cycles after the top. After a core
 reset the bridge therefore sends no ``cfg_`` request before ``init_done`` is
@@ -568,7 +570,10 @@ slots. At its S3 it clears the pending flag, count and age of the node and
 emits an ack request with the node, the expected sequence and bits 13:0 of
 the bitmap. A DATA whose S3 is later sets the pending state again. At line
 rate DATA fills at most 42% of the slots, so at least 58% of the cycles leave
-both receive banks free and eligible nodes are served.
+both receive banks free and eligible nodes are served. With ``ack_ready`` at
+1, no other node of its chain eligible and no op of its slice reading its
+receive bank, a node's request is on the ack port within 18 cycles of the
+node becoming eligible.
 
 5.3 Ack request rate
 --------------------
@@ -994,11 +999,16 @@ final split.
 10.4 Room for B0
 ----------------
 
-B0's period is 42.7 ps shorter than A0's. A0 is repaired to a setup margin of
-20 ps below its period, so the B0 ECO must find about 23 ps by resizing and by
-swapping to SLVT, within 3% of each level's instances. SLVT cells are at most
-32% of every level's cells. The routed A0 levels use 2.5% (node_slice), 0.0%
-(``msg_unit``) and 1.6% (top), which leaves most of the cells free to swap.
+B0's period is 42.7 ps shorter than A0's. The flow repairs A0 to a setup slack
+of 0 and a hold slack of 10 ps, both with the constraints' uncertainties, so
+the B0 ECO must find up to 42.7 ps by resizing and by swapping to SLVT, within
+3% of each level's instances. The routed A0 levels reached setup slacks at SS
+of 27.1 ps (node_slice), 110.0 ps (``msg_unit``) and 140.8 ps (top) in the
+functional constraints and hold slacks at FF of 10.5, 7.8 and 9.5 ps (final
+reports of route-slice-12, route-msg-13 and route-top-13). SLVT cells are at
+most 32% of every level's cells. The routed A0 levels use 2.5% (node_slice),
+0.0% (``msg_unit``) and 1.6% (top), which leaves most of the cells free to
+swap.
 
 Timed flat at the B0 period, the routed A0 levels give a setup slack of
 -15.1 ps at SS in the functional mode (``make flat-timing-b0`` on
@@ -1015,12 +1025,16 @@ the top meet setup in the functional mode, so only the slice needs changes.
 
 ``rst_n`` (core) and ``ring_rst_n`` (ring) are active low, asserted
 asynchronously and released through a two-stage synchronizer in their own
-domain. Both stages of a reset synchronizer are reset asynchronously. The core
-reset then reaches each partition through 2 pipeline stages in the top, as a
-synchronous reset, and each partition pipelines it through 2 more stages. After
-the core reset is released, each partition clears its SRAMs in one 128-cycle
-sweep (all banks in parallel) and raises ``init_done``, and the top registers
-the AND of them. ``test_mode`` holds both synchronized resets inactive.
+domain. Both stages of a reset synchronizer are reset asynchronously, and its
+output is also cleared directly by its input. The top gates ``op_credit``,
+``res_valid`` and ``ack_valid`` with the output of the core reset synchronizer
+and ``ring_out_valid`` with that of the ring reset synchronizer, so each is 0
+from the assertion of its reset and at power-up while the reset is low. The core reset then reaches each partition through 2
+pipeline stages in the top, as a synchronous reset, and each partition
+pipelines it through 2 more stages. After the core reset is released, each
+partition clears its SRAMs in one 128-cycle sweep (all banks in parallel) and
+raises ``init_done``, and the top registers the AND of them. ``test_mode``
+holds both synchronized resets inactive.
 
 A core reset empties the retirement queue and drops the entries that
 ``u_msg`` carries from check to commit, clears the drain count and

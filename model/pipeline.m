@@ -286,7 +286,7 @@ end;
 
 function total_applies(cum : seq_t; first : seq_t; total : total_t) : boolean;
 begin
-  return !FIRST_SEQ_RULE | reaches(cum, plus(first, total));
+  return !FIRST_SEQ_RULE | (reaches(cum, first) & reaches(cum, plus(first, total)));
 end;
 
 -- New total of a live message under the total rule.

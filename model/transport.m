@@ -401,9 +401,9 @@ begin
   endif;
 
   if queued then
-    applied := !QUEUE_FIRST_SEQ_RULE | reaches(cum, plus(table[id].first, total));
+    applied := !QUEUE_FIRST_SEQ_RULE | (reaches(cum, table[id].first) & reaches(cum, plus(table[id].first, total)));
   else
-    applied := !FIRST_SEQ_RULE | reaches(cum, plus(table[id].first, total));
+    applied := !FIRST_SEQ_RULE | (reaches(cum, table[id].first) & reaches(cum, plus(table[id].first, total)));
   endif;
   cover "stale total refused" !applied & total > table[id].total;
   cover "queued entry total refused by the first sequence rule"
