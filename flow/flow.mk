@@ -59,6 +59,8 @@ partition_inputs  = $(if $(filter kullun_e2e,$(1)),$(PARTITION_FILES))
 partition_reports = $(if $(filter kullun_e2e,$(1)),$(foreach level,node_slice msg_unit,$(BUILD)/$(level)/views/$(level).clock.rpt))
 partition_layouts = $(if $(filter kullun_e2e,$(1)),$(foreach level,node_slice msg_unit,$(BUILD)/$(level)/final/$(level).gds))
 
+# Every stage also stamps the level's settings, since a setting such as a
+# repair margin may leave the earlier stages' databases unchanged
 define layout_stages
 
 $(call stamp_dir,$(1))/floorplan.sha: $(NETLIST_$(1)) $(SDC_$(1)) flow/$(1)/config.mk flow/$(1)/floorplan.tcl \
@@ -68,18 +70,20 @@ $(call stamp_dir,$(1))/floorplan.sha: $(NETLIST_$(1)) $(SDC_$(1)) flow/$(1)/conf
 	$$(content_stamp)
 
 $(call stamp_dir,$(1))/place.sha: $(call results_dir,$(1))/2_floorplan.odb $(call results_dir,$(1))/2_floorplan.sdc flow/common/scan_stitch.tcl \
-    flow/common/report_place.tcl flow/common/write_def.tcl layout-FORCE
+    flow/common/report_place.tcl flow/common/write_def.tcl flow/$(1)/config.mk $(LEVEL_SETTINGS) layout-FORCE
 	$$(content_stamp)
 
 $(call stamp_dir,$(1))/cts.sha: $(call results_dir,$(1))/3_place.odb $(call results_dir,$(1))/3_place.sdc flow/common/pre_cts.tcl \
-    flow/common/post_cts.tcl flow/common/clock_util.tcl flow/common/flow_exceptions.tcl $(call partition_reports,$(1)) layout-FORCE
+    flow/common/post_cts.tcl flow/common/clock_util.tcl flow/common/flow_exceptions.tcl $(call partition_reports,$(1)) \
+    flow/$(1)/config.mk $(LEVEL_SETTINGS) layout-FORCE
 	$$(content_stamp)
 
-$(call stamp_dir,$(1))/route.sha: $(call results_dir,$(1))/4_cts.odb $(call results_dir,$(1))/4_cts.sdc layout-FORCE
+$(call stamp_dir,$(1))/route.sha: $(call results_dir,$(1))/4_cts.odb $(call results_dir,$(1))/4_cts.sdc flow/$(1)/config.mk $(LEVEL_SETTINGS) layout-FORCE
 	$$(content_stamp)
 
 $(call stamp_dir,$(1))/final.sha: $(call results_dir,$(1))/5_route.odb $(call results_dir,$(1))/5_route.sdc flow/common/report_final.tcl \
-    flow/common/upper_layer_rc.tcl flow/common/clock_util.tcl $(call partition_reports,$(1)) $(call partition_layouts,$(1)) layout-FORCE
+    flow/common/upper_layer_rc.tcl flow/common/clock_util.tcl $(call partition_reports,$(1)) $(call partition_layouts,$(1)) \
+    flow/$(1)/config.mk $(LEVEL_SETTINGS) layout-FORCE
 	$$(content_stamp)
 
 $(call results_dir,$(1))/2_floorplan.odb: $(call stamp_dir,$(1))/floorplan.sha

@@ -1,5 +1,5 @@
 # ============================================================================
-# pre_cts.tcl : register files off the clock before the tree
+# pre_cts.tcl : test_mode nets repaired, register files off the clock
 # ============================================================================
 
 # The tree builder puts register files on a macro tree of their own, which
@@ -21,3 +21,18 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 940 "Took [llength $::register_file_clock_pins] register-file clock pins off the tree."
+
+# ============================================================================
+# Nets behind test_mode
+# ============================================================================
+
+# The constraints hold test_mode at 0 for the flow, and a constant net carries
+# no slew, so placement repair passed over the reset gating that it drives
+# across the top. Sign-off limits slew on every net in both modes, so those
+# nets are repaired here with test_mode free.
+set_dont_use $::env(DONT_USE_CELLS)
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design -verbose
+set_case_analysis 0 [get_ports test_mode]
+
