@@ -155,6 +155,12 @@ set_max_delay -ignore_clock_latency $core_period -from [get_ports ring_rst_n]
 # Release is taken through the two-stage synchronizer, so hold does not apply
 set_false_path -hold -from [get_ports ring_rst_n]
 
+# ring_rst_n also clears ring_out_valid through a gate, with no clock between.
+# The port's ring-clock output delay does not apply to that path, so it is
+# added back and the assertion keeps its bound of one core period.
+set_max_delay -ignore_clock_latency [expr {$core_period + $ring_share * $ring_clk_period}] \
+    -from [get_ports ring_rst_n] -to [get_ports ring_out_valid]
+
 # ----------------------------------------------------------------------------
 # Ring bridge crossings
 # ----------------------------------------------------------------------------
