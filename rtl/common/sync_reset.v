@@ -24,8 +24,6 @@ module sync_reset (
         end
     end
 
-    // The input also clears the output directly, so that it is low from the
-    // assertion even where the stages start high and see no falling edge
-    assign sync_rst_n = test_mode | (release_stage2 & async_rst_n);
+    assign sync_rst_n = test_mode | release_stage2;
 
 endmodule

@@ -22,9 +22,9 @@ module egress (
     input  wire [47:0]  south_ack_data,
     output reg          south_ack_credit,
 
-    output wire         res_valid,
+    output reg          res_valid,
     output reg  [127:0] res_data,
-    output wire         ack_valid,
+    output reg          ack_valid,
     output reg  [47:0]  ack_data,
     input  wire         ack_ready,
 
@@ -66,21 +66,13 @@ module egress (
     // East result register
     // ------------------------------------------------------------------------
 
-    reg result_valid;
-    reg request_valid;
-
-    // The port valids are gated by the reset itself, which is asserted
-    // asynchronously, so that no transfer is offered before the first edge
-    assign res_valid = result_valid & rst_n;
-    assign ack_valid = request_valid & rst_n;
-
     always @(posedge clk) begin
         if (!rst_n) begin
-            result_valid     <= 1'b0;
+            res_valid        <= 1'b0;
             cfg_result_valid <= 1'b0;
             result_refused   <= 1'b0;
         end else begin
-            result_valid     <= merge_valid & !merge_cfg;
+            res_valid        <= merge_valid & !merge_cfg;
             cfg_result_valid <= merge_valid & merge_cfg;
             result_refused   <= merge_valid & !merge_cfg & REFUSED_STATUS[merge_status];
         end
@@ -146,20 +138,20 @@ module egress (
 
     reg last_from_north;
 
-    wire ack_load    = !request_valid | ack_ready;
+    wire ack_load    = !ack_valid | ack_ready;
     wire pick_south  = south_head_valid & (!north_head_valid | last_from_north);
     wire pick_any    = north_head_valid | south_head_valid;
-    wire ack_leaving = request_valid & ack_ready;
+    wire ack_leaving = ack_valid & ack_ready;
 
     assign north_pop = ack_load & north_head_valid & !pick_south;
     assign south_pop = ack_load & pick_south;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            request_valid   <= 1'b0;
+            ack_valid       <= 1'b0;
             last_from_north <= 1'b0;
         end else if (ack_load) begin
-            request_valid <= pick_any;
+            ack_valid <= pick_any;
             if (pick_any) begin
                 last_from_north <= !pick_south;
             end

@@ -11,7 +11,7 @@ module ingress #(
 
     input  wire         op_valid,
     input  wire [127:0] op_data,
-    output wire         op_credit,
+    output reg          op_credit,
 
     input  wire [1:0]   queue_release,
     input  wire         queue_drain,
@@ -190,21 +190,15 @@ module ingress #(
     wire [3:0] credits_if_entering = credits_base + {3'd0, credit_hold};
     wire [3:0] credits_if_idle     = credits_base - {3'd0, credit_from_count};
 
-    reg credit_pulse;
-
-    // Gated by the reset itself, which is asserted asynchronously, so that
-    // no credit is offered before the first edge
-    assign op_credit = credit_pulse & rst_n;
-
     always @(posedge clk) begin
         if (!rst_n) begin
             credits_owed    <= 4'd0;
             credits_granted <= 1'b0;
-            credit_pulse    <= 1'b0;
+            op_credit       <= 1'b0;
         end else begin
             credits_owed    <= op_entering ? credits_if_entering : credits_if_idle;
             credits_granted <= credits_granted | init_done;
-            credit_pulse    <= op_entering ? !credit_hold : credit_from_count;
+            op_credit       <= op_entering ? !credit_hold : credit_from_count;
         end
     end
 

@@ -76,6 +76,25 @@ module kullun_e2e (
         .sync_rst_n  (ring_core_rst_n)
     );
 
+    // ------------------------------------------------------------------------
+    // Port valids and credit
+    // ------------------------------------------------------------------------
+
+    // The reset inputs clear these ports themselves, so that they are 0 from
+    // the assertion and at power-up, before any edge reaches their registers
+    wire core_ports_on = rst_n | test_mode;
+    wire ring_ports_on = ring_rst_n | test_mode;
+
+    wire op_credit_q;
+    wire res_valid_q;
+    wire ack_valid_q;
+    wire ring_out_valid_q;
+
+    assign op_credit      = op_credit_q & core_ports_on;
+    assign res_valid      = res_valid_q & core_ports_on;
+    assign ack_valid      = ack_valid_q & core_ports_on;
+    assign ring_out_valid = ring_out_valid_q & ring_ports_on;
+
     // ========================================================================
     // Scan
     // ========================================================================
@@ -111,7 +130,7 @@ module kullun_e2e (
         .scan_en        (scan_en),
         .ring_in_valid  (ring_in_valid),
         .ring_in_data   (ring_in_data),
-        .ring_out_valid (ring_out_valid),
+        .ring_out_valid (ring_out_valid_q),
         .ring_out_data  (ring_out_data),
         .access_start   (access_start),
         .access_ready   (access_ready),
@@ -233,7 +252,7 @@ module kullun_e2e (
         .init_done       (init_done),
         .op_valid        (op_valid),
         .op_data         (op_data),
-        .op_credit       (op_credit),
+        .op_credit       (op_credit_q),
         .queue_release   (queue_release),
         .queue_drain     (queue_drain),
         .cfg_op_pending  (cfg_op_pending),
@@ -781,9 +800,9 @@ module kullun_e2e (
         .south_ack_valid  (slice3_ack_valid),
         .south_ack_data   (slice3_ack_data),
         .south_ack_credit (slice3_ack_credit),
-        .res_valid        (res_valid),
+        .res_valid        (res_valid_q),
         .res_data         (res_data),
-        .ack_valid        (ack_valid),
+        .ack_valid        (ack_valid_q),
         .ack_data         (ack_data),
         .ack_ready        (ack_ready),
         .cfg_result_valid (cfg_result_valid),

@@ -55,9 +55,9 @@ module reset_control (
     assign slice2_rst_n = slice2_rst_stage2_n;
     assign slice3_rst_n = slice3_rst_stage2_n;
 
-    // The top's own logic takes the synchronizer output directly, and its
-    // port valids and credit are gated by it. It leaves reset before the
-    // partitions, and waits for init_done before it sends them anything.
+    // The top's own logic takes the synchronizer output directly. It leaves
+    // reset before the partitions, and waits for init_done before it sends
+    // them anything.
     assign top_rst_n = core_rst_n;
 
     // ------------------------------------------------------------------------

@@ -9,7 +9,7 @@ module ring_station (
 
     input  wire        ring_in_valid,
     input  wire [31:0] ring_in_data,
-    output wire        ring_out_valid,
+    output reg         ring_out_valid,
     output reg  [31:0] ring_out_data,
 
     output wire        access_start,
@@ -82,12 +82,11 @@ module ring_station (
 
     // The response waits for an idle word on both sides and an empty hold
     // buffer, so that it goes out as a frame of its own
-    reg        out_valid;
     reg  [1:0] held_count;
     wire       holding = (held_count != 2'd0);
 
     wire response_start = (state == STATE_RESPOND) & !response_active & !ring_in_valid &
-                          !out_valid & !holding;
+                          !ring_out_valid & !holding;
     wire inserting      = response_start | response_active;
     wire response_last  = response_active & (response_word == 2'd2);
 
@@ -270,15 +269,11 @@ module ring_station (
     // Ring output register
     // ------------------------------------------------------------------------
 
-    // Gated by the reset itself, which is asserted asynchronously, so that
-    // no word is offered before the first edge
-    assign ring_out_valid = out_valid & ring_rst_n;
-
     always @(posedge ring_clk) begin
         if (!ring_rst_n) begin
-            out_valid <= 1'b0;
+            ring_out_valid <= 1'b0;
         end else begin
-            out_valid <= inserting | (holding ? held_valid[0] : forward_valid);
+            ring_out_valid <= inserting | (holding ? held_valid[0] : forward_valid);
         end
     end
 
