@@ -51,13 +51,12 @@ reset-x: $(addprefix reset-x-,$(RESET_X_STAGES))
 # Bad input
 # ============================================================================
 
-# The register behind op_credit (credit_pulse) loses its reset and its load
-# in a copy of the synthesized top: its D input takes its own QN, so it keeps
-# the X it starts with. The run that passes on the real netlist must fail on
-# this one.
+# The register behind op_credit loses its reset and its load in a copy of the
+# synthesized top: its D input takes its own QN, so it keeps the X it starts
+# with. The run that passes on the real netlist must fail on this one.
 reset-x-fault:
 	$(call reset_x_prepare,synth,$(RESET_X_DIR)/fault)
-	@python3 tests/reset_x/hold_register.py $(RESET_X_DIR)/fault/kullun_e2e.v 'u_ingress.credit_pulse' \
+	@python3 tests/reset_x/hold_register.py $(RESET_X_DIR)/fault/kullun_e2e.v 'u_ingress.op_credit' \
 	    $(RESET_X_DIR)/fault/kullun_e2e.broken.v
 	@$(call reset_x_simulate,$(RESET_X_DIR)/fault,$(RESET_X_DIR)/fault/kullun_e2e.broken.v \
 	    $(RESET_X_DIR)/fault/node_slice.v $(RESET_X_DIR)/fault/msg_unit.v,ring_first,$(RESET_X_DIR)/fault/broken.log); \
