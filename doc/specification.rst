@@ -1003,9 +1003,9 @@ B0's period is 42.7 ps shorter than A0's. The flow repairs A0 to a setup slack
 of 0 and a hold slack of 10 ps, both with the constraints' uncertainties, so
 the B0 ECO must find up to 42.7 ps by resizing and by swapping to SLVT, within
 3% of each level's instances. The routed A0 levels reached setup slacks at SS
-of 27.1 ps (node_slice), 110.0 ps (``msg_unit``) and 140.8 ps (top) in the
-functional constraints and hold slacks at FF of 10.5, 7.8 and 9.5 ps (final
-reports of route-slice-12, route-msg-13 and route-top-13). SLVT cells are at
+of 27.1 ps (node_slice), 110.0 ps (``msg_unit``) and 111.0 ps (top) in the
+functional constraints and hold slacks at FF of 10.5, 7.8 and 10.4 ps (final
+reports of route-slice-12, route-msg-13 and route-top-15). SLVT cells are at
 most 32% of every level's cells. The routed A0 levels use 2.5% (node_slice),
 0.0% (``msg_unit``) and 1.6% (top), which leaves most of the cells free to
 swap.
@@ -1025,11 +1025,12 @@ the top meet setup in the functional mode, so only the slice needs changes.
 
 ``rst_n`` (core) and ``ring_rst_n`` (ring) are active low, asserted
 asynchronously and released through a two-stage synchronizer in their own
-domain. Both stages of a reset synchronizer are reset asynchronously, and its
-output is also cleared directly by its input. The top gates ``op_credit``,
-``res_valid`` and ``ack_valid`` with the output of the core reset synchronizer
-and ``ring_out_valid`` with that of the ring reset synchronizer, so each is 0
-from the assertion of its reset and at power-up while the reset is low. The core reset then reaches each partition through 2
+domain. Both stages of a reset synchronizer are reset asynchronously. The top
+ANDs ``op_credit``, ``res_valid`` and ``ack_valid`` with ``rst_n`` and
+``ring_out_valid`` with ``ring_rst_n`` (each ORed with ``test_mode``), so each
+is 0 from the assertion of its reset and at power-up while the reset is low.
+The registers behind them clear at the first edge and are held by the
+synchronized reset until release. The core reset then reaches each partition through 2
 pipeline stages in the top, as a synchronous reset, and each partition
 pipelines it through 2 more stages. After the core reset is released, each
 partition clears its SRAMs in one 128-cycle sweep (all banks in parallel) and
@@ -1193,11 +1194,16 @@ The following weaknesses are known and are not removed by this design.
 
 The RTL was first frozen at commit fe6bbc6. That freeze was lifted for the
 second review's case 3 (Kullun-E2E design review, section 2), which ACK ops
-of up to three messages address.
+of up to three messages address, and the RTL was frozen again at commit
+51fa7d2.
 
-The RTL is frozen again at commit 51fa7d2, the last commit that changes
-``rtl/``. On that RTL all 12 testbench runs pass, every level is routed
-(route-slice-10, route-msg-11, route-top-7), and the whole sign-off runs
+Three faults found at the ports then changed it: the port valids and credit
+stayed 1 until the first edge after their reset's assertion, an ACK entry far
+behind first_seq could complete its message, and the ring station's response
+could meet the frames of busy requests without an idle word between them.
+The RTL is frozen at commit f1bd3f7, the last commit that changes ``rtl/``.
+On that RTL all 12 testbench runs pass, every level is routed
+(route-slice-12, route-msg-13, route-top-15), and the whole sign-off runs
 recorded in ``runs/`` were made. From this freeze an RTL change needs a
 reason from a report, a review or a failing test, named in its commit
 message.
@@ -1205,19 +1211,17 @@ message.
 17 Netlist freeze
 =================
 
-The A0 netlist is frozen at the commit that adds this section: RTL, logic
-function, outline, pins, macros, power grid and clock tree. ``make layout``
-from that commit rebuilds the routed A0 databases of route-slice-10,
-route-msg-11 and route-top-7 of the run table, and ``make freeze-a0-LEVEL``
-copies them as the start of revision B0. On these databases every check of
-the whole sign-off passes at every level (signoff-slice-4, signoff-msg-3,
-signoff-top-4), and the project's own scan flush, four-state reset
-simulation, flat timing and measures pass. Two goals are not met and stand
-open: the die areas of ``msg_unit`` and of the top (section 8.6). The top's
-core scan chains differ by 731 flops against the project's bar of 34
-(section 15), which the measures did not judge until after the freeze, and
-this miss stands open with the netlist.
+The A0 netlist is frozen with the RTL of commit f1bd3f7 and the layout
+scripts of commit e478db5: logic function, outline, pins, macros, power grid
+and clock tree. ``make layout`` from commit e478db5 rebuilds the routed A0
+databases of route-slice-12, route-msg-13 and route-top-15 of the run table,
+and ``make freeze-a0-LEVEL`` copies them as the start of revision B0. The
+outlines, pins, macros and power grid are those of the earlier freeze at
+commit 50b8fe1. Two goals are not met and stand open: the die areas of
+``msg_unit`` and of the top (section 8.6). The top's core scan chains differ
+by 731 flops against the project's bar of 34 (section 15), and this miss
+stands open with the netlist.
 
 Revision B0 is made from the frozen databases by the timing ECO alone
-(section 10.4). It changes 33 instances of each slice (0.16%) by size and
-threshold flavour, and nothing in ``msg_unit`` or the top.
+(section 10.4). It changes 62 instances of each slice (0.31%) by size and
+threshold flavour, none of ``msg_unit`` and 12 of the top (0.13%) by size.

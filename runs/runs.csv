@@ -55,3 +55,18 @@ eco-slice-1,node_slice,synth 11:41 82b3cef6a5,eco,17.5,0.0,7.7,,0,2847.4,20448,5
 route-top-7,kullun_e2e,synth 16:31 8257a4e9b9,route,72.4,0.0,10.3,0,0,1220.9,8461,80.1,1.6,,partitions balanced to their undriven-pin latency with the last pin buffer sized (commit adad6ed); flat register spread 25.3 ps (44.2 in route-top-6); flow SDC +21.1; 1283 hold cells
 eco-msg-1,msg_unit,synth 16:26 51602e39d9,eco,90.8,0.0,4.5,,0,3697.8,21854,52.1,0.0,,B0 at 1023.9 ps from the frozen route-msg-11; no round needed and the frozen layout written unchanged: 0 of the frozen instances (0.00%); sign-off setup 98.2 and hold 6.0 (signoff-msg-b0-2 SIGNOFF OPEN on its die area and the frozen check)
 eco-top-1,kullun_e2e,synth 16:31 8257a4e9b9,eco,-0.1,-0.1,10.3,,0,1220.9,8461,80.1,1.6,,B0 at 1023.9 ps from the frozen route-top-7 with the partitions' B0 views; flow SDC leaves scan_en free and one such end misses by 0.1 ps (functional +24.2); three rounds found no change that helped: 0 of the frozen instances (0.00%); sign-off setup 37.3 and hold 10.3 (signoff-top-b0-5 SIGNOFF OPEN on levels and die area)
+route-slice-11,node_slice,RTL 3d9881b,route,25.8,0.0,11.5,0,0,2846.7,20301,53.9,0.8,,total rule also requires cum_seq not behind first_seq (commit 3d9881b); equal at 8 and 4 threads; 913 hold cells; sign-off slack and electrical passed (+26.3 / +11.1 ps)
+route-msg-12,msg_unit,RTL 3d9881b,route,112.5,0.0,8.3,0,0,3727.0,21874,52.3,0.1,,total rule of queued entries as the slice's (commit 3d9881b); equal at 8 and 4 threads; 1527 hold cells; sign-off slack and electrical passed (+124.8 / +7.1 ps)
+route-top-8,kullun_e2e,RTL 3d9881b,route,101.6,0.0,6.9,0,0,1296.3,8852,80.2,2.9,,port valids gated by the reset synchronizer and a three-word hold buffer in the ring station (commit 3d9881b); 8 threads; sign-off electrical FAIL: slew 0.476 ns on the test_mode inverter's net to the reset gates (limit 0.32)
+route-top-9,kullun_e2e,RTL 3d9881b,route,138.4,0.0,10.1,0,0,1319.3,9079,80.2,2.2,,SLEW_MARGIN 30 on the top; 4 threads from here on; sign-off electrical FAIL: slew 0.376 ns on the same net; margin taken out again
+route-top-10,kullun_e2e,RTL 3d9881b,route,97.2,0.0,9.9,0,0,1306.0,9093,80.2,6.4,,test_mode left free in the flow's constraints; flow SDC -9940.3 ps on scan_en to scan_out[7] under the crossing bound; not signed; constraints restored
+route-top-11,kullun_e2e,RTL 3d9881b,route,150.6,0.0,9.2,0,0,1338.1,9229,80.3,2.4,,nets behind test_mode repaired before the tree with test_mode free (3 buffers); slice 27.1 and msg 110.0 from the same change (route-slice-12 and route-msg-13); superseded by the synchronizer change before sign-off
+route-slice-12,node_slice,synth 00:19 ea76141929,route,27.1,0.0,10.5,0,0,2851.1,20323,54.0,0.9,,nets behind test_mode repaired before the tree (none needed a change here); 906 hold cells; the standing A0 slice
+route-msg-13,msg_unit,synth 00:20 6c54a2c74c,route,110.0,0.0,7.8,0,0,3730.8,21928,52.3,0.1,,nets behind test_mode repaired before the tree (one tie buffer moved); 1573 hold cells; the standing A0 msg_unit
+route-top-12,kullun_e2e,RTL 66ba7cb,route,-9008.4,-9008.4,4.7,0,0,1265.7,8570,80.1,6.8,,synchronizer output also cleared by its input (commit 66ba7cb; taken back in commit f1bd3f7); ring_rst_n to ring_out_valid (75 ps) took off the port's 10 ns output delay under the one-period bound
+route-top-13,kullun_e2e,synth 00:26 6a0b810198,route,140.8,0.0,9.5,0,0,1344.3,9457,80.3,2.7,,assertion path of ring_rst_n to ring_out_valid bound to one core period (commit ce02fc9); sign-off slack and electrical passed (+149.7 / +9.1 ps) but the crossings check failed: reset/rst_n and reset/ring_rst_n reached the data pins of every register with a synchronous reset through the synchronizers' new gate
+route-top-14,kullun_e2e,synth 01:20 e8f656d4da,route,150.4,0.0,11.0,0,0,1360.6,9652,80.3,3.7,,port valids and credit ANDed with the reset inputs in the top and the synchronizers as before (commit f1bd3f7); flow SDC -26.7 on scan_en into the ring station's hold buffer under the crossing bound; 1853 hold cells; sign-off slack, electrical and crossings passed (+153.1 / +10.6 ps), but the whole run's sdc check failed: set_max_delay 11.0666 (at most 1.0666) from commit ce02fc9
+route-top-15,kullun_e2e,synth 02:23 331c504bbf,route,111.0,0.0,10.4,0,0,1311.4,9203,80.2,1.5,,ring_rst_n bound to the registers' asynchronous pins and its gate's path to ring_out_valid left untimed (commit e478db5); flow SDC -15.8 on scan_en into the hold buffer; 1563 hold cells; sign-off slack, electrical, crossings, sdc, constrained and exceptions passed (+114.2 / +10.3 ps); the standing A0 top
+eco-slice-2,node_slice,synth 00:19 ea76141929,eco,16.2,0.0,10.5,,0,2851.2,20323,54.0,0.9,,B0 at 1023.9 ps from the frozen route-slice-12 (A0 at B0 -7.5 and 7 failing ends); one round of sizing and threshold swaps: 2 resized and 60 swapped of 20327 instances (0.31%); sign-off setup 22.1 and hold 10.3 (signoff-slice-b0-5 SIGNOFF PASS)
+eco-msg-2,msg_unit,synth 00:20 6c54a2c74c,eco,67.3,0.0,7.8,,0,3730.8,21928,52.3,0.1,,B0 at 1023.9 ps from the frozen route-msg-13; no round needed and the frozen layout written unchanged: 0 of the frozen instances (0.00%); sign-off setup 73.6 and hold 9.1 (signoff-msg-b0-3 SIGNOFF OPEN on its die area and the frozen check)
+eco-top-2,kullun_e2e,synth 02:23 331c504bbf,eco,87.5,0.0,10.4,,0,1311.9,9203,80.2,1.6,,B0 at 1023.9 ps from the frozen route-top-15 with the partitions' B0 views; the flow SDC leaves scan_en free and 219 ends of scan_en into the ring station's hold buffer miss by up to 37.4 ps under the crossing bound (functional +87.5); three rounds resized 12 instances (0.13%) without gain on those ends

@@ -2,7 +2,53 @@
 Sign-off of msg_unit
 =======================
 
-1 Run signoff-msg-b0-2
+1 Runs signoff-msg-4 and signoff-msg-b0-3
+=========================================
+
+Runs signoff-msg-4 and signoff-msg-b0-3 are ``signoff run
+signoff/msg_unit.toml --record`` and ``signoff run
+signoff/msg_unit_b0.toml --record`` (signoff 1.6d, 4 cores each), started
+at 01:30 and 01:35 UTC on 2026-12-26 beside the runs of ``node_slice``, on the
+RTL and testbench of commit f1bd3f7, the routed unit of route-msg-13 and
+its B0 ECO eco-msg-2, which changed nothing. The verdicts are the following.
+
+::
+
+   SIGNOFF OPEN msg_unit (not signed off): 27 passed; open: goals; not
+   applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN msg_unit_b0 (not signed off): 27 passed; open: frozen, goals;
+   not applicable: antenna, rebuilt, levels, faults, record
+
+The following table gives their main figures. Setup is at SS and hold at
+FF, each at its revision's period, power is at TT on the workload, and the
+drop is that of each rail against 0.5%.
+
+===========  ===============  ===============  ========  ===============  =============
+Run          Setup / hold     Drop VDD / VSS   Power     Mutants          Coverage
+===========  ===============  ===============  ========  ===============  =============
+A0 (4)       +116.3 / +9.1    0.387 / 0.387%   69.79 mW  29/30, 19/20     99.4 / 99.6%
+B0 (b0-3)    +73.6 / +9.1     0.403 / 0.403%   72.55 mW  29/30, 19/20     99.4 / 99.6%
+===========  ===============  ===============  ========  ===============  =============
+
+The sign-off command's note gave 50 s (A0) and 56 s (B0) for the
+testbench's runs, over its 40 s. The runs wrote their figures into
+``runs/signoff.csv``, so ``record`` was not compared. Two earlier runs of
+the same configurations, started at 00:28 and 00:33, ran on the same
+layouts with the RTL of commit 66ba7cb, whose top was then changed; they
+gave the same verdicts and are replaced by these.
+
+Both runs are open on the die area of 14,249 um2 against the goal of
+12,800, and the B0 run also on the ``frozen`` check, which stops because
+the ECO changed nothing and the B0 layout is the frozen A0 one::
+
+   OPEN  frozen       0 of 1 items passed, 8 s
+
+Mutants 9 and 91 survive as before (the note gives mutant 91 at line 931
+of ``rtl/msg/msg_unit.v``, which the new compares of the total rule moved),
+and ``make formal`` proves both under the testbench's checks (Mutation
+testing, section 3.6).
+
+2 Run signoff-msg-b0-2
 ======================
 
 Run signoff-msg-b0-2 is ``signoff run signoff/msg_unit_b0.toml --record``
@@ -24,7 +70,7 @@ were listed. At 1.0239 ns the run reads setup +98.2 ps at SS and hold
 +6.0 ps at FF, 72.5 mW at TT on the workload at the B0 period, and a drop of
 0.342% (VDD) and 0.375% (VSS) against 0.5%. Mutants are 29 of 30 and 19 of 20.
 
-2 Run signoff-msg-3
+3 Run signoff-msg-3
 ===================
 
 Run signoff-msg-3 is ``signoff run signoff/msg_unit.toml --record``
@@ -45,7 +91,7 @@ before it (started 16:33, the same layout, without ``--record``) failed
 kept in build/signoff/msg_unit.whole/report.json, and the recorded figures
 are the msg_unit rows of runs/signoff.csv.
 
-2.1 Figures by class
+3.1 Figures by class
 --------------------
 
 The main figures of the run are given in the following table.
@@ -70,7 +116,7 @@ gatesim                24 of 24 items on both netlists
 goals                  die_area_um2 14,249 (at most 12,800), pending
 =====================  ==========================================================
 
-2.2 Surviving mutants
+3.2 Surviving mutants
 ---------------------
 
 Two mutants survive. The bars are met, and the survivors are kept here until
@@ -83,7 +129,7 @@ design checks hold (Mutation testing, section 3.6).
    survivor 9 (all): bit 0 of a constant inverted in 'memwr_v2', in the logic of track_ack
    survivor 91 (control): rtl/msg/msg_unit.v:929: south_valid stuck at 1
 
-3 Run signoff-msg-1
+4 Run signoff-msg-1
 ===================
 
 Run signoff-msg-1 is ``make signoff-msg_unit`` with ``--record`` (signoff
@@ -99,7 +145,7 @@ build. It took 893 s. The verdict is the following.
 The whole report is kept in build/signoff/msg_unit.whole/report.json, and the
 recorded figures are the msg_unit rows of runs/signoff.csv.
 
-3.1 Open item
+4.1 Open item
 -------------
 
 The testbench catches 22 of the 30 mutants drawn over all modules, against a
@@ -121,7 +167,7 @@ listed below as the run prints them.
 
 Their causes are given in Mutation testing, section 4.2.
 
-3.2 Figures by class
+4.2 Figures by class
 --------------------
 
 The main figures of the run are given in the following table.
@@ -157,7 +203,7 @@ The SRAMs are taken at 4 mW each, as the limits state, so power and drop are
 estimates for them. The utilisation of 46.8% is below the floorplan's target
 of 52%, which the project's own measures judge (Project measures, section 4).
 
-4 Run signoff-msg-2
+5 Run signoff-msg-2
 ===================
 
 Run signoff-msg-2 is ``signoff run signoff/msg_unit.toml -j 4 --out

@@ -2,7 +2,42 @@
 Sign-off of node_slice
 =========================
 
-1 Run signoff-slice-b0-4
+1 Runs signoff-slice-5 and signoff-slice-b0-5
+=============================================
+
+Runs signoff-slice-5 and signoff-slice-b0-5 are ``signoff run
+signoff/node_slice.toml --record`` and ``signoff run
+signoff/node_slice_b0.toml --record`` (signoff 1.6d, 4 cores each), started
+at 01:27 and 01:32 UTC on 2026-12-26 beside the runs of ``msg_unit``, on the
+RTL and testbench of commit f1bd3f7, the routed slice of route-slice-12 and
+its B0 ECO eco-slice-2. The verdicts are the following.
+
+::
+
+   SIGNOFF PASS node_slice: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+   SIGNOFF PASS node_slice_b0: 29 passed; not applicable: antenna, rebuilt,
+   levels, faults, record
+
+The following table gives their main figures. Setup is at SS and hold at
+FF, each at its revision's period, power is at TT on the workload, and the
+drop is that of each rail against 0.5%.
+
+===========  ===============  ===============  ========  ===============  =============
+Run          Setup / hold     Drop VDD / VSS   Power     Mutants          Coverage
+===========  ===============  ===============  ========  ===============  =============
+A0 (5)       +29.3 / +10.3    0.264 / 0.239%   23.41 mW  30/30, 20/20     99.3 / 99.6%
+B0 (b0-5)    +22.1 / +10.3    0.275 / 0.249%   24.34 mW  30/30, 20/20     99.3 / 99.6%
+===========  ===============  ===============  ========  ===============  =============
+
+The sign-off command's note gave 51 s (A0) and 55 s (B0) for the
+testbench's runs, over its 40 s. The runs wrote their figures into
+``runs/signoff.csv``, so ``record`` was not compared. Two earlier runs of
+the same configurations, started at 00:28 and 00:33, ran on the same
+layouts with the RTL of commit 66ba7cb, whose top was then changed; they
+passed alike and are replaced by these.
+
+2 Run signoff-slice-b0-4
 ========================
 
 Run signoff-slice-b0-4 is ``signoff run signoff/node_slice_b0.toml
@@ -22,7 +57,7 @@ At 1.0239 ns the run reads setup +26.4 ps at SS and hold +8.1 ps at FF,
 30 mutants (20 of 20 in control). Its frozen figures are 33 cells resized,
 1 moved, none added or removed, and 71 nets rerouted.
 
-2 Run signoff-slice-4
+3 Run signoff-slice-4
 =====================
 
 Run signoff-slice-4 is ``signoff run signoff/node_slice.toml --record``
@@ -43,7 +78,7 @@ the same. The whole report is kept in
 build/signoff/node_slice.whole/report.json, and the recorded figures are the
 node_slice rows of runs/signoff.csv.
 
-2.1 Figures by class
+3.1 Figures by class
 --------------------
 
 The main figures of the run are given in the following table.
@@ -68,7 +103,7 @@ mutants                28 of 30 caught (bar 85%), 20 of 20 in control (bar 70%)
 gatesim                24 of 24 items on both netlists
 =====================  ==========================================================
 
-2.2 Surviving mutants
+3.2 Surviving mutants
 ---------------------
 
 Two mutants survive, both in the coalescer's pickers. The bars are met, and
@@ -83,7 +118,7 @@ caught both (Mutation testing, section 2.1).
    survivor 25 (all): rtl/slice/first_set_encoder.v:36:
    u_coalescer.u_bank0_picker.u_lower.tree_valid[22] stuck at 1
 
-3 Run signoff-slice-3
+4 Run signoff-slice-3
 =====================
 
 Run signoff-slice-3 is ``make signoff-node_slice`` with ``--record`` (signoff
@@ -101,7 +136,7 @@ The whole report is kept in build/signoff/node_slice.whole/report.json, and the
 recorded figures are the node_slice rows of runs/signoff.csv. Nothing of the
 slice is on the pending list.
 
-3.1 Figures by class
+4.1 Figures by class
 --------------------
 
 The main figures of the run are given in the following table.
@@ -138,7 +173,7 @@ A few report lines of the run follow.
 The three uncovered lines are the reset branch of sync_bit, whose two
 instances in the top have ``rst_n`` tied high.
 
-4 Earlier runs
+5 Earlier runs
 ==============
 
 Two earlier whole runs were made on the same build directory. Their reports
