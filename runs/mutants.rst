@@ -18,7 +18,37 @@ mutants.
 2 Results
 =========
 
-2.1 RTL with the retirement queue
+2.1 RTL with the port mends
+---------------------------
+
+The RTL of commit f1bd3f7 mends three faults at the ports (run record Port
+faults mended and every level laid out again). The following table gives
+the mutants checks of the whole sign-off runs of the partitions on that
+commit and of the integration run's function check of the top on commit
+88c7437, whose RTL and testbench are those of commit f1bd3f7.
+
+============  ==============================  ==========  =========
+Level         Run                             All         Control
+============  ==============================  ==========  =========
+node_slice    signoff-slice-5 (whole)         30 of 30    20 of 20
+msg_unit      signoff-msg-4 (whole)           29 of 30    19 of 20
+kullun_e2e    integration run, 88c7437        28 of 30    18 of 20
+============  ==============================  ==========  =========
+
+The survivors of ``msg_unit`` are mutants 9 and 91 as before. The top's
+survivors are mutants 10, 90 and 106 as before and mutant 31, which takes
+the place of mutant 27: the compare that mutant 27 changed is now two
+compares, and the draw took another mutant. Mutant 31 inverts bit 2 of the
+constant of one row in ``u_slice1``'s bank 0 picker (``pointer <=
+POSITION`` in the round-robin picker), so that row counts as above or
+below the pointer at the wrong pointers, and the order in which that bank
+serves eligible nodes changes. No testbench run fails under it: the order
+check of section 3.6 covers slice 0 alone, and the order in which nodes are
+served is free at the ports. No better test was written for it, and it is
+listed as a survivor. The patch and proof of mutant 27 were taken out, as
+that mutant is no longer drawn.
+
+2.2 RTL with the retirement queue
 ---------------------------------
 
 The RTL frozen at commit 51fa7d2 adds the retirement queue of ACK entries 1
@@ -56,7 +86,7 @@ given, and are kept under its ``build/signoff/`` as ``<level>.mutants2`` for
 commit 04bc1d0 and ``<level>.mutants`` for the earlier commit. Two runs shared the machine at 3 cores each, except the
 msg_unit run of commit 04bc1d0 and the top-level run of commit 4dcc0f5.
 
-2.2 Earlier RTL
+2.3 Earlier RTL
 ---------------
 
 Each row of the table below names the testbench that was run. "before" is
