@@ -94,11 +94,12 @@ and must see it fail on all three.
 2.3 Views of the final layouts
 ------------------------------
 
-``make handoff-a0 handoff-b0 THREADS=4`` wrote the views of all three levels
-of both revisions from the layouts of route-slice-10, route-msg-11 and
-route-top-7 (A0) and from their B0 ECO databases (eco-slice-1, eco-msg-1 and
-eco-top-1). Every one of the six checks passed. The following table gives
-what the check read, which is the same for A0 and B0 except the core period.
+``make handoff-a0 handoff-b0`` wrote the views of all three levels of both
+revisions from the layouts of route-slice-12, route-msg-13 and route-top-15
+(A0) and from their B0 ECO databases (eco-slice-2, eco-msg-2 and eco-top-2).
+Every one of the six checks passed. The following table gives what the check
+read in A0, which is the same in B0 except the core period and the slice's
+clock-to-output, 0.1 ps longer in B0 at the slow and typical corners.
 
 =========================  ================  ================  ================
 Item                       node_slice        msg_unit          kullun_e2e
@@ -110,17 +111,20 @@ Clock-to-output arcs       912               488               440
 Setup arcs                 453               240               175
 Hold arcs                  453               240               173
 Arcs from scan_en          8                 8                 16
-Clock-to-output,           368.8, 259.4,     451.5, 315.8,     668.6, 479.3,
-slow, typical, fast (ps)   198.1             238.2             374.4
-Fast over slow             0.54              0.53              0.56
+Arcs from the resets       0                 0                 8
+Clock-to-output,           444.2, 308.7,     452.8, 314.6,     684.4, 496.3,
+slow, typical, fast (ps)   232.6             235.7             389.7
+Fast over slow             0.52              0.52              0.57
 Port delays in each SDC    1,866             1,030             786
 =========================  ================  ================  ================
 
 The clock-to-output figure is the worst output at the smallest slew and load.
 The arcs from ``scan_en`` lead to the ``scan_out`` pins through the chain end
-gates. The top's resets ``rst_n`` and ``ring_rst_n`` have setup arcs and no
-hold arcs, because both are bounded without a hold check (section 7.1). The
-functional SDC sets ``clk`` to 1,066.6 ps in A0 and 1,023.9 ps in B0 with
+gates. The arcs from ``rst_n`` and ``ring_rst_n`` lead to ``op_credit``,
+``res_valid``, ``ack_valid`` and ``ring_out_valid``, which the top gates with
+its reset inputs. The top's resets ``rst_n`` and ``ring_rst_n`` have setup
+arcs and no hold arcs, because both are bounded without a hold check
+(section 7.1). The functional SDC sets ``clk`` to 1,066.6 ps in A0 and 1,023.9 ps in B0 with
 ``scan_en`` at 0, and the top's sets ``ring_clk`` to 20 ns. The shift SDC
 sets every clock to 10 ns with ``scan_en`` at 1.
 
@@ -128,29 +132,28 @@ sets every clock to 10 ns with ``scan_en`` at 1.
 failed the check on the three faults and on nothing else::
 
    FAIL  lef_pins               933 signal pins for 934 port bits; missing ack_in_credit
-   FAIL  corner_order           clock-to-output slow 368.8, typ 259.4, fast 368.8 ps (fast/slow 1.00, at most 0.8)
+   FAIL  corner_order           clock-to-output slow 444.2, typ 308.7, fast 444.2 ps (fast/slow 1.00, at most 0.8)
    FAIL  sdc_shift              clk 1066.6 ps, scan_en 1, 1866 port delays; wrong period: clk 1066.6 for 10000
 
 The views of the two revisions were compared by their checksums. The
 abstract of every level is the same file in A0 and B0. The following table
 gives which other views differ and why. The top's net count compares the
-frozen A0 and the final B0 DEF of the release run, net by net.
+frozen A0 and the final B0 DEF, net by net.
 
 ============  ==========================  ============================================
 Level         Differs in B0               Cause
 ============  ==========================  ============================================
-node_slice    every view but the LEF      33 instances resized or swapped by the ECO
-msg_unit      func SDC, slow and fast     the period, and the model's minimum period
-              models                      (933.069 ps at SS) in its last digits
-kullun_e2e    GDS, SPEF, models, SDCs     the slices' views, and 23 of the top's 10,727
-                                          signal nets whose routes differ, routed again
-                                          by the ECO's route steps with no instance
-                                          changed (9 by the frozen check's count)
+node_slice    every view but the LEF      62 instances resized or swapped by the ECO
+              and the shift SDC
+msg_unit      func SDC                    the period
+kullun_e2e    every view but the LEF      the slices' views, 12 instances resized by
+                                          the ECO with 38 of the top's 11,471 nets
+                                          routed again around them, and the period in
+                                          the crossing bounds of both SDCs
 ============  ==========================  ============================================
 
 The GDS of ``msg_unit`` differs from A0 in its structure dates alone, and its
-netlist, SPEF, typical model and shift SDC are the same files. The top's
-netlist is the same file in both revisions.
+netlist, SPEF, models and shift SDC are the same files.
 
 3 Outline and placement
 =======================
@@ -220,19 +223,19 @@ each partition at the power of that partition's own run.
 ============  ========  ==========  ==========  ==========  ==================
 Level         Revision  VDD         VSS         Power       Run
 ============  ========  ==========  ==========  ==========  ==================
-kullun_e2e    A0        0.901%      1.409%      166.68 mW   signoff-top-4
-msg_unit      A0        0.328%      0.360%      69.78 mW    signoff-msg-3
-node_slice    A0        0.265%      0.236%      23.30 mW    signoff-slice-4
-kullun_e2e    B0        0.937%      1.464%      173.27 mW   signoff-top-b0-5
-msg_unit      B0        0.342%      0.375%      72.53 mW    signoff-msg-b0-2
-node_slice    B0        0.276%      0.246%      24.23 mW    signoff-slice-b0-4
+kullun_e2e    A0        0.905%      1.409%      167.11 mW   signoff-top-5
+msg_unit      A0        0.387%      0.387%      69.79 mW    signoff-msg-4
+node_slice    A0        0.264%      0.239%      23.41 mW    signoff-slice-5
+kullun_e2e    B0        0.941%      1.465%      173.72 mW   signoff-top-b0-6
+msg_unit      B0        0.403%      0.403%      72.55 mW    signoff-msg-b0-3
+node_slice    B0        0.275%      0.249%      24.34 mW    signoff-slice-b0-5
 ============  ========  ==========  ==========  ==========  ==================
 
-At A0 the top's drop plus the worst partition's is 1.23% on VDD and 1.77% on
+At A0 the top's drop plus the worst partition's is 1.29% on VDD and 1.80% on
 VSS. In B0 the partitions' drop rose with their power by 4% (``msg_unit``
-0.375% on VSS), and the top's B0 sign-off (signoff-top-b0-5) reads
-173.27 mW and 1.464% on VSS in its own grid, 1.84% with ``msg_unit``'s. The grid was sized for
-B0's power, since it is frozen with A0.
+0.403% on VSS), and the top's B0 sign-off (signoff-top-b0-6) reads
+173.72 mW and 1.465% on VSS in its own grid, 1.87% with ``msg_unit``'s. The
+grid was sized for B0's power, since it is frozen with A0.
 
 6 Clocks
 ========
@@ -252,14 +255,15 @@ mean in the following table, from the clock pin to the registers.
    :end-before: .. part: end
 
 Timed flat across all levels with their extraction (``make flat-clock`` on
-route-slice-10, route-msg-11 and route-top-7, run measures-2), the level
-means lie within 10.6 ps at SS, from 323.0 to 333.6 ps, and every register
-within 25.3 ps, from 317.3 to 342.6 ps, against the 30 ps of the
-specification. The partitions' register means in the table above are the
-top's own estimate, which lies 2 to 8 ps earlier than flat timing. The final
-report of the B0 top gives the same clock figures within 0.1 ps. The
-sign-off of the top (signoff-top-4) measured 5.1 ps of skew between the
-registers on the ``clk`` ports at SS and 29.0 ps of clock slew at TT.
+route-slice-12, route-msg-13 and route-top-15), the level means lie within
+12.7 ps at SS, from 341.9 to 354.6 ps, and every register within 28.9 ps,
+from 336.6 to 365.5 ps, against the 30 ps of the specification. At FF the
+level means lie within 11.6 ps. The partitions' register means in the table
+above are the top's own estimate, which lies 1 to 6 ps earlier than flat
+timing. The final report of the B0 top (eco-top-2) gives the same clock
+figures within 0.1 ps. The sign-off of the top (signoff-top-5) measured
+8.6 ps of skew between the registers on the ``clk`` ports at SS and 30.6 ps
+of clock slew at TT.
 
 7 Timing
 ========
@@ -291,7 +295,9 @@ Every input may change at 0% of its period, which is its hold budget. In
 shift every port takes 50% of the 10 ns period. Inputs are driven by a
 BUFx2_ASAP7_75t_R, outputs see 4 fF, and the east outputs 10 fF. Both resets
 and every crossing between the clocks are bounded by one core period with
-clock latency ignored and have no hold check.
+clock latency ignored and have no hold check. The path from ``ring_rst_n``
+through its gate to ``ring_out_valid`` starts from no clock and is not
+timed.
 
 7.2 Partition port budgets
 --------------------------
@@ -306,17 +312,19 @@ with external delays of 65% of the period on its functional ports, which is
 693.3 ps at A0 and 665.5 ps at B0, and 50% on its test ports.
 
 The final levels were timed flat with their extraction and the top's
-constraints in run b0-checks-1. The following table gives the worst slack
+constraints by ``make flat-timing-routed flat-timing-b0-routed``, on
+route-slice-12, route-msg-13 and route-top-15 (A0) and on eco-slice-2,
+eco-msg-2 and eco-top-2 (B0). The following table gives the worst slack
 across all levels in the functional mode.
 
 =========  ===========  ============  ===========
 Revision   Period (ps)  Setup at SS   Hold at FF
 =========  ===========  ============  ===========
-A0         1,066.6      +27.6 ps      +9.5 ps
-B0         1,023.9      +17.5 ps      +9.5 ps
+A0         1,066.6      +35.2 ps      +9.3 ps
+B0         1,023.9      +16.2 ps      +9.3 ps
 =========  ===========  ============  ===========
 
-In B0 the worst path that crosses a partition edge has 160.7 ps of setup
+In B0 the worst path that crosses a partition edge has 169.2 ps of setup
 slack at SS.
 
 7.3 Using the models
@@ -398,7 +406,7 @@ Level         Chain   Clock     Flops
 kullun_e2e    0 to 4  clk       3,123 each
 kullun_e2e    5       clk       2,759
 kullun_e2e    6       clk       3,490
-kullun_e2e    7       ring_clk  116
+kullun_e2e    7       ring_clk  217
 msg_unit      0 to 3  clk       1,527 each
 node_slice    0, 2    clk       872 each
 node_slice    1, 3    clk       873 each
@@ -432,9 +440,10 @@ specification, sections 6 and 7.
 
 B0 is made from the frozen A0 database by a timing ECO, which may resize,
 swap, add or move cells in at most 3% of each partition's instances and of
-the top's own. The ECO of the slice (eco-slice-1) resized 10 instances and
-swapped 23 to another threshold flavour, 33 of 20,452 (0.16%). The ECO of
-``msg_unit`` (eco-msg-1) and of the top (eco-top-1) changed no instance.
+the top's own. The ECO of the slice (eco-slice-2) resized 2 instances and
+swapped 60 to another threshold flavour, 62 of 20,327 (0.31%). The ECO of
+``msg_unit`` (eco-msg-2) changed no instance, and that of the top (eco-top-2)
+resized 12 of the top's 9,208 instances (0.13%).
 The following table gives what differs between the revisions.
 
 ===========================  ==========================  ==========================
@@ -447,16 +456,18 @@ Views                        ``build/handoff/A0``        ``build/handoff/B0``
 Port budgets                 fractions of section 7.1    the same fractions
 Messages per ACK op at       2.5                         2.0
 line rate
-Slice netlist, GDS, SPEF     as routed                   with the 33 changed cells
+Slice netlist, GDS, SPEF     as routed                   with the 62 changed cells
+and models
+Top netlist, GDS, SPEF       as routed                   with the 12 resized cells
 and models
 ===========================  ==========================  ==========================
 
 The RTL, the logic function, the outline, the pins, the SRAMs, the power grid
-and the clock tree are the same in both, so the abstracts, the pin tables
-and the bump sites of these notes hold for both. The ring clock and the shift
-mode do not change. Each level's B0 netlist was proved equal to its frozen
-A0 netlist register by register (b0-checks-1). Section 2.3 lists which views
-differ.
+and the clock tree's cells are the same in both, so the abstracts, the pin
+tables and the bump sites of these notes hold for both. The ring clock and the
+shift mode do not change. Each level's B0 netlist was proved equal to its frozen
+A0 netlist register by register (``make equiv-b0`` on eco-slice-2, eco-msg-2
+and eco-top-2). Section 2.3 lists which views differ.
 
 12 Estimates
 ============
@@ -469,7 +480,7 @@ every figure that rests on it is an estimate. The following rest on it:
   in ``u_msg`` and the slices, and the hold of their inputs)
 * the clock balance of the register files' clock pins
 * the power of the register files and so the block's power, the rail current
-  and the drop of section 5. They take 145 mW of the 166.7 mW of A0 (their
+  and the drop of section 5. They take 145 mW of the 167.1 mW of A0 (their
   Liberty power at the workload, about 5.2 mW each).
 
 The power comes from the activity of a simulation without cell delays, so
@@ -484,9 +495,9 @@ level and revision on the final layouts.
 ============  =====================================  =====================================
 Level         A0                                     B0
 ============  =====================================  =====================================
-kullun_e2e    OPEN, signoff-top-4                    OPEN, signoff-top-b0-5
-msg_unit      OPEN, signoff-msg-3                    OPEN, signoff-msg-b0-2
-node_slice    PASS, signoff-slice-4                  PASS, signoff-slice-b0-4
+kullun_e2e    OPEN, signoff-top-5                    OPEN, signoff-top-b0-6
+msg_unit      OPEN, signoff-msg-4                    OPEN, signoff-msg-b0-3
+node_slice    PASS, signoff-slice-5                  PASS, signoff-slice-b0-5
 ============  =====================================  =====================================
 
 The A0 runs passed every check that applies but the following. ``msg_unit``

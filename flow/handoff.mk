@@ -145,14 +145,14 @@ check-handoff-fault:
 
 # The tables of doc/integration.rst follow the final layouts. When a layout
 # or the sign-off power changes, name the run that made it here.
-INTEGRATION_RUN_node_slice ?= route-slice-10
-INTEGRATION_RUN_msg_unit   ?= route-msg-11
-INTEGRATION_RUN_kullun_e2e ?= route-top-7
+INTEGRATION_RUN_node_slice ?= route-slice-12
+INTEGRATION_RUN_msg_unit   ?= route-msg-13
+INTEGRATION_RUN_kullun_e2e ?= route-top-15
 INTEGRATION_VOLTS          ?= 0.70
-INTEGRATION_POWER_A0_MW    ?= 166.68
-INTEGRATION_POWER_A0_RUN   ?= sign-off run signoff-top-4
-INTEGRATION_POWER_B0_MW    ?= 173.27
-INTEGRATION_POWER_B0_RUN   ?= signoff-top-b0-5
+INTEGRATION_POWER_A0_MW    ?= 167.11
+INTEGRATION_POWER_A0_RUN   ?= sign-off run signoff-top-5
+INTEGRATION_POWER_B0_MW    ?= 173.72
+INTEGRATION_POWER_B0_RUN   ?= signoff-top-b0-6
 
 .PHONY: integration-pins
 

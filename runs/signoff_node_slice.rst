@@ -109,7 +109,7 @@ gatesim                24 of 24 items on both netlists
 Two mutants survive, both in the coalescer's pickers. The bars are met, and
 the survivors are kept here until the testbench kills them or they are shown
 to be equivalent. The testbenches of commits 5af9dd6 and 04bc1d0 later
-caught both (Mutation testing, section 2.1).
+caught both (Mutation testing, section 2.2).
 
 ::
 
