@@ -891,7 +891,7 @@ the slices grew from 100 to 111.24 um and ``msg_unit`` from 85 to 94.92 um.
 Both die areas exceed the goals set for them (12,800 um\ :sup:`2` for
 ``msg_unit`` and 58,100 um\ :sup:`2` for the top), which assumed the
 queue's estimate. The channel east of ``u_msg`` is 11.98 um wide (run
-measures-2 of the Project measures), as its
+measures-3 of the Project measures), as its
 trial global route overflowed at 10 um, and the middle channel is 9.72 um.
 
 9 Power
@@ -932,8 +932,8 @@ where d50 is the drop at 50 um. For d50 between 6% and 4.5% this gives 30 to
 35 um. A pitch of 32 um per rail is used, which meets that share up to
 d50 = 5.2%. The feed points are on the M9 straps under each pad, and the
 top's IR check decides whether the pitch holds. On the final die the pitch
-gives 55 VDD and 60 VSS bump sites, 4.50 and 4.13 mA each at B0, and the
-top's grid read 1.41% at A0 against its share of 2.5% (run signoff-top-4,
+gives 55 VDD and 60 VSS bump sites, 4.51 and 4.14 mA each at B0, and the
+top's grid read 1.41% at A0 against its share of 2.5% (run signoff-top-5,
 Kullun-E2E integration notes, section 5).
 
 10 Clocks and timing budgets
@@ -1006,16 +1006,16 @@ the B0 ECO must find up to 42.7 ps by resizing and by swapping to SLVT, within
 of 27.1 ps (node_slice), 110.0 ps (``msg_unit``) and 111.0 ps (top) in the
 functional constraints and hold slacks at FF of 10.5, 7.8 and 10.4 ps (final
 reports of route-slice-12, route-msg-13 and route-top-15). SLVT cells are at
-most 32% of every level's cells. The routed A0 levels use 2.5% (node_slice),
-0.0% (``msg_unit``) and 1.6% (top), which leaves most of the cells free to
-swap.
+most 32% of every level's cells. The routed A0 levels use 0.9% (node_slice),
+0.1% (``msg_unit``) and 1.5% (top) (run measures-3 of the Project measures),
+which leaves most of the cells free to swap.
 
 Timed flat at the B0 period, the routed A0 levels give a setup slack of
--15.1 ps at SS in the functional mode (``make flat-timing-b0`` on
-route-slice-10, route-msg-11 and route-top-7). The worst path runs inside the
-slice's ack coalescer, from a candidate row register through the round-robin
-picker into a bank pointer. Timed alone at the B0 period, ``msg_unit`` and
-the top meet setup in the functional mode, so only the slice needs changes.
+-7.5 ps at SS in the functional mode (``make flat-timing-b0`` on
+route-slice-12, route-msg-13 and route-top-15). The worst path runs inside
+each slice, from the forward select of S2 into the context register of S3.
+Timed alone at the B0 period, ``msg_unit`` and the top meet setup in the
+functional mode, so only the slice needs changes.
 
 11 Resets
 =========

@@ -130,3 +130,28 @@ signoff/pending under their measure's name.
 The faulty inputs gave ``measures: 8 failed`` with every measure listed, and
 the report with 192 unclocked registers in u_slice2 stopped the run with
 ``registers with no clock arrival: u_slice2 192``.
+
+5 Run measures-3
+================
+
+Run measures-3 is ``make measures measures-fault``, run at 03:57 UTC on
+2026-12-26 at commit e478db5 on the whole sign-off runs of the RTL with the
+port mends (signoff-slice-5, signoff-msg-4, signoff-top-5), the final
+netlists of route-slice-12, route-msg-13 and route-top-15, and ``make
+flat-clock`` on the same layouts. Every measure passes except the scan
+balance of the top, which stands in the pending list, and the faulty inputs
+fail every measure::
+
+   PASS   utilization_node_slice_pct    54.00  (54 +- 2; sign-off of node_slice, PASS)
+   PASS   utilization_msg_unit_pct      52.31  (52 +- 2; sign-off of msg_unit, OPEN)
+   PASS   slvt_node_slice_pct            0.90  (at most 32; node_slice.mix.txt)
+   PASS   slvt_msg_unit_pct              0.10  (at most 32; msg_unit.mix.txt)
+   PASS   slvt_kullun_e2e_pct            1.50  (at most 32; kullun_e2e.mix.txt)
+   PASS   channel_widest_um             11.98  (at most 12; kullun_e2e.floorplan.log)
+   OPEN   scan_balance_kullun_e2e      731.00  (at most 34 flops; kullun_e2e.floorplan.log)
+   PASS   clock_register_spread_ps      28.90  (at most 30; flat_clock_slow.rpt: min 336.6 max 365.5; ...)
+   PASS   ir_drop_sum_pct                1.80  (at most 3; top 1.41 + msg_unit 0.39)
+
+The register spread of 28.9 ps is 3.6 ps wider than in measures-2 and 1.1 ps
+inside its bar. The level means lie within 12.7 ps, from 341.9 ps
+(``u_slice1``) to 354.6 ps (``u_msg``).

@@ -2,7 +2,52 @@
 Sign-off of kullun_e2e
 =========================
 
-1 Run signoff-top-b0-5
+1 Runs signoff-top-5 and signoff-top-b0-6
+=========================================
+
+Runs signoff-top-5 and signoff-top-b0-6 are ``signoff run
+signoff/kullun_e2e.toml --record`` and ``signoff run
+signoff/kullun_e2e_b0.toml --record`` (signoff 1.6d, 6 cores each), started
+at 02:34 and 02:35 UTC on 2026-12-26 side by side, on the RTL and testbench
+of commit f1bd3f7 and the constraints of commit e478db5, on the routed top
+of route-top-15 and its B0 ECO eco-top-2, with the partitions' whole runs
+of section 1 of their records. The verdicts are the following.
+
+::
+
+   SIGNOFF OPEN kullun_e2e (not signed off): 27 passed; open: levels, goals;
+   not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF OPEN kullun_e2e_b0 (not signed off): 28 passed; open: levels,
+   goals; not applicable: antenna, rebuilt, faults, record
+
+Both are open on the die area of 59,685 um2 against 58,100 and on
+``levels``, which reads ``msg_unit``'s OPEN verdict::
+
+   OPEN  levels       1 of 2 items passed, 0 s
+           fail msg_unit: build/signoff/msg_unit.whole/report.json says OPEN [open: listed at the block's level]
+
+The following table gives their main figures. Setup is at SS and hold at
+FF, each at its revision's period, power is at TT on the workload, and the
+drop is that of the top's own grid.
+
+===========  ===============  ===============  =========  ===============  =============
+Run          Setup / hold     Drop VDD / VSS   Power      Mutants          Coverage
+===========  ===============  ===============  =========  ===============  =============
+A0 (5)       +114.2 / +10.3   0.905 / 1.409%   167.11 mW  28/30, 18/20     99.0 / 99.0%
+B0 (b0-6)    +90.8 / +10.3    0.941 / 1.465%   173.72 mW  28/30, 18/20     99.0 / 99.0%
+===========  ===============  ===============  =========  ===============  =============
+
+The survivors are mutants 10, 31, 90 and 106 (Mutation testing,
+section 2.1). The B0 run's ``frozen`` check passed, since the ECO resized
+12 instances of the top. The sign-off command's note gave 49 s (A0) and 51 s
+(B0) for the testbench's runs, over its 40 s. Earlier runs of the same
+configurations on route-top-14 were stopped after their sdc check failed on
+``set_max_delay`` 11.0666 against at most 1.0666, and a run on route-top-13
+was stopped after its crossings check failed on reset/rst_n and
+reset/ring_rst_n (run record Port faults mended and every level laid out
+again).
+
+2 Run signoff-top-b0-5
 ======================
 
 Run signoff-top-b0-5 is ``signoff run signoff/kullun_e2e_b0.toml --record``
@@ -22,7 +67,7 @@ with the partitions' own B0 power, a drop of 0.937% (VDD) and 1.464% (VSS)
 against 2.5%, and 28 of 30 mutants (18 of 20 in control). Its frozen
 figures are no cell added, removed, resized or moved, and 9 nets rerouted.
 
-2 Run signoff-top-b0-4
+3 Run signoff-top-b0-4
 ======================
 
 Run signoff-top-b0-4 is ``signoff run signoff/kullun_e2e_b0.toml --record``
@@ -53,7 +98,7 @@ first read a crossing bound of one A0 period in the shift mode, the second
 read msg_unit's B0 report while that run emptied its folder, and the third
 waited on a start condition that never came true.
 
-3 Run signoff-top-4
+4 Run signoff-top-4
 ===================
 
 Run signoff-top-4 is ``signoff run signoff/kullun_e2e.toml --record``
@@ -75,7 +120,7 @@ area::
    fail msg_unit: build/signoff/msg_unit.whole/report.json says OPEN
    fail die_area_um2: 59685 (at most 58100)
 
-3.1 Figures by class
+4.1 Figures by class
 --------------------
 
 The main figures of the run are given in the following table.
@@ -107,7 +152,7 @@ gatesim                every item passed on both netlists
 
 The four surviving mutants are discussed in Mutation testing, sections 3.1 and 3.4.
 
-3.2 Run signoff-top-3
+4.2 Run signoff-top-3
 ---------------------
 
 Run signoff-top-3 (started 17:21, with ``--record``) was made on route-top-6,
@@ -117,7 +162,7 @@ hold +10.2 ps at FF and a drop of 0.90% (VDD) and 1.41% (VSS). Its layout
 was replaced because ``make flat-clock`` found the registers of all levels
 44.2 ps apart at SS against 30 ps (kullun_e2e clock tree and routing, section 5).
 
-4 Run signoff-top-2
+5 Run signoff-top-2
 ===================
 
 Run signoff-top-2 is ``make signoff-kullun_e2e`` with ``--record`` (signoff
@@ -136,7 +181,7 @@ recorded figures are the kullun_e2e rows of runs/signoff.csv. The drop was
 added to signoff/pending after this run, so the verdict of the same run with
 the present list would be OPEN.
 
-4.1 Misses
+5.1 Misses
 ----------
 
 The static drop of the top's grid fails on both nets, as the run prints it.
@@ -162,7 +207,7 @@ difference between the two solvers was not looked into.
 The check ``levels`` is open because msg_unit's own run is OPEN on its
 mutants. node_slice's run says PASS on the same GDS and RTL.
 
-4.2 Figures by class
+5.2 Figures by class
 --------------------
 
 The main figures of the run are given in the following table.
@@ -203,7 +248,7 @@ The top's clock figures count its own registers only. Flat timing across
 the levels is given in Netlist checks, section 4, and the spread of the clock
 over every level's registers in Project measures, section 3.
 
-4.3 Configuration
+5.3 Configuration
 -----------------
 
 The top holds the partitions' scan inputs at 0 for equivalence, as the RTL
