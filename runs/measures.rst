@@ -134,7 +134,7 @@ the report with 192 unclocked registers in u_slice2 stopped the run with
 5 Run measures-3
 ================
 
-Run measures-3 is ``make measures measures-fault``, run at 03:57 UTC on
+Run measures-3 is ``make measures measures-fault``, run at 03:56 UTC on
 2026-12-26 at commit e478db5 on the whole sign-off runs of the RTL with the
 port mends (signoff-slice-5, signoff-msg-4, signoff-top-5), the final
 netlists of route-slice-12, route-msg-13 and route-top-15, and ``make
