@@ -1126,21 +1126,21 @@ before scan) and of the routed levels at RTL freeze (section 16). The first
 figures are those of the RTL of section 16 before the retirement queue
 (runs place-slice-6, place-msg-4 and place-top-8 of the run table), the
 second those of the frozen RTL (the whole sign-off's synthesis count, and
-runs route-slice-10, route-msg-11 and route-top-7).
+runs route-slice-12, route-msg-13 and route-top-15).
 
 ============  ===========  ===================  ==============  ===================  ==========
 Level         Estimate     Synthesized          Flops           Placed, routed       Difference
 ============  ===========  ===================  ==============  ===================  ==========
-node_slice    18,000       17,241 / 17,632      3,520 / 3,490   18,938 / 20,448      +14%
-msg_unit      21,000       12,832 / 18,915      3,417 / 6,108   14,264 / 21,854      +4%
-kullun_e2e    13,000 own   4,710 / 4,569        1,910 / 1,919   8,058 / 8,461        -35%
+node_slice    18,000       17,241 / 17,633      3,520 / 3,490   18,938 / 20,323      +13%
+msg_unit      21,000       12,832 / 18,725      3,417 / 6,108   14,264 / 21,928      +4%
+kullun_e2e    13,000 own   4,710 / 5,156        1,910 / 2,020   8,058 / 9,203        -29%
 ============  ===========  ===================  ==============  ===================  ==========
 
 The difference compares the routed count of the frozen RTL with the
 estimate. The slice at 256 destinations came within 5% of its estimate
 before routing, so ``DESTINATIONS`` stays at 256, the top of the usable
 range. A slice at 192 destinations synthesized to 14,693 cells and would
-have moved further from the estimate. The routed slice carries about 850
+have moved further from the estimate. The routed slice carries about 900
 hold buffers on its register-file inputs and the repeaters of its
 feedthrough buses.
 
@@ -1148,11 +1148,11 @@ Before the queue, ``msg_unit`` was a third below its estimate, because its
 endpoint and message state lies in the twelve SRAMs and the logic around
 them needs fewer cells than planned. The queue's 32 entries of carried
 state are flops, so the unit gained about 2,700 flops and 6,100 cells, and
-the routed unit comes within 4% of its estimate. The top's own logic is a
-third below its estimate, because each spine stage is a single register
-bank and the ring, bridge and counters are small, and about 1,280 of its
-routed cells are hold buffers. The block as routed holds 112,107 cells
-(4 x 20,448 + 21,854 + 8,461) against the 106,000 of the plan. No function
+the routed unit comes within 4% of its estimate. The top's own logic is
+nearly a third below its estimate, because each spine stage is a single
+register bank and the ring, bridge and counters are small, and about 1,560
+of its routed cells are hold buffers. The block as routed holds 112,423 cells
+(4 x 20,323 + 21,928 + 9,203) against the 106,000 of the plan. No function
 was added or removed to move these counts, and the floorplan is sized from
 the measured areas.
 
